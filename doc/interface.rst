@@ -1,0 +1,296 @@
+Medlar-DEDX interface
+=====================
+
+Medlar-DEDX takes the zero-suppressed pad samples of one TPC sector (64 pad rows of 64 pads, 512 time bins) on a 32-bit stream, finds clusters, associates them with seeded tracks and returns one truncated-mean charge per track and frame. This note gives everything that is seen at the ports and in the registers, to the level needed to verify the block from outside. How the block does it is in the specification.
+
+Ports
+-----
+
+Every data interface is valid/ready. A word is transferred at a rising clock edge at which both valid and ready are high. The source keeps valid high and the data stable until the word is transferred, and ready may change in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - link_clk
+     - in
+     - 1
+     -
+     - link clock, 100 MHz, asynchronous to core_clk
+   * - link_rst_n
+     - in
+     - 1
+     - asynchronous
+     - link reset, active low
+   * - smp_valid, smp_data
+     - in
+     - 1, 32
+     - link_clk
+     - sample and configuration stream
+   * - smp_ready
+     - out
+     - 1
+     - link_clk
+     - stream accepted
+   * - seed_valid, seed_data
+     - in
+     - 1, 48
+     - core_clk
+     - track seeds
+   * - seed_ready
+     - out
+     - 1
+     - core_clk
+     - seed accepted
+   * - res_valid, res_data
+     - out
+     - 1, 32
+     - core_clk
+     - results, trailers and readback
+   * - res_ready
+     - in
+     - 1
+     - core_clk
+     - result accepted
+   * - scan_en
+     - in
+     - 1
+     - test
+     - scan shift enable, 0 in functional mode
+   * - scan_mode
+     - in
+     - 1
+     - test
+     - test mode, bypasses the reset synchronizers, 0 in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - test
+     - scan chains (scan_out is 0 in the RTL, chains are stitched in layout)
+
+The block size is set by the parameter SLOTS, the number of track slots (16, legal range 12 to 24). Register 6 reads it back.
+
+Sample stream
+-------------
+
+Bits 31 to 28 of every stream word hold its tag. Bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Word
+     - Fields
+   * - 0
+     - sample
+     - pad [24:19], time bin [18:10], ADC value [9:0]
+   * - 1
+     - frame start
+     - frame number [11:0]
+   * - 2
+     - row start
+     - pad row [5:0]
+   * - 3
+     - frame end
+     -
+   * - 4
+     - register write
+     - register [19:16], data [15:0]
+   * - 5
+     - gain write
+     - pad row [19:14], pad [13:8], gain [7:0]
+   * - 6
+     - drift write
+     - time bin [24:16], drift factor [15:0]
+   * - 7
+     - readback request
+     - target [25:24] (0 register, 1 gain, 2 drift, 3 none), address [11:0]
+   * - 8 to 15
+     - unknown
+     - ignored, counted in ERRORS
+
+A frame is a frame start, then for each pad row from 0 to 63 in order a row start followed by the row's samples, then a frame end. Within a row the samples come in increasing pad order and, within a pad, in increasing time bin order. The ADC maximum is 1023.
+
+The following break a frame. Each one aborts the open frame, adds one to ERRORS, and the stream is then searched for the next frame start:
+
+- a row start whose row is not the next one expected,
+- a sample before the frame's first row start,
+- a frame end before row 63 has started.
+
+A frame start inside an open frame aborts the open frame, adds one to ERRORS and opens the new frame. A sample whose pad and time bin are not above those of the previous sample of the same row is dropped and adds one to ERRORS, and the frame goes on.
+
+Outside a frame (after reset, after an abort and after a frame end) samples, row starts and frame ends are discarded without an error count. Configuration words (tags 4 to 7) are executed inside and outside frames.
+
+Configuration words take effect in stream order. A configuration word acts after every cluster found in the samples before it has passed the window tests of association, and before any sample after it is used. A window, threshold or table write therefore affects exactly the samples that follow it in the stream. The stream stalls (smp_ready low) while earlier clusters drain, so configuration words inside a frame cost throughput.
+
+Gain and drift tables
+---------------------
+
+The gain table holds an 8-bit gain for each of the 4,096 pads (1.0 is 128). The drift table holds a 16-bit factor for each of the 512 time bins (1.0 is 32,768). Neither table is cleared by a reset, and after power-up their contents are undefined, so both must be written before the first frame.
+
+Registers
+---------
+
+Register writes take data bits [15:0]. Bits above a register's width are ignored, as are writes to read-only or unused addresses. Unused addresses read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0
+     - THRESHOLD
+     - 14
+     - 64
+     - least cluster charge (sum of nine samples, ADC counts) for a peak to be reported
+   * - 1
+     - PAD_WINDOW
+     - 8
+     - 64
+     - half width of the association window in pad, in 1/32 pad
+   * - 2
+     - TIME_WINDOW
+     - 10
+     - 128
+     - half width of the association window in time, in 1/32 time bin
+   * - 3
+     - ERRORS
+     - 16
+     - 0
+     - count of stream errors, stops at 65,535; a write clears it
+   * - 4
+     - PERF_CLUSTERS
+     - 16
+     - 0
+     - clusters read by association while PERF_BUSY counts, stops at 65,535; a write clears it and PERF_BUSY
+   * - 5
+     - PERF_BUSY
+     - 16
+     - 0
+     - core cycles in which a row buffer holds clusters that association has not read, stops at 65,535
+   * - 6
+     - SLOTS
+     - 5
+     - SLOTS
+     - read only, the number of track slots
+
+PERF_BUSY counts every core cycle from the one in which a filled row buffer is handed to association up to and including the cycle in which its last cluster is read. PERF_BUSY divided by PERF_CLUSTERS is the cluster interval.
+
+Seeds
+-----
+
+Each seed word loads one slot of the next-frame seed set. A frame uses exactly one seed set, and sets are used in the order in which they are closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47
+     - last seed, closes the set
+   * - 46:42
+     - slot (0 to 31, a slot at or above SLOTS is ignored)
+   * - 41:31
+     - pad at row 0, unsigned, in 1/32 pad
+   * - 30:17
+     - time at row 0, unsigned, in 1/32 time bin
+   * - 16:10
+     - pad step per row, two's complement, in 1/32 pad
+   * - 9:0
+     - time step per row, two's complement, in 1/32 time bin
+
+A slot that the set does not name is inactive for the frame. If a set names a slot twice the later seed wins. A set with no valid slot (for example one word with slot 31 and the last flag) is legal and gives a frame with no tracks. seed_ready is low from the word that closes a set until that set is activated for its frame, so a closed set is never changed. Activation happens when the frame's first row enters association, and waits until a closed set is present and the frame's result context is free. A frame that is aborted also uses a set. After a core reset there is no set, and the first frame waits for one.
+
+Results
+-------
+
+Bits 31 and 30 of a result word give its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Word
+     - Fields
+   * - 00
+     - track result
+     - slot [29:25], cluster count [24:18], truncated mean [16:0]
+   * - 01
+     - frame trailer
+     - aborted [29], unmatched clusters [28:21], dropped clusters [20:13], saturated entries [12:5], frame number [4:0]
+   * - 10
+     - readback
+     - target [29:28], address [27:16], data [15:0]
+
+At the end of a frame that is not aborted the block sends one track result for each active slot in increasing slot order, then the frame trailer. An aborted frame sends only its trailer, with the aborted bit set and the three counts at zero. Frames report in stream order. The unmatched field reads zero in this revision. The frame number is bits [4:0] of the frame start word.
+
+A readback word returns the target and the address of its request. Data is the register value, the gain byte in bits [7:0], or the drift factor. Target 3 returns data 0. A frame's results and trailer are sent together, and a readback word never enters them. A readback that is ready while a frame's results are being sent waits for the trailer. If a readback and a frame's first result are ready in the same cycle the readback goes first.
+
+Track result
+~~~~~~~~~~~~
+
+Each active slot keeps, for the frame, the 16 largest charges of its clusters in decreasing order, with each one's saturation flag, the sum of all its charges and their count. At frame end, with count n, the largest q = n / 4 (rounded down) charges are taken from the sum and the rest is divided by n - q, rounded down. A slot with no cluster reports count 0 and mean 0.
+
+The saturated entries field of the trailer counts, over the frame's active slots, the kept entries (at most 16 a slot) whose saturation flag is set, and stops at 255. The dropped clusters field counts the clusters lost because a row had more than 256, and stops at 255.
+
+Clusters
+--------
+
+A peak is a sample at pad p and time bin t whose value A(p, t) is above each of the four neighbours that come before it in the stream, (p-1, t-1), (p-1, t), (p-1, t+1) and (p, t-1), at least equal to each of the four that come after it, (p, t+1), (p+1, t-1), (p+1, t) and (p+1, t+1), and whose cluster charge is at least THRESHOLD. A(p, t) is 0 where no sample was sent and outside the sector. Of two equal neighbouring maxima the earlier one in the stream is the peak, so a peak is reported once whatever the neighbouring pads sent.
+
+For a peak the block forms:
+
+- the charge Q, the sum of the nine values of the 3 x 3 window,
+- the pad offset, (sum of column p+1 minus sum of column p-1) x 32 / Q, rounded toward zero,
+- the time offset, (sum of time bin t+1 minus sum of time bin t-1) x 32 / Q, rounded toward zero,
+- the pad position 32 p + pad offset, limited to 0 to 2,047,
+- the time position 32 t + time offset, limited to 0 to 16,383,
+- the corrected charge (Q x gain x drift) / 2^19, rounded down, with gain the table entry of the peak's pad row and pad and drift the entry of time bin t. A value above 131,071 is set to 131,071,
+- the saturation flag, set when any of the nine values is 1023 or the corrected charge was limited.
+
+With a gain of 1.0 and a drift factor of 1.0 the corrected charge is 8 Q. Clusters of a row are taken in increasing pad and then time bin of their peak. A row keeps at most 256 clusters, and later ones are dropped and counted.
+
+Association
+-----------
+
+For row r a slot's predicted position is its row 0 position plus r times its step, in both pad and time. The clusters of a row are taken in order. A slot is a candidate for a cluster when it is active in the frame, has taken no cluster in this row, and the cluster's pad and time positions differ from its prediction by at most PAD_WINDOW and TIME_WINDOW. The cluster goes to the candidate with the smallest sum of the two differences, and of equal sums to the lowest slot. A cluster with no candidate is unmatched and is not stored. Every row of the frame steps the predictions, including rows without clusters.
+
+Resets
+------
+
+Each reset is asserted asynchronously and must be held low for at least 40 ns (four link_clk periods). The specification derives this length. Both may be asserted at any time, alone or together.
+
+While core_rst_n is low, seed_ready, res_valid and smp_ready are low. A core reset clears all core state, registers to their reset values, seed sets, frame state and results not yet sent. The gain and drift tables are kept.
+
+While link_rst_n is low, smp_ready is low. A link reset alone aborts the frame that is open, which sends that frame's aborted trailer. Registers, tables, seed sets, other frames and results are kept.
+
+After either reset the words left in the sample FIFO are discarded. These are at most the last 17 words accepted before the reset (16 in the FIFO and one in the input register), so a frame start, frame end or configuration word among them may or may not have acted. A frame whose frame start is among them may give no trailer at all. smp_ready rises at most 20 link_clk cycles after the later of the two resets is released. The stream is then searched for a frame start. Configuration words that arrive while it is searched are executed.
+
+No port accepts a transfer while the logic behind it is in reset: smp_ready is low while either reset is asserted and until the FIFO is cleared, and seed_ready is low while the core is in reset.
+
+Requests that meet
+------------------
+
+- A table write and cluster reads of the gain or drift table never meet, because a configuration word waits until the clusters before it have passed association and is done before later samples are used.
+- A readback and a frame's results meet on the result port as stated under Results.
+- The two line-buffer ports never access one address in the same cycle, by construction.
+- Association and the result unit share the state memory port. Association always wins, and the result unit reads in cycles that association leaves free.
+- A seed and the activation of a set never meet, because seed_ready is low while a closed set waits for activation.
+- Two seeds for one slot in one set, and two configuration words for one address, act in stream order, so the later one wins.

@@ -1,0 +1,269 @@
+Medlar-DEDX specification
+=========================
+
+Medlar-DEDX is the dE/dx unit of a TPC readout concentrator. It takes the zero-suppressed pad samples of one sector on the link clock, finds 3 x 3 pad-by-time clusters on the core clock, corrects their charge for pad gain and drift, buffers them by pad row, associates them with up to SLOTS seeded tracks, and keeps for each track the 16 largest charges with their sum and count. At frame end each track reports its truncated mean. The behaviour at the ports, the word formats and the registers are in the Medlar-DEDX interface note. This note says how the block does it, with the sizes and margins that the floorplan and the constraints rest on.
+
+The block is one flat level, medlar_dedx, of about 32,000 cells and ten SRAMs in IHP SG13G2. A partition boundary would cut the association-to-state loop, the tightest path of the block, so there is none, and flat timing across a hierarchy does not apply.
+
+Cluster finder
+--------------
+
+The finder sees one row at a time. The samples of a row come pad by pad, and within a pad in increasing time bin. A peak at pad p needs pads p-1 and p+1, so the finder judges the peaks of a pad while the next pad streams in, and holds the two pads before the current one in the line buffer (LB, two-port 512 x 32, address = time bin).
+
+Peak rule
+~~~~~~~~~
+
+The peak rule, the charge, both offsets and the saturation flag are defined in the interface note under Clusters. The rule compares strictly against the four neighbours that come earlier in the stream and with "at least equal" against the four that come later. Two equal maxima side by side therefore give one peak, the earlier one. A plateau larger than two cells gives one peak for each group of cells that are not neighbours of an earlier equal cell. The rule is symmetric in nothing but order, so the reference model and the RTL must apply it exactly as written.
+
+Dense window from a sparse stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finder keeps three occupancy maps of 512 bits in flops. Each map belongs to one pad of the current row and has a bit set for every time bin at which that pad sent a sample. One map is filled by the current pad P, and the others describe the last two pads. A map is cleared in one cycle when it is given to a new pad, and all three are freed at a row start.
+
+An LB word holds two 10-bit values: bits [9:0] are the value of the pad that last wrote the word, and bits [19:10] are the value that the pad before it had at the same time bin, or 0. Bits [31:20] are 0. When P writes its sample at t, the word becomes {v, M(P-1)[t] ? old [9:0] : 0}, so the finder reads the old word first whenever M(P-1)[t] is set.
+
+The column of pads P-2 and P-1 at time bin t comes from the maps and the word:
+
+- M(P-1)[t] set: A(P-1, t) is bits [9:0] and A(P-2, t) is bits [19:10],
+- else M(P-2)[t] set: A(P-2, t) is bits [9:0] and A(P-1, t) is 0,
+- else both are 0 and no read is made.
+
+Stale words are thus never used. A word written in an earlier row, or by a pad two or more pads back, is read only where a map bit of the current row says that the word was written by P-1 or P-2. No word is ever cleared.
+
+Passes
+~~~~~~
+
+A pass of pad P visits time bins in increasing order and at each one builds the column (A(P-2, t), A(P-1, t), A(P, t)). It visits the bins of P's samples as they arrive, and the bins x at which M(P-1) or M(P-2) is set and M(P-1) is set at x-1, x or x+1. Columns that are not visited are zero. A 3 x 3 window slides over the visited columns, and a peak is judged at each set bit of M(P-1) once the column after it is known (visited, or known to be zero because the next visit is further on or the pass has ended). A pass of P thus reports the peaks of pad P-1.
+
+A pad c whose next pad c+1 sends no sample needs a flush, a pass with the right-hand column at zero, which reports the peaks of c. It is started when the next sample has a pad of c+2 or more, or at the row end. A pass of a pad q whose pad q-1 sent nothing reads nothing and judges nothing, so a flush runs beside it on port B and the shared window logic. q's write of time bin t waits until the flush has visited every bin at or before t that it still needs. The next pass that reads (a pass of q+1) waits for the flush to end, so peaks leave in pad order. A flush can also run beside the first pass of the next row.
+
+Line buffer ports
+~~~~~~~~~~~~~~~~~
+
+Port A writes samples and reads in cycles in which it does not write. Port B only reads. A read and a write of one address never fall in the same cycle, because the read of a bin is issued at least one cycle before the write of the same bin, and different bins are never confused. An assertion in cluster_finder checks this.
+
+Cost in core cycles
+~~~~~~~~~~~~~~~~~~~
+
+- A pass costs one cycle for each visited bin. The bins of the current pad's samples cost one cycle each, and edge bins that are known empty from the maps cost nothing.
+- A flush costs nothing when it runs beside a pass that reads nothing, which is the case at every gap between clusters and at the row start. A flush at the end of the stream's last row costs one cycle a bin.
+- A row start costs two cycles and a frame start or frame end one.
+- A cluster of 3 pads by 5 time bins whose pads line up in time therefore costs 15 cycles: 5 for each pad, with its flush beside the next cluster's first pass. An isolated noise sample costs one cycle.
+
+The workload of 16 tracks over 64 rows with clusters of 3 by 5 and 1% noise has about 243 words a row: 240 cluster samples, 2.4 noise samples and a row start. It costs about 245 core cycles a row. The link delivers a word every 10 ns, which is 1.2 core cycles, so a row brings 292 core cycles, and the finder is busy 84% of the time. The 16-word sample FIFO absorbs the row starts, and sample_rate stays above 0.99.
+
+Charge pipeline
+~~~~~~~~~~~~~~~
+
+A judged peak gives the nine values of its window. The charge, the two moments (column p+1 minus column p-1, bin t+1 minus bin t-1) and the saturation flag from the ADC maximum are registered once. Two restoring dividers give the offsets in six steps, one a stage, since the magnitude of each is at most 32. A peak below THRESHOLD is dropped before the dividers.
+
+Gain stage
+----------
+
+The gain stage reads the gain table (GAIN, 512 x 64, address = row x 8 + pad / 8, byte = pad mod 8) and the drift table (DRIFT, 512 x 16, address = time bin) for each cluster. The read data is captured in flops at the SRAM pins. Two pipelined multipliers form Q x gain (22 bits) and then that product x drift (38 bits), and bits [37:19] are limited to 17 bits. Overflow is ORed into the saturation flag. Table writes use the bit mask of GAIN to write one byte. Writes and readbacks of the tables are done only when the stage is empty (see Configuration order), so they never meet a cluster read.
+
+Cluster buffer
+--------------
+
+Two row buffers (CB0 and CB1, 256 x 48) alternate by row. A cluster word holds the corrected charge [16:0], the saturation flag [17], the pad position [28:18] and the time position [42:29], with [47:43] at 0. Each buffer has in flops its count of clusters (0 to 256), a frame-end flag and an abort flag. The writer fills one buffer, hands it to association when the row ends, and then waits for the other to be empty. A 257th and later cluster of a row is dropped and counted. The count of clusters dropped in the frame travels with the frame-end flag.
+
+Association reads a handed buffer from address 0 to count - 1. The row-end flag, and the frame-end and abort flags of the buffer, travel with the last word read. An empty row is a marker that takes one read slot and touches no SRAM.
+
+Track slots
+-----------
+
+Each slot has an active copy (valid, predicted pad and time, steps) and a next-frame copy (named flag, row 0 position, steps). Seeds load the next-frame copy through clock-gated registers. The predicted pad is held in 14 bits and the predicted time in 17 bits, both two's complement in 1/32 units, which covers 63 steps of the largest step from any start.
+
+A seed set is closed by its last-seed word, and seed_ready stays low until the set is activated. Activation copies the next-frame copy to the active copy, clears the named flags, and copies the set of active slots into the frame context's slot mask. It happens at the clock edge at which association reads the first word (or marker) of a frame's first row, and only when a closed set is waiting and the frame's context is free. Otherwise that read waits. This ties each frame to its own seed set, including the first frame after a reset and after an abort, and it never writes the slot mask of a context whose results are still being sent.
+
+Association and state update
+----------------------------
+
+Association takes one cluster every two cycles. The seven-edge pipeline from cluster buffer read to state write is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered at this edge
+   * - 0
+     - cluster buffer address and read enable
+   * - 1
+     - cluster word, in flops at the CB pins
+   * - 2
+     - pad and time differences and window tests for every slot
+   * - 3
+     - distances masked by the free mask, first half of the minimum tree
+   * - 4
+     - winner, free mask updated, state address into ST0 to ST4
+   * - 5
+     - state word (RD) in flops at the ST pins, or the last write data when the previous cluster went to the same context and slot
+   * - 6
+     - insertion result, sum and count (WD)
+   * - 7
+     - WD written to ST0 to ST4
+
+Reads of the state memories fall on even edges and writes on odd ones, so each single-port macro takes one update every two cycles. The free mask closes a two-cycle loop through edge 4 and back into edge 3 of the cluster two cycles behind. RD to WD is a one-cycle loop. Neither needs a multicycle path.
+
+The distance is the sum of the absolute pad and time differences, 11 bits. A slot outside its window, inactive or not free gets the largest distance, and the minimum tree keeps the lower slot on equal distances.
+
+When the last word of a row leaves edge 2, the predictions step. When it reaches edge 4, the free mask is set to all active slots. The first cluster of the next row, two cycles behind, sees both. When the last word of a frame leaves edge 2, activation of the next frame may happen at that same edge as stated under Track slots.
+
+State word
+~~~~~~~~~~
+
+The state word of 320 bits is spread over ST0 to ST4 (ST k holds bits [64k+63:64k]). Its address is {context, slot}. Entry i (0 to 15) is bits [18i+17:18i], a 17-bit charge and its saturation flag above it, in decreasing charge. The sum is bits [312:288] and the count bits [319:313].
+
+A new charge x goes below every entry that is at least x, the entries below it move down one place and entry 15 falls off. The 16 comparisons are made in parallel and give a thermometer code that selects each entry's multiplexer. The sum adds x and the count adds 1.
+
+A valid bit in flops for each of the 64 words is cleared for the slots of a context at its activation. An invalid word reads as an empty word (all entries, sum and count zero) on the slot's first update in a frame and on the result unit's read. The bypass at edge 5 compares context and slot, so a frame never receives the previous frame's word.
+
+Result unit
+-----------
+
+When a frame's last word has been written at edge 7, the result unit walks the context's slot mask in slot order. It reads each word through the ST port in cycles in which association neither reads nor writes, then subtracts the largest q = count / 4 entries from the sum (one entry a cycle) and divides by count - q with a 25-by-7 restoring divider (one bit a cycle). A count of zero skips the division. After the last slot it sends the trailer, marks the context free and counts the saturated kept entries of the reported words. An aborted frame sends only its trailer and frees its context.
+
+Result words pass through one output register. res_ready enables that register directly, so a word leaves once even when res_ready changes every cycle. Readback words and frame sequences are ordered as the interface note states.
+
+Stream parser and configuration order
+-------------------------------------
+
+The parser follows the frame structure of the interface note and sends clusters' samples to the finder, and row and frame markers behind them. Markers travel in order behind the last cluster they close. An abort (a frame error, a frame start inside a frame, or a link reset alone while a frame is open) sends an abort marker. The finder then drops the open row, the cluster buffer hands on an empty buffer with the abort flag, and association ends the frame without results.
+
+A configuration word waits in the parser until the finder, the gain stage, both row buffers and association edges 0 to 4 are empty. It is then executed: register writes in config_regs, table writes and table readbacks through the gain stage's SRAM ports, register readbacks directly. Readback words go to the result unit. This keeps configuration in stream order with no window or table change overtaking a cluster.
+
+Clocks, resets and the sample FIFO
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - core_clk
+     - 8.333 ns (120 MHz) at the slow corner
+     - everything except the FIFO's write side
+   * - link_clk
+     - 10.0 ns (100 MHz)
+     - input registers, FIFO words and write pointer
+
+Modes are func (both clocks at speed, scan_en and scan_mode at 0) and shift (both clocks at 40 ns, scan_en and scan_mode at 1). Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes, with a 5% derate on cells and nets.
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. scan_mode bypasses the synchronizers so that the tester drives reset. Each domain also receives a synchronized copy of the other domain's reset, asserted asynchronously as well.
+
+The FIFO holds 16 words of 32 bits in link-domain flops, with 5-bit Gray write and read pointers passed through two-flop synchronizers. The pointers are never reset by either reset, because a reset of one side alone would make a multi-bit jump that the running side could sample torn. They are cleared by a handshake instead:
+
+#. The core side raises a clear request after its own reset and whenever it sees the link reset. While the request is raised it reads nothing.
+#. The link side, out of reset and seeing the request through its synchronizer, sets its write pointer to 0, stops accepting words and raises an acknowledge.
+#. The core side, seeing the acknowledge, sets its read pointer to 0 and one cycle later drops the request.
+#. The link side, seeing the request dropped, drops the acknowledge and, one cycle later, raises smp_ready.
+#. The core side, seeing the acknowledge dropped, starts reading and searches for a frame start.
+
+A reset of either side during the handshake starts it again, since the core raises the request after either. The pointer that jumps is always cleared by a side that the other is not reading, and each jump is seen by the far side only after the acknowledge or request that follows it has passed the same two-flop depth. After power-up the pointers are unknown until the first handshake, and smp_ready and the read enable are held low by reset flops until then.
+
+Each reset must be low for at least 40 ns. The far side's copy of a reset is taken through a two-flop synchronizer of the slower clock (two periods of 10 ns) and acts one cycle later in its registered control (one more period). Adding one period of margin gives four link_clk periods, which are also 4.8 core_clk periods. Every pipeline in the block is cleared by the asynchronous assertion itself, so no longer drain time is needed. The handshake then takes at most three synchronizer crossings of three cycles each, about 130 ns, within the 20 link_clk cycles that the interface note promises.
+
+Memories and read-path budgets
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Clock to read data, slow corner
+   * - LB
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - 6.56 ns
+   * - GAIN
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6.42 ns
+   * - DRIFT
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - 6.25 ns
+   * - CB0, CB1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 596.48 x 118.78
+     - 5.26 ns
+   * - ST0 to ST4
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 5.15 ns
+
+The ten macros cover 740,207 um2. At the slow corner the cycle leaves 8.333 - 0.25 = 8.08 ns, and a 5% late derate on 6.56 ns makes the worst read 6.89 ns, so LB's read data has 1.19 ns for the wire to its capture flops and their setup. Every read port is therefore captured by flops at its pins with no logic in front of them, except the bypass multiplexer in front of RD, whose 5.41 ns derated read leaves 2.67 ns. A_DLY is tied to 1 and the BIST pins are tied inactive in the wrappers. SRAM input hold is largest at the slow corner (1.05 ns on DIN), so hold is repaired at the slow and fast corners.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the port registers. Every input is driven by sg13g2_buf_4 and every output sees 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay
+     - Internal share
+   * - smp_valid, smp_data
+     - link_clk
+     - 4.0 ns
+     - 10.0 - 4.0 - 0.25 = 5.75 ns to the input flops
+   * - smp_ready
+     - link_clk
+     - 4.5 ns
+     - 5.25 ns from its flop
+   * - seed_valid, seed_data
+     - core_clk
+     - 3.0 ns
+     - 5.08 ns to the input flops
+   * - seed_ready
+     - core_clk
+     - 3.0 ns
+     - 5.08 ns from its flop
+   * - res_valid, res_data
+     - core_clk
+     - 3.3 ns
+     - 4.78 ns from their flops
+   * - res_ready
+     - core_clk
+     - 3.3 ns
+     - 4.78 ns to the output register enable
+   * - scan_en, scan_in, scan_out
+     - both
+     - 25% of the period
+     -
+
+The requirements give seeds an input delay and results an output delay. The same figure applies to the reverse signal of each handshake (seed_ready, res_ready), since it crosses the same boundary. Inputs are captured by flops next to their pins, and smp_ready, seed_ready, res_valid and res_data come straight from flops. res_ready is the one exception, as stated under Result unit. The resets and the FIFO's crossings are bounded by set_max_delay.
+
+Floorplan
+---------
+
+The starting utilization is the standard-cell area at floorplan, counting every flop as its scan flop (sg13g2_sdfrbpq_1, 63.50 um2 against 48.99 um2 for the plain flop), divided by the core area less the macros. At 46% the core area is 740,207 um2 plus the cell area divided by 0.46. The outline is computed from the first synthesis at the final SLOTS value by the floorplan script. The core width is set by the longer macro row with its gaps, the height by the area, and the aspect stays between 4:1 and 5:1.
+
+Macros line both long edges with their pins facing a central logic band, and data flows west to east along it:
+
+- South edge, flipped (MX) so that the pins face north, from the west: LB, GAIN, DRIFT, CB0, CB1.
+- North edge, unflipped (R0) with the pins facing south: no macro over the west 250 um, where the 52 seed, core clock and core reset pins land, then ST0, ST1 and ST2 flush with the edge.
+- An inner state row: ST3 and ST4, flipped, under ST0 and ST1, with a sort channel of about 100 um between the rows. All five state macros face this channel, and the insertion logic sits in it. The channel opens to the band under ST2, where the association output enters. The result unit sits near the east pins.
+- Logic in the band, west to east: FIFO and parser at the sample pins, cluster finder over LB, gain stage over GAIN and DRIFT, cluster buffer control and association over CB0 and CB1 and under the channel opening, result unit at the east end.
+
+If the south row does not fit at the outline that 46% gives, DRIFT moves to the north edge between the seed window and ST0. Metal5 is the only signal layer over the macros and runs west to east. The sort channel's local density stays at or below 65% after repair, so that ECO cells fit.
+
+Power and clock structure
+-------------------------
+
+The power grid uses TopMetal1 straps running north to south across the die, Metal1 rails on the rows, and Metal5 stripes over each SRAM across its Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS). Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip. Static IR drop stays within 3% per rail, fed where the chip's TopMetal2 straps are assumed to land (see the integration notes).
+
+core_clk enters on the north edge in the seed window and is carried east along the band. Its tree meets the kit's fanout limit of 8. Leaf nets in the association region are built to at most 6 sinks, so that at least 16 sink positions on ungated leaves stay free for the second late change. SRAM clock pins are balanced with the flops that capture their read data. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
+
+Every flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 16 chains. No chain mixes the two clocks, none ends on a synchronizer's first stage, and chains hold up to about 500 flops.
+
+Late changes
+------------
+
+The saturation flag travels with every cluster to the insertion stage and is stored with each entry, and the trailer counts saturated kept entries. The first late change replaces a saturated charge by full scale (131,071) ahead of the 16 comparators, the insertion multiplexers and the sum, so every path into WD (from RD, from the charge register and through the bypass) is built with at least 0.5 ns of setup slack at the slow corner. The trailer's unmatched field reads zero, and association already marks a cluster with no candidate at edge 4, so the second late change needs only a counter and a register that holds a frame's count until its trailer leaves.
