@@ -1,0 +1,87 @@
+# CLOCKS
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name link_clk -period $link_period [get_ports link_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# TEST MODE
+# The mode file sets scan_en, 0 in func and 1 in shift. The layout flow
+# leaves it free, so that shift paths get hold repair beside func timing.
+if {$scan_enable ne "free"} {
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
+# scan_mode is static: 0 in func and in the layout flow, 1 in shift.
+set_case_analysis $scan_mode [get_ports scan_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set link_edge [at_mean_arrival link_clk]
+
+# Samples and configuration (link_clk)
+set sample_inputs [get_ports {smp_valid smp_data[*]}]
+set_input_delay {*}$link_edge -max $sample_input_ns $sample_inputs
+set_input_delay {*}$link_edge -min 0.0 $sample_inputs
+set_output_delay {*}$link_edge -max $sample_output_ns [get_ports smp_ready]
+set_output_delay {*}$link_edge -min 0.0 [get_ports smp_ready]
+
+# Seeds (core_clk)
+set seed_inputs [get_ports {seed_valid seed_data[*]}]
+set_input_delay {*}$core_edge -max $seed_ns $seed_inputs
+set_input_delay {*}$core_edge -min 0.0 $seed_inputs
+set_output_delay {*}$core_edge -max $seed_ns [get_ports seed_ready]
+set_output_delay {*}$core_edge -min 0.0 [get_ports seed_ready]
+
+# Results and readback (core_clk)
+set_input_delay {*}$core_edge -max $result_ns [get_ports res_ready]
+set_input_delay {*}$core_edge -min 0.0 [get_ports res_ready]
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$core_edge -max $result_ns $result_outputs
+set_output_delay {*}$core_edge -min 0.0 $result_outputs
+
+# Test ports, a quarter of each clock's period. Chains of both domains
+# start and end at these pins, so each port is timed against both clocks.
+set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_inputs
+set_input_delay {*}$core_edge -min 0.0 $test_inputs
+set_input_delay {*}$link_edge -max [expr {0.25 * $link_period}] -add_delay $test_inputs
+set_input_delay {*}$link_edge -min 0.0 -add_delay $test_inputs
+set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_outputs
+set_output_delay {*}$core_edge -min 0.0 $test_outputs
+set_output_delay {*}$link_edge -max [expr {0.25 * $link_period}] -add_delay $test_outputs
+set_output_delay {*}$link_edge -min 0.0 -add_delay $test_outputs
+
+# RESETS
+# core_rst_n is asserted asynchronously and released through u_core_reset,
+# so it has no clock. Bound its wire to one core_clk period.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports core_rst_n]
+# The release is resynchronized, so no hold relation to any clock exists.
+set_false_path -hold -from [get_ports core_rst_n]
+# link_rst_n is asserted asynchronously and released through u_link_reset.
+# Its bound is the same core_clk period, the tightest allowed for any bound.
+set_max_delay 8.333 -ignore_clock_latency -from [get_ports link_rst_n]
+# The release is resynchronized, so no hold relation to any clock exists.
+set_false_path -hold -from [get_ports link_rst_n]
+
+# CROSSINGS BETWEEN CORE_CLK AND LINK_CLK
+# The FIFO write pointer (Gray), its words and clear acknowledge, and the
+# link side's reset copy enter the core through two-flop synchronizers or
+# are read only after one. Keep each such wire within one core_clk period,
+# so the bits of a Gray pointer land within one capture cycle of each other.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
+# The FIFO read pointer (Gray), the clear request and the core side's reset
+# copy enter the link domain through two-flop synchronizers. Same bound.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+# The clocks are asynchronous, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
