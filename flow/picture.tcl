@@ -1,0 +1,15 @@
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
+    read_lef $sram_dir/RM_IHPSG13_${macro}_c2_bm_bist.lef
+}
+read_def $::env(DEF_FILE)
+
+# Cells, macros, pins and the TopMetal1 straps. The Metal1 rails would hide
+# the cells at this scale.
+set hidden {}
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal2} {
+    lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -width 3000 {*}$hidden $::env(IMAGE_FILE)
