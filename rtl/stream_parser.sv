@@ -307,16 +307,21 @@ module stream_parser (
     end
   end
 
+  // ADC value, pad row and frame number share the low word bits
+  logic [9:0] ev_low;
+
   always_ff @(posedge clk) begin
     if (ev_load) begin
-      ev_kind  <= ev_kind_next;
-      ev_pad   <= word_pad;
-      ev_time  <= word_time;
-      ev_adc   <= word_data[9:0];
-      ev_row   <= word_row;
-      ev_frame <= word_data[4:0];
+      ev_kind <= ev_kind_next;
+      ev_pad  <= word_pad;
+      ev_time <= word_time;
+      ev_low  <= word_data[9:0];
     end
   end
+
+  assign ev_adc   = ev_low;
+  assign ev_row   = ev_low[5:0];
+  assign ev_frame = ev_low[4:0];
 
   // READBACK
   logic register_hit;
