@@ -20,7 +20,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAM supply pins are Metal4 columns. Metal5 stripes across each macro
 # pick them up and reach the TopMetal1 straps above. Metal5 runs west to
 # east, like the signals that cross the macros on it.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo 2.0
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {RM_IHPSG13_.*} -halo 1.0
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
