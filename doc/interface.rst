@@ -133,9 +133,9 @@ The following break a frame. Each one aborts the open frame, adds one to ERRORS,
 
 A frame start inside an open frame aborts the open frame, adds one to ERRORS and opens the new frame. A sample whose pad and time bin are not above those of the previous sample of the same row is dropped and adds one to ERRORS, and the frame goes on.
 
-Outside a frame (after reset, after an abort and after a frame end) samples, row starts and frame ends are discarded without an error count. Configuration words (tags 4 to 7) are executed inside and outside frames.
+Outside a frame (after reset, after an abort and after a frame end) samples, row starts and frame ends are discarded without an error count.
 
-Configuration words take effect in stream order. A configuration word acts after every cluster found in the samples before it has passed the window tests of association, and before any sample after it is used. A window, threshold or table write therefore affects exactly the samples that follow it in the stream. The stream stalls (smp_ready low) while earlier clusters drain, so configuration words inside a frame cost throughput.
+Register, gain and drift writes (tags 4 to 6) are accepted only outside a frame. Inside a frame such a write is discarded and adds one to ERRORS, and the frame goes on. A write outside a frame waits until every cluster of the frames before it has passed the window tests of association, so a window, threshold or table write affects exactly the frames that follow it in the stream. The stream stalls (smp_ready low) while those clusters drain. Readback requests (tag 7) are executed inside and outside frames without waiting for clusters, because nothing that they read changes inside a frame except ERRORS and the PERF counters, which are read as they stand.
 
 Gain and drift tables
 ---------------------
@@ -288,9 +288,9 @@ No port accepts a transfer while the logic behind it is in reset: smp_ready is l
 Requests that meet
 ------------------
 
-- A table write and cluster reads of the gain or drift table never meet, because a configuration word waits until the clusters before it have passed association and is done before later samples are used.
+- A table write and cluster reads of the gain or drift table never meet, because a write is executed only outside a frame, once the clusters before it have passed association. A table readback inside a frame uses the table in a cycle that no cluster needs, and clusters go first.
 - A readback and a frame's results meet on the result port as stated under Results.
 - The two line-buffer ports never access one address in the same cycle, by construction.
 - Association and the result unit share the state memory port. Association always wins, and the result unit reads in cycles that association leaves free.
 - A seed and the activation of a set never meet, because seed_ready is low while a closed set waits for activation.
-- Two seeds for one slot in one set, and two configuration words for one address, act in stream order, so the later one wins.
+- Two seeds for one slot in one set, and two writes to one address, act in stream order, so the later one wins.

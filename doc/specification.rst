@@ -130,7 +130,7 @@ Stream parser and configuration order
 
 The parser follows the frame structure of the interface note and sends clusters' samples to the finder, and row and frame markers behind them. Markers travel in order behind the last cluster they close. An abort (a frame error, a frame start inside a frame, or a link reset alone while a frame is open) sends an abort marker. The finder then drops the open row, the cluster buffer hands on an empty buffer with the abort flag, and association ends the frame without results.
 
-A configuration word waits in the parser until the finder, the gain stage, both row buffers and association edges 0 to 4 are empty. It is then executed: register writes in config_regs, table writes and table readbacks through the gain stage's SRAM ports, register readbacks directly. Readback words go to the result unit. This keeps configuration in stream order with no window or table change overtaking a cluster.
+A register or table write inside a frame is refused and counted, because it would have to wait for clusters of its own frame that only later words complete. Outside a frame a write waits in the parser until the finder, the gain stage, the row buffers handed to association and association edges 0 to 4 are empty, and is then executed: register writes in config_regs and table writes through the gain stage's SRAM ports. No window or table change can therefore overtake a cluster. A readback waits only for the previous readback. A table readback uses the gain stage's port in a cycle in which the stage holds no cluster. Readback words go to the result unit.
 
 Clocks, resets and the sample FIFO
 ----------------------------------
@@ -162,7 +162,7 @@ The FIFO holds 16 words of 32 bits in link-domain flops, with 5-bit Gray write a
 
 A reset of either side during the handshake starts it again, since the core raises the request after either. The pointer that jumps is always cleared by a side that the other is not reading, and each jump is seen by the far side only after the acknowledge or request that follows it has passed the same two-flop depth. After power-up the pointers are unknown until the first handshake, and smp_ready and the read enable are held low by reset flops until then.
 
-Each reset must be low for at least 40 ns. The far side's copy of a reset is taken through a two-flop synchronizer of the slower clock (two periods of 10 ns) and acts one cycle later in its registered control (one more period). Adding one period of margin gives four link_clk periods, which are also 4.8 core_clk periods. Every pipeline in the block is cleared by the asynchronous assertion itself, so no longer drain time is needed. The handshake then takes at most three synchronizer crossings of three cycles each, about 130 ns, within the 20 link_clk cycles that the interface note promises.
+Each reset must be low for at least 40 ns. The far side's copy of a reset is taken through a two-flop synchronizer of the slower clock (two periods of 10 ns) and acts one cycle later in its registered control (one more period). Adding one period of margin gives four link_clk periods, which are also 4.8 core_clk periods. Every pipeline in the block is cleared by the asynchronous assertion itself, so no longer drain time is needed. The core takes its view of the link reset through one more two-flop synchronizer, since it falls asynchronously. The handshake then takes four synchronizer crossings of two to three cycles each, and smp_ready was seen to rise at most 163 ns after the later release in the FIFO's unit tests, within the 20 link_clk cycles (200 ns) that the interface note promises.
 
 Memories and read-path budgets
 ------------------------------
@@ -195,7 +195,7 @@ Memories and read-path budgets
      - 784.48 x 64.36
      - 5.15 ns
 
-The ten macros cover 740,207 um2. At the slow corner the cycle leaves 8.333 - 0.25 = 8.08 ns, and a 5% late derate on 6.56 ns makes the worst read 6.89 ns, so LB's read data has 1.19 ns for the wire to its capture flops and their setup. Every read port is therefore captured by flops at its pins with no logic in front of them, except the bypass multiplexer in front of RD, whose 5.41 ns derated read leaves 2.67 ns. A_DLY is tied to 1 and the BIST pins are tied inactive in the wrappers. SRAM input hold is largest at the slow corner (1.05 ns on DIN), so hold is repaired at the slow and fast corners.
+The ten macros cover 740,207 um2. At the slow corner the cycle leaves 8.333 - 0.25 = 8.08 ns, and a 5% late derate on 6.56 ns makes the worst read 6.89 ns, so LB's read data has 1.19 ns for the wire to its capture flops and their setup. Every read port is therefore captured by flops at its pins with no logic in front of them, except the bypass multiplexer in front of RD, whose 5.41 ns derated read leaves 2.67 ns, and the 2:1 multiplexer that selects CB0 or CB1 in front of the cluster word flops, which leaves 2.56 ns. A_DLY is tied to 1 and the BIST pins are tied inactive in the wrappers. SRAM input hold is largest at the slow corner (1.05 ns on DIN), so hold is repaired at the slow and fast corners.
 
 Port budgets
 ------------

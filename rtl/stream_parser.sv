@@ -97,6 +97,7 @@ module stream_parser (
   // DECISION
   logic        ev_free;
   logic        config_free;
+  logic        readback_free;
   logic        ev_load;
   logic [2:0]  ev_kind_next;
   logic        close_frame;
@@ -107,7 +108,8 @@ module stream_parser (
   logic        rb_load_table;
 
   assign ev_free     = ~ev_valid | ev_ready;
-  assign config_free = pipe_empty & ~ev_valid & ~rb_valid & ~table_reading;
+  assign config_free   = pipe_empty & ~ev_valid & ~rb_valid & ~table_reading;
+  assign readback_free = ~rb_valid & ~table_reading;
 
   always_comb begin
     word_ready       = 1'b0;
@@ -203,8 +205,12 @@ module stream_parser (
           end
         end
 
+        // Writes inside a frame would overtake its clusters, so they are refused
         TAG_REG_WRITE: begin
-          if (config_free) begin
+          if (in_frame) begin
+            word_ready = 1'b1;
+            error      = 1'b1;
+          end else if (config_free) begin
             word_ready = 1'b1;
             wr_valid   = 1'b1;
           end
@@ -212,14 +218,17 @@ module stream_parser (
 
         TAG_GAIN_WRITE,
         TAG_DRIFT_WRITE: begin
-          if (config_free) begin
+          if (in_frame) begin
+            word_ready = 1'b1;
+            error      = 1'b1;
+          end else if (config_free) begin
             tab_valid  = 1'b1;
             word_ready = tab_ready;
           end
         end
 
         TAG_READBACK: begin
-          if (config_free) begin
+          if (readback_free) begin
             if (rb_target == TARGET_GAIN || rb_target == TARGET_DRIFT) begin
               tab_valid     = 1'b1;
               word_ready    = tab_ready;

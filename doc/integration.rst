@@ -1,0 +1,67 @@
+Integration notes
+=================
+
+Medlar-DEDX is delivered as a hard block for the channel between the seeding block (north) and the raw-data buffer (south). These notes give what the chip needs to place, power, clock and time it. The port behaviour is in the interface note, and the block's internals in the specification.
+
+Views
+-----
+
+``make handoff`` builds the views from a clean checkout into build/handoff/:
+
+- GDS of the block (kit cells and SRAMs merged),
+- LEF abstract with pins and obstructions on Metal1 to Metal5 and the TopMetal1 supply straps,
+- Liberty timing views at the slow, typical and fast corners, each written in its own session,
+- the final netlist (Verilog) and the synthesized netlist,
+- SPEF at the slow and fast corners,
+- the SDC of each mode (func and shift).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - smp_valid, smp_data, smp_ready, link_clk, link_rst_n, scan_en, scan_mode, scan_in, scan_out
+   * - North, west 250 um
+     - seed_valid, seed_data, seed_ready, core_clk, core_rst_n (52 pins)
+   * - East
+     - res_valid, res_data, res_ready
+
+Signal pins are on Metal2 to Metal5. Every input has a buffer behind it and every output comes from a buffer, so the chip sees one cell load and one cell drive at each pin.
+
+Timing
+------
+
+The block's constraints assume an sg13g2_buf_4 driving each input and a 20 fF load on each output. Port budgets count from the mean clock arrival at the block's port registers. The external share of each budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External share
+   * - smp_valid, smp_data
+     - link_clk
+     - 4.0 ns
+   * - smp_ready
+     - link_clk
+     - 4.5 ns
+   * - seed_valid, seed_data, seed_ready
+     - core_clk
+     - 3.0 ns
+   * - res_valid, res_data, res_ready
+     - core_clk
+     - 3.3 ns
+   * - scan ports
+     - both
+     - 25% of the period
+
+core_clk (120 MHz) and link_clk (100 MHz) are asynchronous. The resets are asynchronous, active low and must be held for at least 40 ns. In scan shift both clocks run at 25 MHz, with scan_en and scan_mode at 1. The chip must keep scan_mode at 0 in functional mode.
+
+Power
+-----
+
+The block's supply pins are TopMetal1 straps, VDD and VSS, running north to south across the whole die. The chip connects them from its TopMetal2 grid, and nothing of the block is on TopMetal2. We assume the chip's TopMetal2 straps run west to east, one VDD and one VSS in every 150 um of height, so that each block strap is fed where it crosses a chip strap of its net. The static IR drop limit of 3% per rail is the block's own share. The chip's drop down to those points comes on top and is the chip's to budget.
