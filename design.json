@@ -1,12 +1,34 @@
 {
   "top": "medlar_dedx",
-  "files": [],
+  "files": [
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ram_2p_512x32.sv",
+    "rtl/ram_1p_512x64.sv",
+    "rtl/ram_1p_512x16.sv",
+    "rtl/ram_1p_256x48.sv",
+    "rtl/ram_1p_64x64.sv",
+    "rtl/first_set.sv",
+    "rtl/sample_fifo.sv",
+    "rtl/stream_parser.sv",
+    "rtl/config_regs.sv",
+    "rtl/cluster_finder.sv",
+    "rtl/gain_stage.sv",
+    "rtl/cluster_buffer.sv",
+    "rtl/track_slots.sv",
+    "rtl/association.sv",
+    "rtl/state_update.sv",
+    "rtl/result_unit.sv",
+    "rtl/medlar_dedx.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
     {"port": "link_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "link_rst_n", "active": "low", "sync": false}],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": null,
