@@ -16,6 +16,7 @@ report_worst_slack -max -digits 3 > $report
 report_wns -digits 3 >> $report
 report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >> $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
