@@ -82,7 +82,7 @@ link_design
 read_sdc -read_dir /opt/signoff flow/constraints/func.sdc
 
 # An always-enabled gate would otherwise be folded into its clock.
-set_dont_touch [get_cells -hierarchical *.u_gate]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # SYNTHESIS
 synthesize
