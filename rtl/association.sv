@@ -95,24 +95,26 @@ module association #(
     for (int slot = 0; slot < SLOTS; slot++) begin
       logic [14:0] pad_up;
       logic [14:0] pad_down;
-      logic [14:0] pad_distance;
       logic [17:0] time_up;
       logic [17:0] time_down;
-      logic [17:0] time_distance;
+      logic        pad_inside;
+      logic        time_inside;
 
-      // Both differences in parallel, the non-negative one is the magnitude
-      pad_up        = {4'b0000, pad_position} - {pad_pred[slot][13], pad_pred[slot]};
-      pad_down      = {pad_pred[slot][13], pad_pred[slot]} - {4'b0000, pad_position};
-      pad_distance  = pad_up[14] ? pad_down : pad_up;
-      time_up       = {4'b0000, time_position} - {time_pred[slot][16], time_pred[slot]};
-      time_down     = {time_pred[slot][16], time_pred[slot]} - {4'b0000, time_position};
-      time_distance = time_up[17] ? time_down : time_up;
+      // Both differences in parallel. The window test takes each one against
+      // the window, which keeps the sign select out of the compare path.
+      pad_up      = {4'b0000, pad_position} - {pad_pred[slot][13], pad_pred[slot]};
+      pad_down    = {pad_pred[slot][13], pad_pred[slot]} - {4'b0000, pad_position};
+      time_up     = {4'b0000, time_position} - {time_pred[slot][16], time_pred[slot]};
+      time_down   = {time_pred[slot][16], time_pred[slot]} - {4'b0000, time_position};
 
-      window_hit[slot]  = slot_active[slot]
-                        & (pad_distance <= {7'b0, pad_window})
-                        & (time_distance <= {8'b0, time_window});
-      pad_offset[slot]  = pad_distance[7:0];
-      time_offset[slot] = time_distance[9:0];
+      pad_inside  = (pad_up[14] | (pad_up[13:8] == '0 && pad_up[7:0] <= pad_window))
+                  & (pad_down[14] | (pad_down[13:8] == '0 && pad_down[7:0] <= pad_window));
+      time_inside = (time_up[17] | (time_up[16:10] == '0 && time_up[9:0] <= time_window))
+                  & (time_down[17] | (time_down[16:10] == '0 && time_down[9:0] <= time_window));
+
+      window_hit[slot]  = slot_active[slot] & pad_inside & time_inside;
+      pad_offset[slot]  = pad_up[14] ? pad_down[7:0] : pad_up[7:0];
+      time_offset[slot] = time_up[17] ? time_down[9:0] : time_up[9:0];
     end
   end
 
@@ -165,8 +167,9 @@ module association #(
     early_slot     = '0;
     for (int slot = 0; slot < LEAVES; slot++) begin
       early_slot[0][slot] = 5'(slot);
-      if (slot < SLOTS && s2_hit[slot] && free_mask[slot]) begin
-        early_distance[0][slot] = {3'b000, s2_pad_offset[slot]} + {1'b0, s2_time_offset[slot]};
+      if (slot < SLOTS) begin
+        early_distance[0][slot] = ({3'b000, s2_pad_offset[slot]} + {1'b0, s2_time_offset[slot]})
+                                | {11{~(s2_hit[slot] & free_mask[slot])}};
       end
     end
 
