@@ -8,7 +8,7 @@ module association #(
   // Edge 1 inputs from the cluster buffer
   input  logic                         w_valid,
   input  logic                         w_cluster,
-  input  logic [42:0]                  w_word,     // bits 47:43 of a cluster word are zero
+  input  logic [42:0]                  w_word,      // bits 47:43 of a cluster word are zero
   input  logic                         w_row_last,
   input  logic [4:0]                   w_frame,
   input  logic                         w_frame_last,

@@ -12,7 +12,7 @@ module track_slots #(
 
   input  logic                         activate,         // from the cluster buffer read sequencer
   output logic                         activate_ok,
-  output logic                         next_context, // context that the next activation takes
+  output logic                         next_context,     // context that the next activation takes
   input  logic                         step,             // row's last word leaves edge 2
 
   output logic [SLOTS-1:0]             slot_active,
