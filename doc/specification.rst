@@ -35,22 +35,23 @@ Passes
 
 A pass of pad P visits time bins in increasing order and at each one builds the column (A(P-2, t), A(P-1, t), A(P, t)). It visits the bins of P's samples as they arrive, and the bins x at which M(P-1) or M(P-2) is set and M(P-1) is set at x-1, x or x+1. Columns that are not visited are zero. A 3 x 3 window slides over the visited columns, and a peak is judged at each set bit of M(P-1) once the column after it is known (visited, or known to be zero because the next visit is further on or the pass has ended). A pass of P thus reports the peaks of pad P-1.
 
-A pad c whose next pad c+1 sends no sample needs a flush, a pass with the right-hand column at zero, which reports the peaks of c. It is started when the next sample has a pad of c+2 or more, or at the row end. A pass of a pad q whose pad q-1 sent nothing reads nothing and judges nothing, so a flush runs beside it on port B and the shared window logic. q's write of time bin t waits until the flush has visited every bin at or before t that it still needs. The next pass that reads (a pass of q+1) waits for the flush to end, so peaks leave in pad order. A flush can also run beside the first pass of the next row.
+A pad c whose next pad c+1 sends no sample needs a flush, a pass with the right-hand column at zero, which reports the peaks of c. It is started when the next sample has a pad of c+2 or more, or at the row end. A pass of a pad q whose pad q-1 sent nothing reads nothing and judges nothing, so a flush runs beside it on port B and the shared window logic. q's write of time bin t waits only while the flush still has to read bin t itself. The next pass that reads (a pass of q+1) waits for the flush to end, so peaks leave in pad order. A flush can also run beside the first pass of the next row.
 
 Line buffer ports
 ~~~~~~~~~~~~~~~~~
 
-Port A writes samples and reads in cycles in which it does not write. Port B only reads. A read and a write of one address never fall in the same cycle, because the read of a bin is issued at least one cycle before the write of the same bin, and different bins are never confused. An assertion in cluster_finder checks this.
+Port A only writes samples and port B only reads. A read and a write of one address never fall in the same cycle, because the read of a bin is issued at least one cycle before the write of the same bin, and different bins are never confused. An assertion in cluster_finder checks this.
 
 Cost in core cycles
 ~~~~~~~~~~~~~~~~~~~
 
 - A pass costs one cycle for each visited bin. The bins of the current pad's samples cost one cycle each, and edge bins that are known empty from the maps cost nothing.
 - A flush costs nothing when it runs beside a pass that reads nothing, which is the case at every gap between clusters and at the row start. A flush at the end of the stream's last row costs one cycle a bin.
-- A row start costs two cycles and a frame start or frame end one.
-- A cluster of 3 pads by 5 time bins whose pads line up in time therefore costs 15 cycles: 5 for each pad, with its flush beside the next cluster's first pass. An isolated noise sample costs one cycle.
+- A row start costs one or two cycles and a frame start or frame end one.
+- A cluster of 3 pads by 5 time bins whose pads line up in time therefore costs 15 cycles: 5 for each pad, with its flush beside the next cluster's first pass.
+- An isolated noise sample costs its own cycle and more where it breaks the overlap. A noise pad between two clusters ends before the earlier cluster's flush, and a noise sample on a pad next to a cluster turns that pad's pass into one that reads. In the workload a noise sample costs about 3 cycles, and 5 where both neighbour pads are empty.
 
-The workload of 16 tracks over 64 rows with clusters of 3 by 5 and 1% noise has about 243 words a row: 240 cluster samples, 2.4 noise samples and a row start. It costs about 245 core cycles a row. The link delivers a word every 10 ns, which is 1.2 core cycles, so a row brings 292 core cycles, and the finder is busy 84% of the time. The 16-word sample FIFO absorbs the row starts, and sample_rate stays above 0.99.
+The workload of 16 tracks over 64 rows with clusters of 3 by 5 and 1% noise has about 243 words a row: 240 cluster samples, 2.4 noise samples and a row start. The finder's unit bench measured 249 core cycles a row for it (15.0 a cluster, about 3.1 an extra noise sample). The link delivers a word every 10 ns, which is 1.2 core cycles, so a row brings 292 core cycles, and the finder is busy 85% of the time. The 16-word sample FIFO absorbs the row starts, and sample_rate stays above 0.99.
 
 Charge pipeline
 ~~~~~~~~~~~~~~~
