@@ -20,5 +20,4 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >>
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
-report_clock_skew >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
