@@ -79,10 +79,10 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 
 # PLACEMENT
 # Global placement without pins, pins, timing-driven global placement,
-# repair of slew and load, detailed placement, then the placed timing.
-PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/report_timing.tcl
+# repair of slew and load, and detailed placement.
+PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl
 
-place: $(BUILD)/place/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 
 $(BUILD)/stamps/place: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(PLACE_INPUTS),$(LAYOUT_VERSION))
@@ -90,9 +90,15 @@ $(BUILD)/stamps/place: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 	$(ORFS) do-place
 	$(call export_def,place,3_place)
-	ODB_FILE=$(BUILD)/place/$(DESIGN).odb REPORT_FILE=$(BUILD)/place/timing.txt \
+
+# Slow-corner func timing of the placed layout, wires estimated
+$(BUILD)/stamps/place_timing: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/place flow/report_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+
+$(BUILD)/place/timing.txt: $(BUILD)/stamps/place_timing
+	ODB_FILE=$(BUILD)/place/$(DESIGN).odb REPORT_FILE=$@ \
 	    $(call layout_script,flow/report_timing.tcl) > $(BUILD)/place/report_timing.log
-	@grep -E "^(wns|tns)" $(BUILD)/place/timing.txt
+	@grep -E "^(wns|tns)" $@
 
 # PICTURE
 picture: $(BUILD)/place/$(DESIGN).png
