@@ -82,7 +82,7 @@ Every data interface is valid/ready. A word is transferred at a rising clock edg
      - test
      - scan chains (scan_out is 0 in the RTL, chains are stitched in layout)
 
-The block size is set by the parameter SLOTS, the number of track slots (16, legal range 12 to 24). Register 6 reads it back.
+The block size is set by the parameter SLOTS, the number of track slots (legal range 12 to 24). It is 12 in this design, the value whose cell count comes nearest the planned size. Register 6 reads it back.
 
 Sample stream
 -------------

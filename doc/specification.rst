@@ -241,6 +241,37 @@ Port budgets count from the mean clock arrival at the port registers. Every inpu
 
 The requirements give seeds an input delay and results an output delay. The same figure applies to the reverse signal of each handshake (seed_ready, res_ready), since it crosses the same boundary. Inputs are captured by flops next to their pins, and smp_ready, seed_ready, res_valid and res_data come straight from flops. res_ready is the one exception, as stated under Result unit. The resets and the FIFO's crossings are bounded by set_max_delay.
 
+Size and SLOTS
+--------------
+
+SLOTS sets the number of track slots, and with it the size of track_slots, association, state_update and result_unit. It was chosen after the first synthesis of the whole RTL (synthesis with registers kept, slow corner, tie and port buffers counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SLOTS
+     - Cells
+     - Cells without buffers
+     - Flops
+     - Cell area with scan flops (um2)
+   * - 12
+     - 40,265
+     - 38,537
+     - 7,083
+     - 746,653
+   * - 16
+     - 43,230
+     - 41,232
+     - 7,547
+     - 802,519
+   * - 20
+     - 46,624
+     - 44,406
+     - 8,075
+     - 860,648
+
+Each slot costs about 740 cells. SLOTS = 12 comes nearest the planned 32,000 cells and is the value of the design. The design is still about 26% over the estimate. Most of the difference is in the cluster finder (about 18,000 cells, of which 1,536 flops are the occupancy maps and about 1,000 the divider pipeline and output queue), which the plan's estimate did not size. Nothing was removed to reach the estimate and nothing added.
+
 Floorplan
 ---------
 

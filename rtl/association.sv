@@ -1,6 +1,6 @@
 // Nearest free track slot for each cluster, one cluster every two cycles.
 module association #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

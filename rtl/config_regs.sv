@@ -1,6 +1,6 @@
 // Configuration and status registers written and read through the sample stream.
 module config_regs #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

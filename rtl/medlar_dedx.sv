@@ -1,6 +1,6 @@
 // Medlar-DEDX top level, the dE/dx unit of a TPC readout concentrator.
 module medlar_dedx #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,6 +1,6 @@
 // Truncated means, frame trailers and readback words on the result port.
 module result_unit #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

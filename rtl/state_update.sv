@@ -1,6 +1,6 @@
 // Per-slot state words holding the 16 largest charges with their sum and count.
 module state_update #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic          clk,
   input  logic          rst_n,

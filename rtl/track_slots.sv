@@ -1,6 +1,6 @@
 // Track slot predictors with their next-frame seed sets and frame contexts.
 module track_slots #(
-  parameter int SLOTS = 16
+  parameter int SLOTS = 12
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
