@@ -124,7 +124,7 @@ def overlap(a, b):
 
 
 # CHECKS
-def check_outline(design, lef, utilization):
+def check_outline(design, lef, utilization, core_area):
     die = design["die"]
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -132,11 +132,10 @@ def check_outline(design, lef, utilization):
     notes.append("die %.1f x %.1f um, aspect %.2f" % (width, height, aspect))
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         fail("die aspect %.2f outside %.1f to %.1f" % (aspect, ASPECT[0], ASPECT[1]))
-    if not design["rows"]:
-        fail("no ROW statements, core area unknown")
+    if core_area is None:
+        fail("core area unknown (no CORE_AREA in the outline settings)")
         return None
-    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]))
+    core = tuple(core_area)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = 0.0
     cell_area = 0.0
@@ -157,7 +156,7 @@ def check_outline(design, lef, utilization):
     return core
 
 
-def check_macros(design, lef, core):
+def check_macros(design, lef, core, die):
     placed = {}
     for name, component in design["components"].items():
         view = lef.get(component["master"])
@@ -212,7 +211,7 @@ def check_macros(design, lef, core):
         gap = boxes[upper][1] - boxes[lower][3]
         if not CHANNEL_UM[0] <= gap <= CHANNEL_UM[1]:
             fail("sort channel between %s and %s is %.1f um, outside %.0f to %.0f" % (upper, lower, gap, CHANNEL_UM[0], CHANNEL_UM[1]))
-    window = (core[0], (core[1] + core[3]) / 2.0, core[0] + SEED_WINDOW_UM, core[3])
+    window = (die[0], (core[1] + core[3]) / 2.0, die[0] + SEED_WINDOW_UM, core[3])
     for label, box in boxes.items():
         if overlap(box, window):
             fail("%s lies in the seed window keep-out (west %.0f um of the north edge)" % (label, SEED_WINDOW_UM))
@@ -363,15 +362,22 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--utilization", type=float, nargs=2, metavar=("PERCENT", "TOLERANCE"))
     parser.add_argument("--chains", type=int, help="trace this many scan chains")
+    parser.add_argument("--outline", required=True, help="the flow's outline settings, with CORE_AREA")
+    parser.add_argument("--skip-pins", action="store_true", help="pins are placed in a later stage")
     args = parser.parse_args()
     try:
         lef = read_lef(args.lef)
         design = read_def(args.def_file)
         config = read_make_variables(args.config)
-        core = check_outline(design, lef, args.utilization)
+        outline = read_make_variables(args.outline)
+        core_area = [float(v) for v in outline["CORE_AREA"].split()] if "CORE_AREA" in outline else None
+        core = check_outline(design, lef, args.utilization, core_area)
         if core:
-            check_macros(design, lef, core)
-        check_pins(design)
+            check_macros(design, lef, core, design["die"])
+        if args.skip_pins:
+            notes.append("pins not checked, they are placed in a later stage")
+        else:
+            check_pins(design)
         check_layers(design, config)
         check_scan(design, lef, args.chains)
     except Exception as error:
