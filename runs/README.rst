@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner (slow_1p08V_125C, 5% derate, 0.25 ns setup uncertainty) in the func mode. Before the clock tree the clocks are ideal and the wires estimated from placement, so hold figures are not yet meaningful there. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 00
+     - 191e122
+     - synthesis, SLOTS 12, 16, 20
+     - 0.21 (estimate, SLOTS 16)
+     - 
+     - 
+     - 
+     - 
+     - 643,875 / 692,998 / 743,467
+     - 00_slots.rst
+   * - 01
+     - eb0a108
+     - detailed placement, SLOTS 16
+     - -0.209
+     - -0.446
+     - -0.605 (ideal clocks)
+     - 0.098 (placement)
+     - 
+     - 856,355
+     - 01_first_placement.rst
