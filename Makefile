@@ -119,3 +119,4 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+include flow/checks.mk

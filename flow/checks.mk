@@ -1,0 +1,69 @@
+# INPUTS
+# Each check reads the files of CHECK_BUILD (build/flow or build/backend)
+# as they stand and builds no stage, so a check with nothing to read fails.
+CHECK_BUILD ?= $(BUILD)
+CHECK_THREADS ?= 4
+CHECKS = build/checks
+
+include tools/checks.mk
+
+.PHONY: checks scan-sim checks-selftest
+checks: scan-sim
+checks scan-sim checks-selftest: THREADS = $(CHECK_THREADS)
+
+# latest_db STAGES: the database of the latest of these stages that exists
+latest_db = $(firstword $(wildcard $(foreach stage,$(1),$(CHECK_BUILD)/$(stage)/$(DESIGN).odb)))
+
+# need_db NAME,DATABASE
+need_db = @test -f "$(2)" || { echo "$(1): no layout database of the right stage in $(CHECK_BUILD)"; exit 1; }
+
+KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS = +define+FUNCTIONAL -v $(KIT_CELLS)/sg13g2_udp.v -v $(KIT_CELLS)/sg13g2_stdcell.v \
+    -y $(KIT_SRAM) +libext+.v -v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    -v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# SCAN SHIFT
+# Chains traced in the stitched netlist, then a pattern shifted through all
+# sixteen in shift mode.
+SCAN_DB ?= $(call latest_db,final route grt cts place)
+SCAN_DIR ?= $(CHECKS)/scan
+
+scan-sim:
+	$(call need_db,scan-sim,$(SCAN_DB))
+	@mkdir -p $(SCAN_DIR)
+	ODB_FILE=$(SCAN_DB) VERILOG_FILE=$(SCAN_DIR)/$(DESIGN).v \
+	    $(call layout_script,scripts/write_netlist.tcl) > $(SCAN_DIR)/write_netlist.log 2>&1
+	$(PYTHON) scripts/scan_chains.py $(SCAN_DIR)/$(DESIGN).v --header $(SCAN_DIR)/scan_chains.svh
+	echo +incdir+$(SCAN_DIR) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/$(DESIGN).v $(KIT_MODELS) > $(SCAN_DIR)/files.f
+	$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f) > $(SCAN_DIR)/scan_sim.log 2>&1 \
+	    || { grep -v "^scan chain" $(SCAN_DIR)/scan_sim.log | tail -20; exit 1; }
+	@grep "^scan chain" $(SCAN_DIR)/scan_sim.log
+	@grep -q "^SCAN SHIFT DONE" $(SCAN_DIR)/scan_sim.log
+
+# SELF-TEST
+# Each check runs once more on a broken copy of its input and must fail.
+CHECKS_SELFTEST = $(CHECKS)/selftest
+
+# must_fail NAME,MAKE ARGUMENTS
+define must_fail
+	@if $(MAKE) --no-print-directory $(2) > $(CHECKS_SELFTEST)/$(1).log 2>&1; then \
+	    echo "selftest $(1): passed a broken input"; exit 1; fi
+	@echo "selftest $(1): fails on a broken input, as it should"
+	@grep -hE "FAIL |ERROR|%|: worst|free sink" $(CHECKS_SELFTEST)/$(1).log | head -2
+endef
+
+# break_db BREAK,DATABASE
+break_db = BREAK=$(1) ODB_FILE=$(2) BROKEN_FILE=$(CHECKS_SELFTEST)/$(1).odb \
+    $(call layout_script,scripts/break_layout.tcl) > $(CHECKS_SELFTEST)/break_$(1).log 2>&1
+
+SELFTESTS = $(addprefix selftest-,scan-sim)
+.PHONY: $(SELFTESTS)
+checks-selftest: $(SELFTESTS)
+$(SELFTESTS): THREADS = $(CHECK_THREADS)
+
+selftest-scan-sim:
+	$(call need_db,$@,$(SCAN_DB))
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call break_db,scan,$(SCAN_DB))
+	$(call must_fail,scan-sim,scan-sim SCAN_DB=$(CHECKS_SELFTEST)/scan.odb SCAN_DIR=$(CHECKS_SELFTEST)/scan)
