@@ -7,9 +7,9 @@ CHECKS = build/checks
 
 include tools/checks.mk
 
-.PHONY: checks scan-sim checks-selftest
-checks: scan-sim
-checks scan-sim checks-selftest: THREADS = $(CHECK_THREADS)
+.PHONY: checks scan-sim xprop-sim checks-selftest
+checks: scan-sim xprop-sim
+checks scan-sim xprop-sim checks-selftest: THREADS = $(CHECK_THREADS)
 
 # latest_db STAGES: the database of the latest of these stages that exists
 latest_db = $(firstword $(wildcard $(foreach stage,$(1),$(CHECK_BUILD)/$(stage)/$(DESIGN).odb)))
@@ -41,6 +41,24 @@ scan-sim:
 	@grep "^scan chain" $(SCAN_DIR)/scan_sim.log
 	@grep -q "^SCAN SHIFT DONE" $(SCAN_DIR)/scan_sim.log
 
+# FOUR-STATE SIMULATION
+# The RTL and the synthesized netlist from X, through both resets, idle
+# cycles and a few transfers.
+XPROP_NETLIST ?= $(CHECK_BUILD)/synth/$(DESIGN).v
+XPROP_DIR ?= $(CHECKS)/xprop
+
+xprop-sim:
+	@test -f $(XPROP_NETLIST) || { echo "xprop-sim: no netlist $(XPROP_NETLIST)"; exit 1; }
+	@mkdir -p $(XPROP_DIR)
+	echo tests/xprop/xprop_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(XPROP_DIR)/rtl.f
+	echo tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_MODELS) > $(XPROP_DIR)/netlist.f
+	$(call simulate_rtl,xprop_tb,$(XPROP_DIR)/rtl.f) > $(XPROP_DIR)/rtl.log 2>&1 \
+	    || { tail -20 $(XPROP_DIR)/rtl.log; exit 1; }
+	$(call simulate_netlist,xprop_tb,$(XPROP_DIR)/netlist.f) > $(XPROP_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(XPROP_DIR)/netlist.log; exit 1; }
+	@grep -H "^xprop" $(XPROP_DIR)/rtl.log $(XPROP_DIR)/netlist.log
+	@grep -q "^XPROP DONE" $(XPROP_DIR)/rtl.log && grep -q "^XPROP DONE" $(XPROP_DIR)/netlist.log
+
 # SELF-TEST
 # Each check runs once more on a broken copy of its input and must fail.
 CHECKS_SELFTEST = $(CHECKS)/selftest
@@ -57,7 +75,7 @@ endef
 break_db = BREAK=$(1) ODB_FILE=$(2) BROKEN_FILE=$(CHECKS_SELFTEST)/$(1).odb \
     $(call layout_script,scripts/break_layout.tcl) > $(CHECKS_SELFTEST)/break_$(1).log 2>&1
 
-SELFTESTS = $(addprefix selftest-,scan-sim)
+SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim)
 .PHONY: $(SELFTESTS)
 checks-selftest: $(SELFTESTS)
 $(SELFTESTS): THREADS = $(CHECK_THREADS)
@@ -67,3 +85,8 @@ selftest-scan-sim:
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(call break_db,scan,$(SCAN_DB))
 	$(call must_fail,scan-sim,scan-sim SCAN_DB=$(CHECKS_SELFTEST)/scan.odb SCAN_DIR=$(CHECKS_SELFTEST)/scan)
+
+selftest-xprop-sim:
+	@mkdir -p $(CHECKS_SELFTEST)
+	sed "/\.Q(res_valid)/,/;/s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(XPROP_NETLIST) > $(CHECKS_SELFTEST)/xprop.v
+	$(call must_fail,xprop-sim,xprop-sim XPROP_NETLIST=$(CHECKS_SELFTEST)/xprop.v XPROP_DIR=$(CHECKS_SELFTEST)/xprop)
