@@ -7,15 +7,18 @@ CHECKS = build/checks
 
 include tools/checks.mk
 
-.PHONY: checks scan-sim xprop-sim checks-selftest
-checks: scan-sim xprop-sim
-checks scan-sim xprop-sim checks-selftest: THREADS = $(CHECK_THREADS)
+.PHONY: checks scan-sim xprop-sim hold-area checks-selftest
+checks: scan-sim xprop-sim hold-area
+checks scan-sim xprop-sim hold-area checks-selftest: THREADS = $(CHECK_THREADS)
 
 # latest_db STAGES: the database of the latest of these stages that exists
 latest_db = $(firstword $(wildcard $(foreach stage,$(1),$(CHECK_BUILD)/$(stage)/$(DESIGN).odb)))
 
 # need_db NAME,DATABASE
 need_db = @test -f "$(2)" || { echo "$(1): no layout database of the right stage in $(CHECK_BUILD)"; exit 1; }
+
+# layout_check LABEL,LOG,COMMAND: shows the result lines and keeps the status
+layout_check = $(3) > $(2) 2>&1; status=$$?; grep "^$(1):" $(2) || tail -5 $(2); exit $$status
 
 KIT_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -59,6 +62,14 @@ xprop-sim:
 	@grep -H "^xprop" $(XPROP_DIR)/rtl.log $(XPROP_DIR)/netlist.log
 	@grep -q "^XPROP DONE" $(XPROP_DIR)/rtl.log && grep -q "^XPROP DONE" $(XPROP_DIR)/netlist.log
 
+# HOLD BUFFER AREA
+HOLD_DB ?= $(call latest_db,final route grt cts)
+
+hold-area:
+	$(call need_db,hold-area,$(HOLD_DB))
+	@mkdir -p $(CHECKS)
+	ODB_FILE=$(HOLD_DB) $(call layout_check,hold area,$(CHECKS)/hold_area.log,$(call layout_script,scripts/hold_area.tcl))
+
 # SELF-TEST
 # Each check runs once more on a broken copy of its input and must fail.
 CHECKS_SELFTEST = $(CHECKS)/selftest
@@ -75,7 +86,7 @@ endef
 break_db = BREAK=$(1) ODB_FILE=$(2) BROKEN_FILE=$(CHECKS_SELFTEST)/$(1).odb \
     $(call layout_script,scripts/break_layout.tcl) > $(CHECKS_SELFTEST)/break_$(1).log 2>&1
 
-SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim)
+SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area)
 .PHONY: $(SELFTESTS)
 checks-selftest: $(SELFTESTS)
 $(SELFTESTS): THREADS = $(CHECK_THREADS)
@@ -90,3 +101,9 @@ selftest-xprop-sim:
 	@mkdir -p $(CHECKS_SELFTEST)
 	sed "/\.Q(res_valid)/,/;/s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(XPROP_NETLIST) > $(CHECKS_SELFTEST)/xprop.v
 	$(call must_fail,xprop-sim,xprop-sim XPROP_NETLIST=$(CHECKS_SELFTEST)/xprop.v XPROP_DIR=$(CHECKS_SELFTEST)/xprop)
+
+selftest-hold-area:
+	$(call need_db,$@,$(HOLD_DB))
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call break_db,hold,$(HOLD_DB))
+	$(call must_fail,hold-area,hold-area HOLD_DB=$(CHECKS_SELFTEST)/hold.odb)
