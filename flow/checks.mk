@@ -7,9 +7,9 @@ CHECKS = build/checks
 
 include tools/checks.mk
 
-.PHONY: checks scan-sim xprop-sim hold-area checks-selftest
-checks: scan-sim xprop-sim hold-area
-checks scan-sim xprop-sim hold-area checks-selftest: THREADS = $(CHECK_THREADS)
+.PHONY: checks scan-sim xprop-sim hold-area leaf-sinks checks-selftest
+checks: scan-sim xprop-sim hold-area leaf-sinks
+checks scan-sim xprop-sim hold-area leaf-sinks checks-selftest: THREADS = $(CHECK_THREADS)
 
 # latest_db STAGES: the database of the latest of these stages that exists
 latest_db = $(firstword $(wildcard $(foreach stage,$(1),$(CHECK_BUILD)/$(stage)/$(DESIGN).odb)))
@@ -70,6 +70,14 @@ hold-area:
 	@mkdir -p $(CHECKS)
 	ODB_FILE=$(HOLD_DB) $(call layout_check,hold area,$(CHECKS)/hold_area.log,$(call layout_script,scripts/hold_area.tcl))
 
+# FREE CLOCK LEAF SINKS
+LEAF_DB ?= $(call latest_db,final route grt cts)
+
+leaf-sinks:
+	$(call need_db,leaf-sinks,$(LEAF_DB))
+	@mkdir -p $(CHECKS)
+	ODB_FILE=$(LEAF_DB) $(call layout_check,leaf sinks,$(CHECKS)/leaf_sinks.log,$(call layout_script,scripts/leaf_sinks.tcl))
+
 # SELF-TEST
 # Each check runs once more on a broken copy of its input and must fail.
 CHECKS_SELFTEST = $(CHECKS)/selftest
@@ -86,7 +94,7 @@ endef
 break_db = BREAK=$(1) ODB_FILE=$(2) BROKEN_FILE=$(CHECKS_SELFTEST)/$(1).odb \
     $(call layout_script,scripts/break_layout.tcl) > $(CHECKS_SELFTEST)/break_$(1).log 2>&1
 
-SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area)
+SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area leaf-sinks)
 .PHONY: $(SELFTESTS)
 checks-selftest: $(SELFTESTS)
 $(SELFTESTS): THREADS = $(CHECK_THREADS)
@@ -107,3 +115,9 @@ selftest-hold-area:
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(call break_db,hold,$(HOLD_DB))
 	$(call must_fail,hold-area,hold-area HOLD_DB=$(CHECKS_SELFTEST)/hold.odb)
+
+selftest-leaf-sinks:
+	$(call need_db,$@,$(LEAF_DB))
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call break_db,leaf,$(LEAF_DB))
+	$(call must_fail,leaf-sinks,leaf-sinks LEAF_DB=$(CHECKS_SELFTEST)/leaf.odb)

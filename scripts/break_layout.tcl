@@ -2,6 +2,12 @@ read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+proc place_at {inst other} {
+    set box [$other getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
 switch $::env(BREAK) {
     scan {
         # One scan flop loses its scan enable, which breaks its chain in shift.
@@ -28,6 +34,24 @@ switch $::env(BREAK) {
             odb::dbInst_create $block $delay hold_broken$index
         }
         puts "break: $count delay cells added"
+    }
+    leaf {
+        # Every clock net of the association registers filled to 8 loads.
+        set flop [$db findMaster sg13g2_sdfrbpq_1]
+        set added 0
+        foreach inst [$block getInsts] {
+            if {![string match u_assoc.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+                continue
+            }
+            set net [[$inst findITerm CLK] getNet]
+            while {[llength [$net getITerms]] < 9} {
+                set extra [odb::dbInst_create $block $flop leaf_broken$added]
+                place_at $extra $inst
+                [$extra findITerm CLK] connect $net
+                incr added
+            }
+        }
+        puts "break: $added flops added on association clock nets"
     }
 }
 write_db $::env(BROKEN_FILE)
