@@ -7,12 +7,13 @@ CHECKS = build/checks
 
 include tools/checks.mk
 
-.PHONY: checks scan-sim xprop-sim hold-area leaf-sinks checks-selftest
-checks: scan-sim xprop-sim hold-area leaf-sinks
-checks scan-sim xprop-sim hold-area leaf-sinks checks-selftest: THREADS = $(CHECK_THREADS)
+.PHONY: checks scan-sim xprop-sim hold-area leaf-sinks wd-slack checks-selftest
+checks: scan-sim xprop-sim hold-area leaf-sinks wd-slack
+checks scan-sim xprop-sim hold-area leaf-sinks wd-slack checks-selftest: THREADS = $(CHECK_THREADS)
 
 # latest_db STAGES: the database of the latest of these stages that exists
 latest_db = $(firstword $(wildcard $(foreach stage,$(1),$(CHECK_BUILD)/$(stage)/$(DESIGN).odb)))
+stage_of = $(notdir $(patsubst %/,%,$(dir $(1))))
 
 # need_db NAME,DATABASE
 need_db = @test -f "$(2)" || { echo "$(1): no layout database of the right stage in $(CHECK_BUILD)"; exit 1; }
@@ -78,6 +79,19 @@ leaf-sinks:
 	@mkdir -p $(CHECKS)
 	ODB_FILE=$(LEAF_DB) $(call layout_check,leaf sinks,$(CHECKS)/leaf_sinks.log,$(call layout_script,scripts/leaf_sinks.tcl))
 
+# STATE WRITE DATA SLACK
+# Routed stages are extracted, earlier ones estimated from the placement.
+WD_DB ?= $(call latest_db,final route grt cts place)
+WD_STAGE = $(call stage_of,$(WD_DB))
+WD_PARASITICS ?= $(if $(filter final route,$(WD_STAGE)),extracted,placement)
+WD_CLOCK_TREE ?= $(if $(filter place,$(WD_STAGE)),0,1)
+
+wd-slack:
+	$(call need_db,wd-slack,$(WD_DB))
+	@mkdir -p $(CHECKS)
+	ODB_FILE=$(WD_DB) PARASITICS=$(WD_PARASITICS) CLOCK_TREE=$(WD_CLOCK_TREE) \
+	    $(call layout_check,wd slack,$(CHECKS)/wd_slack.log,$(call layout_script,scripts/wd_slack.tcl))
+
 # SELF-TEST
 # Each check runs once more on a broken copy of its input and must fail.
 CHECKS_SELFTEST = $(CHECKS)/selftest
@@ -94,7 +108,7 @@ endef
 break_db = BREAK=$(1) ODB_FILE=$(2) BROKEN_FILE=$(CHECKS_SELFTEST)/$(1).odb \
     $(call layout_script,scripts/break_layout.tcl) > $(CHECKS_SELFTEST)/break_$(1).log 2>&1
 
-SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area leaf-sinks)
+SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area leaf-sinks wd-slack)
 .PHONY: $(SELFTESTS)
 checks-selftest: $(SELFTESTS)
 $(SELFTESTS): THREADS = $(CHECK_THREADS)
@@ -121,3 +135,10 @@ selftest-leaf-sinks:
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(call break_db,leaf,$(LEAF_DB))
 	$(call must_fail,leaf-sinks,leaf-sinks LEAF_DB=$(CHECKS_SELFTEST)/leaf.odb)
+
+selftest-wd-slack:
+	$(call need_db,$@,$(WD_DB))
+	@mkdir -p $(CHECKS_SELFTEST)
+	$(call break_db,wd,$(WD_DB))
+	$(call must_fail,wd-slack,wd-slack WD_DB=$(CHECKS_SELFTEST)/wd.odb \
+	    WD_PARASITICS=$(WD_PARASITICS) WD_CLOCK_TREE=$(WD_CLOCK_TREE))

@@ -53,5 +53,26 @@ switch $::env(BREAK) {
         }
         puts "break: $added flops added on association clock nets"
     }
+    wd {
+        # Twenty delay cells in front of one state write data register.
+        set delay [$db findMaster sg13g2_dlygate4sd3_1]
+        foreach inst [$block getInsts] {
+            if {[string match u_state.write_data* [$inst getName]] && [$inst findITerm D] ne "NULL"} {
+                break
+            }
+        }
+        set pin [$inst findITerm D]
+        set net [$pin getNet]
+        $pin disconnect
+        for {set index 0} {$index < 20} {incr index} {
+            set cell [odb::dbInst_create $block $delay wd_broken$index]
+            place_at $cell $inst
+            [$cell findITerm A] connect $net
+            set net [odb::dbNet_create $block wd_broken_net$index]
+            [$cell findITerm X] connect $net
+        }
+        $pin connect $net
+        puts "break: twenty delay cells in front of [$inst getName]/D"
+    }
 }
 write_db $::env(BROKEN_FILE)

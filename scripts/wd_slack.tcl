@@ -1,0 +1,57 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set needed 0.5
+
+# SLOW CORNER
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
+    read_liberty $sram_dir/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_db $::env(ODB_FILE)
+
+# CONSTRAINTS
+# Sign-off's func constraints, with the clocks propagated once a tree exists.
+set ::clock_tree_built $::env(CLOCK_TREE)
+read_sdc flow/constraints/func.sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+source $platform/setRC.tcl
+
+# PARASITICS
+if {$::env(PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+} elseif {$::env(PARASITICS) eq "extracted"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    read_spef $::env(PARASITICS)
+}
+
+# STATE WRITE DATA
+set endpoints [get_pins -quiet u_state.write_data*/D]
+if {![llength $endpoints]} {
+    puts "wd slack: no state write data registers in $::env(ODB_FILE)"
+    exit 1
+}
+set paths [find_timing_paths -path_delay max -to $endpoints -endpoint_path_count 1 \
+    -group_path_count [llength $endpoints] -sort_by_slack]
+if {[llength $paths] != [llength $endpoints]} {
+    puts "wd slack: [llength $paths] of [llength $endpoints] endpoints are timed"
+    exit 1
+}
+set worst [lindex $paths 0]
+set short 0
+foreach path $paths {
+    if {[get_property $path slack] < $needed} {
+        incr short
+    }
+}
+
+# RESULT
+puts [format "wd slack: worst %.3f ns at %s (need %.1f), %d of %d endpoints under" \
+    [get_property $worst slack] [get_full_name [get_property $worst endpoint]] $needed $short [llength $paths]]
+report_checks -path_delay max -to [get_property $worst endpoint] -digits 3
+if {$short} {
+    puts "wd slack: FAIL"
+    exit 1
+}
