@@ -85,8 +85,9 @@ read_sdc -read_dir /opt/signoff flow/constraints/func.sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence check of later netlists.
 file mkdir $out_dir
+synthesize -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
