@@ -303,6 +303,29 @@ def pin_net(design, component, pin):
     return index.get((component, pin))
 
 
+BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate)")
+
+
+def scan_sinks(net, design, components):
+    """SCD pins and ports that a net reaches directly or through buffers and inverters."""
+    sinks, ports, nets, seen = [], [], [net], set()
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for component, pin in design["nets"].get(net, []):
+            if component == "PIN":
+                ports.append(pin)
+            elif pin == "SCD":
+                sinks.append(component)
+            elif BUFFER.match(components[component]["master"]) and pin == "A":
+                output = pin_net(design, component, "X") or pin_net(design, component, "Y")
+                if output:
+                    nets.append(output)
+    return sinks, ports
+
+
 def check_scan(design, lef, chains):
     components = design["components"]
     flops = {name for name, c in components.items() if re.match(r"sg13g2_s?df", c["master"])}
@@ -324,9 +347,9 @@ def check_scan(design, lef, chains):
         roots = set()
         last = None
         for _ in range(len(flops) + 1):
-            sinks = [component for component, pin in design["nets"].get(net, []) if pin == "SCD"]
+            sinks, ports = scan_sinks(net, design, components)
             if len(sinks) != 1:
-                ends = [pin for component, pin in design["nets"].get(net, []) if component == "PIN" and "scan_out" in pin]
+                ends = [pin for pin in ports if "scan_out" in pin]
                 if not ends:
                     fail("chain %d breaks after %d flops" % (chain, len(members)))
                 elif ends[0].replace("\\", "") != "scan_out[%d]" % chain:
