@@ -34,9 +34,13 @@ include $(OUTLINE_MK)
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+# Tie cells are shared by flow/tie_cells.tcl in the floorplan hook, at up
+# to 8 loads each, so the flow's own one-cell-per-load repair stays off.
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_hook.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/power_check.tcl
 
 # Cells keep 10 um off each macro, enough for the pins facing the band
 # without eating the 100 um sort channel.
@@ -45,6 +49,7 @@ export MACRO_PLACE_HALO = 10 10
 # PLACE
 # Pins are placed on their edges once a first placement without them shows
 # where their cells want to be.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -53,3 +58,35 @@ export PLACE_DENSITY = 0.60
 # ROUTE
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# STAGES AFTER PLACEMENT
+# CTS
+# The kit's fanout limit of 8 binds the clock nets too. Leaves are built to
+# at most 6 sinks, so the association region keeps the 16 free sink
+# positions that the second late change needs, and every other leaf has
+# room for an ECO flop as well.
+export CTS_CLUSTER_SIZE = 6
+export CTS_BUF_DISTANCE = 100
+
+# Repairs from the tree on add no buffers against crosstalk.
+export PRE_CTS_TCL = $(FLOW_DIR)/../tools/pre_cts.tcl
+
+# Port budgets count from the tree's mean arrival, which exists only once
+# the tree is built. Timing is therefore repaired in the hook, after the
+# constraints are read again. SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export LAYOUT_SDC = $(FLOW_DIR)/constraints/layout.sdc
+
+# The SRAM inputs need 0.1 ns of hold margin at both corners to pass
+# sign-off, and the flops get the same.
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE AND DETAILED ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+# Decap cells break rule M1.b, so the rows get plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -67,14 +67,15 @@ if {$core_width / ($core_area / $core_width) > 5.0} {
     set core_width [expr {max($south, $north)}]
 }
 
-# A large cell area widens the core beyond the rows, to keep 4:1.
-set core_width [expr {max($core_width, sqrt(4.0 * $core_area))}]
-set core_height [expr {max($core_area / $core_width, $core_width / 5.0)}]
-
-# SNAP TO THE SITE GRID
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-while {$core_width / $core_height < 4.0} {
+# A large cell area widens the core beyond the rows, to keep the die at
+# 4:1 with its margins. The height follows the area at each width.
+set core_width [expr {ceil(max($core_width, sqrt(4.0 * $core_area)) / $site_width) * $site_width}]
+while {1} {
+    set core_height [expr {max($core_area / $core_width, $core_width / 5.0)}]
+    set core_height [expr {round($core_height / $row_height) * $row_height}]
+    if {($core_width + 2 * $margin_x) / ($core_height + 2 * $margin_y) >= 4.0} {
+        break
+    }
     set core_width [expr {$core_width + $site_width}]
 }
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -87,7 +88,7 @@ puts $channel "# Written by flow/outline.tcl from $area_report"
 puts $channel "# scan-counted cell area [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2,\
     core [format %.0f $core_area] um2 at [expr {round($utilization * 100)}]%"
 puts $channel "# south row [format %.2f $south] um, north row [format %.2f $north] um,\
-    aspect [format %.2f [expr {$core_width / $core_height}]]"
+    die aspect [format %.2f [expr {$die_width / $die_height}]]"
 puts $channel [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
 puts $channel [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
