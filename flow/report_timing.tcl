@@ -10,6 +10,7 @@ read_db $::env(ODB_FILE)
 read_sdc flow/constraints/func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
+source flow/check_constraints.tcl
 
 set report $::env(REPORT_FILE)
 report_worst_slack -max -digits 3 > $report
@@ -20,4 +21,15 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end >>
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+
+# State write data, which the layout keeps 0.5 ns ahead of the clock
+set write_data [get_pins u_state.write_data*/D]
+set worst 1e9
+foreach pin $write_data {
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+}
+set channel [open $report a]
+puts $channel [format "state write data: %d endpoints, worst setup slack %.3f" [llength $write_data] $worst]
+close $channel
+report_checks -path_delay max -to $write_data -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
