@@ -10,7 +10,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif
 
-.PHONY: all synth floorplan place picture early clean-flow FORCE
+.PHONY: all synth floorplan place picture early equiv check-floorplan check-selftest ci clean-flow FORCE
 all: picture
 
 # STAGE STAMPS
@@ -45,24 +45,28 @@ $(SYNTH_NETLIST): $(BUILD)/stamps/synth
 # targets, each only when its stamp changed.
 ORFS_HOME = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+ORFS_LOGS = $(ORFS_HOME)/logs/ihp-sg13g2/$(DESIGN)/base
 OUTLINE_MK = $(BUILD)/floorplan/outline.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) \
     OUTLINE_MK=$(abspath $(OUTLINE_MK)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_TOOL)
 LAYOUT_INPUTS = flow/config.mk tools/tools.mk $(wildcard flow/constraints/*.sdc)
 
-# export_def STAGE: keeps the stage's database and writes its DEF beside it
+# export_def STAGE: keeps the stage's database and writes its DEF and
+# netlist beside it
 define export_def
 	@mkdir -p $(BUILD)/$(1)
 	cp $(ORFS_RESULTS)/$(2).odb $(BUILD)/$(1)/$(DESIGN).odb
 	ODB_FILE=$(BUILD)/$(1)/$(DESIGN).odb DEF_FILE=$(BUILD)/$(1)/$(DESIGN).def \
+	    VERILOG_FILE=$(BUILD)/$(1)/$(DESIGN).v \
 	    $(call layout_script,flow/export_def.tcl) > $(BUILD)/$(1)/export_def.log
 endef
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/area.txt $(BUILD)/stamps/synth $(LAYOUT_INPUTS) \
-    flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl \
-    flow/macros.tcl flow/power_grid.tcl
+    flow/outline.tcl flow/tracks.tcl flow/routing_layers.tcl flow/floorplan_hook.tcl \
+    flow/tie_cells.tcl flow/scan_swap.tcl flow/check_constraints.tcl flow/macros.tcl \
+    flow/power_grid.tcl flow/power_check.tcl
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
@@ -75,12 +79,13 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	echo "source $(CURDIR)/flow/constraints/layout.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
+	@$(call check_sdc_log,$(ORFS_LOGS)/2_*.log)
 	$(call export_def,floorplan,2_floorplan)
 
 # PLACEMENT
 # Global placement without pins, pins, timing-driven global placement,
 # repair of slew and load, and detailed placement.
-PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl
+PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/scan_chains.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 
@@ -89,16 +94,20 @@ $(BUILD)/stamps/place: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 	$(ORFS) do-place
+	@$(call check_sdc_log,$(ORFS_LOGS)/3_*.log)
 	$(call export_def,place,3_place)
 
 # Slow-corner func timing of the placed layout, wires estimated
 $(BUILD)/stamps/place_timing: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/place flow/report_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+	$(call hash_inputs,$(BUILD)/stamps/place flow/report_timing.tcl flow/check_constraints.tcl \
+	    $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
 
 $(BUILD)/place/timing.txt: $(BUILD)/stamps/place_timing
-	ODB_FILE=$(BUILD)/place/$(DESIGN).odb REPORT_FILE=$@ \
-	    $(call layout_script,flow/report_timing.tcl) > $(BUILD)/place/report_timing.log
-	@grep -E "^(wns|tns)" $@
+	ODB_FILE=$(BUILD)/place/$(DESIGN).odb REPORT_FILE=$@ REPORTS_DIR=$(BUILD)/place \
+	    $(call layout_script,flow/report_timing.tcl) > $(BUILD)/place/report_timing.log 2>&1 \
+	    || (tail -20 $(BUILD)/place/report_timing.log; exit 1)
+	@$(call check_sdc_log,$(BUILD)/place/report_timing.log)
+	@grep -E "^(wns|tns|worst slack|state write data)" $@
 
 # PICTURE
 picture: $(BUILD)/place/$(DESIGN).png
@@ -114,6 +123,84 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/stamps/picture
 # Constraints and taps on the placed layout, in every mode and corner.
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
+
+# EQUIVALENCE
+# The placed netlist, scan stitched, against the RTL with scan_en at 0
+equiv: $(BUILD)/place/$(DESIGN).odb
+	$(call prove_equivalence,$(BUILD)/place/$(DESIGN).v,$(BUILD)/equiv)
+
+# FLOORPLAN CHECK
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $(foreach macro,2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64, \
+        $(KIT)/sg13g2_sram/lef/RM_IHPSG13_$(macro)_c2_bm_bist.lef)
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --lef $(CHECK_LEFS) --config flow/config.mk \
+    --outline $(OUTLINE_MK) --def
+
+check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
+	$(check_floorplan) $(BUILD)/floorplan/$(DESIGN).def --utilization 46 1 --skip-pins
+	$(check_floorplan) $(BUILD)/place/$(DESIGN).def --chains 16
+
+# SELF-TESTS
+# Each check runs on a broken copy of its input and must fail there, with
+# its own message: expect_check_failure NAME,COMMAND,PATTERN
+SELFTEST_DIR = $(BUILD)/selftest
+define expect_check_failure
+	@if ( $(2) ) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	    echo "selftest $(1): the check passed a broken input"; exit 1; fi
+	@if ! grep -qE '$(3)' $(SELFTEST_DIR)/$(1).log; then \
+	    echo "selftest $(1): the check failed for another reason"; tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; fi
+	@echo "selftest $(1): fails as it should"
+endef
+layout_selftest = SELFTEST_CASE=$(1) ODB_FILE=$(BUILD)/floorplan/$(DESIGN).odb SELFTEST_DIR=$(SELFTEST_DIR) \
+    REPORTS_DIR=$(SELFTEST_DIR) $(call layout_script,flow/selftest.tcl)
+
+check-selftest: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb flow/selftest.tcl
+	rm -rf $(SELFTEST_DIR)
+	mkdir -p $(SELFTEST_DIR)
+	sed -E '/u_line_buffer\.u_ram /s/\) FS ;/) N ;/' $(BUILD)/floorplan/$(DESIGN).def > $(SELFTEST_DIR)/flipped.def
+	$(call expect_check_failure,macro_orientation,$(check_floorplan) $(SELFTEST_DIR)/flipped.def --utilization 46 1 --skip-pins,LB is N)
+	sed -E '0,/\( [^ ]+ SCD \)/s/\( [^ ]+ SCD \)//' $(BUILD)/place/$(DESIGN).def > $(SELFTEST_DIR)/broken_chain.def
+	$(call expect_check_failure,scan_chain,$(check_floorplan) $(SELFTEST_DIR)/broken_chain.def --chains 16,chain [0-9]+ breaks)
+	$(call expect_check_failure,supply,$(call layout_selftest,supply),supply pins are on no supply net)
+	$(call expect_check_failure,macro_overlap,$(call layout_selftest,macro_overlap),overlap)
+	mkdir -p $(SELFTEST_DIR)/endpoint $(SELFTEST_DIR)/unmatched
+	cp flow/constraints/*.sdc $(SELFTEST_DIR)/endpoint/
+	sed -i '/create_clock -name link_clk/d' $(SELFTEST_DIR)/endpoint/common.sdc
+	$(call expect_check_failure,endpoint,SDC_FILE=$(SELFTEST_DIR)/endpoint/layout.sdc \
+	    $(call layout_selftest,endpoint),constraints leave gaps)
+	cp flow/constraints/*.sdc $(SELFTEST_DIR)/unmatched/
+	echo 'set_false_path -to [get_pins no_such_register/D]' >> $(SELFTEST_DIR)/unmatched/layout.sdc
+	-SDC_FILE=$(SELFTEST_DIR)/unmatched/layout.sdc $(call layout_selftest,unmatched) \
+	    > $(SELFTEST_DIR)/unmatched_run.log 2>&1
+	$(call expect_check_failure,unmatched,$(call check_sdc_log,$(SELFTEST_DIR)/unmatched_run.log),not in the design)
+	sed -zE 's/sg13g2_buf_1 (output[0-9]+) \(\.A\(([^)]*)\),(\s*)\.X\(res_valid\)\)/sg13g2_inv_1 \1 (.A(\2),\3.Y(res_valid))/' \
+	    $(BUILD)/place/$(DESIGN).v > $(SELFTEST_DIR)/changed.v
+	$(call expect_check_failure,equivalence,$(call prove_equivalence,$(SELFTEST_DIR)/changed.v,$(SELFTEST_DIR)/equiv),equivalence check exit 1)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after one fails, with its log in $(BUILD)/ci/, and
+# the last line counts the results.
+CI_STEPS = signoff synth floorplan place check-floorplan check-selftest equiv early
+
+ci:
+	@rm -rf $(BUILD)/ci
+	@mkdir -p $(BUILD)/ci
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if [ $$step = signoff ]; then \
+	        command="signoff run signoff/$(DESIGN).toml --only lock,design,bench"; \
+	    else \
+	        command="$(MAKE) --no-print-directory $$step"; \
+	    fi; \
+	    if $$command > $(BUILD)/ci/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/summary.txt; \
+	done
+	@for log in $$(grep " failed " $(BUILD)/ci/summary.txt | cut -d' ' -f1); do \
+	    echo "--- $$log"; tail -5 $(BUILD)/ci/$$log.log; done
+	@passed=$$(grep -c " passed " $(BUILD)/ci/summary.txt); \
+	    failed=$$(grep -c " failed " $(BUILD)/ci/summary.txt); \
+	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(BUILD)
