@@ -83,7 +83,6 @@ export LAYOUT_SDC = $(FLOW_DIR)/constraints/layout.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE AND DETAILED ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

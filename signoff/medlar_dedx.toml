@@ -1,10 +1,22 @@
 include = "signoff/medlar_dedx.limits.toml"
 design = "design.json"
+# The whole run takes about an hour at this size, longer than the default
+# time-outs allow.
+patience = 3
+
+# The build folder, switched with -D build=build/backend
+[vars]
+build = "build/flow"
 
 [files]
-synth = "build/flow/synth/medlar_dedx.v"
-def = "build/flow/final/medlar_dedx.def"
-gds = "build/flow/final/medlar_dedx.gds"
+synth = "$build/synth/medlar_dedx.v"
+def = "$build/final/medlar_dedx.def"
+gds = "$build/final/medlar_dedx.gds"
+
+# Over 10,000 cells the extra rules take hours, and a release leaves them
+# out as well.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

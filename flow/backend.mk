@@ -1,0 +1,102 @@
+.PHONY: cts grt route final gds signoff-run
+
+BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl
+
+# stage_timing STAGE,PARASITICS: both corners of the stage's database, func mode
+define stage_timing
+	ODB_FILE=$(BUILD)/$(1)/$(DESIGN).odb REPORT_FILE=$@ PARASITICS=$(2) \
+	    $(call layout_script,flow/stage_timing.tcl) > $(BUILD)/$(1)/stage_timing.log 2>&1 \
+	    || (tail -20 $(BUILD)/$(1)/stage_timing.log; exit 1)
+	@grep -E "^(corner|wns|tns|hold)" $@
+endef
+
+# CTS
+# Clock trees, constraints read again behind them, setup and hold repair.
+cts: $(BUILD)/cts/$(DESIGN).odb $(BUILD)/cts/timing.txt
+
+$(BUILD)/stamps/cts: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/place $(BACKEND_INPUTS) flow/post_cts.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts
+	$(ORFS) do-cts
+	$(call export_def,cts,4_cts)
+
+$(BUILD)/stamps/cts_timing: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/cts flow/stage_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+
+$(BUILD)/cts/timing.txt: $(BUILD)/stamps/cts_timing
+	$(call stage_timing,cts,placement)
+
+# GLOBAL ROUTE
+# Routing, repair on the global routes and antenna diodes. Ideas are judged
+# here, before the long detailed route.
+grt: $(BUILD)/grt/$(DESIGN).odb $(BUILD)/grt/timing.txt
+
+$(BUILD)/stamps/grt: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/cts $(BACKEND_INPUTS) flow/routing_layers.tcl,$(LAYOUT_VERSION))
+
+$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/stamps/grt
+	$(ORFS) do-5_1_grt
+	$(call export_def,grt,5_1_grt)
+	@mkdir -p $(BUILD)/grt
+	cp $(ORFS_HOME)/reports/ihp-sg13g2/$(DESIGN)/base/congestion.rpt $(BUILD)/grt/ 2>/dev/null || true
+	grep -E "GRT-0096|overflow|Total" $(ORFS_HOME)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.log | tail -8
+
+$(BUILD)/stamps/grt_timing: $(BUILD)/grt/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/grt flow/stage_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+
+$(BUILD)/grt/timing.txt: $(BUILD)/stamps/grt_timing
+	$(call stage_timing,grt,global_routing)
+
+# DETAILED ROUTE
+# Detailed routing with antenna repair, then fill cells.
+route: $(BUILD)/route/$(DESIGN).odb
+
+$(BUILD)/stamps/route: $(BUILD)/grt/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/grt $(BACKEND_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call export_def,route,5_route)
+
+# FINAL
+# Final database, DEF and netlist, and the flow's report on extracted wires.
+final: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/timing.txt
+
+$(BUILD)/stamps/final: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/route $(BACKEND_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
+	$(ORFS) do-finish
+	@mkdir -p $(BUILD)/final
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final/$(DESIGN).def
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/$(DESIGN).v
+	cp $(ORFS_RESULTS)/6_final.odb $@
+
+$(BUILD)/stamps/final_timing: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/final flow/stage_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+
+$(BUILD)/final/timing.txt: $(BUILD)/stamps/final_timing
+	$(call stage_timing,final,extracted)
+
+# GDS
+# The flow's merge of the final DEF with the cell and SRAM layouts.
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/stamps/gds: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/final,)
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
+	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# PICTURE OF THE ROUTED LAYOUT
+$(BUILD)/final/$(DESIGN).png: $(BUILD)/stamps/final flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ \
+	    openroad -exit -no_splash -threads $(THREADS) flow/route_picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# SIGN-OFF
+# The whole sign-off of this build's layout. Only one run may go at a time,
+# since every run empties the shared report folder first.
+signoff-run: $(BUILD)/final/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) 2>&1 | tee $(BUILD)/signoff.log

@@ -1,0 +1,16 @@
+# CONSTRAINTS BEHIND THE TREE
+# The port budgets move to the mean arrival of the built tree.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+
+# SETUP AND HOLD REPAIR
+# Both corners are loaded, so hold is repaired at the slow corner, where
+# the SRAM inputs need most, and at the fast one.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3

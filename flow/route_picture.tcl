@@ -1,0 +1,16 @@
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
+    read_lef $sram_dir/RM_IHPSG13_${macro}_c2_bm_bist.lef
+}
+read_def $::env(DEF_FILE)
+
+# Signal wires on Metal2 to Metal5 over the cells and macros. The Metal1
+# rails, the TopMetal1 straps and the fill cells would hide them.
+set options {}
+foreach layer {Metal1 TopMetal1 TopMetal2} {
+    lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Physical/Fill false}
+save_image -width 3000 {*}$options $::env(IMAGE_FILE)
