@@ -85,7 +85,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 # PLACEMENT
 # Global placement without pins, pins, timing-driven global placement,
 # repair of slew and load, and detailed placement.
-PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/scan_chains.tcl
+PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/global_place_hook.tcl \
+    flow/scan_chains.tcl flow/tie_cells.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 
@@ -201,8 +202,6 @@ ci:
 	@passed=$$(grep -c " passed " $(BUILD)/ci/summary.txt); \
 	    failed=$$(grep -c " failed " $(BUILD)/ci/summary.txt); \
 	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
-
-include flow/backend.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -34,9 +34,11 @@ include $(OUTLINE_MK)
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 
-# Tie cells are shared by flow/tie_cells.tcl in the floorplan hook, at up
-# to 8 loads each, so the flow's own one-cell-per-load repair stays off.
+# Tie cells are shared by flow/tie_cells.tcl, at up to 8 loads each, ahead
+# of the floorplan and again by place after each global placement, so the
+# flow's own one-cell-per-load repair stays off.
 export SKIP_REPAIR_TIE_FANOUT = 1
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/tie_cells.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_hook.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/power_grid.tcl
@@ -49,7 +51,8 @@ export MACRO_PLACE_HALO = 10 10
 # PLACE
 # Pins are placed on their edges once a first placement without them shows
 # where their cells want to be.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_hook.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tie_cells.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -85,6 +88,9 @@ export HOLD_SLACK_MARGIN = 0.1
 # GLOBAL ROUTE AND DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Setup and hold are repaired once more on the extracted detailed routes.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
 
 # FILL
 # Decap cells break rule M1.b, so the rows get plain fill cells only.

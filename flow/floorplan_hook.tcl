@@ -1,5 +1,4 @@
 set flow_dir [file dirname [info script]]
-source $flow_dir/tie_cells.tcl
 source $flow_dir/scan_swap.tcl
 
 # The scan flops are new instances, and constraints on the pins of the old

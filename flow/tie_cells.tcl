@@ -1,50 +1,101 @@
 # TIE CELLS
 # Synthesis leaves one tie net for each constant, and the flow's own repair
-# would give each of its 8,700 loads a tie cell of its own. Split each net
-# into tie cells of at most 8 loads instead, the kit's fanout limit, which
-# the electrical check also holds tie nets to. Loads are taken in name
-# order, so that the bits of one register or one SRAM pin bus share a cell,
-# and the placer keeps those together. Output ports keep their own ties.
+# would give each of its 8,700 loads a tie cell of its own. Here the loads
+# share tie cells instead, at most 8 to a cell, the kit's fanout limit,
+# which the electrical check also holds tie nets to. Run before the
+# floorplan, loads go in name order, so that the bits of one register or of
+# one SRAM pin bus share a cell. Run again after the first global placement,
+# the loads are cut into compact groups by place, so that the later repair
+# finds little wire behind a tie cell and leaves it whole. Output ports
+# keep their own tie cells.
 set block [ord::get_db_block]
 set tie_fanout 8
 
-set tie_nets {}
-foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend tie_nets $inst [$output getNet]
-        }
+# Groups of at most size loads, each {name x y iterm}, by halving the
+# longer side of their bounding box.
+proc tie_groups {loads size} {
+    if {[llength $loads] <= $size} {
+        return [list $loads]
     }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {([llength $loads] + $size - 1) / $size}]
+    set cut [expr {$groups / 2 * $size}]
+    concat [tie_groups [lrange $loads 0 [expr {$cut - 1}]] $size] \
+        [tie_groups [lrange $loads $cut end] $size]
 }
 
-set before [expr {[llength $tie_nets] / 2}]
-set added 0
-foreach {tie net} $tie_nets {
-    if {[llength [$net getBTerms]] > 0} {
+# LOADS OF EACH TIE CELL TYPE
+set placed 1
+set loads {}
+set before 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_tie(hi|lo)$} [$master getName]]} {
         continue
     }
-    set loads {}
+    set output [$inst getFirstOutput]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    incr before
     foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $tie} {
-            lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+        if {$iterm eq $output} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {![$load isPlaced]} {
+            set placed 0
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [$load getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        dict lappend loads [$master getName] \
+            [list "[$load getName]/[[$iterm getMTerm] getName]" $x $y $iterm]
+        $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# NEW TIE CELLS
+set after 0
+dict for {master_name members} $loads {
+    if {$placed} {
+        set groups [tie_groups $members $tie_fanout]
+    } else {
+        set members [lsort -dictionary -index 0 $members]
+        set groups {}
+        for {set start 0} {$start < [llength $members]} {incr start $tie_fanout} {
+            lappend groups [lrange $members $start [expr {$start + $tie_fanout - 1}]]
         }
     }
-    set loads [lsort -dictionary -index 0 $loads]
-
-    set master [$tie getMaster]
-    set output_pin [[$tie getFirstOutput] getMTerm]
-    for {set start $tie_fanout} {$start < [llength $loads]} {incr start $tie_fanout} {
+    set master [[ord::get_db] findMaster $master_name]
+    set pin [[$master findMTerm [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getName]
+    foreach group $groups {
         set name [$block makeNewInstName tie_share]
-        set shared [odb::dbInst_create $block $master $name]
-        set shared_net [odb::dbNet_create $block ${name}_net]
-        [$shared findITerm [$output_pin getName]] connect $shared_net
-        foreach load [lrange $loads $start [expr {$start + $tie_fanout - 1}]] {
-            set iterm [lindex $load 1]
-            $iterm disconnect
-            $iterm connect $shared_net
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$tie findITerm $pin] connect $net
+        set x 0
+        set y 0
+        foreach load $group {
+            [lindex $load 3] connect $net
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
         }
-        incr added
+        if {$placed} {
+            $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $tie setPlacementStatus PLACED
+        }
+        incr after
     }
 }
-puts "tie cells: $before from synthesis, [expr {$before + $added}] after sharing at most $tie_fanout loads each"
+puts "tie cells: $before shared ones became $after, at most $tie_fanout loads each, [expr {$placed ? "grouped by place" : "grouped by name"}]"
+global_connect
