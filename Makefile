@@ -203,6 +203,8 @@ ci:
 	    failed=$$(grep -c " failed " $(BUILD)/ci/summary.txt); \
 	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+include flow/backend.mk
+
 clean-flow:
 	rm -rf $(BUILD)
 
