@@ -36,3 +36,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 856,355
      - 01_first_placement.rst
+   * - 02
+     - 8c13e76
+     - detailed placement, SLOTS 12, scan stitched
+     - -0.402
+     - -0.834
+     - -0.654 (ideal clocks)
+     - 
+     - 
+     - 806,000 (49.3% placed)
+     - 02_placement_slots12.rst
