@@ -1,6 +1,6 @@
 .PHONY: cts grt route final gds signoff-run
 
-BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl
+BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl
 
 # stage_timing STAGE,PARASITICS: both corners of the stage's database, func mode
 define stage_timing
@@ -96,7 +96,8 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/stamps/final flow/route_picture.tcl
 	    openroad -exit -no_splash -threads $(THREADS) flow/route_picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # SIGN-OFF
-# The whole sign-off of this build's layout. Only one run may go at a time,
-# since every run empties the shared report folder first.
+# The whole sign-off of this build's layout, reported in the build's own
+# folder. It takes about an hour, so one run goes at a time.
 signoff-run: $(BUILD)/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) 2>&1 | tee $(BUILD)/signoff.log
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff \
+	    > $(BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff.log; exit $$status
