@@ -54,6 +54,7 @@ module cluster_finder (
   logic [2:0] head_kind;
   logic [5:0] head_pad;
   logic [8:0] head_time;
+  logic [8:0] head_bin;           // copy of head_time for the map lookups
   logic [9:0] head_adc;
   logic       spare_valid;
   logic [2:0] spare_kind;
@@ -94,11 +95,13 @@ module cluster_finder (
       head_kind <= spare_kind;
       head_pad  <= spare_pad;
       head_time <= spare_time;
+      head_bin  <= spare_time;
       head_adc  <= spare_adc;
     end else if (push && (pop || !head_valid)) begin
       head_kind <= ev_kind;
       head_pad  <= ev_pad_field;
       head_time <= ev_time;
+      head_bin  <= ev_time;
       head_adc  <= ev_adc;
     end
     if (push && head_valid && !pop) begin
@@ -119,7 +122,7 @@ module cluster_finder (
   logic         pass_empty;       // no sample of P written yet
   logic [8:0]   next_first;       // first bin that the next reader pass visits
   logic         next_first_near;  // that bin is a sample of P
-  logic [8:0]   next_last;        // last sample of P
+  logic [9:0]   next_above;       // one above the last sample of P
 
   logic [511:0] map_fill;         // occupancy of pad P
   logic [511:0] map_near;         // pad whose peaks the reader judges
@@ -128,7 +131,6 @@ module cluster_finder (
   logic         reader_busy;
   logic         reader_flush;
   logic         reader_started;
-  logic [8:0]   reader_last;
   logic [5:0]   reader_pad;
   logic [5:0]   reader_row;
 
@@ -137,47 +139,57 @@ module cluster_finder (
   logic         row_open;
   logic [5:0]   row_number;
 
-  logic [3:0]   credit_used;
+  logic [3:0]   credit_used;      // without the credit taken last cycle
+  logic         credit_taken;
   logic         credit_ok;
 
   // NEXT VISIT OF THE READER
 
-  // Bins still to visit, set in either map and next to a bit of map_near
-  logic [511:0] near_band;
-  logic [511:0] visit_mask;
-  logic [511:0] pending;
-  logic [15:0]  group_above;
-  logic [15:0]  group_equal;
-  logic [31:0]  lane_above;
+  // The next visit is held in flops, so that no issue decision waits for the
+  // search. The search looks one visit ahead, above the held bin. A reader
+  // start takes the first two bins of its pass from next_first and
+  // next_second, which the writes of the pad keep up to date.
   logic         next_found;
   logic [8:0]   next_bin;
   logic         next_near;
+  logic         next_second_found;
+  logic [8:0]   next_second;
+  logic         next_second_near;
 
-  assign near_band = map_near | (map_near << 1) | (map_near >> 1);
+  logic [511:0] near_band;
+  logic [511:0] running_bins;
+  logic [15:0]  group_above;
+  logic [15:0]  group_equal;
+  logic [31:0]  lane_above;
+  logic [511:0] search_bits;
+  logic         after_found;
+  logic [8:0]   after_bin;
+  logic         after_near;
+
+  assign near_band    = map_near | (map_near << 1) | (map_near >> 1);
+  assign running_bins = (map_near | map_far) & near_band;
 
   always_comb begin
     for (int group = 0; group < 16; group++) begin
-      group_above[group] = 4'(group) > reader_last[8:5];
-      group_equal[group] = 4'(group) == reader_last[8:5];
+      group_above[group] = 4'(group) > next_bin[8:5];
+      group_equal[group] = 4'(group) == next_bin[8:5];
     end
     for (int lane = 0; lane < 32; lane++) begin
-      lane_above[lane] = 5'(lane) > reader_last[4:0];
+      lane_above[lane] = 5'(lane) > next_bin[4:0];
     end
     for (int group = 0; group < 16; group++) begin
       for (int lane = 0; lane < 32; lane++) begin
-        visit_mask[32*group+lane] = !reader_started || group_above[group] || (group_equal[group] && lane_above[lane]);
+        search_bits[32*group+lane] = running_bins[32*group+lane] && (group_above[group] || (group_equal[group] && lane_above[lane]));
       end
     end
   end
 
-  assign pending = (map_near | map_far) & near_band & visit_mask;
-
   first_set u_next_visit (
-    .bits  (pending),
+    .bits  (search_bits),
     .tags  (map_near),
-    .found (next_found),
-    .index (next_bin),
-    .tag   (next_near)
+    .found (after_found),
+    .index (after_bin),
+    .tag   (after_near)
   );
 
   // HEAD LOOKUPS
@@ -190,8 +202,11 @@ module cluster_finder (
   logic       head_abort;
   logic       head_pending;
   logic       head_at_bottom;
+  logic       head_at_top;
   logic       fill_below;
   logic       near_below;
+  logic       fill_above;
+  logic       near_above;
   logic       past_last;
   logic       next_hit;
   logic       first_hit;
@@ -206,13 +221,17 @@ module cluster_finder (
   assign head_frame_start = head_valid && head_kind == EV_FRAME_START;
   assign head_abort       = head_valid && head_kind == EV_ABORT;
 
-  assign head_at_bottom = head_time == 9'd0;
-  assign fill_below     = !head_at_bottom && map_fill[head_time-9'd1];
-  assign near_below     = !head_at_bottom && map_near[head_time-9'd1];
-  assign head_pending   = pending[head_time];
+  // The lookups take the copy, so that the compares below see a light load
+  assign head_at_bottom = head_bin == 9'd0;
+  assign fill_below     = !head_at_bottom && map_fill[head_bin-9'd1];
+  assign near_below     = !head_at_bottom && map_near[head_bin-9'd1];
+  assign head_at_top    = head_bin == 9'd511;
+  assign fill_above     = !head_at_top && map_fill[head_bin+9'd1];
+  assign near_above     = !head_at_top && map_near[head_bin+9'd1];
+  assign head_pending   = next_found && head_time >= next_bin && running_bins[head_bin];
 
   // The next reader pass visits no bin above the last sample of P plus one
-  assign past_last = 10'(head_time) > 10'(next_last) + 10'd1;
+  assign past_last = 10'(head_time) > next_above;
 
   assign next_hit  = next_found && next_bin == head_time;
   assign first_hit = next_first == head_time;
@@ -228,7 +247,9 @@ module cluster_finder (
   assign hazard_first = (s0_write && s0_write_bin == next_first) || (s1_write && s1_write_bin == next_first);
 
   assign reader_done = reader_busy && !next_found && (reader_flush || (head_valid && !same_pad));
-  assign credit_ok   = credit_used < 4'(DEPTH);
+  // Last cycle's visit is counted here and in the counter only a cycle later,
+  // which keeps the counter's adder out of the issue decision.
+  assign credit_ok   = credit_taken ? credit_used < 4'(DEPTH - 1) : credit_used < 4'(DEPTH);
 
   // ISSUE
 
@@ -419,18 +440,28 @@ module cluster_finder (
 
   logic first_of_pass;
   logic prev_below;
+  logic prev_above;
+  logic second_sample;
+  logic second_below;
 
   // Occupancy of pad P-1 around the new sample, for the next reader pass
   always_comb begin
     first_of_pass = fresh_pass || pad_change || pass_empty;
     if (fresh_pass) begin
       prev_below = 1'b0;
+      prev_above = 1'b0;
     end else if (pad_change) begin
       prev_below = change_reads && fill_below;
+      prev_above = change_reads && fill_above;
     end else begin
       prev_below = pass_reading && near_below;
+      prev_above = pass_reading && near_above;
     end
   end
+
+  // The second sample of P, or the bin below it where only pad P-1 has a sample
+  assign second_sample = write && !first_of_pass && !next_second_found;
+  assign second_below  = prev_below && 10'(head_time) != next_above;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -495,27 +526,53 @@ module cluster_finder (
   // Reader progress and the bounds of the next reader pass
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reader_started  <= 1'b0;
-      reader_last     <= '0;
-      next_first      <= '0;
-      next_first_near <= 1'b0;
-      next_last       <= '0;
+      reader_started    <= 1'b0;
+      next_found        <= 1'b0;
+      next_bin          <= '0;
+      next_near         <= 1'b0;
+      next_first        <= '0;
+      next_first_near   <= 1'b0;
+      next_second_found <= 1'b0;
+      next_second       <= '0;
+      next_second_near  <= 1'b0;
+      next_above        <= '0;
     end else begin
       if (reader_start) begin
         reader_started <= visit;
       end else if (visit && !visit_marker) begin
         reader_started <= 1'b1;
       end
-      if (visit && !visit_marker) begin
-        reader_last <= visit_bin;
+
+      // A read visit always takes the held bin, or next_first at a reader start
+      if (visit && visit_read && reader_start) begin
+        next_found <= next_second_found;
+        next_bin   <= next_second;
+        next_near  <= next_second_near;
+      end else if (visit && visit_read) begin
+        next_found <= after_found;
+        next_bin   <= after_bin;
+        next_near  <= after_near;
+      end else if (reader_start) begin
+        next_found <= 1'b1;
+        next_bin   <= next_first;
+        next_near  <= next_first_near;
       end
 
       if (write && first_of_pass) begin
-        next_first      <= prev_below ? head_time - 9'd1 : head_time;
-        next_first_near <= !prev_below;
+        next_first        <= prev_below ? head_time - 9'd1 : head_time;
+        next_first_near   <= !prev_below;
+        next_second_found <= prev_below || prev_above;
+        next_second       <= prev_below ? head_time : head_time + 9'd1;
+        next_second_near  <= prev_below;
+      end else if (second_sample) begin
+        next_second_found <= 1'b1;
+        next_second       <= second_below ? head_time - 9'd1 : head_time;
+        next_second_near  <= !second_below;
+      end else if (write && head_time == next_second) begin
+        next_second_near <= 1'b1;
       end
       if (write) begin
-        next_last <= head_time;
+        next_above <= 10'(head_time) + 10'd1;
       end
     end
   end
@@ -527,9 +584,9 @@ module cluster_finder (
       map_far  <= pass_reading ? map_near : '0;
     end
     if (reader_start || fresh_pass) begin
-      map_fill <= write ? 512'(1) << head_time : '0;
+      map_fill <= write ? 512'(1) << head_bin : '0;
     end else if (write) begin
-      map_fill[head_time] <= 1'b1;
+      map_fill[head_bin] <= 1'b1;
     end
   end
 
@@ -1004,9 +1061,11 @@ module cluster_finder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credit_used <= '0;
+      credit_used  <= '0;
+      credit_taken <= 1'b0;
     end else begin
-      credit_used <= credit_used + 4'(credit_take) - 4'(credit_give);
+      credit_used  <= credit_used + 4'(credit_taken) - 4'(credit_give);
+      credit_taken <= credit_take;
     end
   end
 
