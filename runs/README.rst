@@ -46,3 +46,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 806,000 (49.3% placed)
      - 02_placement_slots12.rst
+   * - 03
+     - 03c79c5
+     - detailed placement, finder search registered
+     - +0.645
+     - 0.000
+     - -0.633 (ideal clocks)
+     - 
+     - 
+     - 
+     - 03_finder_search_registered.rst
