@@ -270,7 +270,7 @@ SLOTS sets the number of track slots, and with it the size of track_slots, assoc
      - 8,075
      - 860,648
 
-Each slot costs about 740 cells. SLOTS = 12 comes nearest the planned 32,000 cells and is the value of the design. The design is still about 26% over the estimate. Most of the difference is in the cluster finder (about 18,000 cells, of which 1,536 flops are the occupancy maps and about 1,000 the divider pipeline and output queue), which the plan's estimate did not size. Nothing was removed to reach the estimate and nothing added.
+Each slot costs about 740 cells. SLOTS = 12 comes nearest the planned 32,000 cells and is the value of the design. At that first synthesis the design was 26% over the estimate, and later timing fixes in the finder added about 3,000 cells (the README gives the current count and its run). Most of the difference is in the cluster finder (about 18,000 cells, of which 1,536 flops are the occupancy maps and about 1,000 the divider pipeline and output queue), which the plan's estimate did not size. Nothing was removed to reach the estimate and nothing added.
 
 Floorplan
 ---------
