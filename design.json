@@ -29,9 +29,29 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "link_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "medlar_dedx_tb",
+    "files": ["tb/dedx_model.sv", "tb/dedx_stimulus.sv", "tb/medlar_dedx_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_min +seed=3",
+      "+test=config",
+      "+test=fifo",
+      "+test=abort",
+      "+test=seeds",
+      "+test=saturation",
+      "+test=backlog",
+      "+test=ready",
+      "+test=overflow",
+      "+test=random +seed=7"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/dedx_model.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
