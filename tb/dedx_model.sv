@@ -266,6 +266,9 @@ package dedx_model_pkg;
               waiting.push_back(open_frame);
               open_frame = null;
               state      = SEARCH;
+              next_row   = 0;
+              row        = 0;
+              last_key   = -1;
             end else begin
               abort_frame(1'b1);
             end
@@ -303,6 +306,9 @@ package dedx_model_pkg;
       row_samples = {};
       undo        = {};
       epoch       = 0;
+      next_row    = 0;
+      row         = 0;
+      last_key    = -1;
       open_frame.aborted = 1'b1;
       waiting.push_back(open_frame);
       open_frame = null;

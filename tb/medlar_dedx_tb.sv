@@ -581,18 +581,34 @@ module medlar_dedx_tb;
     stim.noise_tenths = 10;
     stim.noise_low    = 10;
     stim.noise_high   = 200;
-    for (int frame = 0; frame < 4; frame++) begin
+    for (int frame = 0; frame < 5; frame++) begin
       stim.make_tracks(4, 3, 3, 85, 1'b0);
       stim.push_seeds();
-      for (int k = 0; k < 4; k++)
-        stim.add_config_inserts(6 + 14 * k + stim.rand_range(0, 3), frame < 3 ? frame : stim.rand_range(0, 2), k);
+      if (frame > 0)
+        for (int k = 0; k < 4; k++)
+          stim.add_config_inserts(6 + 14 * k + stim.rand_range(0, 3), frame < 4 ? frame - 1 : stim.rand_range(0, 2), k);
       stim.push_frame(frame);
+
+      // words right after the frame end must not reach its last row
+      stim.push(stim.register_word(1, 0));
+      stim.push(stim.register_word(2, 0));
+      stim.push(stim.register_word(0, 9000));
+      foreach (stim.tracks[i]) begin
+        int pad, bin;
+        pad = (stim.tracks[i].pad0 + 63 * stim.tracks[i].pad_step + 16) >>> 5;
+        bin = (stim.tracks[i].time0 + 63 * stim.tracks[i].time_step + 16) >>> 5;
+        stim.push(stim.gain_word(63, pad, stim.rand_range(0, 255)));
+        stim.push(stim.drift_word(bin, stim.rand_range(0, 65535)));
+        stim.push(stim.readback_word(1, 63 * 64 + pad));
+        stim.push(stim.readback_word(2, bin));
+      end
+      stim.push_register_readbacks();
+      stim.push(stim.register_word(0, 64));
+      stim.push(stim.register_word(1, 64));
+      stim.push(stim.register_word(2, 128));
       stim.push(stim.readback_word(1, stim.rand_range(0, 4095)));
       stim.push(stim.readback_word(2, stim.rand_range(0, 511)));
       stim.push(stim.readback_word(3, stim.rand_range(0, 4095)));
-      stim.push(stim.gain_word(stim.rand_range(0, 63), stim.rand_range(0, 63), stim.rand_range(0, 255)));
-      stim.push(stim.drift_word(stim.rand_range(0, 511), stim.rand_range(0, 65535)));
-      stim.push_register_readbacks();
     end
   endtask
 
