@@ -71,6 +71,11 @@ export MAX_ROUTING_LAYER = Metal5
 export CTS_CLUSTER_SIZE = 6
 export CTS_BUF_DISTANCE = 100
 
+# A leaf cluster that spans the inner state row has its wire detour around
+# the row, which in the first routed layout gave 2.5 mm leaf nets and 500 ps
+# of clock slew. Clusters stay within 50 um, less than the row's height.
+export CTS_CLUSTER_DIAMETER = 50
+
 # Repairs from the tree on add no buffers against crosstalk.
 export PRE_CTS_TCL = $(FLOW_DIR)/../tools/pre_cts.tcl
 
@@ -86,6 +91,7 @@ export LAYOUT_SDC = $(FLOW_DIR)/constraints/layout.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE AND DETAILED ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

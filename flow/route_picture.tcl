@@ -12,5 +12,5 @@ set options {}
 foreach layer {Metal1 TopMetal1 TopMetal2} {
     lappend options -display_option [list Layers/$layer false]
 }
-lappend options -display_option {Physical/Fill false}
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
 save_image -width 3000 {*}$options $::env(IMAGE_FILE)
