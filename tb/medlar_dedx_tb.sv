@@ -919,9 +919,16 @@ module medlar_dedx_tb;
         1: stim.push(stim.register_word(0, stim.rand_range(0, 3000)));
         default: stim.push(stim.register_word(0, 64));
       endcase
-      stim.push(stim.register_word(1, stim.rand_range(0, 3) == 0 ? stim.rand_range(0, 255) : stim.rand_range(30, 100)));
-      stim.push(stim.register_word(2, stim.rand_range(0, 3) == 0 ? stim.rand_range(0, 1023) : stim.rand_range(60, 300)));
+      stim.push(stim.register_word(1, stim.rand_range(0, 3) == 0 ? stim.rand_range(0, 65535) : stim.rand_range(30, 100)));
+      stim.push(stim.register_word(2, stim.rand_range(0, 3) == 0 ? stim.rand_range(0, 65535) : stim.rand_range(60, 300)));
+      stim.push(stim.register_word(stim.rand_range(6, 15), stim.rand_range(0, 65535)));
+      if (stim.rand_range(0, 3) == 0)
+        stim.push(stim.register_word(3, stim.rand_range(0, 65535)));
       stim.push_register_readbacks();
+      stim.push(stim.readback_word(0, stim.rand_range(8, 15)));
+      stim.push(stim.readback_word(1, stim.rand_range(0, 4095)));
+      stim.push(stim.readback_word(2, stim.rand_range(0, 511)));
+      stim.push(stim.readback_word(3, stim.rand_range(0, 4095)));
       stim.push(stim.unknown_word());
       stim.random_tracks();
       stim.push_seeds(stim.rand_range(0, 2), stim.rand_range(0, 2));
