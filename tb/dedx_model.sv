@@ -148,6 +148,8 @@ package dedx_model_pkg;
     int readback_base;
     bit [31:0] readback_words [$];
     bit [31:0] readback_masks [$];
+    int        readback_floors [$];   // least data where the mask leaves it open, or -1
+    int        readback_ceilings [$];
 
     // accepted words that a reset may still discard
     bit [31:0] pending [$];
@@ -171,6 +173,8 @@ package dedx_model_pkg;
       frame_words    = {};
       readback_words = {};
       readback_masks = {};
+      readback_floors = {};
+      readback_ceilings = {};
       matched = 0;
       failure = "";
       pending = {};
@@ -208,6 +212,8 @@ package dedx_model_pkg;
       frame_words    = {};
       readback_words = {};
       readback_masks = {};
+      readback_floors = {};
+      readback_ceilings = {};
     endfunction
 
     function void link_reset();
@@ -369,10 +375,12 @@ package dedx_model_pkg;
     endfunction
 
     function void read_back(int target, int address);
-      int data;
+      int data, floor, ceiling;
       bit [31:0] mask;
-      mask = 32'hffff_ffff;
-      data = 0;
+      mask    = 32'hffff_ffff;
+      data    = 0;
+      floor   = -1;
+      ceiling = 65535;
       case (target)
         0: case (address)
           0: data = threshold;
@@ -384,7 +392,15 @@ package dedx_model_pkg;
             if (perf_unsure || state == ROW_OPEN || perf_clusters > 30000)
               mask = 32'hffff_0000;
           end
-          5: mask = 32'hffff_0000;
+          // every cluster read falls in its own busy cycle
+          5: begin
+            mask = 32'hffff_0000;
+            if (!perf_unsure && state != ROW_OPEN && perf_clusters <= 30000) begin
+              floor = perf_clusters;
+              if (perf_clusters == 0)
+                ceiling = 0;
+            end
+          end
           6: begin
             data = slots;
             if (slots == 0)
@@ -398,6 +414,8 @@ package dedx_model_pkg;
       endcase
       readback_words.push_back({2'b10, target[1:0], address[11:0], data[15:0]});
       readback_masks.push_back(mask);
+      readback_floors.push_back(floor);
+      readback_ceilings.push_back(ceiling);
       if (state == ROW_OPEN) begin
         undo.push_back('{0, 0, 0});
         epoch++;
@@ -652,8 +670,16 @@ package dedx_model_pkg;
                               describe(readback_words[0]), describe(seen_readbacks[readback_base]));
           return 1'b0;
         end
+        if (readback_floors[0] >= 0 && (seen_readbacks[readback_base][15:0] < readback_floors[0] ||
+                                        seen_readbacks[readback_base][15:0] > readback_ceilings[0])) begin
+          failure = $sformatf("readback %0d: %s, expected data from %0d to %0d", readback_base,
+                              describe(seen_readbacks[readback_base]), readback_floors[0], readback_ceilings[0]);
+          return 1'b0;
+        end
         void'(readback_words.pop_front());
         void'(readback_masks.pop_front());
+        void'(readback_floors.pop_front());
+        void'(readback_ceilings.pop_front());
         readback_base++;
         matched++;
       end
@@ -722,7 +748,7 @@ package dedx_model_pkg;
         hash = mix(hash, frame_words[i]);
       hash = mix(hash, readback_base);
       foreach (readback_words[i])
-        hash = mix(hash, {readback_words[i], readback_masks[i]});
+        hash = mix(hash, {readback_words[i], readback_masks[i]} ^ readback_floors[i]);
       return hash;
     endfunction
 

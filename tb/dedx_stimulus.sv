@@ -452,9 +452,10 @@ package dedx_stimulus_pkg;
         push(drift_word(bin, rand_range(drift_low, drift_high)));
     endfunction
 
-    function void push_register_readbacks();
+    function void push_register_readbacks(bit with_counters = 1'b1);
       for (int address = 0; address < 8; address++)
-        push(readback_word(0, address));
+        if (with_counters || address < 4)
+          push(readback_word(0, address));
     endfunction
 
     function void insert(int row, int where, bit [31:0] word);

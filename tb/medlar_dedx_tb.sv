@@ -485,8 +485,15 @@ module medlar_dedx_tb;
     for (int frame = 0; frame < 10; frame++) begin
       stim.make_tracks(3, 3, 3, 70, 1'b0);
       stim.push_seeds();
+      stim.push_register_readbacks(1'b0);
+      stim.push(stim.register_word(0, stim.rand_range(50, 80)));
+      stim.push(stim.register_word(1, stim.rand_range(50, 90)));
+      stim.push(stim.register_word(2, stim.rand_range(100, 160)));
+      stim.push(stim.readback_word(1, stim.rand_range(0, 4095)));
       stim.push_frame(frame);
     end
+    stim.push_register_readbacks(1'b0);
+    seed_refill = 1'b1;
 
     for (int step = 0; step < 5; step++) begin
       int frame;
@@ -497,6 +504,8 @@ module medlar_dedx_tb;
       end
       if (step == 4)
         wait_accepted(stim.frame_starts[frame] + stim.rand_range(1, 12));
+      else if (step == 3)
+        wait_stall(2000, stim.frame_starts[frame] + stim.rand_range(300, 900));
       else
         wait_accepted(stim.frame_starts[frame] + stim.rand_range(300, 900));
       #($urandom_range(9, 1));
