@@ -67,6 +67,7 @@ module medlar_dedx_tb;
   bit     seed_refill;               // keep seed sets offered
   int     seed_gap;
   longint seeds_accepted;
+  bit     set_closed;
 
   int        ready_mode;             // 0 always, 1 toggling, 2 random, 3 held low
   int        ready_percent;
@@ -220,13 +221,17 @@ module medlar_dedx_tb;
     bit offered;
     offered = seed_valid;
     if (checking && !core_rst_n) begin
+      set_closed = 1'b0;
       if (seed_ready !== 1'b0 || res_valid !== 1'b0)
         fail("seed_ready or res_valid not low during the core reset");
     end else if (checking) begin
       if ($isunknown(seed_ready) || $isunknown(res_valid))
         fail("seed_ready or res_valid unknown after reset");
 
-      // seeds
+      // seeds, with seed_ready low in the cycle after a set is closed
+      if (set_closed && seed_ready)
+        fail("seed_ready high in the cycle after the seed that closed a set");
+      set_closed = 1'b0;
       if (seed_valid && seed_ready) begin
         bit [47:0] word;
         word = stim.seeds.pop_front();
@@ -236,7 +241,8 @@ module medlar_dedx_tb;
         last_progress = $realtime;
         scoreboard.seed_word(word);
         check_model();
-        offered = 1'b0;
+        offered    = 1'b0;
+        set_closed = word[47];
       end
 
       // results
@@ -959,6 +965,7 @@ module medlar_dedx_tb;
     seed_refill    = 1'b0;
     seed_gap       = 0;
     seeds_accepted = 0;
+    set_closed     = 1'b0;
     ready_mode     = 0;
     ready_percent  = 100;
     results_received = 0;
