@@ -60,7 +60,6 @@ module medlar_dedx_tb;
   realtime      watchdog_ns;
   realtime      last_progress;
 
-  bit     stream_hold;
   int     stream_gap;                // percent of cycles without a new word
   longint words_accepted;
   bit     seed_hold;
@@ -201,7 +200,7 @@ module medlar_dedx_tb;
     if (offered) begin
       smp_valid <= 1'b1;
       smp_data  <= stim.stream[0];
-    end else if (stim.stream.size() > 0 && !stream_hold && $urandom_range(99) >= stream_gap) begin
+    end else if (stim.stream.size() > 0 && $urandom_range(99) >= stream_gap) begin
       smp_valid <= 1'b1;
       smp_data  <= stim.stream[0];
     end else begin
@@ -410,7 +409,6 @@ module medlar_dedx_tb;
     int idle;
     wait_drained();
     ready_mode  = 0;
-    stream_hold = 1'b0;
     seed_refill = 1'b0;
     scoreboard.commit();
     check_model();
@@ -958,7 +956,6 @@ module medlar_dedx_tb;
     scoreboard     = new(0);
     slots          = 0;
     checking       = 1'b0;
-    stream_hold    = 1'b0;
     stream_gap     = 0;
     words_accepted = 0;
     seed_hold      = 1'b0;
