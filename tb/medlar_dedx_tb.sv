@@ -455,6 +455,7 @@ module medlar_dedx_tb;
     end
     measure_to = stim.frame_end_index + 1;
     first = readback_log.size() + 8;
+    stim.push(stim.register_word(0, 64));
     stim.push(stim.readback_word(0, 4));
     stim.push(stim.readback_word(0, 5));
     stim.push(stim.readback_word(0, 3));
