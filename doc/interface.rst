@@ -135,7 +135,7 @@ A frame start inside an open frame aborts the open frame, adds one to ERRORS and
 
 Outside a frame (after reset, after an abort and after a frame end) samples, row starts and frame ends are discarded without an error count.
 
-Register, gain and drift writes (tags 4 to 6) are accepted only outside a frame. Inside a frame such a write is discarded and adds one to ERRORS, and the frame goes on. A write outside a frame waits until every cluster of the frames before it has passed the window tests of association, so a window, threshold or table write affects exactly the frames that follow it in the stream. The stream stalls (smp_ready low) while those clusters drain. Readback requests (tag 7) are executed inside and outside frames without waiting for clusters, because nothing that they read changes inside a frame except ERRORS and the PERF counters, which are read as they stand.
+Register, gain and drift writes (tags 4 to 6) are accepted only outside a frame. Inside a frame such a write is discarded and adds one to ERRORS, and the frame goes on. A write outside a frame waits until every cluster of the frames before it has passed the window tests of association, so a window, threshold or table write affects exactly the frames that follow it in the stream. The stream stalls (smp_ready low) while those clusters drain. A readback request (tag 7) outside a frame waits in the same way, so it returns every count of the frames before it. Inside a frame a readback is executed without waiting for clusters, because nothing that it reads changes inside a frame except ERRORS and the PERF counters, which it returns as they stand at that moment.
 
 Gain and drift tables
 ---------------------

@@ -131,7 +131,7 @@ Stream parser and configuration order
 
 The parser follows the frame structure of the interface note and sends clusters' samples to the finder, and row and frame markers behind them. Markers travel in order behind the last cluster they close. An abort (a frame error, a frame start inside a frame, or a link reset alone while a frame is open) sends an abort marker. The finder then drops the open row, the cluster buffer hands on an empty buffer with the abort flag, and association ends the frame without results.
 
-A register or table write inside a frame is refused and counted, because it would have to wait for clusters of its own frame that only later words complete. Outside a frame a write waits in the parser until the finder, the gain stage, the row buffers handed to association and association edges 0 to 4 are empty, and is then executed: register writes in config_regs and table writes through the gain stage's SRAM ports. No window or table change can therefore overtake a cluster. A readback waits only for the previous readback. A table readback uses the gain stage's port in a cycle in which the stage holds no cluster. Readback words go to the result unit.
+A register or table write inside a frame is refused and counted, because it would have to wait for clusters of its own frame that only later words complete. Outside a frame a write waits in the parser until the finder, the gain stage, the row buffers handed to association and association edges 0 to 4 are empty, and is then executed: register writes in config_regs and table writes through the gain stage's SRAM ports. No window or table change can therefore overtake a cluster. A readback outside a frame waits for the same empty pipeline, and one inside a frame waits only for the previous readback. A table readback uses the gain stage's port in a cycle in which the stage holds no cluster. Readback words go to the result unit.
 
 Clocks, resets and the sample FIFO
 ----------------------------------

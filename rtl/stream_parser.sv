@@ -227,8 +227,9 @@ module stream_parser (
           end
         end
 
+        // Outside a frame a readback waits like a write, so counters include every earlier frame
         TAG_READBACK: begin
-          if (readback_free) begin
+          if (in_frame ? readback_free : config_free) begin
             if (rb_target == TARGET_GAIN || rb_target == TARGET_DRIFT) begin
               tab_valid     = 1'b1;
               word_ready    = tab_ready;
