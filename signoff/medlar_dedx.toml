@@ -77,3 +77,8 @@ scheme = "qualified"
 from = ["u_fifo.g_word*.stored"]
 modes = ["func"]
 reason = "FIFO words are written only ahead of the write pointer and read by the core only below the synchronized write pointer, so they stand still while read"
+
+[[allow]]
+what = "unread_input"
+names = ["smp_data[26]", "smp_data[27]"]
+reason = "no stream word format has a field in bits 27 and 26 (interface note, Sample stream), so the parser never reads them"
