@@ -26,15 +26,10 @@ package dedx_model_pkg;
     int pad;
     int bin;
     int value;
-    int epoch;
   } sample_t;
 
-  // Configuration word inside an open row, kept so that earlier clusters see the values before it
-  typedef struct {
-    int kind;       // 0 none, 1 register, 2 gain, 3 drift
-    int address;
-    int old_value;
-  } undo_t;
+  // Counters that a readback inside a frame returns as they stand
+  typedef enum int {FIXED, FOLLOWS_ERRORS, FOLLOWS_CLUSTERS, FOLLOWS_BUSY} bound_t;
 
   typedef struct {
     bit named [32];
@@ -45,18 +40,13 @@ package dedx_model_pkg;
   } seed_set_t;
 
   // SCRATCH MAPS FOR ONE ROW
-  int amplitude  [PADS][BINS];
-  int sample_epoch [PADS][BINS];
-  bit present    [PADS][BINS];
+  int amplitude [PADS][BINS];
   bit scratch_clean = 1'b0;
 
   function automatic void clear_scratch(int pad_limit, int bin_limit);
     for (int p = 0; p < pad_limit; p++)
-      for (int t = 0; t < bin_limit; t++) begin
-        amplitude[p][t]    = 0;
-        sample_epoch[p][t] = -1;
-        present[p][t]      = 1'b0;
-      end
+      for (int t = 0; t < bin_limit; t++)
+        amplitude[p][t] = 0;
     scratch_clean = 1'b1;
   endfunction
 
@@ -64,12 +54,6 @@ package dedx_model_pkg;
     if (p < 0 || p >= PADS || t < 0 || t >= BINS)
       return 0;
     return amplitude[p][t];
-  endfunction
-
-  function automatic int epoch_at(int p, int t);
-    if (p < 0 || p >= PADS || t < 0 || t >= BINS)
-      return -1;
-    return sample_epoch[p][t];
   endfunction
 
   function automatic longint unsigned mix(longint unsigned hash, longint unsigned value);
@@ -120,7 +104,7 @@ package dedx_model_pkg;
     int time_window;
     int errors;
     int perf_clusters;
-    bit perf_unsure;
+    int perf_floor;                   // PERF_CLUSTERS when the pipeline was last known empty
 
     // tables, kept through resets
     int gain  [PADS * ROWS];
@@ -132,9 +116,7 @@ package dedx_model_pkg;
     int next_row;
     int row;
     int last_key;
-    int epoch;
     sample_t row_samples [$];
-    undo_t undo [$];
     dedx_frame open_frame;
     dedx_frame waiting [$];
 
@@ -150,6 +132,7 @@ package dedx_model_pkg;
     bit [31:0] readback_masks [$];
     int        readback_floors [$];   // least data where the mask leaves it open, or -1
     int        readback_ceilings [$];
+    bound_t    readback_bounds [$];   // open until the readback is known to have been executed
 
     // accepted words that a reset may still discard
     bit [31:0] pending [$];
@@ -175,6 +158,7 @@ package dedx_model_pkg;
       readback_masks = {};
       readback_floors = {};
       readback_ceilings = {};
+      readback_bounds = {};
       matched = 0;
       failure = "";
       pending = {};
@@ -197,14 +181,12 @@ package dedx_model_pkg;
       time_window   = 128;
       errors        = 0;
       perf_clusters = 0;
-      perf_unsure   = 1'b0;
+      perf_floor    = 0;
       state         = SEARCH;
       next_row      = 0;
       row           = 0;
       last_key      = -1;
-      epoch         = 0;
       row_samples   = {};
-      undo          = {};
       open_frame    = null;
       waiting       = {};
       filling       = '{default: 0};
@@ -214,6 +196,7 @@ package dedx_model_pkg;
       readback_masks = {};
       readback_floors = {};
       readback_ceilings = {};
+      readback_bounds = {};
     endfunction
 
     function void link_reset();
@@ -232,6 +215,7 @@ package dedx_model_pkg;
     function void commit();
       while (pending.size() > 0)
         apply(pending.pop_front());
+      close_bounds();
     endfunction
 
     function void count_error();
@@ -259,7 +243,6 @@ package dedx_model_pkg;
               next_row = next_row + 1;
               state    = ROW_OPEN;
               last_key = -1;
-              epoch    = 0;
             end else begin
               abort_frame(1'b1);
             end
@@ -286,6 +269,7 @@ package dedx_model_pkg;
         4'd7: read_back(word[25:24], word[11:0]);
         default: count_error();
       endcase
+      follow_bounds();
       settle();
     endfunction
 
@@ -303,15 +287,13 @@ package dedx_model_pkg;
         return;
       end
       last_key = key;
-      row_samples.push_back('{word[24:19], word[18:10], word[9:0], epoch});
+      row_samples.push_back('{word[24:19], word[18:10], word[9:0]});
     endfunction
 
     function void abort_frame(bit stream_error);
       if (stream_error)
         count_error();
       row_samples = {};
-      undo        = {};
-      epoch       = 0;
       next_row    = 0;
       row         = 0;
       last_key    = -1;
@@ -336,69 +318,82 @@ package dedx_model_pkg;
       table_hash += weight * longint'(value - old);
     endfunction
 
+    // A write or readback outside a frame waits for every cluster before it, so the
+    // counters are exact there and any readback before it has been executed.
+    function void drain();
+      close_bounds();
+      perf_floor = perf_clusters;
+    endfunction
+
     function void configure(int kind, int address, int data);
-      undo_t entry;
-      entry = '{kind, address, 0};
-      case (kind)
-        1: begin
-          case (address)
-            0: entry.old_value = threshold;
-            1: entry.old_value = pad_window;
-            2: entry.old_value = time_window;
-            default: entry.kind = 0;
-          endcase
-          case (address)
-            0: threshold   = data & 16'h3fff;
-            1: pad_window  = data & 16'h00ff;
-            2: time_window = data & 16'h03ff;
-            3: errors      = 0;
-            4: begin
-              perf_clusters = 0;
-              perf_unsure   = 1'b0;
-            end
-            default: ;
-          endcase
-        end
-        2: begin
-          entry.old_value = gain[address];
-          set_table(2, address, data);
-        end
-        default: begin
-          entry.old_value = drift[address];
-          set_table(3, address, data);
-        end
-      endcase
-      if (state == ROW_OPEN) begin
-        undo.push_back(entry);
-        epoch++;
+      if (state != SEARCH) begin
+        count_error();
+        return;
       end
+      drain();
+      case (kind)
+        1: case (address)
+          0: threshold   = data & 16'h3fff;
+          1: pad_window  = data & 16'h00ff;
+          2: time_window = data & 16'h03ff;
+          3: errors      = 0;
+          4: begin
+            perf_clusters = 0;
+            perf_floor    = 0;
+          end
+          default: ;
+        endcase
+        2: set_table(2, address, data);
+        default: set_table(3, address, data);
+      endcase
     endfunction
 
     function void read_back(int target, int address);
       int data, floor, ceiling;
       bit [31:0] mask;
+      bound_t bound;
+      bit in_frame;
+      in_frame = state != SEARCH;
+      if (!in_frame)
+        drain();
       mask    = 32'hffff_ffff;
       data    = 0;
       floor   = -1;
       ceiling = 65535;
+      bound   = FIXED;
       case (target)
         0: case (address)
           0: data = threshold;
           1: data = pad_window;
           2: data = time_window;
-          3: data = errors;
+          3: begin
+            data = errors;
+            if (in_frame) begin
+              mask  = 32'hffff_0000;
+              floor = errors;
+              bound = FOLLOWS_ERRORS;
+            end
+          end
           4: begin
             data = perf_clusters;
-            if (perf_unsure || state == ROW_OPEN || perf_clusters > 30000)
+            if (perf_clusters > 30000) begin
               mask = 32'hffff_0000;
+            end else if (in_frame) begin
+              mask    = 32'hffff_0000;
+              floor   = perf_floor;
+              ceiling = perf_clusters;
+              bound   = FOLLOWS_CLUSTERS;
+            end
           end
           // every cluster read falls in its own busy cycle
           5: begin
             mask = 32'hffff_0000;
-            if (!perf_unsure && state != ROW_OPEN && perf_clusters <= 30000) begin
-              floor = perf_clusters;
+            if (perf_clusters <= 30000) begin
+              floor = in_frame ? perf_floor : perf_clusters;
               if (perf_clusters == 0)
                 ceiling = 0;
+              if (in_frame)
+                bound = FOLLOWS_BUSY;
             end
           end
           6: begin
@@ -416,40 +411,45 @@ package dedx_model_pkg;
       readback_masks.push_back(mask);
       readback_floors.push_back(floor);
       readback_ceilings.push_back(ceiling);
-      if (state == ROW_OPEN) begin
-        undo.push_back('{0, 0, 0});
-        epoch++;
-      end
+      readback_bounds.push_back(bound);
     endfunction
 
-    // Value of a configuration item as the samples of the given epoch saw it
-    function int config_at(int at_epoch, int kind, int address);
-      for (int i = at_epoch; i < undo.size(); i++)
-        if (undo[i].kind == kind && undo[i].address == address)
-          return undo[i].old_value;
-      case (kind)
-        1: case (address)
-          0: return threshold;
-          1: return pad_window;
-          default: return time_window;
+    // Ceilings of open readbacks rise with the counters that they may still see
+    function void follow_bounds();
+      foreach (readback_bounds[i])
+        case (readback_bounds[i])
+          FOLLOWS_ERRORS:
+            if (errors > readback_ceilings[i])
+              readback_ceilings[i] = errors;
+          FOLLOWS_CLUSTERS:
+            if (perf_clusters > 30000) begin
+              readback_floors[i] = -1;
+              readback_bounds[i] = FIXED;
+            end else if (perf_clusters > readback_ceilings[i]) begin
+              readback_ceilings[i] = perf_clusters;
+            end
+          FOLLOWS_BUSY:
+            if (perf_clusters > 0)
+              readback_ceilings[i] = 65535;
+          default: ;
         endcase
-        2: return gain[address];
-        default: return drift[address];
-      endcase
+    endfunction
+
+    function void close_bounds();
+      follow_bounds();
+      foreach (readback_bounds[i])
+        readback_bounds[i] = FIXED;
     endfunction
 
     // CLUSTER FINDER
     function void close_row();
       int stored;
-      foreach (row_samples[i]) begin
-        amplitude[row_samples[i].pad][row_samples[i].bin]    = row_samples[i].value;
-        sample_epoch[row_samples[i].pad][row_samples[i].bin] = row_samples[i].epoch;
-        present[row_samples[i].pad][row_samples[i].bin]      = 1'b1;
-      end
+      foreach (row_samples[i])
+        amplitude[row_samples[i].pad][row_samples[i].bin] = row_samples[i].value;
 
       stored = 0;
       foreach (row_samples[i]) begin
-        int p, t, v, charge, pad_moment, time_moment, at_epoch;
+        int p, t, v, charge, pad_moment, time_moment;
         bit saturated;
         longint product;
         cluster_t cluster;
@@ -468,7 +468,6 @@ package dedx_model_pkg;
         pad_moment  = 0;
         time_moment = 0;
         saturated   = 1'b0;
-        at_epoch    = 0;
         for (int dp = -1; dp <= 1; dp++)
           for (int dt = -1; dt <= 1; dt++) begin
             int a;
@@ -478,10 +477,8 @@ package dedx_model_pkg;
             time_moment += dt * a;
             if (a == ADC_MAX)
               saturated = 1'b1;
-            if (epoch_at(p + dp, t + dt) > at_epoch)
-              at_epoch = epoch_at(p + dp, t + dt);
           end
-        if (charge < config_at(at_epoch, 1, 0))
+        if (charge < threshold)
           continue;
 
         cluster.row       = row;
@@ -495,7 +492,7 @@ package dedx_model_pkg;
           cluster.time_pos = 0;
         if (cluster.time_pos > 16383)
           cluster.time_pos = 16383;
-        product = longint'(charge) * config_at(at_epoch, 2, row * PADS + p) * config_at(at_epoch, 3, t);
+        product = longint'(charge) * gain[row * PADS + p] * drift[t];
         product = product >>> 19;
         if (product > CHARGE_MAX) begin
           product   = CHARGE_MAX;
@@ -503,8 +500,8 @@ package dedx_model_pkg;
         end
         cluster.charge      = int'(product);
         cluster.saturated   = saturated;
-        cluster.pad_window  = config_at(at_epoch, 1, 1);
-        cluster.time_window = config_at(at_epoch, 1, 2);
+        cluster.pad_window  = pad_window;
+        cluster.time_window = time_window;
 
         if (stored < ROW_CLUSTERS) begin
           open_frame.clusters.push_back(cluster);
@@ -516,15 +513,10 @@ package dedx_model_pkg;
         end
       end
 
-      foreach (row_samples[i]) begin
-        amplitude[row_samples[i].pad][row_samples[i].bin]    = 0;
-        sample_epoch[row_samples[i].pad][row_samples[i].bin] = -1;
-        present[row_samples[i].pad][row_samples[i].bin]      = 1'b0;
-      end
+      foreach (row_samples[i])
+        amplitude[row_samples[i].pad][row_samples[i].bin] = 0;
       open_frame.row_count++;
       row_samples = {};
-      undo        = {};
-      epoch       = 0;
     endfunction
 
     // SEEDS
@@ -664,7 +656,7 @@ package dedx_model_pkg;
         frame_base++;
         matched++;
       end
-      while (readback_words.size() > 0 && readback_base < seen_readbacks.size()) begin
+      while (readback_words.size() > 0 && readback_bounds[0] == FIXED && readback_base < seen_readbacks.size()) begin
         if ((seen_readbacks[readback_base] & readback_masks[0]) !== (readback_words[0] & readback_masks[0])) begin
           failure = $sformatf("readback %0d: expected %s, got %s", readback_base,
                               describe(readback_words[0]), describe(seen_readbacks[readback_base]));
@@ -680,6 +672,7 @@ package dedx_model_pkg;
         void'(readback_masks.pop_front());
         void'(readback_floors.pop_front());
         void'(readback_ceilings.pop_front());
+        void'(readback_bounds.pop_front());
         readback_base++;
         matched++;
       end
@@ -692,8 +685,9 @@ package dedx_model_pkg;
         failure = $sformatf("%0d frame words sent where %0d are expected", frames_seen, frame_base);
         return 1'b0;
       end
-      if (readback_base < readbacks_seen) begin
-        failure = $sformatf("%0d readback words sent where %0d are expected", readbacks_seen, readback_base);
+      if (readback_base + readback_words.size() < readbacks_seen) begin
+        failure = $sformatf("%0d readback words sent where %0d are expected", readbacks_seen,
+                            readback_base + readback_words.size());
         return 1'b0;
       end
       return 1'b1;
@@ -721,18 +715,14 @@ package dedx_model_pkg;
       hash = mix(hash, time_window);
       hash = mix(hash, errors);
       hash = mix(hash, perf_clusters);
-      hash = mix(hash, perf_unsure);
+      hash = mix(hash, perf_floor);
       hash = mix(hash, table_hash);
       hash = mix(hash, state);
       hash = mix(hash, next_row);
       hash = mix(hash, last_key);
-      hash = mix(hash, epoch);
       hash = mix(hash, row_samples.size());
       foreach (row_samples[i])
-        hash = mix(hash, ((longint'(row_samples[i].pad) * BINS + row_samples[i].bin) * 1024 + row_samples[i].value) * 65536
-                         + row_samples[i].epoch);
-      foreach (undo[i])
-        hash = mix(hash, (longint'(undo[i].kind) * 4096 + undo[i].address) * 65536 + undo[i].old_value);
+        hash = mix(hash, (longint'(row_samples[i].pad) * BINS + row_samples[i].bin) * 1024 + row_samples[i].value);
       hash = mix(hash, open_frame == null ? -1 : open_frame.number);
       if (open_frame != null)
         hash = mix_frame(hash, open_frame);
@@ -748,7 +738,8 @@ package dedx_model_pkg;
         hash = mix(hash, frame_words[i]);
       hash = mix(hash, readback_base);
       foreach (readback_words[i])
-        hash = mix(hash, {readback_words[i], readback_masks[i]} ^ readback_floors[i]);
+        hash = mix(hash, {readback_words[i], readback_masks[i]} ^ readback_floors[i]
+                         ^ (longint'(readback_ceilings[i]) << 20) ^ (longint'(readback_bounds[i]) << 40));
       return hash;
     endfunction
 
@@ -844,6 +835,7 @@ package dedx_model_pkg;
         for (int k = 0; k <= words.size(); k++) begin
           dedx_model reading;
           reading = base.copy();
+          reading.close_bounds();
           if (!reading.match(seen_frames, seen_readbacks) ||
               !reading.covers(seen_frames.size(), seen_readbacks.size())) begin
             if (reading.matched > most_matched || last_failure == "") begin

@@ -463,54 +463,70 @@ package dedx_stimulus_pkg;
     endfunction
 
     // Table entries that the clusters of this row and the next use, then one group of register words
-    function void add_config_inserts(int row, int where, int kind);
+    function void config_group(int row, int kind, ref bit [31:0] words [$]);
       foreach (tracks[i])
         for (int r = row; r <= row + 1 && r < row_limit; r++) begin
           int pad, bin;
           pad = (tracks[i].pad0 + r * tracks[i].pad_step + 16) >>> 5;
           bin = (tracks[i].time0 + r * tracks[i].time_step + 16) >>> 5;
-          insert(row, where, gain_word(r, pad, rand_range(60, 255)));
-          insert(row, where, drift_word(bin, rand_range(16000, 65535)));
-          insert(row, where, readback_word(1, r * 64 + pad));
-          insert(row, where, readback_word(2, bin));
+          words.push_back(gain_word(r, pad, rand_range(60, 255)));
+          words.push_back(drift_word(bin, rand_range(16000, 65535)));
+          words.push_back(readback_word(1, r * 64 + pad));
+          words.push_back(readback_word(2, bin));
         end
       case (kind)
         0: begin
-          insert(row, where, register_word(1, rand_range(4, 40)));
-          insert(row, where, register_word(2, rand_range(8, 60)));
-          insert(row, where, readback_word(0, 1));
-          insert(row, where, readback_word(0, 2));
+          words.push_back(register_word(1, rand_range(4, 40)));
+          words.push_back(register_word(2, rand_range(8, 60)));
+          words.push_back(readback_word(0, 1));
+          words.push_back(readback_word(0, 2));
         end
         1: begin
-          insert(row, where, register_word(0, rand_range(300, 1500)));
-          insert(row, where, readback_word(0, 0));
+          words.push_back(register_word(0, rand_range(300, 1500)));
+          words.push_back(readback_word(0, 0));
         end
         2: begin
-          insert(row, where, register_word(0, 64));
-          insert(row, where, register_word(1, 64));
-          insert(row, where, register_word(2, 128));
-          insert(row, where, register_word(6, 3));
-          insert(row, where, register_word(12, 77));
-          insert(row, where, register_word(3, 0));
-          insert(row, where, readback_word(0, 6));
-          insert(row, where, readback_word(0, 12));
-          insert(row, where, readback_word(0, 3));
-          insert(row, where, readback_word(3, rand_range(0, 4095)));
+          words.push_back(register_word(0, 64));
+          words.push_back(register_word(1, 64));
+          words.push_back(register_word(2, 128));
+          words.push_back(register_word(6, 3));
+          words.push_back(register_word(12, 77));
+          words.push_back(register_word(3, 0));
+          words.push_back(readback_word(0, 6));
+          words.push_back(readback_word(0, 12));
+          words.push_back(readback_word(0, 3));
+          words.push_back(readback_word(3, rand_range(0, 4095)));
         end
         default: begin
-          insert(row, where, register_word(0, 16'hc000 | rand_range(20, 200)));
-          insert(row, where, register_word(1, 16'hff00 | rand_range(30, 90)));
-          insert(row, where, register_word(2, 16'hfc00 | rand_range(60, 300)));
-          insert(row, where, readback_word(0, 0));
-          insert(row, where, readback_word(0, 1));
-          insert(row, where, readback_word(0, 2));
-          insert(row, where, register_word(4, 0));
-          insert(row, where, readback_word(0, 4));
+          words.push_back(register_word(0, 16'hc000 | rand_range(20, 200)));
+          words.push_back(register_word(1, 16'hff00 | rand_range(30, 90)));
+          words.push_back(register_word(2, 16'hfc00 | rand_range(60, 300)));
+          words.push_back(readback_word(0, 0));
+          words.push_back(readback_word(0, 1));
+          words.push_back(readback_word(0, 2));
+          words.push_back(register_word(4, 0));
+          words.push_back(readback_word(0, 4));
         end
       endcase
     endfunction
 
-    // Rewrites of a few gain entries, each read back, to show a table write that acts twice
+    function void add_config_inserts(int row, int where, int kind);
+      bit [31:0] words [$];
+      words = {};
+      config_group(row, kind, words);
+      foreach (words[i])
+        insert(row, where, words[i]);
+    endfunction
+
+    function void push_config(int row, int kind);
+      bit [31:0] words [$];
+      words = {};
+      config_group(row, kind, words);
+      foreach (words[i])
+        push(words[i]);
+    endfunction
+
+    // Rewrites of a few gain entries and of THRESHOLD, each read back
     function void add_queued_block(int row);
       for (int k = 0; k < 10; k++) begin
         insert(row, 0, gain_word(0, k % 4, 10 * k + 7));

@@ -455,7 +455,6 @@ module medlar_dedx_tb;
     end
     measure_to = stim.frame_end_index + 1;
     first = readback_log.size() + 8;
-    stim.push(stim.register_word(0, 64));
     stim.push(stim.readback_word(0, 4));
     stim.push(stim.readback_word(0, 5));
     stim.push(stim.readback_word(0, 3));
@@ -598,9 +597,13 @@ module medlar_dedx_tb;
     for (int frame = 0; frame < 5; frame++) begin
       stim.make_tracks(4, 3, 3, 85, 1'b0);
       stim.push_seeds();
-      if (frame > 0)
+
+      // one group ahead of the frame acts on all of it, and the groups inside it are refused
+      if (frame > 0) begin
+        stim.push_config(stim.rand_range(0, 62), frame - 1);
         for (int k = 0; k < 4; k++)
           stim.add_config_inserts(6 + 14 * k + stim.rand_range(0, 3), frame < 4 ? frame - 1 : stim.rand_range(0, 2), k);
+      end
       stim.push_frame(frame);
 
       // words right after the frame end must not reach its last row
@@ -639,7 +642,7 @@ module medlar_dedx_tb;
     stim.push_frame(0);
     wait_drained();
 
-    // configuration words queued behind a frame that waits for its seed set
+    // configuration words refused inside a frame that waits for its seed set
     frame = 1;
     for (int variant = 0; variant < 2; variant++) begin
       seed_hold = 1'b1;
