@@ -19,22 +19,22 @@ First review
      - Async FIFO reset of one side alone. With both pointers at 9 (Gray 01101) a link reset drops the write pointer to 00000, three bits at once. The core can sample a torn value and read stale words from the previous lap.
      - high
      - Pointers have no reset and are cleared only by the clear handshake, while the reading side reads nothing. The words in the FIFO are discarded.
-     - bench FIFO reset run, crossings check at sign-off
+     - bench run test=fifo, crossings check at sign-off
    * - R2
      - A link reset in mid-frame leaves frame F open. Its context is never read out, frame F+2 waits for it forever and smp_ready stays low.
      - high
      - The parser sends an abort marker on a link reset, on a frame start inside a frame and on any framing error. The open row is dropped, the context freed and an aborted trailer sent.
-     - bench abort run
+     - bench runs test=abort and test=resets
    * - R3
      - A seed for frame f+2, sent before association reaches f+1's boundary, overwrites f+1's seed for the same slot.
      - high
      - The seed word has a last-seed flag. seed_ready stays low from the closing word until the set is activated.
-     - bench seed run
+     - bench run test=seeds
    * - R4
      - A cluster with ADC-clipped samples has a low charge and no saturation flag, so the first late change does nothing for it.
      - high
      - The finder sets the flag when any of the nine samples is 1023, and the gain stage ORs in its own overflow.
-     - bench saturation run
+     - bench run test=saturation
    * - R5
      - The north macro row (600 + 3 x 784.48 um) is longer than the south row and neither fits a core of 4:1 at the planned area.
      - high
@@ -44,17 +44,17 @@ First review
      - A seeded slot with no cluster reads an older frame's word or divides 0 by 0. The result unit walking the new frame's slots reports phantoms.
      - medium
      - The valid bit also applies on the result read, a count of zero skips the division, and the active set is copied into a per-context mask at activation.
-     - bench seed run
+     - bench run test=seeds
    * - R7
      - Stepping predictions after the last cluster of a row is associated makes the first cluster of the next row use stale predictions, and a bubble per row gives 2.125 cycles per cluster. A slot-only bypass hands frame f's word to frame f+1.
      - medium
      - Row and frame ends ride on the last word. Predictions step and seeds activate when it leaves the window stage, the free mask refills at its edge 4, and the bypass compares context and slot.
-     - bench backlog run, cluster_interval figure
+     - bench run test=backlog, cluster_interval figure of bench run test=workload
    * - R8
      - Reading the empty bins at the edges of a 5-sample bunch needs 7 line-buffer reads in 6 cycles, so sample_rate would be about 0.86.
      - medium
      - Occupancy maps in flops tell which bins hold samples, so known-empty bins are never read, and flushes run beside passes that read nothing.
-     - bench workload run, sample_rate figure
+     - bench run test=workload, sample_rate figure
    * - R9
      - The full-scale substitution of the first late change lies on the charge-to-WD paths, not only on RD to WD.
      - medium
@@ -69,7 +69,7 @@ First review
      - A registered res_ready sends a word twice when ready rises while valid is high.
      - medium
      - res_ready drives the output register enable directly, within its 4.78 ns budget.
-     - bench result-ready run
+     - bench run test=ready
    * - R12
      - Sizing the die on the plain netlist puts the start above 46%, because the scan flop is 63.50 um2 against 48.99 um2.
      - medium
@@ -84,7 +84,7 @@ First review
      - Reading the noise as 1% of all bins gives 344 clusters a row against a 256-word row buffer.
      - medium
      - Workload noise is 1% of the samples, peaks need a programmable charge threshold, and clusters past 256 in a row are dropped and counted.
-     - bench overflow run
+     - bench run test=overflow
 
 Second review
 -------------
@@ -102,29 +102,29 @@ Second review
      - Seed sets carry no frame number. A set that activates at a frame boundary before all its seeds arrived is split between two frames, and the first frame after a reset takes the second frame's seeds, so every later frame runs on an earlier frame's set.
      - high
      - A frame's first row waits at association until a closed set is present, and activation takes exactly that set. Every frame, aborted ones and the first after a reset included, uses one set.
-     - bench seed run
+     - bench run test=seeds
    * - S2
      - A short frame that ends while an earlier frame's results are stalled activates the next set and overwrites the slot mask of the context still being reported, so results are lost.
      - high
      - Activation also waits until the frame's context has been released by the result unit, and the mask is copied only then.
-     - bench backlog run
+     - bench run test=backlog
    * - S3
      - A window or table write sent after frame N's end overtakes frame N's clusters still waiting in a row buffer or in the finder, and the result depends on stalls.
      - medium
      - Configuration words wait until the finder, the gain stage, the row buffers and association up to the winner are empty, so they act in stream order.
-     - bench configuration run
+     - bench run test=config
    * - S4
      - After a link reset alone, an old frame start left in the FIFO reopens a frame that the reset had cut, and it is reported with samples missing.
      - high
      - A reset of either side clears the FIFO by the handshake, so no word from before the reset is used, and the stream is then searched for a new frame start.
-     - bench FIFO reset run
+     - bench runs test=fifo and test=reset_min,seed=3
    * - S5
      - Two single resets close together clear only the core side's pointer, since the core still sees the link reset when its own reset arrives. The FIFO then appears to hold 21 words in 16 entries.
      - high
      - The pointers are cleared only by the four-phase handshake, which the core restarts after either reset and which each side must acknowledge.
-     - bench FIFO reset run
+     - bench run test=fifo
    * - S6
      - After a core reset alone, configuration reloaded before the next frame start is accepted and thrown away while the parser searches for the frame start.
      - medium
      - While the parser searches for a frame start it discards only event words and executes every configuration word. All configuration words are single words.
-     - bench reset run
+     - bench runs test=resets and test=reset_min,seed=3
