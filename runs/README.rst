@@ -56,3 +56,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
      - 
      - 03_finder_search_registered.rst
+   * - 04
+     - 5201aa3
+     - GDS and the whole sign-off (layout D)
+     - +0.243 (sign-off)
+     - 0.000
+     - 0.103 (sign-off, fast)
+     - 7,096 (global route)
+     - 0
+     - 872,244
+     - 04_first_route.rst
