@@ -1,8 +1,5 @@
 include = "signoff/medlar_dedx.limits.toml"
 design = "design.json"
-# The whole run takes about an hour at this size, longer than the default
-# time-outs allow.
-patience = 3
 
 # The build folder, switched with -D build=build/backend
 [vars]
