@@ -59,9 +59,9 @@ The block's constraints assume an sg13g2_buf_4 driving each input and a 20 fF lo
      - both
      - 25% of the period
 
-core_clk (120 MHz) and link_clk (100 MHz) are asynchronous. The resets are asynchronous, active low and must be held for at least 40 ns. In scan shift both clocks run at 25 MHz, with scan_en and scan_mode at 1. The chip must keep scan_mode at 0 in functional mode.
+core_clk (120 MHz) and link_clk (100 MHz) are asynchronous. The resets are asynchronous, active low and must be held for at least 40 ns. In scan shift both clocks run at 25 MHz, with scan_en and scan_mode at 1. Chains 0 and 1 shift on link_clk and chains 2 to 15 on core_clk. The chip must keep scan_mode at 0 in functional mode.
 
 Power
 -----
 
-The block's supply pins are TopMetal1 straps, VDD and VSS, running north to south across the whole die. The chip connects them from its TopMetal2 grid, and nothing of the block is on TopMetal2. We assume the chip's TopMetal2 straps run west to east, one VDD and one VSS in every 150 um of height, so that each block strap is fed where it crosses a chip strap of its net. The static IR drop limit of 3% per rail is the block's own share. The chip's drop down to those points comes on top and is the chip's to budget.
+The block's supply pins are TopMetal1 straps, VDD and VSS, running north to south across the whole die. The chip connects them from its TopMetal2 grid, and nothing of the block is on TopMetal2. We assume the chip's TopMetal2 straps run west to east, one VDD and one VSS in every 150 um of height (VDD at 75 um plus multiples of 150 um from the block's south edge, VSS at multiples of 150 um), so that each block strap is fed where it crosses a chip strap of its net. The sign-off's IR-drop analysis feeds the grid at exactly those points. The static IR drop limit of 3% per rail is the block's own share. The chip's drop down to those points comes on top and is the chip's to budget.

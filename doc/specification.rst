@@ -291,9 +291,9 @@ Power and clock structure
 
 The power grid uses TopMetal1 straps running north to south across the die, Metal1 rails on the rows, and Metal5 stripes over each SRAM across its Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS). Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip. Static IR drop stays within 3% per rail, fed where the chip's TopMetal2 straps are assumed to land (see the integration notes).
 
-core_clk enters on the north edge in the seed window and is carried east along the band. Its tree meets the kit's fanout limit of 8. Leaf nets in the association region are built to at most 6 sinks, so that at least 16 sink positions on ungated leaves stay free for the second late change. SRAM clock pins are balanced with the flops that capture their read data. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
+core_clk enters on the north edge in the seed window and is carried east along the band. Its tree meets the kit's fanout limit of 8. Leaf nets in the association region are built to at most 6 sinks, so that at least 16 sink positions on ungated leaves stay free for the second late change. SRAM clock pins are clocked early on purpose, between 0.04 and 0.91 ns ahead of the flops that capture their read data in the first routed layouts (run 04). The early clock gives the SRAM read paths, the slowest in the block (up to 6.89 ns derated), that much more of the cycle, and it eases the SRAM input hold (1.05 ns on DIN at the slow corner), since the data launched by the flops arrives later relative to the SRAM clock. The paths from flops into the SRAM inputs lose the same amount, and they had more than 5 ns to spare at placement. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
 
-Every flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 16 chains. No chain mixes the two clocks, none ends on a synchronizer's first stage, and chains hold up to about 500 flops.
+Every flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 16 chains. Chains 0 and 1 hold the link_clk flops and chains 2 to 15 the core_clk flops, so each scan port is timed against one clock. No chain mixes the two clocks, none ends on a synchronizer's first stage, and chains hold up to about 500 flops.
 
 Late changes
 ------------
