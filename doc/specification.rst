@@ -108,7 +108,7 @@ Reads of the state memories fall on even edges and writes on odd ones, so each s
 
 The distance is the sum of the absolute pad and time differences, 11 bits. A slot outside its window, inactive or not free gets the largest distance, and the minimum tree keeps the lower slot on equal distances.
 
-When the last word of a row leaves edge 2, the predictions step. When it reaches edge 4, the free mask is set to all active slots. The first cluster of the next row, two cycles behind, sees both. When the last word of a frame leaves edge 2, activation of the next frame may happen at that same edge as stated under Track slots.
+When the last word of a row leaves edge 2, the predictions step. When it reaches edge 4, every slot is marked free again. Inactive slots need no mask of their own there, because the window test at edge 2 already fails for them, and this keeps the refill right when activation comes after the row's last word has reached edge 4. The first cluster of the next row, two cycles behind, sees both. When the last word of a frame leaves edge 2, activation of the next frame may happen at that same edge as stated under Track slots.
 
 State word
 ~~~~~~~~~~
