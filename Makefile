@@ -204,6 +204,7 @@ ci:
 	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 include flow/backend.mk
+include flow/handoff.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -6,14 +6,29 @@ Medlar-DEDX is delivered as a hard block for the channel between the seeding blo
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into build/handoff/:
+``make handoff`` builds the views from a clean checkout into build/handoff/ (or from the build folder that ``BUILD`` names, into its handoff/):
 
 - GDS of the block (kit cells and SRAMs merged),
-- LEF abstract with pins and obstructions on Metal1 to Metal5 and the TopMetal1 supply straps,
+- LEF abstract with pins and obstructions on Metal1 to Metal5 and the TopMetal1 supply straps as pins,
 - Liberty timing views at the slow, typical and fast corners, each written in its own session,
-- the final netlist (Verilog) and the synthesized netlist,
+- the final netlist (Verilog) with and without supply connections, and the synthesized netlist,
 - SPEF at the slow and fast corners,
-- the SDC of each mode (func and shift).
+- the SDC of each mode (func.sdc and shift.sdc, with common.sdc, which both read).
+
+The LEF has no obstruction on TopMetal1, because the chip reaches the supply straps there from TopMetal2 and the block has no other shapes on that layer.
+
+The Liberty views are written from the func constraints without set_driving_cell, so no driver delay is counted into their arcs. Each view holds the block's clock tree delay, and the chip must time it with propagated clocks. With ideal clocks the timer takes the tree delay off every clock-to-output arc. The views leave out the crossing bounds between core_clk and link_clk, because the model writer drops exceptions given with -to. Every data port's arcs refer to its own clock only, so no arc is affected.
+
+The flow's extraction rules hold one RC corner, so both SPEF files hold the same parasitics, and the timing views use the same extraction at every corner.
+
+The build stops unless these checks pass (build/handoff/check.txt):
+
+- every view is present and not empty,
+- each Liberty view reads back in OpenSTA and has every port bit of the final netlist, with its direction,
+- the LEF has every port bit, VDD and VSS on TopMetal1, and the die size of the final DEF,
+- the fast view's latest and earliest clock-to-output are below the slow view's.
+
+``make handoff-selftest`` runs the checks on copies of the views with one fault each, and each must fail.
 
 Pins
 ----
