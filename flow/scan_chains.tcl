@@ -1,9 +1,10 @@
 # SCAN CHAINS
 # Stitched once the first global placement has put every flop near its
-# logic. Each clock domain gets chains of its own, so that no chain shifts
-# on both clocks. A domain's flops are cut into horizontal bands of equal
-# count, and chain i runs east along band 2i and back west along band
-# 2i+1, so that it starts and ends near its pins on the west edge.
+# logic. Chains 0 and 1 shift on link_clk and chains 2 to 15 on core_clk,
+# so that each scan port is timed against one clock. A domain's flops are
+# cut into horizontal bands of equal count, and each chain runs east along
+# one band and back west along the next, so that it starts and ends near
+# its pins on the west edge.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -57,30 +58,17 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS PER DOMAIN
-# Each domain starts with enough chains to stay within 500 flops, and the
-# rest go one at a time to the domain whose chains are longest.
 set chain_limit 500
-set shares {}
-set given 0
-dict for {root flops} $domains {
-    set count [expr {max(1, ([llength $flops] + $chain_limit - 1) / $chain_limit)}]
-    dict set shares $root $count
-    incr given $count
-}
-if {$given > $chain_count} {
-    error "scan chains: $given chains needed to stay within $chain_limit flops, $chain_count ports"
-}
-for {} {$given < $chain_count} {incr given} {
-    set longest ""
-    set length 0.0
-    dict for {root count} $shares {
-        set chain_length [expr {double([llength [dict get $domains $root]]) / $count}]
-        if {$chain_length > $length} {
-            set longest $root
-            set length $chain_length
-        }
+set first_chain {link_clk 0 core_clk 2}
+set shares {link_clk 2 core_clk 14}
+dict for {root count} $shares {
+    if {![dict exists $domains $root]} {
+        error "scan chains: no scan flop is clocked from $root"
     }
-    dict incr shares $longest
+    set size [llength [dict get $domains $root]]
+    if {$size > $count * $chain_limit} {
+        error "scan chains: $size $root flops do not fit in $count chains of at most $chain_limit"
+    }
 }
 
 # ORDER BY LOCATION
@@ -117,18 +105,25 @@ dict for {root flops} $domains {
         lset chain $end $swapped
 
         set middle [lindex $flops [expr {(2 * $index + 1) * $size / $bands}] 2]
-        lappend chains [list $middle $root $chain]
+        dict lappend chains $root [list $middle $chain]
     }
 }
 
 # STITCHING
-# Chains are numbered from south to north, in the order of their pins on
-# the west edge. The tie cell on each scan output gives way to a buffer
-# from the last flop.
+# Within each domain, chains are numbered from south to north, in the order
+# of their pins on the west edge. The tie cell on each scan output gives
+# way to a buffer from the last flop.
 set buffer_master [$db findMaster sg13g2_buf_1]
-set index 0
-foreach entry [lsort -integer -index 0 $chains] {
-    lassign $entry middle root chain
+set ordered {}
+dict for {root entries} $chains {
+    set index [dict get $first_chain $root]
+    foreach entry [lsort -integer -index 0 $entries] {
+        lappend ordered [list $index $root [lindex $entry 1]]
+        incr index
+    }
+}
+foreach entry $ordered {
+    lassign $entry index root chain
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -165,7 +160,6 @@ foreach entry [lsort -integer -index 0 $chains] {
 
     puts [format "scan chain %2d: %-8s %4d flops, last %s" $index $root [llength $chain] \
         [$last getName]]
-    incr index
 }
 
 # The new buffers need their supply pins joined.

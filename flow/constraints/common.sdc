@@ -47,18 +47,31 @@ set result_outputs [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core_edge -max $result_ns $result_outputs
 set_output_delay {*}$core_edge -min 0.0 $result_outputs
 
-# Test ports, a quarter of each clock's period. Chains of both domains
-# start and end at these pins, so each port is timed against both clocks.
-set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_inputs
-set_input_delay {*}$core_edge -min 0.0 $test_inputs
-set_input_delay {*}$link_edge -max [expr {0.25 * $link_period}] -add_delay $test_inputs
-set_input_delay {*}$link_edge -min 0.0 -add_delay $test_inputs
-set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_outputs
-set_output_delay {*}$core_edge -min 0.0 $test_outputs
-set_output_delay {*}$link_edge -max [expr {0.25 * $link_period}] -add_delay $test_outputs
-set_output_delay {*}$link_edge -min 0.0 -add_delay $test_outputs
+# Test controls, a quarter of each clock's period. scan_en and scan_mode
+# reach flops of both clocks, so they are timed against both.
+set test_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $test_controls
+set_input_delay {*}$core_edge -min 0.0 $test_controls
+set_input_delay {*}$link_edge -max [expr {0.25 * $link_period}] -add_delay $test_controls
+set_input_delay {*}$link_edge -min 0.0 -add_delay $test_controls
+
+# Scan chains, a quarter of the period of the chain's clock. Chains 0 and 1
+# shift on link_clk and chains 2 to 15 on core_clk.
+set link_scan_inputs [get_ports {scan_in[0] scan_in[1]}]
+set link_scan_outputs [get_ports {scan_out[0] scan_out[1]}]
+set_input_delay {*}$link_edge -max [expr {0.25 * $link_period}] $link_scan_inputs
+set_input_delay {*}$link_edge -min 0.0 $link_scan_inputs
+set_output_delay {*}$link_edge -max [expr {0.25 * $link_period}] $link_scan_outputs
+set_output_delay {*}$link_edge -min 0.0 $link_scan_outputs
+
+set core_scan_inputs [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_edge -max [expr {0.25 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
 
 # RESETS
 # core_rst_n is asserted asynchronously and released through u_core_reset,
