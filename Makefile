@@ -85,8 +85,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 # PLACEMENT
 # Global placement without pins, pins, timing-driven global placement,
 # repair of slew and load, and detailed placement.
-PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/global_place_hook.tcl \
-    flow/scan_chains.tcl flow/tie_cells.tcl
+PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/sort_channel.tcl \
+    flow/global_place_hook.tcl flow/scan_chains.tcl flow/post_global_place.tcl flow/tie_cells.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 

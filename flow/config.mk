@@ -50,9 +50,11 @@ export MACRO_PLACE_HALO = 10 10
 
 # PLACE
 # Pins are placed on their edges once a first placement without them shows
-# where their cells want to be.
+# where their cells want to be. Both global placements keep the state
+# update in the sort channel and every other unit out of it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sort_channel.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_hook.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tie_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
