@@ -61,7 +61,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
 
 # FINAL
 # Final database, DEF and netlist, and the flow's report on extracted wires.
-final: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/timing.txt
+final: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/power_sources.toml $(BUILD)/final/timing.txt
 
 $(BUILD)/stamps/final: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(BUILD)/stamps/route $(BACKEND_INPUTS),$(LAYOUT_VERSION))
@@ -73,6 +73,19 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/$(DESIGN).v
 	cp $(ORFS_RESULTS)/6_final.odb $@
 
+# IR-drop feed points of the final outline and grid. The sign-off
+# configuration includes the committed copy, so the stage fails until a
+# changed copy is committed.
+POWER_SOURCES = signoff/power_sources.toml
+
+$(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final/$(DESIGN).def --out $@.new
+	cp $@.new $(POWER_SOURCES)
+	@if ! git show HEAD:$(POWER_SOURCES) 2>/dev/null | cmp -s - $(POWER_SOURCES); then \
+	    git diff --stat HEAD -- $(POWER_SOURCES); \
+	    echo "$(POWER_SOURCES) differs from the committed copy: commit the new one"; exit 1; fi
+	mv $@.new $@
+
 $(BUILD)/stamps/final_timing: $(BUILD)/final/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(BUILD)/stamps/final flow/stage_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
 
@@ -83,7 +96,7 @@ $(BUILD)/final/timing.txt: $(BUILD)/stamps/final_timing
 # The flow's merge of the final DEF with the cell and SRAM layouts.
 gds: $(BUILD)/final/$(DESIGN).gds
 
-$(BUILD)/stamps/gds: $(BUILD)/final/$(DESIGN).odb FORCE
+$(BUILD)/stamps/gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/power_sources.toml FORCE
 	$(call hash_inputs,$(BUILD)/stamps/final,)
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
