@@ -10,7 +10,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif
 
-.PHONY: all synth floorplan place picture early equiv check-floorplan check-selftest ci clean-flow FORCE
+.PHONY: all synth floorplan place picture early equiv check-floorplan check-selftest ci signoff-ci signoff clean-flow FORCE
 all: picture
 
 # STAGE STAMPS
@@ -179,29 +179,45 @@ check-selftest: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb fl
 	    $(BUILD)/place/$(DESIGN).v > $(SELFTEST_DIR)/changed.v
 	$(call expect_check_failure,equivalence,$(call prove_equivalence,$(SELFTEST_DIR)/changed.v,$(SELFTEST_DIR)/equiv),equivalence check exit 1)
 
+# STEPS
+# run_steps FOLDER,STEPS: makes every step even after one fails, with its
+# log in FOLDER, and ends on a count of the results.
+define run_steps
+	@mkdir -p $(1)
+	@rm -f $(1)/summary.txt
+	@for step in $(2); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+	    echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(1)/summary.txt; \
+	done
+	@for log in $$(grep " failed " $(1)/summary.txt | cut -d' ' -f1); do \
+	    echo "--- $$log"; tail -5 $(1)/$$log.log; done
+	@passed=$$(grep -c " passed " $(1)/summary.txt); \
+	    failed=$$(grep -c " failed " $(1)/summary.txt); \
+	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
 # CONTINUOUS INTEGRATION
-# Every step runs even after one fails, with its log in $(BUILD)/ci/, and
-# the last line counts the results.
-CI_STEPS = signoff synth floorplan place check-floorplan check-selftest equiv early
+CI_SIGNOFF = lock,design,bench
+CI_STEPS = signoff-ci synth floorplan place check-floorplan check-selftest equiv early
+
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF)
 
 ci:
-	@rm -rf $(BUILD)/ci
-	@mkdir -p $(BUILD)/ci
-	@for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if [ $$step = signoff ]; then \
-	        command="signoff run signoff/$(DESIGN).toml --only lock,design,bench"; \
-	    else \
-	        command="$(MAKE) --no-print-directory $$step"; \
-	    fi; \
-	    if $$command > $(BUILD)/ci/$$step.log 2>&1; then result=passed; else result=failed; fi; \
-	    echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/summary.txt; \
-	done
-	@for log in $$(grep " failed " $(BUILD)/ci/summary.txt | cut -d' ' -f1); do \
-	    echo "--- $$log"; tail -5 $(BUILD)/ci/$$log.log; done
-	@passed=$$(grep -c " passed " $(BUILD)/ci/summary.txt); \
-	    failed=$$(grep -c " failed " $(BUILD)/ci/summary.txt); \
-	    echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))
+
+# WHOLE SIGN-OFF
+# Every stage from an empty build folder to GDS, the whole sign-off of that
+# layout, and the project's own checks on it. It takes about half an hour
+# and runs outside CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack check-floorplan
+
+signoff:
+	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac
+	@git status --porcelain | grep -v '^??' | sed 's/^/uncommitted: /' || true
+	rm -rf $(BUILD)
+	$(call run_steps,$(BUILD)/steps,$(SIGNOFF_STEPS))
 
 include flow/backend.mk
 include flow/handoff.mk

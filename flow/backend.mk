@@ -1,4 +1,4 @@
-.PHONY: cts grt route final gds signoff-run
+.PHONY: cts grt route final gds layout signoff-run
 
 BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl
 
@@ -103,6 +103,9 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
 	$(ORFS) do-gds > $(BUILD)/final/gds.log 2>&1 || (tail -20 $(BUILD)/final/gds.log; exit 1)
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# ALL STAGES
+layout: place cts grt final gds $(BUILD)/final/$(DESIGN).png
+
 # PICTURE OF THE ROUTED LAYOUT
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/stamps/final flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ \
@@ -110,7 +113,9 @@ $(BUILD)/final/$(DESIGN).png: $(BUILD)/stamps/final flow/route_picture.tcl
 
 # SIGN-OFF
 # The whole sign-off of this build's layout, reported in the build's own
-# folder. It takes about an hour, so one run goes at a time.
+# folder: signoff-run SIGNOFF_ARGS=--record writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff-run: $(BUILD)/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff.log; exit $$status
