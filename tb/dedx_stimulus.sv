@@ -39,6 +39,8 @@ package dedx_stimulus_pkg;
     track_t  tracks [$];
     insert_t inserts [$];
     int      dense [64];             // isolated clusters in each row
+    int      burst [64];             // whole pad columns in each row
+    int      track_first_row;        // tracks leave no cluster in earlier rows
     int      error_percent;          // stream errors per hundred samples
     int      noise_tenths;           // isolated samples a row, in tenths
     int      noise_low;
@@ -67,6 +69,7 @@ package dedx_stimulus_pkg;
       noise_tenths  = 0;
       noise_low     = 1;
       noise_high    = 100;
+      track_first_row = 0;
       frame_starts  = {};
       frame_start_index = 0;
       frame_end_index   = 0;
@@ -75,6 +78,7 @@ package dedx_stimulus_pkg;
           row_map[p][t] = -1;
       for (int r = 0; r < row_limit; r++) begin
         dense[r] = 0;
+        burst[r] = 0;
         frame_row_index[r] = 0;
       end
     endfunction
@@ -225,7 +229,7 @@ package dedx_stimulus_pkg;
     function void put_tracks(int row);
       foreach (tracks[i]) begin
         int pad, bin;
-        if (rand_range(0, 99) >= tracks[i].presence)
+        if (row < track_first_row || rand_range(0, 99) >= tracks[i].presence)
           continue;
         pad = (tracks[i].pad0 + row * tracks[i].pad_step + 16) >>> 5;
         bin = (tracks[i].time0 + row * tracks[i].time_step + 16) >>> 5;
@@ -279,6 +283,24 @@ package dedx_stimulus_pkg;
       endcase
     endfunction
 
+    // Whole pad columns: 0 alternate bins on every other pad (each sample a peak), 1 a checkerboard
+    // on neighbouring pads, 2 every bin of neighbouring pads
+    function void put_burst(int pads, int mode);
+      int first, spacing;
+      first   = rand_range(0, pad_limit - 1 - (mode == 0 ? 2 : 1) * (pads - 1));
+      spacing = mode == 0 ? 2 : 1;
+      if (first < 0)
+        first = 0;
+      for (int k = 0; k < pads; k++) begin
+        int pad, parity;
+        pad    = first + spacing * k;
+        parity = mode == 1 ? pad % 2 : rand_range(0, 1);
+        for (int bin = 0; bin < bin_limit; bin++)
+          if (mode == 2 || bin % 2 == parity)
+            put(pad, bin, rand_range(70, 1023));
+      end
+    endfunction
+
     function void push_inserts(int row, int where);
       foreach (inserts[i])
         if (inserts[i].row == row && inserts[i].where == where)
@@ -326,6 +348,8 @@ package dedx_stimulus_pkg;
       put_tracks(row);
       if (special && rand_range(0, 99) < 30)
         put_special();
+      if (burst[row] > 0)
+        put_burst(burst[row], row % 3);
       if (dense[row] > 0)
         put_noise(dense[row]);
       else

@@ -627,6 +627,32 @@ module medlar_dedx_tb;
       stim.push(stim.readback_word(2, stim.rand_range(0, 511)));
       stim.push(stim.readback_word(3, stim.rand_range(0, 4095)));
     end
+
+    // clusters in the last row alone, so that writes right after the frame end meet them deep in association
+    stim.track_first_row = 63;
+    stim.noise_tenths    = 0;
+    for (int frame = 5; frame < 29; frame++) begin
+      int sizes [3];
+      sizes = '{1, 3, 5};
+      stim.make_tracks(stim.rand_range(1, 4), stim.rand_range(0, 1) ? 3 : 1, sizes[stim.rand_range(0, 2)], 100, 1'b0);
+      stim.push_seeds();
+      stim.dense[63] = frame % 3 == 0 ? stim.rand_range(1, 5) : 0;
+      stim.push_frame(frame);
+      stim.push(stim.register_word(1, 0));
+      stim.push(stim.register_word(2, 0));
+      stim.push(stim.register_word(0, 16383));
+      foreach (stim.tracks[i]) begin
+        int pad, bin;
+        pad = (stim.tracks[i].pad0 + 63 * stim.tracks[i].pad_step + 16) >>> 5;
+        bin = (stim.tracks[i].time0 + 63 * stim.tracks[i].time_step + 16) >>> 5;
+        stim.push(stim.gain_word(63, pad, stim.rand_range(0, 255)));
+        stim.push(stim.drift_word(bin, stim.rand_range(0, 65535)));
+      end
+      stim.push_register_readbacks(1'b0);
+      stim.push(stim.register_word(0, 64));
+      stim.push(stim.register_word(1, 64));
+      stim.push(stim.register_word(2, 128));
+    end
   endtask
 
   // FIFO CONTENTS AND STAGGERED RESETS
@@ -765,6 +791,27 @@ module medlar_dedx_tb;
     stim.push_seeds();
     stim.push_frame(14);
     stim.push(stim.readback_word(0, 3));
+
+    // breaks right after a row of 256 or more isolated peaks, while the finder is still behind
+    for (int frame = 15; frame < 30; frame++) begin
+      int cut;
+      cut = 3 * stim.rand_range(0, 1) + 1;
+      stim.make_tracks(3, 3, 3, 60, 1'b0);
+      stim.push_seeds();
+      stim.burst[cut - 1] = stim.rand_range(1, 3);
+      stim.push_frame(frame, cut - 1, 1'b0);
+      stim.burst[cut - 1] = 0;
+      case (frame % 3)
+        0: stim.push(stim.row_start_word(cut + 1));
+        1: stim.push(stim.frame_end_word());
+        default: begin
+          stim.push_seeds();
+          stim.push_lone_start(frame + 32);
+          stim.push(stim.sample_word(0, 0, 100));
+        end
+      endcase
+    end
+    stim.push(stim.readback_word(0, 3));
   endtask
 
   // SEED SETS
@@ -897,10 +944,15 @@ module medlar_dedx_tb;
     stim.push(stim.register_word(4, 0));
     stim.noise_low  = 64;
     stim.noise_high = 900;
-    for (int frame = 0; frame < 3; frame++) begin
-      for (int row = 0; row < 64; row++)
+    for (int frame = 0; frame < 4; frame++) begin
+      for (int row = 0; row < 64; row++) begin
         stim.dense[row] = 0;
-      if (frame == 0) begin
+        stim.burst[row] = 0;
+      end
+      if (frame == 3) begin
+        for (int row = 20; row < 32; row++)
+          stim.burst[row] = row % 3 == 0 ? 1 : stim.rand_range(2, 6);
+      end else if (frame == 0) begin
         stim.dense[5] = 300;
         stim.dense[6] = 256;
         stim.dense[7] = 257;
@@ -909,7 +961,7 @@ module medlar_dedx_tb;
         for (int row = 10; row < 16; row++)
           stim.dense[row] = 300;
       end
-      stim.make_tracks(frame == 2 ? 6 : 4, 3, 3, frame == 2 ? 60 : 0, 1'b0);
+      stim.make_tracks(frame >= 2 ? 6 : 4, 3, 3, frame >= 2 ? 60 : 0, 1'b0);
       stim.push_seeds();
       stim.push_frame(frame);
       stim.push(stim.readback_word(0, 4));
