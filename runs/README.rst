@@ -66,3 +66,24 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 872,244
      - 04_first_route.rst
+
+Verification runs
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Bench
+     - Lines
+     - Branches
+     - Mutants (all, control)
+     - Record
+   * - v01
+     - a89657b
+     - 12 of 12
+     - 99.69%
+     - 98.89%
+     - 28 of 30, 18 of 20
+     - v01_bench_coverage_mutants.rst
