@@ -118,7 +118,9 @@ module xprop_tb;
     stream_word({4'd7, 2'd0, 2'd0, 12'd0, 12'd6});
 
     // LINK RESET ALONE
-    repeat (50) @(posedge core_clk);
+    // The readback waits in the FIFO until the frame's rows have drained,
+    // and a link reset clears the FIFO, so the reset waits for the words.
+    for (int cycle = 0; cycle < 2000 && words < 3; cycle++) @(posedge core_clk);
     link_rst_n = 1'b0;
     #(RESET_NS);
     link_rst_n = 1'b1;
