@@ -3,7 +3,7 @@
 # as they stand and builds no stage, so a check with nothing to read fails.
 CHECK_BUILD ?= $(BUILD)
 CHECK_THREADS ?= 4
-CHECKS = build/checks
+CHECKS ?= $(CHECK_BUILD)/checks
 
 include tools/checks.mk
 
