@@ -14,8 +14,11 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 if {$scan_enable ne "free"} {
     set_case_analysis $scan_enable [get_ports scan_en]
 }
-# scan_mode is static: 0 in func and in the layout flow, 1 in shift.
-set_case_analysis $scan_mode [get_ports scan_mode]
+# scan_mode is static, 0 in func and 1 in shift. The layout flow leaves it
+# free, so that the reset bypass of shift mode is repaired beside func.
+if {$scan_mode ne "free"} {
+    set_case_analysis $scan_mode [get_ports scan_mode]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
