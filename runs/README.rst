@@ -66,6 +66,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 872,244
      - 04_first_route.rst
+   * - 05
+     - 5da1f89
+     - GDS and the whole sign-off, passed (layout C)
+     - +0.255 (sign-off)
+     - 0.000
+     - 0.098 (sign-off, fast)
+     - 2,945 (global route)
+     - 0
+     - 880,401
+     - 05_channel_fence_signoff.rst
 
 Verification runs
 -----------------
