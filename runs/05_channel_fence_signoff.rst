@@ -87,12 +87,7 @@ Diagnosis and fixes
 
 **Shift-mode port paths.** In run 04 every scan port was timed against both clocks, so the bounds between the clocks also covered a scan port of one clock and a register of the other. Chains 0 and 1 now hold the link_clk flops (269 each) and chains 2 to 15 the core_clk flops (469 or 470 each), and each scan port is timed against its own chain's clock only. The stitching stops when a domain does not fit its chains at 500 flops. The floorplan check traces all 16 chains and the scan shift simulation passes every bit through them.
 
-**Congestion in the sort channel.** In A, 208 finder flops and 97 result flops sat in the channel, which the placer fills with whatever spills from the band, and global routing stopped::
-
-    [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 149% near (360.0, 705.6) um.
-    [WARNING GRT-1285] 1032 nets must cross the edge of the area from (266.4, 604.8) to (1836.0, 720.0) um,
-                       but at these settings the router counts 676 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+**Congestion in the sort channel.** In A, 208 finder flops and 97 result flops sat in the channel, which the placer fills with whatever spills from the band. Global routing stopped on congestion, with 149% of what detailed routing can fill at the channel's west mouth, and 1,032 nets that had to cross the channel's edge against 676 tracks. The router's lines for A, B and C are kept in tools/logs/05_routing.txt.
 
 Only the state update has pins on the state macros, and the finder and the result unit have none, so nothing but the insertion logic needs the channel. Both global placements now fence the channel and the opening under ST2 (2,383 x 100 um, found from the positions of ST0, ST2 and ST3). The fence holds the state update's flops and every cell whose output reaches only the state update's registers and macro pins, 4,269 cells of 80,000 um2, and keeps every other cell out. It is dropped after global placement, because buffers added later join no group and would be legalized out of the channel.
 
@@ -121,7 +116,7 @@ Only the state update has pins on the state macros, and the finder and the resul
      - 208 / 97
      - 0 / 0
    * - Result
-     - stopped (GRT-0116)
+     - stopped on congestion
      - routed, slow setup +0.098 ns
 
 **Load.** Sign-off of B failed on two drivers::
