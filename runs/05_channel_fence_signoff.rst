@@ -124,9 +124,9 @@ Only the state update has pins on the state macros, and the finder and the resul
     fail capacitance/func/slow_1p08V_125C: 2 pins over; worst rebuffer15649/X 303.5 fF (at most 300),
          rebuffer15725/X 302.7 fF (at most 300)
 
-Both are sg13g2_buf_1 cells driving 1.1 mm of channel wire (272 fF in the flow's extraction). The first carries u_state.state_word[184] (entry 10, bit 4 of the edge 5 state word, read from ST2 at the east end of the north row) to the multiplexer that moves entry 10 down into write_data[202] (entry 11, written to ST3 at the west end of the inner row), four cells before the flop. An entry that straddles ST2 and ST3 must therefore cross the whole channel. The routed repair calls its design repair, with the 15% margin, only when a limit is broken, and 272 fF did not break 300. The layout constraints now hold every driver to 300 / 1.12 = 268 fF, the ratio between sign-off's slow-corner wires and the flow's, and electrical passes.
+Both are sg13g2_buf_1 cells driving 1.1 mm of channel wire (272 fF in the flow's extraction). The first carries u_state.state_word[184] (entry 10, bit 4 of the edge 5 state word, read from ST2 at the east end of the north row) to the multiplexer that moves entry 10 down into write_data[202] (entry 11, written to ST3 at the west end of the inner row), four cells before the flop. The shift between entries 10 and 11 thus runs from ST2 to ST3, the length of the channel. The routed repair calls its design repair, with the 15% margin, only when a limit is broken, and 272 fF did not break 300. The layout constraints now hold every driver to 300 / 1.12 = 268 fF, the ratio between sign-off's slow-corner wires and the flow's, and electrical passes.
 
-**Shift-mode reset.** With that change one layout missed recovery in shift mode by 0.53 ns (core_rst_n to u_finder.next_bin[6], 12 endpoints). In shift mode scan_mode bypasses the reset synchronizer, and core_rst_n reached the bypass multiplexer through 16 buffers (4.6 ns) before the reset tree. The flow held scan_mode at 0, so it never timed that path. The layout constraints now leave scan_mode free, with a false path from the port itself, and the same path has 3.64 ns.
+**Shift-mode reset.** With that change one layout missed recovery in shift mode by 0.53 ns (core_rst_n to u_finder.next_bin[6], 12 endpoints). In shift mode scan_mode bypasses the reset synchronizer, and core_rst_n reached the bypass multiplexer through 16 buffers (4.6 ns) before the reset tree. The flow held scan_mode at 0, so it never timed that path. The layout constraints now leave scan_mode free, with a false path from the port itself, and shift recovery has 3.64 ns at worst.
 
 **Four-state check.** The xprop-sim run pulsed the link reset 50 cycles after a readback request. Since the parser change the request waits in the FIFO until the frame's rows drain, and the link reset cleared it, so the check saw two words where it expects three. The reset now waits for the three words. Its self-test still fails on the netlist whose res_valid flop is never reset.
 
