@@ -198,7 +198,7 @@ define run_steps
 endef
 
 # CONTINUOUS INTEGRATION
-CI_SIGNOFF = lock,design,bench,mutants
+CI_SIGNOFF = lock,design,bench,coverage,mutants
 CI_STEPS = signoff-ci synth floorplan place check-floorplan check-selftest equiv early
 
 signoff-ci:

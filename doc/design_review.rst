@@ -39,7 +39,7 @@ First review
      - The north macro row (600 + 3 x 784.48 um) is longer than the south row and neither fits a core of 4:1 at the planned area.
      - high
      - Seed window cut to 250 um. The core width follows the longer row with its gaps, the height follows the area, and DRIFT moves north if the south row does not fit.
-     - floorplan run and the floorplan check in CI
+     - floorplan check in CI (macro rows, orientation, seed window, 4.02:1 die in run 05)
    * - R6
      - A seeded slot with no cluster reads an older frame's word or divides 0 by 0. The result unit walking the new frame's slots reports phantoms.
      - medium
@@ -59,12 +59,12 @@ First review
      - The full-scale substitution of the first late change lies on the charge-to-WD paths, not only on RD to WD.
      - medium
      - Every path into WD is built with at least 0.5 ns of setup slack at the slow corner.
-     - placed timing report of paths into WD (open until the routed run)
+     - write-data slack check, worst 2.208 ns after routing (run 05)
    * - R10
      - Clock leaves built to the fanout limit of 8 leave no room for the 16 flops of the second late change.
      - medium
      - Leaf nets in the association region are built to at most 6 sinks, with at least 16 free positions on ungated leaves.
-     - free-sink count after the clock tree (open until the tree is built)
+     - clock-leaf check, 1,481 free positions and no leaf over 6 sinks (run 05)
    * - R11
      - A registered res_ready sends a word twice when ready rises while valid is high.
      - medium
@@ -74,12 +74,12 @@ First review
      - Sizing the die on the plain netlist puts the start above 46%, because the scan flop is 63.50 um2 against 48.99 um2.
      - medium
      - Utilization counts every flop as its scan flop.
-     - utilization check at floorplan
+     - floorplan check, 46.6% at floorplan (run 03)
    * - R13
      - SRAM input hold is largest at the slow corner (DIN 1.05 ns), so repair at the fast corner alone leaves slow-corner misses.
      - medium
      - Hold is repaired at the slow and fast corners.
-     - sign-off slack at both corners (open until the routed run)
+     - sign-off slack, hold +0.295 ns slow and +0.098 ns fast (run 05)
    * - R14
      - Reading the noise as 1% of all bins gives 344 clusters a row against a 256-word row buffer.
      - medium

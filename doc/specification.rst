@@ -295,6 +295,11 @@ core_clk enters on the north edge in the seed window and is carried east along t
 
 Every flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 16 chains. Chains 0 and 1 hold the link_clk flops and chains 2 to 15 the core_clk flops, so each scan port is timed against one clock. No chain mixes the two clocks, none ends on a synchronizer's first stage, and chains hold up to about 500 flops.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 531d039, after the first whole sign-off runs, the bench with its coverage and mutants, and the review's cases had settled it. Every later RTL change needs a reason from a report, a review or a failing test. The two late changes below are made as ECOs on the routed database, with their RTL as patches applied to a copy, so the frozen RTL and its scripts keep rebuilding the base revision.
+
 Late changes
 ------------
 
