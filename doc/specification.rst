@@ -3,7 +3,7 @@ Medlar-DEDX specification
 
 Medlar-DEDX is the dE/dx unit of a TPC readout concentrator. It takes the zero-suppressed pad samples of one sector on the link clock, finds 3 x 3 pad-by-time clusters on the core clock, corrects their charge for pad gain and drift, buffers them by pad row, associates them with up to SLOTS seeded tracks, and keeps for each track the 16 largest charges with their sum and count. At frame end each track reports its truncated mean. The behaviour at the ports, the word formats and the registers are in the Medlar-DEDX interface note. This note says how the block does it, with the sizes and margins that the floorplan and the constraints rest on.
 
-The block is one flat level, medlar_dedx, of about 32,000 cells and ten SRAMs in IHP SG13G2. A partition boundary would cut the association-to-state loop, the tightest path of the block, so there is none, and flat timing across a hierarchy does not apply.
+The block is one flat level, medlar_dedx, of about 44,000 cells and ten SRAMs in IHP SG13G2. A partition boundary would cut the association-to-state loop, the tightest path of the block, so there is none, and flat timing across a hierarchy does not apply.
 
 Cluster finder
 --------------
@@ -271,6 +271,8 @@ SLOTS sets the number of track slots, and with it the size of track_slots, assoc
      - 860,648
 
 Each slot costs about 740 cells. SLOTS = 12 comes nearest the planned 32,000 cells and is the value of the design. At that first synthesis the design was 26% over the estimate, and later timing fixes in the finder added about 3,000 cells (the README gives the current count and its run). Most of the difference is in the cluster finder (about 18,000 cells, of which 1,536 flops are the occupancy maps and about 1,000 the divider pipeline and output queue), which the plan's estimate did not size. Nothing was removed to reach the estimate and nothing added.
+
+The planned size is therefore corrected to about 44,000 cells at SLOTS = 12, the difference being mostly the cluster finder. The locked limits give the level a ceiling of 64,000 cells, which is the planned maximum and not the estimate. The size check allows up to 1.5 times that figure.
 
 Floorplan
 ---------

@@ -63,3 +63,8 @@ min = 0.99
 [[goal]]
 figure = "bench_cluster_interval"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 2480000
+max = 2535000
