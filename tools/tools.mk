@@ -3,6 +3,8 @@
 SYNTH_TOOL = gatesyn
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(THREADS)
+# $(call synthesize_module,TOP,NETLIST,FILES): a late change's added logic alone
+synthesize_module = $(SYNTH_TOOL) tools/synth_module.tcl $(1) $(2) $(THREADS) $(3)
 
 # LAYOUT
 # laypnr takes OpenROAD's commands and runs the OpenROAD-flow-scripts
