@@ -10,7 +10,7 @@ ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif
 
-.PHONY: all synth floorplan place picture early equiv check-floorplan check-selftest ci signoff-ci signoff clean-flow FORCE
+.PHONY: all synth floorplan place picture early equiv check-floorplan check-final check-selftest ci signoff-ci signoff clean-flow FORCE
 all: picture
 
 # STAGE STAMPS
@@ -86,7 +86,8 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 # Global placement without pins, pins, timing-driven global placement,
 # repair of slew and load, and detailed placement.
 PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/sort_channel.tcl \
-    flow/global_place_hook.tcl flow/scan_chains.tcl flow/post_global_place.tcl flow/tie_cells.tcl
+    flow/global_place_hook.tcl flow/scan_chains.tcl flow/post_global_place.tcl flow/tie_cells.tcl \
+    flow/port_registers.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 
@@ -141,6 +142,12 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --lef $(CHECK_LEFS) --con
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
 	$(check_floorplan) $(BUILD)/floorplan/$(DESIGN).def --utilization 46 1 --skip-pins
 	$(check_floorplan) $(BUILD)/place/$(DESIGN).def --chains 16
+
+# The same check on the final layout gives the utilization there, by the
+# specification's definition (logic cells, tree and repair buffers included,
+# no taps, fill or antenna diodes, over the core less the macros).
+check-final: $(BUILD)/final/$(DESIGN).odb
+	$(check_floorplan) $(BUILD)/final/$(DESIGN).def --chains 16
 
 # SELF-TESTS
 # Each check runs on a broken copy of its input and must fail there, with
@@ -211,7 +218,7 @@ ci:
 # Every stage from an empty build folder to GDS, the whole sign-off of that
 # layout, and the project's own checks on it. It takes about half an hour
 # and runs outside CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack check-floorplan
+SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack check-floorplan check-final
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac
@@ -227,3 +234,4 @@ clean-flow:
 
 FORCE:
 include flow/checks.mk
+include flow/eco_checks.mk

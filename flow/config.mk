@@ -51,7 +51,8 @@ export MACRO_PLACE_HALO = 10 10
 # PLACE
 # Pins are placed on their edges once a first placement without them shows
 # where their cells want to be. Both global placements keep the state
-# update in the sort channel and every other unit out of it.
+# update in the sort channel and every other unit out of it. After the
+# second, each interface's port registers are moved beside its pins.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sort_channel.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_hook.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
@@ -97,8 +98,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Setup and hold are repaired once more on the extracted detailed routes.
+# Setup and hold are repaired once more on the extracted detailed routes,
+# with margins for sign-off's heavier wires at the slow corner.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
+export ROUTED_SETUP_MARGIN ?= 0.7
+export ROUTED_LIMIT_MARGIN ?= 15
 
 # FILL
 # Decap cells break rule M1.b, so the rows get plain fill cells only.
