@@ -1,0 +1,301 @@
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set failures {}
+
+proc fail {text} {
+    global failures
+    puts "clock tree: $text"
+    lappend failures $text
+}
+
+# LIBERTY
+# The SRAM fast views are characterized at -55 C.
+switch $corner {
+    slow {
+        set cell_view slow_1p08V_125C
+        set sram_view slow_1p08V_125C
+    }
+    fast {
+        set cell_view fast_1p32V_m40C
+        set sram_view fast_1p32V_m55C
+    }
+    default {
+        puts "clock tree: unknown corner $corner (slow or fast)"
+        exit 1
+    }
+}
+read_liberty $platform/lib/sg13g2_stdcell_$cell_view.lib
+foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
+    read_liberty $sram_dir/RM_IHPSG13_${macro}_c2_bm_bist_$sram_view.lib
+}
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# PARASITICS AND CONSTRAINTS
+# The SPEF is read once before the constraints, whose port budgets ask for
+# clock arrivals, and once after, because the timer keeps the net models it
+# built for those arrivals and the constraints' loads would not reach them.
+foreach file [list $::env(SPEF_FILE) $::env(POWER_TABLE)] {
+    if {![file readable $file]} {
+        puts "clock tree: no file $file"
+        exit 1
+    }
+}
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+
+# CLOCK NETWORK
+# Followed from each clock port through buffers, inverters and clock gates.
+# Every other load is a sink.
+proc area_of {inst} {
+    global micron
+    set master [$inst getMaster]
+    expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}
+}
+
+proc is_gate {master} {
+    expr {[$master findMTerm GCLK] ne "NULL"}
+}
+
+set clocks {core_clk link_clk}
+set clocked {}
+foreach clock $clocks {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        puts "clock tree: no clock port $clock"
+        exit 1
+    }
+    set pending [list [$port getNet]]
+    set seen {}
+    set tree {}
+    set gates {}
+    set leaves {}
+    set registers {}
+    set srams {}
+    set others {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            set output ""
+            if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+                lappend tree $inst
+                set output [$inst findITerm [expr {[string match *inv* [$master getName]] ? "Y" : "X"}]]
+            } elseif {[is_gate $master] && $pin eq "CLK"} {
+                lappend gates $inst
+                set output [$inst findITerm GCLK]
+            } else {
+                incr sinks
+                if {[$master isBlock]} {
+                    lappend srams $iterm
+                } elseif {$pin eq "CLK"} {
+                    lappend registers $iterm
+                    dict set clocked $inst $clock
+                } else {
+                    lappend others $iterm
+                }
+            }
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+        if {$sinks} {
+            lappend leaves $sinks
+        }
+    }
+    dict set network $clock [dict create tree $tree gates $gates leaves $leaves \
+        registers $registers srams $srams others $others]
+}
+
+# Every flop must hang on one of the two trees.
+set loose {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_gate $master] || [$master findMTerm CLK] eq "NULL"} {
+        continue
+    }
+    if {![dict exists $clocked $inst]} {
+        lappend loose [$inst getName]
+    }
+}
+if {[llength $loose]} {
+    fail "FAIL [llength $loose] registers on no clock network, first [lrange $loose 0 4]"
+}
+
+# The SPEF must cover every clock net, which an ECO's layout can break.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $text \n] {
+    dict set unannotated [string trim $line] 1
+}
+set bare {}
+foreach clock $clocks {
+    if {[dict exists $unannotated $clock]} {
+        lappend bare $clock
+    }
+    foreach inst [concat [dict get $network $clock tree] [dict get $network $clock gates]] {
+        foreach iterm [$inst getITerms] {
+            set driver "[string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal] && [dict exists $unannotated $driver]} {
+                lappend bare $driver
+            }
+        }
+    }
+}
+if {[llength $bare]} {
+    fail "FAIL [llength $bare] clock nets without parasitics in $::env(SPEF_FILE), first [lrange $bare 0 4]"
+}
+
+# ARRIVALS
+# Midway between the early and the late arrival of the rising edge, which
+# takes the on-chip derates out again.
+proc arrival {clock iterm} {
+    set pin [sta::db_to_sta_pin $iterm]
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc spread {values} {
+    set sorted [lsort -real $values]
+    list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
+}
+
+# FIGURES
+foreach clock $clocks {
+    foreach group {registers srams} {
+        set times {}
+        set missing {}
+        foreach iterm [dict get $network $clock $group] {
+            set time [arrival $clock $iterm]
+            if {$time eq ""} {
+                lappend missing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            } else {
+                lappend times $time
+            }
+        }
+        if {[llength $missing]} {
+            fail "FAIL $clock $corner [llength $missing] $group clock pins without an arrival, first [lrange $missing 0 4]"
+        }
+        if {[llength $times]} {
+            lassign [spread $times] least mean most
+            puts [format "clock tree: %s %s %s insertion min %.3f mean %.3f max %.3f ns over %d pins" \
+                $clock $corner [string trimright $group s] $least $mean $most [llength $times]]
+            if {$group eq "registers"} {
+                puts [format "clock tree: %s %s register skew %.3f ns" $clock $corner [expr {$most - $least}]]
+            }
+        } elseif {$group eq "registers"} {
+            fail "FAIL $clock $corner no timed register clock pins"
+        } else {
+            puts "clock tree: $clock $corner sram insertion none, no SRAM clock pins on this clock"
+        }
+    }
+
+    foreach kind {tree gates} {
+        set area 0.0
+        set masters {}
+        foreach inst [dict get $network $clock $kind] {
+            set area [expr {$area + [area_of $inst]}]
+            dict incr masters [[$inst getMaster] getName]
+        }
+        set label [expr {$kind eq "tree" ? "buffers and inverters" : "clock gates"}]
+        puts [format "clock tree: %s %s %d cells %.1f um2 (%s)" $clock $label \
+            [llength [dict get $network $clock $kind]] $area \
+            [join [lmap {name count} [lsort -stride 2 $masters] {string cat $name " " $count}] ", "]]
+    }
+
+    set leaves [dict get $network $clock leaves]
+    set histogram {}
+    set over 0
+    for {set sinks 1} {$sinks <= 8} {incr sinks} {
+        lappend histogram "$sinks:[llength [lsearch -all -exact $leaves $sinks]]"
+    }
+    foreach sinks $leaves {
+        if {$sinks > 8} {
+            incr over
+        }
+    }
+    puts "clock tree: $clock leaf nets [llength $leaves], sinks per leaf [join $histogram { }], over 8: $over"
+    set others [dict get $network $clock others]
+    if {[llength $others]} {
+        puts "clock tree: $clock [llength $others] sinks that are no clock pins, first\
+            [lmap iterm [lrange $others 0 4] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
+    }
+}
+
+# WORKLOAD POWER
+# Sign-off's table names instances without escapes.
+set table [open $::env(POWER_TABLE)]
+set header [split [gets $table] \t]
+set name_column [lsearch -exact $header instance]
+set power_column [lsearch -exact $header total_w]
+if {$name_column < 0 || $power_column < 0} {
+    puts "clock tree: $::env(POWER_TABLE) has no instance and total_w columns"
+    exit 1
+}
+set power {}
+set total 0.0
+while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    set watts [lindex $fields $power_column]
+    if {![string is double -strict $watts]} {
+        puts "clock tree: unparsed line in $::env(POWER_TABLE): $line"
+        exit 1
+    }
+    dict set power [lindex $fields $name_column] $watts
+    set total [expr {$total + $watts}]
+}
+close $table
+if {$total <= 0.0} {
+    puts "clock tree: no power in $::env(POWER_TABLE)"
+    exit 1
+}
+puts [format "clock tree: workload power %.3f mW from %s" [expr {1e3 * $total}] $::env(POWER_TABLE)]
+set network_watts 0.0
+foreach clock $clocks {
+    foreach kind {tree gates} {
+        set share($kind) 0.0
+        set absent {}
+        foreach inst [dict get $network $clock $kind] {
+            set name [string map {\\ ""} [$inst getName]]
+            if {![dict exists $power $name]} {
+                lappend absent $name
+                continue
+            }
+            set share($kind) [expr {$share($kind) + [dict get $power $name]}]
+        }
+        if {[llength $absent]} {
+            fail "FAIL [llength $absent] $clock cells not in the power table, first [lrange $absent 0 4]"
+        }
+    }
+    set clock_watts [expr {$share(tree) + $share(gates)}]
+    set network_watts [expr {$network_watts + $clock_watts}]
+    puts [format "clock tree: %s power %.3f mW (buffers and inverters %.3f, gates %.3f), %.1f%% of the workload" \
+        $clock [expr {1e3 * $clock_watts}] [expr {1e3 * $share(tree)}] [expr {1e3 * $share(gates)}] \
+        [expr {100.0 * $clock_watts / $total}]]
+}
+puts [format "clock tree: clock network power %.3f mW, %.1f%% of the workload" \
+    [expr {1e3 * $network_watts}] [expr {100.0 * $network_watts / $total}]]
+
+# RESULT
+if {[llength $failures]} {
+    puts "clock tree: FAIL"
+    exit 1
+}
