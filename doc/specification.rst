@@ -279,6 +279,8 @@ Floorplan
 
 The starting utilization is the standard-cell area at floorplan, counting every flop as its scan flop (sg13g2_sdfrbpq_1, 63.50 um2 against 48.99 um2 for the plain flop), divided by the core area less the macros. At 46% the core area is 740,207 um2 plus the cell area divided by 0.46. The outline is computed from the first synthesis at the final SLOTS value by the floorplan script. The core width is set by the longer macro row with its gaps, the height by the area, and the aspect stays between 4:1 and 5:1.
 
+Every utilization figure in the documents uses this definition: standard-cell area (no taps, fill cells or antenna diodes) over the core area less the macros' LEF area. The floorplan check's script gives it at floorplan, where flops are already scan flops, and on the final layout, where clock tree, repair and hold buffers are included. Figures of the placer, the router or the sign-off under other definitions are named as theirs.
+
 Macros line both long edges with their pins facing a central logic band, and data flows west to east along it:
 
 - South edge, flipped (MX) so that the pins face north, from the west: LB, GAIN, DRIFT, CB0, CB1.

@@ -64,7 +64,7 @@ The worst func setup path is now a port path (seed_data[45] to u_slots.seed_word
      - +0.537 / 0 / 0.283
      - +3.282 / 0 / 0.119
 
-Global routing of C left 2,945 tracks of overflow, its tightest spot at 104% of what detailed routing fills, and detailed routing closed with no violation. DRC, LVS and antenna pass. The cell area is 880,401 um2 (utilization 67%), the wire length 3.70 m, power 60.9 mW on the workload and the static drop 0.07% on the feed points of signoff/power_sources.toml.
+Global routing of C left 2,945 tracks of overflow, its tightest spot at 104% of what detailed routing fills, and detailed routing closed with no violation. DRC, LVS and antenna pass. The cell area is 880,401 um2, a utilization of 52.4% by the specification's definition (standard cells over the core less the macros, measured on the final layout by the floorplan check's script). Sign-off's own utilisation_pct of 67.0% counts the macros with the cells over the whole core, the wire length 3.70 m, power 60.9 mW on the workload and the static drop 0.07% on the feed points of signoff/power_sources.toml.
 
 The last lines of the run::
 
