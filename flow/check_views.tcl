@@ -2,6 +2,7 @@ set design $::env(DESIGN)
 set views $::env(VIEWS_DIR)
 set corners $::env(CORNERS)
 set failures 0
+puts "revision $::env(REVISION), final DEF $::env(DEF_FILE)"
 
 proc fail {message} {
     incr ::failures
@@ -178,6 +179,31 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 if {[string match "*LAYER TopMetal1 ;*" $obstructions]} {
     fail "$design.lef blocks TopMetal1 over its supply pins"
+}
+
+# TIMING REPORTS
+# Each report must name its own mode, corner and check, and hold a path.
+foreach name $::env(VIEW_NAMES) {
+    if {![regexp {^timing/([a-z]+)_(.+)_(setup|hold)\.rpt$} $name -> mode corner check]} {
+        continue
+    }
+    set file [open $views/$name]
+    set report [read $file]
+    close $file
+    foreach {key value} [list mode $mode corner $corner check $check] {
+        if {![regexp -line "^$key $value\$" $report]} {
+            fail "$name does not name $key $value"
+        }
+    }
+    set slacks [lmap {line slack} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $report] {
+        set slack
+    }]
+    if {![llength $slacks]} {
+        fail "$name has no path"
+        continue
+    }
+    set worst [tcl::mathfunc::min {*}$slacks]
+    puts [format "%-40s worst slack %7.3f ns%s" $name $worst [expr {$worst < 0 ? " (violated)" : ""}]]
 }
 
 # RESULT

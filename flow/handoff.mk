@@ -1,17 +1,31 @@
 .PHONY: handoff handoff-selftest
 
+# REVISION
+# Every input of the hand-off comes from these variables, so the views of
+# another revision are made from its own final stage and synthesized
+# netlist. A revision other than base is written to a folder of its own.
+HANDOFF_REVISION ?= base
+FINAL_STAGE ?= $(BUILD)/final/$(DESIGN)
+HANDOFF_ODB ?= $(FINAL_STAGE).odb
+HANDOFF_DEF ?= $(FINAL_STAGE).def
+HANDOFF_GDS ?= $(FINAL_STAGE).gds
+HANDOFF_SYNTH ?= $(SYNTH_NETLIST)
+HANDOFF_SDC_DIR ?= flow/constraints
+HANDOFF_DIR ?= $(BUILD)/handoff$(if $(filter base,$(HANDOFF_REVISION)),,_$(HANDOFF_REVISION))
+
 # HAND-OFF VIEWS
-HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_SPEF_CORNERS = slow_1p08V_125C fast_1p32V_m40C
-FINAL_STAGE = $(BUILD)/final/$(DESIGN)
+HANDOFF_MODES = func shift
+HANDOFF_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    timing/$(mode)_$(corner)_setup.rpt timing/$(mode)_$(corner)_hold.rpt))
 
 HANDOFF_NAMES = $(DESIGN).gds $(DESIGN).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib) \
     $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(DESIGN)_$(corner).spef) \
     $(DESIGN).v $(DESIGN)_power.v $(DESIGN)_synth.v \
-    sdc/func.sdc sdc/shift.sdc sdc/common.sdc
+    sdc/func.sdc sdc/shift.sdc sdc/common.sdc $(HANDOFF_REPORTS)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES))
 
 # spef_path CORNER: the typical SPEF is kept out of the hand-off
@@ -20,61 +34,90 @@ spef_path = $(if $(filter $(1),$(HANDOFF_SPEF_CORNERS)),$(HANDOFF_DIR),$(HANDOFF
 handoff: $(HANDOFF_DIR)/check.txt
 
 # LAYOUT AND NETLISTS
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_STAGE).gds
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN)_synth.v: $(SYNTH_NETLIST)
+$(HANDOFF_DIR)/$(DESIGN)_synth.v: $(HANDOFF_SYNTH)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# The abstract writer leaves out the antenna data of a pin that reaches no
+# cell, and write_abstract.tcl adds it.
 $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_power.v &: \
-        $(FINAL_STAGE).odb flow/write_abstract.tcl
+        $(HANDOFF_ODB) flow/write_abstract.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	ODB_FILE=$(FINAL_STAGE).odb LEF_FILE=$(HANDOFF_DIR)/$(DESIGN).lef VERILOG_FILE=$(HANDOFF_DIR)/$(DESIGN).v \
+	ODB_FILE=$(HANDOFF_ODB) LEF_FILE=$(HANDOFF_DIR)/$(DESIGN).lef VERILOG_FILE=$(HANDOFF_DIR)/$(DESIGN).v \
 	    POWER_VERILOG_FILE=$(HANDOFF_DIR)/$(DESIGN)_power.v \
 	    $(call layout_script,flow/write_abstract.tcl) > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/abstract.log; exit 1)
+	@grep "^antenna" $(HANDOFF_WORK)/abstract.log || true
 
 # CONSTRAINTS
 # The modes' SDC go out as the flow reads them. The views are written from
 # a copy of the func constraints without set_driving_cell.
-$(HANDOFF_DIR)/sdc/%.sdc: flow/constraints/%.sdc
+$(HANDOFF_DIR)/sdc/%.sdc: $(HANDOFF_SDC_DIR)/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_WORK)/sdc/func.sdc: flow/constraints/func.sdc flow/constraints/common.sdc
+$(HANDOFF_WORK)/sdc/func.sdc: $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/common.sdc
 	@mkdir -p $(dir $@)
 	cp $^ $(dir $@)
 	sed -i '/set_driving_cell/d' $(dir $@)func.sdc $(dir $@)common.sdc
 
 # TIMING VIEWS
 # One session for each corner, because with several corners loaded the
-# fast model takes the slow corner's clock-to-output.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_STAGE).odb $(HANDOFF_WORK)/sdc/func.sdc flow/write_views.tcl
+# fast model takes the slow corner's clock-to-output. The same session
+# writes the corner's SPEF.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/sdc/func.sdc flow/write_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	CORNER=$* ODB_FILE=$(FINAL_STAGE).odb SDC_FILE=$(HANDOFF_WORK)/sdc/func.sdc \
-	    SPEF_FILE=$(call spef_path,$*) LIB_FILE=$(HANDOFF_DIR)/$(DESIGN)_$*.lib \
+	CORNER=$* ODB_FILE=$(HANDOFF_ODB) SDC_FILE=$(HANDOFF_WORK)/sdc/func.sdc \
+	    SPEF_FILE=$(call spef_path,$*) LIB_FILE=$@ \
 	    $(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
 	@$(call check_sdc_log,$(HANDOFF_WORK)/views_$*.log)
 
-# CHECKS
-check_views = DESIGN=$(DESIGN) VIEWS_DIR=$(1) CORNERS="$(HANDOFF_CORNERS)" VIEW_NAMES="$(HANDOFF_NAMES)" \
-    DEF_FILE=$(FINAL_STAGE).def WORK_DIR=$(2) sta -no_splash -exit flow/check_views.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
+$(HANDOFF_WORK)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
 
-$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) flow/check_views.tcl
+# TIMING REPORTS
+# Setup and hold of each mode and corner from the final database, with the
+# corner's SPEF and the mode's SDC as handed off, one session each.
+define timing_reports
+$(HANDOFF_DIR)/timing/$(1)_$(2)_setup.rpt $(HANDOFF_DIR)/timing/$(1)_$(2)_hold.rpt &: $(HANDOFF_ODB) \
+        $(call spef_path,$(2)) $(HANDOFF_DIR)/sdc/$(1).sdc $(HANDOFF_DIR)/sdc/common.sdc flow/handoff_timing.tcl
+	@mkdir -p $(HANDOFF_DIR)/timing $(HANDOFF_WORK)
+	MODE=$(1) CORNER=$(2) REVISION=$(HANDOFF_REVISION) ODB_FILE=$(HANDOFF_ODB) \
+	    SDC_FILE=$(HANDOFF_DIR)/sdc/$(1).sdc SPEF_FILE=$(call spef_path,$(2)) REPORT_DIR=$(HANDOFF_DIR)/timing \
+	    $(call layout_script,flow/handoff_timing.tcl) > $(HANDOFF_WORK)/timing_$(1)_$(2).log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/timing_$(1)_$(2).log; exit 1)
+	@$(call check_sdc_log,$(HANDOFF_WORK)/timing_$(1)_$(2).log)
+	@grep -H "^worst slack" $(HANDOFF_DIR)/timing/$(1)_$(2)_setup.rpt $(HANDOFF_DIR)/timing/$(1)_$(2)_hold.rpt
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call timing_reports,$(mode),$(corner)))))
+
+# CHECKS
+# The views check and the antenna check both run, and either fails the call.
+check_views = { DESIGN=$(DESIGN) REVISION=$(HANDOFF_REVISION) VIEWS_DIR=$(1) CORNERS="$(HANDOFF_CORNERS)" \
+    VIEW_NAMES="$(HANDOFF_NAMES)" DEF_FILE=$(HANDOFF_DEF) WORK_DIR=$(2) sta -no_splash -exit flow/check_views.tcl; \
+    views=$$?; $(PYTHON) scripts/check_pin_antenna.py --abstract $(1)/$(DESIGN).lef --def $(HANDOFF_DEF) \
+    --lef $(CHECK_LEFS); antenna=$$?; test $$views -eq 0 -a $$antenna -eq 0; }
+
+$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DEF) flow/check_views.tcl scripts/check_pin_antenna.py
 	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)) > $@.log 2>&1 || (cat $@.log; exit 1)
 	mv $@.log $@
 	@cat $@
 
 # SELF-TEST
 # The checks run on copies of the views with one fault each.
+HANDOFF_SELFTEST_CASES = missing corner port die pin antenna gate_area timing
+
 handoff-selftest: SELFTEST_DIR = $(HANDOFF_WORK)/selftest
 handoff-selftest: $(HANDOFF_DIR)/check.txt
 	rm -rf $(SELFTEST_DIR)
-	for case in missing corner port die pin; do \
-	    mkdir -p $(SELFTEST_DIR)/$$case/sdc; \
+	for case in $(HANDOFF_SELFTEST_CASES); do \
+	    mkdir -p $(SELFTEST_DIR)/$$case/sdc $(SELFTEST_DIR)/$$case/timing; \
 	    for name in $(HANDOFF_NAMES); do ln -s $(abspath $(HANDOFF_DIR))/$$name $(SELFTEST_DIR)/$$case/$$name; done; \
 	done
 	rm $(SELFTEST_DIR)/missing/$(DESIGN)_fast_1p32V_m40C.spef
@@ -93,3 +136,14 @@ handoff-selftest: $(HANDOFF_DIR)/check.txt
 	sed '/^  PIN scan_out\[3\]$$/,/^  END scan_out\[3\]$$/d' $(HANDOFF_DIR)/$(DESIGN).lef > $(SELFTEST_DIR)/no_pin.lef
 	mv $(SELFTEST_DIR)/no_pin.lef $(SELFTEST_DIR)/pin/$(DESIGN).lef
 	$(call expect_check_failure,pin,$(call check_views,$(SELFTEST_DIR)/pin,$(SELFTEST_DIR)),lef lacks pin scan_out)
+	sed '/^  PIN seed_data\[14\]$$/,/^  END seed_data\[14\]$$/{/ANTENNA/d}' $(HANDOFF_DIR)/$(DESIGN).lef \
+	    > $(SELFTEST_DIR)/no_antenna.lef
+	mv $(SELFTEST_DIR)/no_antenna.lef $(SELFTEST_DIR)/antenna/$(DESIGN).lef
+	$(call expect_check_failure,antenna,$(call check_views,$(SELFTEST_DIR)/antenna,$(SELFTEST_DIR)),pin seed_data\[14\] has no ANTENNAGATEAREA)
+	sed '/^  PIN core_clk$$/,/^  END core_clk$$/s/ANTENNAGATEAREA [0-9.]*/ANTENNAGATEAREA 0.1807/' \
+	    $(HANDOFF_DIR)/$(DESIGN).lef > $(SELFTEST_DIR)/small_gate.lef
+	mv $(SELFTEST_DIR)/small_gate.lef $(SELFTEST_DIR)/gate_area/$(DESIGN).lef
+	$(call expect_check_failure,gate_area,$(call check_views,$(SELFTEST_DIR)/gate_area,$(SELFTEST_DIR)),pin core_clk has ANTENNAGATEAREA 0.1807)
+	sed '/^$$/,$$d' $(HANDOFF_DIR)/timing/shift_fast_1p32V_m40C_hold.rpt > $(SELFTEST_DIR)/no_path.rpt
+	mv $(SELFTEST_DIR)/no_path.rpt $(SELFTEST_DIR)/timing/timing/shift_fast_1p32V_m40C_hold.rpt
+	$(call expect_check_failure,timing,$(call check_views,$(SELFTEST_DIR)/timing,$(SELFTEST_DIR)),shift_fast_1p32V_m40C_hold.rpt has no path)
