@@ -218,7 +218,8 @@ ci:
 # Every stage from an empty build folder to GDS, the whole sign-off of that
 # layout, and the project's own checks on it. It takes about half an hour
 # and runs outside CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack check-floorplan check-final
+SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack check-floorplan check-final \
+    clock-tree eco-room handoff
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac
@@ -228,6 +229,7 @@ signoff:
 
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 clean-flow:
 	rm -rf $(BUILD)

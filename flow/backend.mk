@@ -71,6 +71,7 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
 	@mkdir -p $(BUILD)/final
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final/$(DESIGN).def
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/$(DESIGN).v
+	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/final/$(DESIGN).sdc
 	cp $(ORFS_RESULTS)/6_final.odb $@
 
 # IR-drop feed points of the final outline and grid. The sign-off

@@ -1,0 +1,348 @@
+# SECOND LATE CHANGE: UNMATCHED CLUSTERS IN THE FRAME TRAILER
+# The added logic comes as a gate-level netlist of its own (the unmatched
+# count and the trailer bits it feeds), built into the routed database.
+# Every signal it takes from the design is found by register name, so the
+# script runs on the base and on the first change's layout alike.
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_start
+source $::env(PATCH_TCL)
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc register {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^$pattern\\\$" [string map {\\ ""} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco 2: [llength $found] registers match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco 2: [$inst getName] has no net on $pin"
+    }
+    return [$iterm getNet]
+}
+
+# SIGNALS OF THE DESIGN
+# u_valid is the data input of the state update's edge 4 register, which
+# takes it with no enable.
+set sources [dict create \
+    s3_cluster [list {u_assoc\.s3_cluster} Q] \
+    u_valid [list {u_state\.s4_update} D] \
+    s3_ctx [list {u_assoc\.s3_ctx} Q] \
+    context_busy\[0\] [list {u_slots\.context_busy\[0\]} Q] \
+    context_busy\[1\] [list {u_slots\.context_busy\[1\]} Q] \
+    report_ctx [list {u_result\.report_ctx} Q] \
+    phase\[0\] [list {u_result\.phase\[0\]} Q] \
+    phase\[1\] [list {u_result\.phase\[1\]} Q] \
+    phase\[2\] [list {u_result\.phase\[2\]} Q] \
+    stage_valid [list {u_result\.stage_valid} Q] \
+    frame_open [list {u_result\.frame_open} Q] \
+    rb_valid [list {u_parser\.rb_valid} Q] \
+    pending_abort\[0\] [list {u_result\.pending_abort\[0\]} Q] \
+    pending_abort\[1\] [list {u_result\.pending_abort\[1\]} Q]]
+
+set port_net [dict create]
+set anchor [dict create]
+dict for {port source} $sources {
+    lassign $source pattern pin
+    set inst [register $pattern]
+    dict set port_net $port [pin_net $inst $pin]
+    dict set anchor $port [$inst getLocation]
+}
+
+# The trailer bits [28:21] of the output stage: their data net goes into
+# the added logic, and its output drives their data pins.
+set stage_pins {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set inst [register "u_result\\.stage_data\\\[[expr {21 + $bit}]\\\]"]
+    set data [$inst findITerm D]
+    dict set port_net stage_data_in\[$bit\] [$data getNet]
+    lappend ::eco_touched [$data getNet]
+    set next_net [odb::dbNet_create $block eco2_stage_data_$bit]
+    $data disconnect
+    $data connect $next_net
+    dict set port_net stage_data_next\[$bit\] $next_net
+    dict set anchor stage_data_in\[$bit\] [$inst getLocation]
+    dict set anchor stage_data_next\[$bit\] [$inst getLocation]
+}
+foreach net [dict values $port_net] {
+    lappend ::eco_touched $net
+}
+
+# NETS OF THE ADDED LOGIC
+# Clock and reset pins are joined one by one below, so their ports get no net.
+foreach entry $eco_patch_ports {
+    lassign $entry direction port
+    if {$port ni {clk rst_n} && ![dict exists $port_net $port]} {
+        error "eco 2: the added logic's port $port has no signal in the design"
+    }
+}
+set nets [dict create]
+proc patch_net {name} {
+    global nets port_net block
+    if {[dict exists $port_net $name]} {
+        return [dict get $port_net $name]
+    }
+    if {![dict exists $nets $name]} {
+        dict set nets $name [odb::dbNet_create $block "eco2_[regsub -all {[^A-Za-z0-9_]} $name _]"]
+    }
+    return [dict get $nets $name]
+}
+
+# PLACES
+# Each added cell starts at the mean place of the design registers and
+# added cells it connects to, found by a few rounds of averaging.
+set cell_nets [dict create]
+foreach cell $eco_patch_cells {
+    lassign $cell master name pins
+    set names {}
+    foreach {pin net} $pins {
+        lappend names $net
+    }
+    dict set cell_nets $name $names
+}
+set place [dict create]
+set anchors [dict values $anchor]
+set start_x 0
+set start_y 0
+foreach location $anchors {
+    set start_x [expr {$start_x + [lindex $location 0]}]
+    set start_y [expr {$start_y + [lindex $location 1]}]
+}
+set start [list [expr {$start_x / [llength $anchors]}] [expr {$start_y / [llength $anchors]}]]
+dict for {name names} $cell_nets {
+    dict set place $name $start
+}
+for {set round 0} {$round < 30} {incr round} {
+    dict for {name names} $cell_nets {
+        set points {}
+        foreach net $names {
+            if {[dict exists $anchor $net]} {
+                lappend points [dict get $anchor $net]
+            }
+            dict for {other other_nets} $cell_nets {
+                if {$other ne $name && $net in $other_nets && $net ni {clk rst_n}} {
+                    lappend points [dict get $place $other]
+                }
+            }
+        }
+        if {[llength $points] == 0} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set place $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+}
+
+# CELLS
+# Registers become scan registers. Their names keep the RTL's.
+set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set registers {}
+foreach cell $eco_patch_cells {
+    lassign $cell master_name name pins
+    set is_register [regexp {^sg13g2_dfrbpq_} $master_name]
+    set master [expr {$is_register ? $scan_master : [[ord::get_db] findMaster $master_name]}]
+    if {$master eq "NULL"} {
+        error "eco 2: no cell $master_name"
+    }
+    set inst [eco_add_inst $master $name [dict get $place $name]]
+    foreach {pin net} $pins {
+        if {$net in {clk rst_n}} {
+            continue
+        }
+        [$inst findITerm $pin] connect [patch_net $net]
+    }
+    if {$is_register} {
+        lappend registers $inst
+    }
+}
+puts "eco 2: [llength $eco_patch_cells] cells added, [llength $registers] of them registers"
+
+# CLOCK LEAVES
+# Ungated core_clk leaves, traced from the port through buffers and
+# inverters only. Each new register joins the nearest leaf that stays
+# within the kit's fanout limit of 8; no clock cell is added or moved.
+set leaves {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set loads 0
+    set registers_on_net 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        incr loads
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        } elseif {![string match *lgcp* $master]} {
+            incr registers_on_net
+        }
+    }
+    if {$driver ne "" && $registers_on_net > 0} {
+        lappend leaves [list $net $driver $loads]
+    }
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set leaf_use [dict create]
+foreach register $registers {
+    set location [$register getLocation]
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf net driver sinks
+        set used [expr {[dict exists $leaf_use [$net getName]] ? [dict get $leaf_use [$net getName]] : 0}]
+        if {$sinks + $used >= 8} {
+            continue
+        }
+        set gap [distance $location [$driver getLocation]]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $net $gap]
+        }
+    }
+    if {$best eq ""} {
+        error "eco 2: no clock leaf with room for [$register getName]"
+    }
+    set net [lindex $best 0]
+    dict incr leaf_use [$net getName]
+    [$register findITerm CLK] connect $net
+    puts [format "eco 2: %s on leaf %s, %.1f um from its driver" [$register getName] [$net getName] \
+        [expr {double([lindex $best 1]) / $micron}]]
+}
+
+# RESET, SCAN ENABLE
+# Each new register takes the core reset and scan enable nets of the
+# nearest association or result unit register whose nets have room.
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+set core_registers {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $::eco_new $inst] >= 0} {
+        continue
+    }
+    if {[regexp {^u_(assoc|result)\.} [string map {\\ ""} [$inst getName]]] && [$inst findITerm RESET_B] ne "NULL"} {
+        lappend core_registers $inst
+    }
+}
+set added_loads [dict create]
+proc nearest_net {location pin} {
+    global core_registers added_loads
+    set best ""
+    foreach inst $core_registers {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
+        if {[load_count $net] + $extra >= 8} {
+            continue
+        }
+        set gap [distance $location [$inst getLocation]]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $net $gap]
+        }
+    }
+    if {$best eq ""} {
+        error "eco 2: no $pin net with room near $location"
+    }
+    dict incr added_loads [[lindex $best 0] getName]
+    return [lindex $best 0]
+}
+
+foreach register $registers {
+    set location [$register getLocation]
+    foreach pin {RESET_B SCE} {
+        set net [nearest_net $location $pin]
+        [$register findITerm $pin] connect $net
+        lappend ::eco_touched $net
+    }
+}
+
+# SCAN CHAIN
+# The new registers join the core_clk chain of the nearest association
+# register, between it and the register that follows it.
+set link ""
+set centre [dict get $place [[lindex $registers 0] getName]]
+foreach inst $core_registers {
+    if {![string match u_assoc.* [string map {\\ ""} [$inst getName]]]} {
+        continue
+    }
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set gap [distance $centre [$inst getLocation]]
+            if {$link eq "" || $gap < [lindex $link 2]} {
+                set link [list $inst $iterm $gap]
+            }
+        }
+    }
+}
+if {$link eq ""} {
+    error "eco 2: no scan link found in association"
+}
+lassign $link chain_from chain_to
+set chain_net [[$chain_from findITerm Q] getNet]
+lappend ::eco_touched $chain_net
+set ordered {}
+set here [$chain_from getLocation]
+set left $registers
+while {[llength $left]} {
+    set best ""
+    foreach register $left {
+        set gap [distance $here [$register getLocation]]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $register $gap]
+        }
+    }
+    set register [lindex $best 0]
+    lappend ordered $register
+    set here [$register getLocation]
+    set left [lsearch -all -inline -not -exact $left $register]
+}
+set previous_net $chain_net
+foreach register $ordered {
+    [$register findITerm SCD] connect $previous_net
+    set previous_net [[$register findITerm Q] getNet]
+}
+$chain_to disconnect
+$chain_to connect $previous_net
+puts "eco 2: scan chain runs [$chain_from getName] -> [llength $ordered] new registers -> [[$chain_to getInst] getName]"
+
+eco_finish
