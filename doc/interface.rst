@@ -239,7 +239,7 @@ Bits 31 and 30 of a result word give its kind.
      - readback
      - target [29:28], address [27:16], data [15:0]
 
-At the end of a frame that is not aborted the block sends one track result for each active slot in increasing slot order, then the frame trailer. An aborted frame sends only its trailer, with the aborted bit set and the three counts at zero. Frames report in stream order. The unmatched field reads zero in this revision. The frame number is bits [4:0] of the frame start word.
+At the end of a frame that is not aborted the block sends one track result for each active slot in increasing slot order, then the frame trailer. An aborted frame sends only its trailer, with the aborted bit set and the three counts at zero. Frames report in stream order. The unmatched field reads zero in the base revision and carries the unmatched count in the ECO revision (see Revisions). The frame number is bits [4:0] of the frame start word.
 
 A readback word returns the target and the address of its request. Data is the register value, the gain byte in bits [7:0], or the drift factor. Target 3 returns data 0. A frame's results and trailer are sent together, and a readback word never enters them. A readback that is ready while a frame's results are being sent waits for the trailer. If a readback and a frame's first result are ready in the same cycle the readback goes first.
 
@@ -247,6 +247,8 @@ Track result
 ~~~~~~~~~~~~
 
 Each active slot keeps, for the frame, the 16 largest charges of its clusters in decreasing order, with each one's saturation flag, the sum of all its charges and their count. At frame end, with count n, the largest q = n / 4 (rounded down) charges are taken from the sum and the rest is divided by n - q, rounded down. A slot with no cluster reports count 0 and mean 0.
+
+In the ECO revision a saturated cluster enters the sort with a charge of 131,071 (full scale) in place of its corrected charge. It is then kept ahead of every unsaturated cluster, its entry holds 131,071, the sum includes 131,071 for it, and it is among the first charges that truncation removes. Of two entries with equal charge the one kept earlier stays in front, as for any equal charges.
 
 The saturated entries field of the trailer counts, over the frame's active slots, the kept entries (at most 16 a slot) whose saturation flag is set, and stops at 255. The dropped clusters field counts the clusters lost because a row had more than 256, and stops at 255.
 
@@ -271,6 +273,26 @@ Association
 -----------
 
 For row r a slot's predicted position is its row 0 position plus r times its step, in both pad and time. The clusters of a row are taken in order. A slot is a candidate for a cluster when it is active in the frame, has taken no cluster in this row, and the cluster's pad and time positions differ from its prediction by at most PAD_WINDOW and TIME_WINDOW. The cluster goes to the candidate with the smallest sum of the two differences, and of equal sums to the lowest slot. A cluster with no candidate is unmatched and is not stored. Every row of the frame steps the predictions, including rows without clusters.
+
+Revisions
+---------
+
+The block is delivered as the base revision and as the ECO revision, which carries two late changes. Ports, word formats, registers and timing are the same in both. What differs is seen only on the result stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Base revision
+     - ECO revision
+   * - charge of a saturated cluster in the sort, the kept entry and the sum
+     - its corrected charge
+     - 131,071
+   * - trailer bits [28:21]
+     - 0
+     - unmatched clusters of the frame
+
+The unmatched count of a frame is the number of clusters of that frame that reached association and had no candidate slot (see Association). Clusters dropped because a row held more than 256 are not counted. The count stops at 255. Each frame's trailer carries its own frame's count, also when the trailer of the frame before is held back by res_ready low while the next frame is associated. An aborted frame's trailer shows 0, as for the other counts, and the next frame counts from 0. A core reset clears the count.
 
 Resets
 ------
