@@ -74,6 +74,39 @@ The block's constraints assume an sg13g2_buf_4 driving each input and a 20 fF lo
      - both
      - 25% of the period
 
+Each clock's insertion delay inside the block, from its pin to the register clock pins (the mean of early and late arrival, run 06, sign-off's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers, min / mean / max (ns)
+     - SRAM clock pins, min / mean / max (ns)
+     - Skew at the registers (ns)
+   * - core_clk
+     - slow_1p08V_125C
+     - 2.372 / 2.499 / 3.273
+     - 1.730 / 1.955 / 2.612
+     - 0.901
+   * - core_clk
+     - fast_1p32V_m40C
+     - 1.044 / 1.081 / 1.392
+     - 0.781 / 0.852 / 1.077
+     - 0.349
+   * - link_clk
+     - slow_1p08V_125C
+     - 1.538 / 1.562 / 1.599
+     - 
+     - 0.061
+   * - link_clk
+     - fast_1p32V_m40C
+     - 0.702 / 0.719 / 0.730
+     - 
+     - 0.028
+
+The chip's tree must allow for these delays. The port budgets above already count from the mean register arrival, so a chip that balances its own flops to that mean sees the budgets as stated.
+
 core_clk (120 MHz) and link_clk (100 MHz) are asynchronous. The resets are asynchronous, active low and must be held for at least 40 ns. In scan shift both clocks run at 25 MHz, with scan_en and scan_mode at 1. Chains 0 and 1 shift on link_clk and chains 2 to 15 on core_clk. The chip must keep scan_mode at 0 in functional mode.
 
 Power

@@ -76,6 +76,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 880,401
      - 05_channel_fence_signoff.rst
+   * - 06
+     - 1a2e957
+     - GDS and the whole sign-off, passed, input registers at their pins
+     - +0.193 (sign-off)
+     - 0.000
+     - 0.106 (sign-off, fast)
+     - 4,187 (global route)
+     - 0
+     - 877,720
+     - 06_input_registers_signoff.rst
 
 Verification runs
 -----------------
