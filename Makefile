@@ -206,10 +206,16 @@ endef
 
 # CONTINUOUS INTEGRATION
 CI_SIGNOFF = lock,design,bench,coverage,mutants
-CI_STEPS = signoff-ci synth floorplan place check-floorplan check-selftest equiv early
+CI_ECO_SIGNOFF = lock,design,bench
+CI_STEPS = signoff-ci signoff-ci-eco synth floorplan place check-floorplan check-selftest equiv early
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF)
+
+# The ECO revisions' benches on their patched RTL
+signoff-ci-eco: $(BUILD)/eco1/src/design.json $(BUILD)/eco2/src/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco1
+	signoff run signoff/$(DESIGN)_eco2.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco2
 
 ci:
 	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))

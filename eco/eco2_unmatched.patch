@@ -111,7 +111,7 @@ diff -ruN a/rtl/track_slots.sv b/rtl/track_slots.sv
 diff -ruN a/rtl/unmatched_count.sv b/rtl/unmatched_count.sv
 --- a/rtl/unmatched_count.sv
 +++ b/rtl/unmatched_count.sv
-@@ -0,0 +1,35 @@
+@@ -0,0 +1,49 @@
 +// Unmatched clusters of each frame context, for the frame trailer.
 +module unmatched_count (
 +  input  logic       clk,
@@ -124,13 +124,27 @@ diff -ruN a/rtl/unmatched_count.sv b/rtl/unmatched_count.sv
 +  output logic [7:0] trailer_unmatched
 +);
 +
++  logic       unmatched_seen;
++  logic       seen_context;
 +  logic [7:0] context0_count;
 +  logic [7:0] context1_count;
 +  logic       increment0;
 +  logic       increment1;
 +
-+  assign increment0 = unmatched & ~unmatched_context & (context0_count != 8'hff);
-+  assign increment1 = unmatched & unmatched_context & (context1_count != 8'hff);
++  // The no-candidate signal comes at the end of the winner tree, so it is
++  // registered next to association before it reaches the counts.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      unmatched_seen <= 1'b0;
++      seen_context   <= 1'b0;
++    end else begin
++      unmatched_seen <= unmatched;
++      seen_context   <= unmatched_context;
++    end
++  end
++
++  assign increment0 = unmatched_seen & ~seen_context & (context0_count != 8'hff);
++  assign increment1 = unmatched_seen & seen_context & (context1_count != 8'hff);
 +
 +  // A context is taken again only after its trailer has left, so each count
 +  // holds its frame's value up to the release and is zero while it is free.
@@ -147,6 +161,7 @@ diff -ruN a/rtl/unmatched_count.sv b/rtl/unmatched_count.sv
 +  assign trailer_unmatched = report_context ? context1_count : context0_count;
 +
 +endmodule
+diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
 --- a/tb/dedx_model.sv
 +++ b/tb/dedx_model.sv
 @@ -551,6 +551,7 @@
@@ -187,6 +202,7 @@ diff -ruN a/rtl/unmatched_count.sv b/rtl/unmatched_count.sv
                               saturated_entries[7:0], frame.number[4:0]});
      endfunction
  
+diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 --- a/tb/medlar_dedx_tb.sv
 +++ b/tb/medlar_dedx_tb.sv
 @@ -939,12 +939,14 @@

@@ -237,7 +237,8 @@ foreach register $registers {
 
 # RESET, SCAN ENABLE
 # Each new register takes the core reset and scan enable nets of the
-# nearest association or result unit register whose nets have room.
+# nearest association or result unit register whose nets have room. Both
+# units are wholly in the core_clk domain.
 proc load_count {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -257,6 +258,17 @@ foreach inst [$block getInsts] {
         lappend core_registers $inst
     }
 }
+# Registers without a reset in the RTL have their reset pin tied high, and
+# such nets are passed over.
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set added_loads [dict create]
 proc nearest_net {location pin} {
     global core_registers added_loads
@@ -267,6 +279,9 @@ proc nearest_net {location pin} {
             continue
         }
         set net [$iterm getNet]
+        if {[tied $net]} {
+            continue
+        }
         set extra [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
         if {[load_count $net] + $extra >= 8} {
             continue
