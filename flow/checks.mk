@@ -83,7 +83,9 @@ leaf-sinks:
 # Routed stages are extracted, earlier ones estimated from the placement.
 WD_DB ?= $(call latest_db,final route grt cts place)
 WD_STAGE = $(call stage_of,$(WD_DB))
-WD_PARASITICS ?= $(if $(filter final route,$(WD_STAGE)),extracted,placement)
+# The final stage is timed on sign-off's own slow-corner SPEF once it exists.
+WD_SIGNOFF_SPEF = $(CHECK_BUILD)/signoff/parasitics/slow_1p08V_125C.spef
+WD_PARASITICS ?= $(if $(filter final,$(WD_STAGE)),$(if $(wildcard $(WD_SIGNOFF_SPEF)),$(WD_SIGNOFF_SPEF),extracted),$(if $(filter route,$(WD_STAGE)),extracted,placement))
 WD_CLOCK_TREE ?= $(if $(filter place,$(WD_STAGE)),0,1)
 
 wd-slack:
@@ -142,3 +144,10 @@ selftest-wd-slack:
 	$(call break_db,wd,$(WD_DB))
 	$(call must_fail,wd-slack,wd-slack WD_DB=$(CHECKS_SELFTEST)/wd.odb \
 	    WD_PARASITICS=$(WD_PARASITICS) WD_CLOCK_TREE=$(WD_CLOCK_TREE))
+	@if [ -f "$(WD_SIGNOFF_SPEF)" ]; then \
+	    sed -n '1,/^\*END/p' $(WD_SIGNOFF_SPEF) > $(CHECKS_SELFTEST)/no_wires.spef; \
+	    if $(MAKE) --no-print-directory wd-slack WD_PARASITICS=$(CHECKS_SELFTEST)/no_wires.spef \
+	        > $(CHECKS_SELFTEST)/wd-slack-wires.log 2>&1; then \
+	        echo "selftest wd-slack: passed with no wire parasitics"; exit 1; fi; \
+	    grep -h "have no parasitics" $(CHECKS_SELFTEST)/wd-slack-wires.log; \
+	    echo "selftest wd-slack: fails with no wire parasitics, as it should"; fi

@@ -228,9 +228,11 @@ Own checks
 - four-state simulation of the RTL and the synthesized netlist,
 - hold buffers 0.99% of the cell area (991 cells, 8,711 um2; limit 8%),
 - 1,322 free sink positions on ungated leaves in the association region (16 needed), no leaf there over 6,
-- write-data slack +2.184 ns at u_state.write_data[312] (0.5 ns needed),
+- write-data slack +0.989 ns at u_state.write_data[220] on sign-off's slow SPEF (0.5 ns needed); see the next paragraph,
 - floorplan and final-layout checks (aspect 4.02, macros, pins, layers, 16 chains),
 - hand-off views and their checks, with each signal pin's antenna data in the LEF.
+
+The write-data check as it ran in this make (and in run 05) gave +2.184 ns (run 05: +2.208 ns), which was wrong: its extraction never reached the timer (STA-9772), so every wire counted as none. Timed again on the same layout with sign-off's slow-corner SPEF, the worst write-data path is u_state.write_data[220] at +0.989 ns, still above the 0.5 ns that the first late change needs. The check now uses sign-off's SPEF when the sign-off has run, and otherwise the flow's extraction with -for_timing, and it fails when more than 500 drivers are left without parasitics; its self-test shows that case failing on a SPEF cut after its first net.
 
 Global routing left 4,187 tracks of overflow (run 05: 2,945), with its tightest spot at 116% of what detailed routing fills, at the channel's opening under ST2. Detailed routing closed with no violation, and DRC, LVS and antenna pass. Static IR drop is 0.085% (1.02 mV).
 

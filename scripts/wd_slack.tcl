@@ -22,9 +22,25 @@ source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } elseif {$::env(PARASITICS) eq "extracted"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # Without -for_timing the extraction reaches the timer only through a
+    # SPEF file, and every wire was left without parasitics (STA-9772).
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
     read_spef $::env(PARASITICS)
+}
+
+# A few drivers (ports, tie cells) have no wire. Many more means that the
+# parasitics did not reach the timer, and the slack would be too good.
+if {$::env(PARASITICS) ne "placement"} {
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
+        puts "wd slack: no parasitic annotation report"
+        exit 1
+    }
+    if {$unannotated > 500} {
+        puts "wd slack: $unannotated drivers have no parasitics"
+        exit 1
+    }
 }
 
 # STATE WRITE DATA
