@@ -185,6 +185,7 @@ check-selftest: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb fl
 	sed -zE 's/sg13g2_buf_1 (output[0-9]+) \(\.A\(([^)]*)\),(\s*)\.X\(res_valid\)\)/sg13g2_inv_1 \1 (.A(\2),\3.Y(res_valid))/' \
 	    $(BUILD)/place/$(DESIGN).v > $(SELFTEST_DIR)/changed.v
 	$(call expect_check_failure,equivalence,$(call prove_equivalence,$(SELFTEST_DIR)/changed.v,$(SELFTEST_DIR)/equiv),equivalence check exit 1)
+	$(call expect_check_failure,drc_markers,$(PYTHON) scripts/drc_markers.py tests/cases/drc_one_marker.lyrdb,1 markers)
 
 # STEPS
 # run_steps FOLDER,STEPS: makes every step even after one fails, with its
@@ -222,10 +223,16 @@ ci:
 
 # WHOLE SIGN-OFF
 # Every stage from an empty build folder to GDS, the whole sign-off of that
-# layout, and the project's own checks on it. It takes about half an hour
-# and runs outside CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# layout and the project's own checks on it, then the same for the first
+# late change on the base and the second on the first, the hand-off views
+# of the base and of the ECO revision, and the second change alone on the
+# base. It takes about an hour and runs outside CI. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack check-floorplan check-final \
-    clock-tree eco-room handoff
+    clock-tree eco-room handoff \
+    eco1-layout eco1-signoff-run eco1-checks \
+    eco2-layout eco2-signoff-run eco2-checks handoff-eco2 \
+    eco2-base-check
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac

@@ -6,26 +6,31 @@ Medlar-DEDX is delivered as a hard block for the channel between the seeding blo
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into build/handoff/ (or from the build folder that ``BUILD`` names, into its handoff/):
+``make handoff`` builds the views of the base revision into build/handoff/ (or into the handoff/ folder of the build that ``BUILD`` names), and ``make handoff-eco2`` those of the ECO revision into handoff_eco2/. Both are built by ``make signoff``. Each holds:
 
 - GDS of the block (kit cells and SRAMs merged),
-- LEF abstract with pins and obstructions on Metal1 to Metal5 and the TopMetal1 supply straps as pins,
+- LEF abstract with pins, each signal pin's antenna data, and obstructions on Metal1 to Metal5, with the TopMetal1 supply straps as pins,
 - Liberty timing views at the slow, typical and fast corners, each written in its own session,
 - the final netlist (Verilog) with and without supply connections, and the synthesized netlist,
 - SPEF at the slow and fast corners,
-- the SDC of each mode (func.sdc and shift.sdc, with common.sdc, which both read).
+- the SDC of each mode (func.sdc and shift.sdc, with common.sdc, which both read),
+- timing reports in timing/, setup and hold for each mode and corner, with the 20 worst endpoints and the 3 worst paths of every path group.
 
 The LEF has no obstruction on TopMetal1, because the chip reaches the supply straps there from TopMetal2 and the block has no other shapes on that layer.
 
+The chip checks antennas on the nets into the block from the LEF alone. Each input pin carries ANTENNAGATEAREA, the gate area of every cell input that its net reaches inside the block, and ANTENNADIFFAREA where an antenna diode sits on that net. Each output carries ANTENNADIFFAREA, the diffusion area of the cell that drives it. The area is given on the layer where the block's wire joins the pin. smp_data[26] and smp_data[27] reach no cell (no word format uses those bits), so their gate area is 0.
+
 The Liberty views are written from the func constraints without set_driving_cell, so no driver delay is counted into their arcs. Each view holds the block's clock tree delay, and the chip must time it with propagated clocks. With ideal clocks the timer takes the tree delay off every clock-to-output arc. The views leave out the crossing bounds between core_clk and link_clk, because the model writer drops exceptions given with -to. Every data port's arcs refer to its own clock only, so no arc is affected.
 
-The flow's extraction rules hold one RC corner, so both SPEF files hold the same parasitics, and the timing views use the same extraction at every corner.
+The flow's extraction rules hold one RC corner, so both SPEF files hold the same parasitics, and the timing views and reports use the same extraction at every corner. Sign-off extracts its own parasitics, which read the slow corner's wires about 12% heavier, so the sign-off's slack is the lower.
 
-The build stops unless these checks pass (build/handoff/check.txt):
+The build stops unless these checks pass (check.txt in the hand-off folder):
 
 - every view is present and not empty,
 - each Liberty view reads back in OpenSTA and has every port bit of the final netlist, with its direction,
 - the LEF has every port bit, VDD and VSS on TopMetal1, and the die size of the final DEF,
+- every signal pin of the LEF has its antenna data, equal to what an independent count from the final DEF and the kit's LEF gives,
+- every timing report names its mode, corner and check and holds at least one path,
 - the fast view's latest and earliest clock-to-output are below the slow view's.
 
 ``make handoff-selftest`` runs the checks on copies of the views with one fault each, and each must fail.
@@ -38,14 +43,22 @@ Pins
 
    * - Edge
      - Ports
+     - Layer
+     - Place and order (um from the south-west corner)
    * - West
-     - smp_valid, smp_data, smp_ready, link_clk, link_rst_n, scan_en, scan_mode, scan_in, scan_out
+     - scan_in[0:15], scan_out[0:15], scan_en, smp_ready, link_rst_n, smp_valid, scan_mode, link_clk, smp_data[0:31]
+     - Metal3
+     - from y = 428.8 to 616.1; scan_in[15] at 428.8 up to scan_in[0] at 441.4, scan_out[15] at 458.2 up to scan_out[0] at 470.8, smp_data[31] at 590.1 up to smp_data[0] at 616.1
    * - North, west 250 um
-     - seed_valid, seed_data, seed_ready, core_clk, core_rst_n (52 pins)
+     - core_clk, core_rst_n, seed_valid, seed_ready, seed_data[0:47]
+     - Metal2
+     - from x = 200.1 to 249.1; seed_data[47] at 204.0 up to seed_data[0] at 249.1
    * - East
-     - res_valid, res_data, res_ready
+     - res_valid, res_data[0:31], res_ready
+     - Metal3
+     - from y = 580.9 to 611.9; res_valid at 580.9, res_data[31] at 581.7 up to res_data[0] at 607.7, res_ready at 611.9
 
-Signal pins are on Metal2 to Metal5. Every input has a buffer behind it and every output comes from a buffer, so the chip sees one cell load and one cell drive at each pin.
+The places are those of run 06, and the ECO revision keeps every pin (the sign-off's frozen check holds pins and their order). Every input has a buffer behind it and every output comes from a buffer, so the chip sees one cell load and one cell drive at each pin.
 
 Timing
 ------
@@ -107,9 +120,49 @@ Each clock's insertion delay inside the block, from its pin to the register cloc
 
 The chip's tree must allow for these delays. The port budgets above already count from the mean register arrival, so a chip that balances its own flops to that mean sees the budgets as stated.
 
-core_clk (120 MHz) and link_clk (100 MHz) are asynchronous. The resets are asynchronous, active low and must be held for at least 40 ns. In scan shift both clocks run at 25 MHz, with scan_en and scan_mode at 1. Chains 0 and 1 shift on link_clk and chains 2 to 15 on core_clk. The chip must keep scan_mode at 0 in functional mode.
+core_clk (120 MHz) and link_clk (100 MHz) are asynchronous. The resets are asynchronous and active low. Their minimum lengths and what each reset alone does are given in the interface note under Resets. The chip must keep scan_en and scan_mode at 0 in functional mode.
+
+Scan
+----
+
+In scan shift both clocks run at 25 MHz, with scan_en and scan_mode at 1. Chain k runs from scan_in[k] to scan_out[k], and each chain shifts on one clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops, base revision
+     - Flops, ECO revision
+   * - 0, 1
+     - link_clk
+     - 269 each
+     - 269 each
+   * - 2 to 15
+     - core_clk
+     - 469 or 470 each
+     - the same, but chain 12 has 487 (the 18 registers of the unmatched count)
+
+No chain ends on a synchronizer's first stage. The chains are shifted in simulation through every chain of both revisions. Capture with functional clocks is not tested.
+
+Revisions
+---------
+
+The base revision and the ECO revision have the same pins, port timing budgets, outline, supply straps and clock tree. The ECO revision carries two late changes, both applied as scripts to the routed database:
+
+- A saturated cluster enters the sort at full scale (131,071). Seen at the ports, the mean of a track with saturated clusters changes.
+- Bits [28:21] of the frame trailer carry the frame's count of unmatched clusters, which the base revision sends as 0.
+
+The interface note gives both under Revisions. Nothing else at the ports changes, and the chip needs no new constraint.
 
 Power
 -----
 
 The block's supply pins are TopMetal1 straps, VDD and VSS, running north to south across the whole die. The chip connects them from its TopMetal2 grid, and nothing of the block is on TopMetal2. We assume the chip's TopMetal2 straps run west to east, one VDD and one VSS in every 150 um of height (VDD at 75 um plus multiples of 150 um from the block's south edge, VSS at multiples of 150 um), so that each block strap is fed where it crosses a chip strap of its net. The sign-off's IR-drop analysis feeds the grid at exactly those points. The static IR drop limit of 3% per rail is the block's own share. The chip's drop down to those points comes on top and is the chip's to budget.
+
+Not checked
+-----------
+
+- Crosstalk and the chip's own antenna check on this LEF were not run.
+- Metal density fill is not in the block. The kit's stricter antenna deck was not run.
+- The Liberty views and SPEF come from the flow's one-corner extraction, not from sign-off's.

@@ -1,4 +1,4 @@
-.PHONY: cts grt route final gds layout signoff-run
+.PHONY: cts grt route final gds layout signoff-run extra-drc
 
 BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl
 
@@ -120,3 +120,20 @@ SIGNOFF_ARGS ?=
 signoff-run: $(BUILD)/final/$(DESIGN).gds
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff.log; exit $$status
+
+# KIT'S EXTRA DRC RULES
+# The kit's sg13g2_maximal deck, which the sign-off leaves out over 10,000
+# cells, on a final GDS, outside CI. It fails on any marker and prints the
+# count of each rule.
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+EXTRA_DRC_GDS ?= $(BUILD)/final/$(DESIGN).gds
+EXTRA_DRC_DIR ?= $(BUILD)/extra_drc
+
+extra-drc:
+	@test -f $(EXTRA_DRC_GDS) || { echo "extra-drc: no GDS $(EXTRA_DRC_GDS)"; exit 1; }
+	@mkdir -p $(EXTRA_DRC_DIR)
+	cd $(EXTRA_DRC_DIR) && klayout -b -r $(KIT_DRC)/rule_decks/sg13g2_maximal.drc \
+	    -rd input=$(abspath $(EXTRA_DRC_GDS)) -rd topcell=$(DESIGN) -rd report=$(abspath $(EXTRA_DRC_DIR))/maximal.lyrdb \
+	    -rd run_mode=deep -rd threads=$(THREADS) -rd log=$(abspath $(EXTRA_DRC_DIR))/maximal.log \
+	    > $(abspath $(EXTRA_DRC_DIR))/klayout.log 2>&1 || { tail -20 $(abspath $(EXTRA_DRC_DIR))/klayout.log; exit 1; }
+	$(PYTHON) scripts/drc_markers.py $(EXTRA_DRC_DIR)/maximal.lyrdb
