@@ -129,6 +129,26 @@ eco1-checks eco2-checks: %-checks: %-layout
 	$(MAKE) --no-print-directory eco-moves ECO_START_DB=$(BUILD)/$(ECO_START_$*)/$(DESIGN).odb \
 	    ECO_DB=$(BUILD)/$*/final/$(DESIGN).odb ECO_CHECKS=$(BUILD)/$*/checks/eco
 	$(ECO_CHECK_MAKE) scan-sim xprop-sim hold-area wd-slack
+	$(call eco_path_slack,$*,$(BUILD)/$(ECO_START_$*),$(ECO_START_SIGNOFF_$*),start)
+	$(call eco_path_slack,$*,$(BUILD)/$*/final,$(BUILD)/$*/signoff,$*)
+
+# SLACK OF THE CHANGED PATHS
+# Worst setup and hold into the registers whose logic a change touches, on
+# the start layout and on the change's, each with its own sign-off SPEF.
+ECO_START_SIGNOFF_eco1 = $(BUILD)/signoff
+ECO_START_SIGNOFF_eco2 = $(BUILD)/eco1/signoff
+ECO_PATHS_eco1 = edge 5 charge=u_state.s5_charge*/D;write data=u_state.write_data*/D
+ECO_PATHS_eco2 = trailer bits=$(foreach bit,21 22 23 24 25 26 27 28,u_result.stage_data\[$(bit)\]*/D);state update edge 4=u_state.s4_update*/D
+
+# eco_path_slack REVISION,FINAL FOLDER,SIGN-OFF FOLDER,LABEL
+define eco_path_slack
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    CORNER=$$corner MODE=func ENDPOINTS='$(ECO_PATHS_$(1))$(if $(filter $(4),eco2),;unmatched count=u_unmatched_count.*/D)' \
+	    ODB_FILE=$(2)/$(DESIGN).odb SPEF_FILE=$(3)/parasitics/$$corner.spef \
+	    $(call layout_script,scripts/path_slack.tcl) > $(BUILD)/$(1)/checks/path_slack_$(4)_$$corner.log 2>&1; status=$$?; \
+	    grep "^path slack" $(BUILD)/$(1)/checks/path_slack_$(4)_$$corner.log | sed 's/^/$(4) /'; \
+	    test $$status -eq 0 || exit 1; done
+endef
 
 # The second change alone on the base, through layout, equivalence, the
 # frozen items and timing, as its approval may come first
@@ -136,7 +156,7 @@ eco2-base-check: eco2_base-layout
 	$(MAKE) --no-print-directory eco-moves ECO_START_DB=$(BUILD)/final/$(DESIGN).odb \
 	    ECO_DB=$(BUILD)/eco2_base/final/$(DESIGN).odb ECO_CHECKS=$(BUILD)/eco2_base/checks/eco
 	signoff run $(ECO_SIGNOFF_eco2) -D build=$(BUILD) -D revision=eco2_base -D start=final \
-	    --only design,bench,equiv,rtl,frozen,goals,slack -j $(THREADS) --out $(BUILD)/eco2_base/signoff \
+	    --only design,bench,equiv,rtl,frozen,placement,goals,slack -j $(THREADS) --out $(BUILD)/eco2_base/signoff \
 	    > $(BUILD)/eco2_base/signoff.log 2>&1; status=$$?; tail -20 $(BUILD)/eco2_base/signoff.log; exit $$status
 
 # HAND-OFF VIEWS OF THE ECO REVISION
