@@ -232,7 +232,7 @@ Own checks
 - floorplan and final-layout checks (aspect 4.02, macros, pins, layers, 16 chains),
 - hand-off views and their checks, with each signal pin's antenna data in the LEF.
 
-The write-data check as it ran in this make (and in run 05) gave +2.184 ns (run 05: +2.208 ns), which was wrong: its extraction never reached the timer (STA-9772), so every wire counted as none. Timed again on the same layout with sign-off's slow-corner SPEF, the worst write-data path is u_state.write_data[220] at +0.989 ns, still above the 0.5 ns that the first late change needs. The check now uses sign-off's SPEF when the sign-off has run, and otherwise the flow's extraction with -for_timing, and it fails when more than 500 drivers are left without parasitics; its self-test shows that case failing on a SPEF cut after its first net.
+The write-data check as it ran in this make (and in run 05) gave +2.184 ns (run 05: +2.208 ns), which was wrong: its extraction never reached the timer, so every wire counted as none (the layout tool's warning is in tools/logs/06_wd_slack.txt). Timed again on the same layout with sign-off's slow-corner SPEF, the worst write-data path is u_state.write_data[220] at +0.989 ns, still above the 0.5 ns that the first late change needs. The check now uses sign-off's SPEF when the sign-off has run, and otherwise the flow's extraction passed through a SPEF file, and it fails when more than 500 drivers are left without parasitics; its self-test shows that case failing on a SPEF cut after its first net.
 
 Global routing left 4,187 tracks of overflow (run 05: 2,945), with its tightest spot at 116% of what detailed routing fills, at the channel's opening under ST2. Detailed routing closed with no violation, and DRC, LVS and antenna pass. Static IR drop is 0.085% (1.02 mV).
 

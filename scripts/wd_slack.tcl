@@ -22,9 +22,13 @@ source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } elseif {$::env(PARASITICS) eq "extracted"} {
-    # Without -for_timing the extraction reaches the timer only through a
-    # SPEF file, and every wire was left without parasitics (STA-9772).
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    # The extraction reaches the timer only through a SPEF file. Read
+    # directly, it left every wire without parasitics.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    close [file tempfile spef .spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     read_spef $::env(PARASITICS)
 }
