@@ -128,3 +128,38 @@ Second review
      - medium
      - While the parser searches for a frame start it discards only event words and executes every configuration word. All configuration words are single words.
      - bench runs test=resets and test=reset_min,seed=3
+
+Late changes
+------------
+
+The design of the two late changes was worked through the same way before their scripts were written, against the plan's ECO section and the base RTL. The cases E3 and E4 were found on the first trial layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A counter with one register that holds the finished count: frame N's trailer is held by res_ready low while frame N+1 is associated and ends. N+1's count must then wait somewhere, or it overwrites N's before N's trailer leaves.
+     - high
+     - A count for each of the two frame contexts. A context is activated again only after its trailer has left, so each count keeps its frame's value until then, with no hand-off and no control flop.
+     - bench case unmatched_held in run test=overflow of the ECO revision
+   * - E2
+     - The full-scale OR between the edge 5 charge register and the comparators puts the saturation flag, with 17 more loads, at the start of the one-cycle loop from read data to write data. On the first trial it took 1.2 ns, and the loop missed by 0.29 ns in the router's extraction with the layout constraints' 0.5 ns reserve.
+     - high
+     - The OR sits ahead of the charge register (s5_charge takes s4_charge ORed with s4_sat), which gives the same values at every port and leaves the loop as it was.
+     - run 07 (changed paths' slack), bench cases of run test=saturation
+   * - E3
+     - The no-candidate signal comes at the end of association's winner tree. Fed straight into the counts, which lie between association and the result unit, it missed setup by 0.05 ns on the first trial layout.
+     - medium
+     - The event and its context are registered next to association before the counts (two more flops).
+     - run 08
+   * - E4
+     - A new register that takes its reset net from the nearest association register can take a tied-high reset pin, since registers without a reset in the RTL have theirs tied. Equivalence failed on one count bit.
+     - high
+     - The script takes reset nets only from registers whose reset net is not driven by a tie cell.
+     - equivalence in the sign-off of the ECO revision (run 08)

@@ -307,4 +307,25 @@ The RTL is frozen at commit 531d039, after the first whole sign-off runs, the be
 Late changes
 ------------
 
-The saturation flag travels with every cluster to the insertion stage and is stored with each entry, and the trailer counts saturated kept entries. The first late change replaces a saturated charge by full scale (131,071) ahead of the 16 comparators, the insertion multiplexers and the sum, so every path into WD (from RD, from the charge register and through the bypass) is built with at least 0.5 ns of setup slack at the slow corner. The trailer's unmatched field reads zero, and association already marks a cluster with no candidate at edge 4, so the second late change needs only a counter and a register that holds a frame's count until its trailer leaves.
+The saturation flag travels with every cluster to the insertion stage and is stored with each entry, and the trailer counts saturated kept entries. The first late change replaces a saturated charge by full scale (131,071) ahead of the 16 comparators, the insertion multiplexers and the sum, so every path into WD (from RD, from the charge register and through the bypass) is built with at least 0.5 ns of setup slack at the slow corner. The trailer's unmatched field reads zero, and association already marks a cluster with no candidate at edge 4, so the second late change needs only its counting registers and their logic.
+
+What each change does at the ports is given in the interface note under Revisions. The patched RTL, reference model and testbench of each change are a patch in eco/, which the build applies to a copy of rtl/ and tb/ (ECO 1 alone, ECO 1 with ECO 2, and ECO 2 alone on the base). The ECO revision that is delivered carries both.
+
+First change
+~~~~~~~~~~~~
+
+The edge 5 charge register takes its data ORed with the edge 4 saturation flag, s5_charge <= s4_charge | {17{s4_sat}}, so a saturated cluster's charge is 131,071 wherever the insertion stage uses it. We put the OR ahead of the register rather than between the register and the comparators. The result at every port is the same, but the one-cycle loop from read data to write data keeps its slack. An OR behind the register, tried first, took 1.2 ns of that loop, more than its 0.5 ns reserve, because the saturation flag then drives 17 more loads at the start of the loop. In the netlist the change is 17 two-input OR gates, one at the data pin of each charge register, and 3 buffers that share the saturation flag's 17 new loads.
+
+Second change
+~~~~~~~~~~~~~
+
+A new module, unmatched_count, keeps an 8-bit count for each of the two frame contexts. The no-candidate signal of edge 4 (a cluster with no window hit among the free slots) and the cluster's context are registered first, because the signal comes at the end of the winner tree and the counts lie further off. The registered event adds one to its context's count, which stops at 255. A count is held at zero while its context is free, so it starts from zero when the context is activated and keeps its frame's value until the result unit releases the context with the trailer. The trailer takes the count of the context being reported into bits [28:21], or zero for an aborted frame, and a core reset clears both counts.
+
+We keep a count for each context rather than a counter and a register that holds a finished count, because a context is activated again only after its trailer has left (see Track slots). Frame N+1 uses the other context, so it can be associated and end while the trailer of frame N is held back by res_ready, and each trailer still reads its own count. The holding form needs two more control flops and the frame-end marker. The change adds 18 flops (the two counts, the registered event and its context) and 78 gates.
+
+Changes on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is a script on the routed database of the revision before it (flow/eco1_saturation.tcl and flow/eco2_unmatched.tcl) that finds every object it touches by register name, so the second applies to the base as well. The first edits the netlist directly. The second builds in a gate-level netlist of its added logic, synthesized alone from unmatched_count and a small wrapper (flow/eco2_patch.sv) that ORs the count into the trailer bits' data, which the base loads with zeros in the trailer. The new registers are scan registers. They join the nearest ungated core_clk leaves with room under the fanout limit of 8, with no clock buffer added, moved or resized, and are stitched into the core_clk chain of the nearest association register. Their reset and scan enable come from the nets of nearby association and result unit registers on the core reset tree.
+
+The new cells start where their logic is: at their register for the first change, and for the second at the mean place of the design registers and new cells they connect to. Every start cell is then held in place while the new cells are legalized, so no start cell moves and the bound of 400 cells and 15 um holds by construction. The nets whose pins changed are rerouted incrementally, the rows are filled again and the GDS is streamed anew. The project's move check compares every start cell, macro, pin and clock tree cell with the start database (see runs 07 and 08). Equivalence is proved against the patched RTL resynthesized.
