@@ -132,7 +132,7 @@ Second review
 Late changes
 ------------
 
-The design of the two late changes was worked through the same way before their scripts were written, against the plan's ECO section and the base RTL. The cases E3 and E4 were found on the first trial layouts.
+The design of the two late changes was worked through against the plan's ECO section and the base RTL. Cases E2 to E4 were found on the first trial layouts and fixed before the runs that are recorded.
 
 .. list-table::
    :header-rows: 1
