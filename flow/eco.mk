@@ -14,6 +14,11 @@ ECO_SCRIPT_eco1 = flow/eco1_saturation.tcl
 ECO_SCRIPT_eco2 = flow/eco2_unmatched.tcl
 ECO_SCRIPT_eco2_base = flow/eco2_unmatched.tcl
 
+# Names of each change's cells, for its picture
+ECO_CELLS_eco1 = 'eco1_*'
+ECO_CELLS_eco2 = 'u_unmatched_count.*' 'eco2_*'
+ECO_CELLS_eco2_base = $(ECO_CELLS_eco2)
+
 # The start database and the stamp that stands for its contents
 ECO_START_eco1 = final
 ECO_START_eco2 = eco1/final
@@ -100,7 +105,13 @@ $(BUILD)/$(1)/final/$(DESIGN).png: $(BUILD)/$(1)/final/$(DESIGN).odb flow/route_
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$(1)/final/$(DESIGN).def IMAGE_FILE=$$@ \
 	    openroad -exit -no_splash -threads $(THREADS) flow/route_picture.tcl > $(BUILD)/$(1)/final/picture.log 2>&1
 
-$(1)-layout: $(BUILD)/$(1)/synth/$(DESIGN).v $(BUILD)/$(1)/final/$(DESIGN).gds \
+# The change's cells in a window of the final layout
+$(BUILD)/$(1)/final/eco_cells.png: $(BUILD)/$(1)/final/$(DESIGN).odb scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --def $(BUILD)/$(1)/final/$(DESIGN).def --lef $(CHECK_LEFS) \
+	    --cells $(ECO_CELLS_$(1)) --out $(BUILD)/$(1)/final/eco_cells.svg
+	convert $(BUILD)/$(1)/final/eco_cells.svg $$@
+
+$(1)-layout: $(BUILD)/$(1)/final/eco_cells.png $(BUILD)/$(1)/synth/$(DESIGN).v $(BUILD)/$(1)/final/$(DESIGN).gds \
     $(BUILD)/$(1)/final/timing.txt $(BUILD)/$(1)/final/$(DESIGN).png
 endef
 

@@ -159,7 +159,9 @@ foreach cell $eco_patch_cells {
     if {$master eq "NULL"} {
         error "eco 2: no cell $master_name"
     }
-    set inst [eco_add_inst $master $name [dict get $place $name]]
+    # Gates get the change's prefix, so that no name of the design is taken.
+    set inst_name [expr {$is_register ? $name : "eco2_[string trim $name _]"}]
+    set inst [eco_add_inst $master $inst_name [dict get $place $name]]
     foreach {pin net} $pins {
         if {$net in {clk rst_n}} {
             continue
