@@ -160,7 +160,14 @@ foreach cell $eco_patch_cells {
         error "eco 2: no cell $master_name"
     }
     # Gates get the change's prefix, so that no name of the design is taken.
-    set inst_name [expr {$is_register ? $name : "eco2_[string trim $name _]"}]
+    # Registers keep the RTL's name, with its brackets escaped as in the rest
+    # of the database: plain brackets read as a bus bit in DEF and SPEF, and
+    # sign-off then found no parasitics on their nets.
+    if {$is_register} {
+        set inst_name [string map {[ \\[ ] \\]} $name]
+    } else {
+        set inst_name "eco2_[string trim $name _]"
+    }
     set inst [eco_add_inst $master $inst_name [dict get $place $name]]
     foreach {pin net} $pins {
         if {$net in {clk rst_n}} {
