@@ -320,7 +320,7 @@ foreach register $registers {
 # The new registers join the core_clk chain of the nearest association
 # register, between it and the register that follows it.
 set link ""
-set centre [dict get $place [[lindex $registers 0] getName]]
+set centre [[lindex $registers 0] getLocation]
 foreach inst $core_registers {
     if {![string match u_assoc.* [string map {\\ ""} [$inst getName]]]} {
         continue
