@@ -86,6 +86,26 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 877,720
      - 06_input_registers_signoff.rst
+   * - 07
+     - 8b021cf
+     - first late change on run 06's layout, GDS and its sign-off, passed
+     - +0.193 (sign-off)
+     - 0.000
+     - 0.106 (sign-off, fast)
+     - 
+     - 0
+     - 877,901 (20 cells added, none moved)
+     - 07_eco1_saturation.rst
+   * - 08
+     - f23726c
+     - second late change on run 07's layout, GDS and its sign-off, passed; alone on the base, partial sign-off passed
+     - +0.193 (sign-off)
+     - 0.000
+     - 0.106 (sign-off, fast)
+     - 
+     - 0
+     - 879,744 (96 cells added, none moved)
+     - 08_eco2_unmatched.rst
 
 Verification runs
 -----------------
