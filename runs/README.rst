@@ -106,6 +106,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 879,744 (96 cells added, none moved)
      - 08_eco2_unmatched.rst
+   * - 09
+     - e8b646d
+     - release 1.0: base, first and second late change to GDS, each sign-off with --release passed
+     - +0.193 (sign-off, every revision)
+     - 0.000
+     - 0.106 (sign-off, fast)
+     - 4,187 (global route, base)
+     - 0
+     - 877,720 / 877,901 / 879,744
+     - 09_release_1_0.rst
 
 Verification runs
 -----------------
