@@ -112,7 +112,7 @@ The record check passed in each (17 items), so every figure repeats runs 06 to 0
 
 The own checks passed on each revision: scan shift through all 16 chains, the four-state simulation, hold-buffer area, write-data slack, and for the late changes the move check against their start. The hand-off views of the base and of the ECO revision were built and their checks passed, including each signal pin's antenna data in the LEF.
 
-After the release run, the self-tests of the project's own checks were run on its base layout (``make check-selftest checks-selftest eco-checks-selftest BUILD=build/release``). Every broken copy failed for the reason it was broken, among them the move check on a cell moved 20 um, 401 cells moved one site, a moved macro, a moved clock inverter, two flops that swapped clock leaves and an extra pin shape, while the unchanged layout passed it; the write-data check on a SPEF cut after its first net; and the extra-DRC marker count on a report with one marker. A clean clone of e8b646d's successor with an empty HOME also passed ``.ci/run`` (9 steps, 4 minutes).
+After the release run, the self-tests of the project's own checks were run on its base layout (``make check-selftest checks-selftest eco-checks-selftest BUILD=build/release``). Every broken copy failed for the reason it was broken, among them the move check on a cell moved 20 um, 401 cells moved one site, a moved macro, a moved clock inverter, two flops that swapped clock leaves and an extra pin shape, while the unchanged layout passed it; the write-data check on a SPEF cut after its first net; and the extra-DRC marker count on a report with one marker. A clean clone at commit 8d6ad55 (the release plus its records) with an empty HOME passed ``.ci/run`` (9 steps, 4 minutes).
 
 Lines of the ECO revision's hand-off check (handoff_eco2/check.txt), with the flow's extraction::
 
