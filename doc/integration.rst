@@ -12,9 +12,9 @@ Views
 - LEF abstract with pins, each signal pin's antenna data, and obstructions on Metal1 to Metal5, with the TopMetal1 supply straps as pins,
 - Liberty timing views at the slow, typical and fast corners, each written in its own session,
 - the final netlist (Verilog) with and without supply connections, and the synthesized netlist,
-- SPEF at the slow and fast corners,
+- SPEF at the slow (max RC) and fast (min RC) corners,
 - the SDC of each mode (func.sdc and shift.sdc, with common.sdc, which both read),
-- timing reports in timing/, setup and hold for each mode and corner, with the 20 worst endpoints and the 3 worst paths of every path group.
+- timing reports in timing/, setup and hold for each mode and corner, with the 50 worst endpoints and the 3 worst paths of every path group.
 
 The LEF has no obstruction on TopMetal1, because the chip reaches the supply straps there from TopMetal2 and the block has no other shapes on that layer.
 
@@ -22,7 +22,48 @@ The chip checks antennas on the nets into the block from the LEF alone. Each inp
 
 The Liberty views are written from the func constraints without set_driving_cell, so no driver delay is counted into their arcs. Each view holds the block's clock tree delay, and the chip must time it with propagated clocks. With ideal clocks the timer takes the tree delay off every clock-to-output arc. The views leave out the crossing bounds between core_clk and link_clk, because the model writer drops exceptions given with -to. Every data port's arcs refer to its own clock only, so no arc is affected.
 
-The flow's extraction rules hold one RC corner, so both SPEF files hold the same parasitics, and the timing views and reports use the same extraction at every corner. Sign-off extracts its own parasitics, which read the slow corner's wires about 12% heavier, so the sign-off's slack is the lower.
+Each corner's parasitics are extracted as sign-off states them. The kit's extraction rules are nominal, and the cut layers take the technology LEF's resistance (20 ohm a cut for Via1 to Via4). The rules' capacitance tables are scaled by 1.12 at the slow corner and 0.88 at the fast corner, and the typical corner is nominal (its SPEF stays in the work folder). Wire resistance is the same at every corner. Each Liberty view is written and each report is timed on its own corner's SPEF, in a session of that corner alone. The SPEF is read before the SDC and again after it, as sign-off does, because the port budgets count from the register nearest the mean clock arrival and the SDC picks that register by the timing it sees.
+
+The flow's extraction reads the wires slightly heavier than sign-off's, so the hand-off reports are the more pessimistic. On the release 1.0 layout their worst slack lies within 0.05 ns of sign-off's in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - func slow_1p08V_125C
+     - +0.149
+     - +0.193
+     - 0.295
+     - 0.293
+   * - func typ_1p20V_25C
+     - +3.056
+     - +3.074
+     - 0.175
+     - 0.175
+   * - func fast_1p32V_m40C
+     - +3.700
+     - +3.709
+     - 0.109
+     - 0.106
+   * - shift slow_1p08V_125C
+     - +2.705
+     - +2.747
+     - 0.295
+     - 0.293
+   * - shift typ_1p20V_25C
+     - +5.032
+     - +5.056
+     - 0.175
+     - 0.175
+   * - shift fast_1p32V_m40C
+     - +6.226
+     - +6.241
+     - 0.109
+     - 0.106
 
 The build stops unless these checks pass (check.txt in the hand-off folder):
 
@@ -31,9 +72,10 @@ The build stops unless these checks pass (check.txt in the hand-off folder):
 - the LEF has every port bit, VDD and VSS on TopMetal1, and the die size of the final DEF,
 - every signal pin of the LEF has its antenna data, equal to what an independent count from the final DEF and the kit's LEF gives,
 - every timing report names its mode, corner and check and holds at least one path,
-- the fast view's latest and earliest clock-to-output are below the slow view's.
+- the fast view's latest and earliest clock-to-output are below the slow view's,
+- the slow and fast SPEF hold 1.12 and 0.88 times the typical SPEF's total capacitance (within 0.005), on the same nets.
 
-``make handoff-selftest`` runs the checks on copies of the views with one fault each, and each must fail.
+``make handoff-selftest`` runs the checks on copies of the views with one fault each, and each must fail. Once sign-off has run on the same layout, ``make handoff-signoff`` compares every hand-off report with sign-off's timing of its mode and corner. It fails where the worst slack differs by more than 0.05 ns, or where one of sign-off's ten worst endpoints is missing from the report, and ``make handoff-signoff-selftest`` shows it failing on a report cut short.
 
 Pins
 ----

@@ -68,11 +68,13 @@ $(HANDOFF_WORK)/sdc/func.sdc: $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/com
 # TIMING VIEWS
 # One session for each corner, because with several corners loaded the
 # fast model takes the slow corner's clock-to-output. The same session
-# writes the corner's SPEF.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/sdc/func.sdc flow/write_views.tcl
+# extracts the corner's SPEF with its own RC scale, and the scaled rules
+# stay in the work folder.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/sdc/func.sdc flow/write_views.tcl \
+        flow/corner_parasitics.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	CORNER=$* ODB_FILE=$(HANDOFF_ODB) SDC_FILE=$(HANDOFF_WORK)/sdc/func.sdc \
-	    SPEF_FILE=$(call spef_path,$*) LIB_FILE=$@ \
+	    SPEF_FILE=$(call spef_path,$*) RULES_DIR=$(HANDOFF_WORK) LIB_FILE=$@ \
 	    $(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$*.log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
 	@$(call check_sdc_log,$(HANDOFF_WORK)/views_$*.log)
@@ -98,20 +100,25 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call timing_reports,$(mode),$(corner)))))
 
 # CHECKS
-# The views check and the antenna check both run, and either fails the call.
+# The views check, the antenna check and the check of the SPEF corners
+# against the typical extraction all run, and any of them fails the call.
+TYPICAL_SPEF = $(call spef_path,typ_1p20V_25C)
 check_views = { DESIGN=$(DESIGN) REVISION=$(HANDOFF_REVISION) VIEWS_DIR=$(1) CORNERS="$(HANDOFF_CORNERS)" \
     VIEW_NAMES="$(HANDOFF_NAMES)" DEF_FILE=$(HANDOFF_DEF) WORK_DIR=$(2) sta -no_splash -exit flow/check_views.tcl; \
     views=$$?; $(PYTHON) scripts/check_pin_antenna.py --abstract $(1)/$(DESIGN).lef --def $(HANDOFF_DEF) \
-    --lef $(CHECK_LEFS); antenna=$$?; test $$views -eq 0 -a $$antenna -eq 0; }
+    --lef $(CHECK_LEFS); antenna=$$?; $(PYTHON) scripts/check_spef_corners.py --typical $(TYPICAL_SPEF) \
+    --slow $(1)/$(DESIGN)_slow_1p08V_125C.spef --fast $(1)/$(DESIGN)_fast_1p32V_m40C.spef; corners=$$?; \
+    test $$views -eq 0 -a $$antenna -eq 0 -a $$corners -eq 0; }
 
-$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(HANDOFF_DEF) flow/check_views.tcl scripts/check_pin_antenna.py
+$(HANDOFF_DIR)/check.txt: $(HANDOFF_VIEWS) $(TYPICAL_SPEF) $(HANDOFF_DEF) flow/check_views.tcl \
+        scripts/check_pin_antenna.py scripts/check_spef_corners.py
 	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)) > $@.log 2>&1 || (cat $@.log; exit 1)
 	mv $@.log $@
 	@cat $@
 
 # SELF-TEST
 # The checks run on copies of the views with one fault each.
-HANDOFF_SELFTEST_CASES = missing corner port die pin antenna gate_area timing
+HANDOFF_SELFTEST_CASES = missing corner port die pin antenna gate_area timing rc
 
 handoff-selftest: SELFTEST_DIR = $(HANDOFF_WORK)/selftest
 handoff-selftest: $(HANDOFF_DIR)/check.txt
@@ -147,3 +154,36 @@ handoff-selftest: $(HANDOFF_DIR)/check.txt
 	sed '/^$$/,$$d' $(HANDOFF_DIR)/timing/shift_fast_1p32V_m40C_hold.rpt > $(SELFTEST_DIR)/no_path.rpt
 	mv $(SELFTEST_DIR)/no_path.rpt $(SELFTEST_DIR)/timing/timing/shift_fast_1p32V_m40C_hold.rpt
 	$(call expect_check_failure,timing,$(call check_views,$(SELFTEST_DIR)/timing,$(SELFTEST_DIR)),shift_fast_1p32V_m40C_hold.rpt has no path)
+	ln -sf $(abspath $(HANDOFF_DIR))/$(DESIGN)_slow_1p08V_125C.spef $(SELFTEST_DIR)/rc/$(DESIGN)_fast_1p32V_m40C.spef
+	$(call expect_check_failure,rc,$(call check_views,$(SELFTEST_DIR)/rc,$(SELFTEST_DIR)),FAIL fast .* of typical)
+
+# AGAINST SIGN-OFF
+# Each hand-off report against sign-off's timing of the same layout, mode
+# and corner. The worst slack must lie within 0.05 ns of sign-off's, and
+# sign-off's ten worst endpoints are listed with both slacks.
+HANDOFF_SIGNOFF ?= $(BUILD)/$(if $(filter base,$(HANDOFF_REVISION)),,$(HANDOFF_REVISION)/)signoff
+HANDOFF_SLACK_TOLERANCE ?= 0.05
+HANDOFF_SLACK_ENDPOINTS ?= 10
+HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
+
+# compare_handoff TIMING_DIR,OUT_DIR: every mode, corner and check, failing once all ran
+compare_handoff = status=0; mkdir -p $(2); \
+    for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do for check in setup hold; do \
+        $(PYTHON) scripts/compare_slack.py --signoff $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/sta.tsv \
+            --flow hand-off=$(1)/$${mode}_$${corner}_$$check.rpt --check $$check --count $(HANDOFF_SLACK_ENDPOINTS) \
+            --worst-tolerance $(HANDOFF_SLACK_TOLERANCE) > $(2)/$${mode}_$${corner}_$$check.txt || status=1; \
+        grep -H "^compare slack" $(2)/$${mode}_$${corner}_$$check.txt | sed 's|^$(2)/||'; \
+    done; done; done; test $$status -eq 0
+
+.PHONY: handoff-signoff handoff-signoff-selftest
+handoff-signoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_REPORTS)) scripts/compare_slack.py
+	@$(call compare_handoff,$(HANDOFF_DIR)/timing,$(HANDOFF_COMPARE))
+
+# A report cut short after its first group must fail.
+handoff-signoff-selftest: SELFTEST_DIR = $(HANDOFF_WORK)/selftest
+handoff-signoff-selftest: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_REPORTS)) scripts/compare_slack.py
+	rm -rf $(SELFTEST_DIR)/cut
+	mkdir -p $(SELFTEST_DIR)/cut
+	cp $(HANDOFF_DIR)/timing/*.rpt $(SELFTEST_DIR)/cut/
+	head -30 $(HANDOFF_DIR)/timing/func_slow_1p08V_125C_setup.rpt > $(SELFTEST_DIR)/cut/func_slow_1p08V_125C_setup.rpt
+	$(call expect_check_failure,cut_report,$(call compare_handoff,$(SELFTEST_DIR)/cut,$(SELFTEST_DIR)/cut_compare),has no setup path to)

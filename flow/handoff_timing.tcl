@@ -12,8 +12,11 @@ foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
 read_db $::env(ODB_FILE)
 
 # CONSTRAINTS AND PARASITICS
-# The SPEF is read after the SDC, because a load set later is not timed
-# until the parasitics are read again.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks by the timing it sees, so the SPEF is read before the
+# SDC as in sign-off. It is read again after it, because a load set later
+# is not timed until the parasitics are read again.
+read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -33,7 +36,7 @@ foreach {side check} {max setup min hold} {
     puts $file ""
     close $file
 
-    report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $report
+    report_checks -path_delay $side -group_path_count 50 -endpoint_path_count 1 -format end -digits 3 >> $report
     report_checks -path_delay $side -group_path_count 3 -endpoint_path_count 1 \
         -fields {slew cap input_pins fanout} -digits 3 >> $report
 }

@@ -29,11 +29,11 @@ switch $::env(PARASITICS) {
         estimate_parasitics -global_routing
     }
     extracted {
-        # The extraction reaches the timer only through a SPEF file.
-        set spef [file rootname $::env(REPORT_FILE)].spef
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $spef
-        read_spef $spef
+        # Each corner has its own extraction, as in sign-off. The extraction
+        # reaches the timer only through a SPEF file.
+        set stem [file rootname $::env(REPORT_FILE)]
+        source flow/corner_parasitics.tcl
+        extract_corners [list slow ${stem}_slow.spef fast ${stem}_fast.spef]
     }
 }
 

@@ -12,16 +12,19 @@ foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
 read_db $::env(ODB_FILE)
 
 # PARASITICS
-# Every corner takes the flow's extraction rules. The kit's min and max
-# rules from magic put the slow corner 9 ns behind the flow's timing.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
+# The corner's own extraction, as sign-off makes it: the kit's rules with
+# the corner's capacitance scale and the technology LEF's via resistance.
+source flow/corner_parasitics.tcl
+extract_corner $corner $::env(SPEF_FILE) $::env(RULES_DIR)
 
 # CONSTRAINTS
 # The func constraints without set_driving_cell, which would otherwise
 # count the slow buffer's delay into every arc of the model, the clock
-# ports too. The SPEF is read after the SDC because a load set later is
-# not timed until the parasitics are read again.
+# ports too. The port budgets count from the register nearest the mean
+# clock arrival, which the SDC picks by the timing it sees, so the SPEF is
+# read before the SDC as in sign-off. It is read again after it, because a
+# load set later is not timed until the parasitics are read again.
+read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

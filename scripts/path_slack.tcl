@@ -10,13 +10,20 @@ set mode $::env(MODE)
 switch $corner {
     slow_1p08V_125C { set sram_corner slow_1p08V_125C }
     fast_1p32V_m40C { set sram_corner fast_1p32V_m55C }
-    default { error "interface slack: unknown corner $corner" }
+    default { error "path slack: unknown corner $corner" }
 }
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach macro $macros {
     read_liberty $sram_dir/RM_IHPSG13_${macro}_c2_bm_bist_$sram_corner.lib
 }
 read_db $::env(ODB_FILE)
+
+# PARASITICS AND CONSTRAINTS
+# Sign-off's SPEF of the corner. The port budgets count from the register
+# nearest the mean clock arrival, which the SDC picks by the timing it
+# sees, so the SPEF is read before the SDC as in sign-off, and again after
+# it for the loads that the SDC sets.
+read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]

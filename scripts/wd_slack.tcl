@@ -22,13 +22,14 @@ source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } elseif {$::env(PARASITICS) eq "extracted"} {
-    # The extraction reaches the timer only through a SPEF file. Read
-    # directly, it left every wire without parasitics.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The slow corner's own extraction, as in sign-off. It reaches the timer
+    # only through a SPEF file. Read directly, it left every wire without
+    # parasitics.
+    source flow/corner_parasitics.tcl
     close [file tempfile spef .spef]
-    write_spef $spef
+    extract_corner slow_1p08V_125C $spef $spef.rules
     read_spef $spef
-    file delete $spef
+    file delete -force $spef $spef.rules
 } else {
     read_spef $::env(PARASITICS)
 }
