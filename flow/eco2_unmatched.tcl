@@ -369,4 +369,11 @@ $chain_to disconnect
 $chain_to connect $previous_net
 puts "eco 2: scan chain runs [$chain_from getName] -> [llength $ordered] new registers -> [[$chain_to getInst] getName]"
 
+# SPREAD AND FINISH
+# The first places of the added cells fall within a few microns of each
+# other, where the free sites hold only a small part of them. The cells
+# are spread over the free sites near their connections before the
+# legalizer sees them, and only after the leaves, resets and scan link
+# were chosen from the first places.
+eco_place_near
 eco_finish

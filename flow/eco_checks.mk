@@ -102,6 +102,8 @@ selftest-eco-room:
 	$(call eco_must_fail,channel,FAIL sort channel density,eco-room ECO_DB=$(ECO_SELFTEST)/channel.odb)
 	$(call eco_break,full,scripts/eco_room_break.tcl,full)
 	$(call eco_must_fail,full,FAIL ECO 2 has less free area,eco-room ECO_DB=$(ECO_SELFTEST)/full.odb)
+	$(call eco_break,fragments,scripts/eco_room_break.tcl,fragments)
+	$(call eco_must_fail,fragments,FAIL ECO 2 has whole gaps for,eco-room ECO_DB=$(ECO_SELFTEST)/fragments.odb)
 
 # eco_move_case CASE,REASON
 define eco_move_case

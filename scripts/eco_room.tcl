@@ -8,12 +8,17 @@ set reach [expr {15 * $micron}]
 set failures 0
 
 # ECO NEEDS
-# Cell areas in um2 as estimated for each change, before the margin.
+# Cells of each change as built, and their area in um2 before the margin.
+# A gap counts only where the narrowest gate fits, and registers only in
+# whole gaps of their own width.
 set gate_area 10.0
 set flop_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set narrowest [[[ord::get_db] findMaster sg13g2_inv_1] getWidth]
 set flop_area 64.0
+set flops(1) 0
+set flops(2) 18
 set needed(1) [expr {20 * $gate_area}]
-set needed(2) [expr {16 * $flop_area + 40 * $gate_area}]
+set needed(2) [expr {$flops(2) * $flop_area + 78 * $gate_area}]
 
 # INTERVALS
 # Lists of {x0 x1} in database units, merged into sorted disjoint pieces.
@@ -174,6 +179,28 @@ proc measure {boxes} {
     list $row_length $free_length $gaps
 }
 
+# Free length in gaps where the narrowest gate fits
+proc usable {gaps} {
+    global narrowest
+    set total 0
+    foreach gap $gaps {
+        set width [expr {[lindex $gap 1] - [lindex $gap 0]}]
+        if {$width >= $narrowest} {
+            incr total $width
+        }
+    }
+    return $total
+}
+
+proc flop_slots {gaps} {
+    global flop_master
+    set slots 0
+    foreach gap $gaps {
+        incr slots [expr {([lindex $gap 1] - [lindex $gap 0]) / [$flop_master getWidth]}]
+    }
+    return $slots
+}
+
 proc um2 {length} {
     global row_height micron
     expr {double($length) * $row_height / $micron / $micron}
@@ -189,20 +216,18 @@ proc bloated {insts distance} {
 
 # Largest gap and the flops that fit into the gaps
 proc gap_figures {gaps} {
-    global site_width micron flop_master
+    global site_width micron
     set widest {0 0 0}
-    set flops 0
     foreach gap $gaps {
         lassign $gap x0 x1 y
         if {$x1 - $x0 > [lindex $widest 1] - [lindex $widest 0]} {
             set widest $gap
         }
-        incr flops [expr {($x1 - $x0) / [$flop_master getWidth]}]
     }
     lassign $widest x0 x1 y
     format "largest gap %d sites (%.1f um2) at %.2f %.2f um, room for %d flops in whole gaps" \
         [expr {($x1 - $x0) / $site_width}] [um2 [expr {$x1 - $x0}]] \
-        [expr {double($x0) / $micron}] [expr {double($y) / $micron}] $flops
+        [expr {double($x0) / $micron}] [expr {double($y) / $micron}] [flop_slots $gaps]
 }
 
 # SORT CHANNEL
@@ -283,10 +308,12 @@ set eco1_loads [loads_of $eco1_flops]
 set touched(1) [lsort -unique [concat $eco1_flops $eco1_loads]]
 set detail(1) "[llength $eco1_flops] charge and saturation registers, [llength $eco1_loads] loads of their outputs"
 
-set eco2_flops [registers {{u_assoc\.s3_cluster} {u_assoc\.s3_distance\[\d+\]} {u_assoc\.s3_valid}
-    {u_assoc\.s3_row_last} {u_assoc\.s3_frame_last} {u_assoc\.s3_abort} {u_result\.stage_data\[2[1-8]\]}}]
+# The second change's signals, as its script finds them
+set eco2_flops [registers {{u_assoc\.s3_cluster} {u_assoc\.s3_ctx} {u_state\.s4_update}
+    {u_slots\.context_busy\[[01]\]} {u_result\.report_ctx} {u_result\.phase\[[0-2]\]} {u_result\.stage_valid}
+    {u_result\.frame_open} {u_parser\.rb_valid} {u_result\.pending_abort\[[01]\]} {u_result\.stage_data\[2[1-8]\]}}]
 set touched(2) $eco2_flops
-set detail(2) "[llength $eco2_flops] edge-3 and trailer registers"
+set detail(2) "[llength $eco2_flops] registers whose signals it takes or drives"
 
 # ROOM AT EACH ECO
 foreach eco {1 2} {
@@ -309,10 +336,11 @@ foreach eco {1 2} {
     puts [format "eco room: ECO %d density %.1f%% within 30 um" $eco $local]
 
     lassign [measure [bloated $touched($eco) $reach]] row_length free_length gaps
-    set free_area [um2 $free_length]
+    set free_area [um2 [usable $gaps]]
     set wanted [expr {$margin * $needed($eco)}]
-    puts [format "eco room: ECO %d free within 15 um %d sites, %.0f um2 (need %.0f um2, %.0f times %.0f)" \
-        $eco [expr {$free_length / $site_width}] $free_area $wanted $margin $needed($eco)]
+    set slots [flop_slots $gaps]
+    puts [format "eco room: ECO %d free within 15 um %d sites, %.0f um2, usable %.0f um2 (need %.0f um2, %.0f times %.0f)" \
+        $eco [expr {$free_length / $site_width}] [um2 $free_length] $free_area $wanted $margin $needed($eco)]
     puts "eco room: ECO $eco [gap_figures $gaps]"
     if {$eco == 1} {
         lassign [measure [bloated $eco1_flops $reach]] row_length free_length gaps
@@ -323,6 +351,50 @@ foreach eco {1 2} {
         puts "eco room: FAIL ECO $eco has less free area than it needs"
         incr failures
     }
+    if {$slots < $margin * $flops($eco)} {
+        puts [format "eco room: FAIL ECO %d has whole gaps for %d registers, not %.0f times its %d" \
+            $eco $slots $margin $flops($eco)]
+        incr failures
+    }
+}
+
+# REACH OF ECO 2
+# The added logic mostly drives itself, so its script starts every cell
+# near the mean place of these registers and then spreads the cells over
+# the nearest free sites. The smallest square around that place with room
+# for the change tells how far they go. It is reported, not held to a
+# limit.
+set centre_x 0
+set centre_y 0
+foreach inst $eco2_flops {
+    lassign [$inst getLocation] x y
+    incr centre_x $x
+    incr centre_y $y
+}
+set centre_x [expr {$centre_x / [llength $eco2_flops]}]
+set centre_y [expr {$centre_y / [llength $eco2_flops]}]
+set wanted [expr {$margin * $needed(2)}]
+set held ""
+for {set half 15} {$half <= 150} {incr half 5} {
+    set distance [expr {$half * $micron}]
+    lassign [measure [list [list [expr {$centre_x - $distance}] [expr {$centre_y - $distance}] \
+        [expr {$centre_x + $distance}] [expr {$centre_y + $distance}]]]] row_length free_length gaps
+    set area [um2 [usable $gaps]]
+    set slots [flop_slots $gaps]
+    if {$half == 15} {
+        puts [format "eco room: ECO 2 usable within 15 um of the mean place of its registers (%.1f %.1f) %.0f um2, whole gaps for %d registers" \
+            [expr {double($centre_x) / $micron}] [expr {double($centre_y) / $micron}] $area $slots]
+    }
+    if {$area >= $wanted && $slots >= $margin * $flops(2)} {
+        set held $half
+        break
+    }
+}
+if {$held eq ""} {
+    puts [format "eco room: ECO 2 finds no room for %.0f times its need within 150 um of the mean place of its registers" $margin]
+} else {
+    puts [format "eco room: ECO 2 finds room for %.0f times its need within %d um of that place (%.0f um2, %d register gaps)" \
+        $margin $held $area $slots]
 }
 
 # RESULT

@@ -14,7 +14,30 @@ proc state_macro {index} {
 }
 
 # Fillers covered by inverters, which may overlap their neighbours: those
-# of the sort channel only, or all of them.
+# of the sort channel only, or all of them. The fragments case puts one
+# inverter on every 30th site of the die instead, which takes a tenth of
+# the free area and leaves no gap that a register fits.
+if {$::env(BREAK) eq "fragments"} {
+    set pitch [expr {30 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        for {set x [expr {(([$box xMin] + $pitch - 1) / $pitch) * $pitch}]} {$x < [$box xMax]} {incr x $pitch} {
+            set cover [odb::dbInst_create $block $inverter room_broken$added]
+            $cover setOrient [$inst getOrient]
+            $cover setLocation $x [$box yMin]
+            $cover setPlacementStatus PLACED
+            incr added
+        }
+    }
+    puts "break: $added inverters on every 30th site"
+    write_db $::env(BROKEN_FILE)
+    exit
+}
+
 switch $::env(BREAK) {
     channel {
         set x0 [[state_macro 0] xMin]
