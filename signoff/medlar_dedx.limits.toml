@@ -68,3 +68,7 @@ max = 2.0
 figure = "die_area_um2"
 min = 2480000
 max = 2535000
+
+[[goal]]
+figure = "power_mw"
+max = 57.0
