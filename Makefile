@@ -1,5 +1,7 @@
 DESIGN = medlar_dedx
-THREADS ?= 8
+# Layouts repeat exactly only at the same thread count. Release 1.1 was
+# made at 7.
+THREADS ?= 7
 BUILD ?= build/flow
 DESIGN_JSON ?= design.json
 PYTHON ?= python3
@@ -170,6 +172,8 @@ check-selftest: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb fl
 	$(call expect_check_failure,macro_orientation,$(check_floorplan) $(SELFTEST_DIR)/flipped.def --utilization 46 1 --skip-pins,LB is N)
 	sed -E '0,/\( [^ ]+ SCD \)/s/\( [^ ]+ SCD \)//' $(BUILD)/place/$(DESIGN).def > $(SELFTEST_DIR)/broken_chain.def
 	$(call expect_check_failure,scan_chain,$(check_floorplan) $(SELFTEST_DIR)/broken_chain.def --chains 16,chain [0-9]+ breaks)
+	sed -E '/- core_clk \+ NET/,/PLACED/s/PLACED \( [0-9]+ /PLACED ( 220000 /' $(BUILD)/place/$(DESIGN).def > $(SELFTEST_DIR)/clock_pin.def
+	$(call expect_check_failure,clock_pin,$(check_floorplan) $(SELFTEST_DIR)/clock_pin.def --chains 16,outside the ST1/ST2 gap)
 	$(call expect_check_failure,supply,$(call layout_selftest,supply),supply pins are on no supply net)
 	$(call expect_check_failure,macro_overlap,$(call layout_selftest,macro_overlap),overlap)
 	mkdir -p $(SELFTEST_DIR)/endpoint $(SELFTEST_DIR)/unmatched
@@ -228,8 +232,8 @@ ci:
 # of the base and of the ECO revision, and the second change alone on the
 # base. It takes about an hour and runs outside CI. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
-SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack check-floorplan check-final \
-    clock-tree eco-room handoff \
+SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack corner-slack check-floorplan check-final \
+    clock-tree eco-room handoff handoff-signoff \
     eco1-layout eco1-signoff-run eco1-checks \
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 \
     eco2-base-check

@@ -163,3 +163,88 @@ The design of the two late changes was worked through against the plan's ECO sec
      - high
      - The script takes reset nets only from registers whose reset net is not driven by a tie cell.
      - equivalence in the sign-off of the ECO revision (run 08)
+
+Clock plan of release 1.1
+-------------------------
+
+The clocking section of the specification was rewritten for a lower-power core_clk tree (pin in the ST1/ST2 gap, a sort channel tap, leaves of 8 within 60 um, upper layers above the leaves). Before the tree was built into a release layout, it was read by a reviewer who had no part in the plan, with the first trial layout of the plan at hand. The cases below are the faults that reading showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The sort channel tap does not stay at the pin. It also drove the clock pins of ST0 and ST1, so repair moved it 1.14 mm west, towards them.
+     - high
+     - SRAM clock pins stay on the main tree, and the tap is fixed once placed.
+     - run 11 (tap place in the layout), run 12
+   * - C2
+     - The channel filter took 8 seed port registers (u_slots.seed_word at x 240 to 249 um) onto the tap, 23 levels deep. The seed port registers spread 0.35 ns at the slow corner, against sign-off's 300 ps bound on port registers.
+     - high
+     - Only registers inside the channel box (between the inner row's ends, between the inner and north rows) go to the tap.
+     - port skew in the sign-off of run 12
+   * - C3
+     - The main tree is built over the whole clock, tap included, and regroups channel leaves under its own branches. Only 269 of the 461 channel registers still traced back through the tap, so the plan's claim that the tap's tree is kept whole does not hold.
+     - high
+     - The specification says what the builder does, and the routed skew and slew are judged, not the structure. A tree with the channel built apart (-clk_nets) left gated branches unbalanced (1.8 ns of skew) and was rejected.
+     - run 11 (forms T3 and T4), run 12
+   * - C4
+     - Channel registers spread evenly over 1.6 mm, so a tap at the east end is far from most of them.
+     - medium
+     - Kept. The tap is fed from the pin with no detour, and its own tree spreads along the channel, which has no macro in the way.
+     - run 11
+   * - C5
+     - The integration notes still put core_clk in the seed window and give release 1.0's insertion delays.
+     - medium
+     - The notes give the new pin and the new insertion delays.
+     - integration notes, run 12
+   * - C6
+     - The second late change adds 18 registers, not 16, so a layout with 16 or 17 free leaf positions passes the check and cannot take the change.
+     - medium
+     - The leaf check and the specification ask for 18.
+     - leaf-sinks check, run 12
+   * - C7
+     - The leaf rule limits the spread of a leaf's registers, not where its driver sits, which was release 1.0's cause of skew.
+     - medium
+     - The leaf check also fails a leaf whose driver lies on the other side of the inner row from any of its registers.
+     - leaf-sinks check and its self-test
+   * - C8
+     - Metal4 does not have half of Metal2's capacitance per length. Only Metal5 does, and Metal4 is closed over every SRAM.
+     - medium
+     - Text corrected.
+     - specification
+   * - C9
+     - The skew goal and the typical slew were not yet measured on the chosen setting.
+     - medium
+     - Measured at global route for every form and at sign-off for the chosen one.
+     - runs 11 and 12
+   * - C10
+     - The SRAM clock figures of run 04 are stale, and GAIN's clock was 45 ps late against its capture flops in the trial layout.
+     - low
+     - The specification gives them as run 04's. SRAM input hold is judged by sign-off at every corner.
+     - hold in the sign-off of run 12
+   * - C11
+     - A clock gate among the channel's registers stops the flow.
+     - low
+     - Kept as a hard stop, since its tree would be unbalanced. No gate lies in the channel.
+     - flow log of run 12
+   * - C12
+     - Seed input hold is thin (0.09 to 0.11 ns at the fast corner), and late clocks on seed registers would make it worse.
+     - low
+     - Follows from C2. Judged by sign-off.
+     - hold in the sign-off of run 12
+   * - C13
+     - Scan chains stitched by location cross between the tap's tree and the main tree.
+     - low
+     - Shift mode is timed by sign-off at every corner.
+     - shift-mode slack in the sign-off of run 12
+   * - C14
+     - The pin sits at the gap's west edge, 0.22 um from ST1, not at its middle.
+     - low
+     - The specification states where it lands. The router and DRC are clean there.
+     - DRC in the sign-off of run 12

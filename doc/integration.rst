@@ -92,15 +92,19 @@ Pins
      - Metal3
      - from y = 428.8 to 616.1; scan_in[15] at 428.8 up to scan_in[0] at 441.4, scan_out[15] at 458.2 up to scan_out[0] at 470.8, smp_data[31] at 590.1 up to smp_data[0] at 616.1
    * - North, west 250 um
-     - core_clk, core_rst_n, seed_valid, seed_ready, seed_data[0:47]
+     - core_rst_n, seed_valid, seed_ready, seed_data[0:47]
      - Metal2
      - from x = 200.1 to 249.1; seed_data[47] at 204.0 up to seed_data[0] at 249.1
+   * - North, gap between ST1 and ST2
+     - core_clk
+     - Metal2
+     - x = 1843.7, at the west end of the 14.7 um gap (x = 1843.4 to 1858.1)
    * - East
      - res_valid, res_data[0:31], res_ready
      - Metal3
      - from y = 580.9 to 611.9; res_valid at 580.9, res_data[31] at 581.7 up to res_data[0] at 607.7, res_ready at 611.9
 
-The places are those of run 06, and the ECO revision keeps every pin (the sign-off's frozen check holds pins and their order). Every input has a buffer behind it and every output comes from a buffer, so the chip sees one cell load and one cell drive at each pin.
+The places are those of release 1.1 (run 12), which moved core_clk from the seed window to the middle of the north edge, where the chip's clock must now reach the block. The ECO revision keeps every pin (the sign-off's frozen check holds pins and their order). Every input has a buffer behind it and every output comes from a buffer, so the chip sees one cell load and one cell drive at each pin.
 
 Timing
 ------

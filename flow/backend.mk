@@ -1,6 +1,7 @@
 .PHONY: cts grt route final gds layout signoff-run extra-drc
 
-BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl
+BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl \
+    flow/corner_parasitics.tcl
 
 # stage_timing STAGE,PARASITICS: both corners of the stage's database, func mode
 define stage_timing
@@ -88,7 +89,7 @@ $(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).odb scripts/power_so
 	mv $@.new $@
 
 $(BUILD)/stamps/final_timing: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/final flow/stage_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+	$(call hash_inputs,$(BUILD)/stamps/final flow/stage_timing.tcl flow/corner_parasitics.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
 
 $(BUILD)/final/timing.txt: $(BUILD)/stamps/final_timing
 	$(call stage_timing,final,extracted)

@@ -110,7 +110,7 @@ endef
 break_db = BREAK=$(1) ODB_FILE=$(2) BROKEN_FILE=$(CHECKS_SELFTEST)/$(1).odb \
     $(call layout_script,scripts/break_layout.tcl) > $(CHECKS_SELFTEST)/break_$(1).log 2>&1
 
-SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area leaf-sinks wd-slack)
+SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area leaf-sinks wd-slack corner-slack)
 .PHONY: $(SELFTESTS)
 checks-selftest: $(SELFTESTS)
 $(SELFTESTS): THREADS = $(CHECK_THREADS)
@@ -137,6 +137,9 @@ selftest-leaf-sinks:
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(call break_db,leaf,$(LEAF_DB))
 	$(call must_fail,leaf-sinks,leaf-sinks LEAF_DB=$(CHECKS_SELFTEST)/leaf.odb)
+	$(call break_db,straddle,$(LEAF_DB))
+	$(call must_fail,leaf-sinks,leaf-sinks LEAF_DB=$(CHECKS_SELFTEST)/straddle.odb)
+	@grep -h "pins on both sides of the inner state row" $(CHECKS_SELFTEST)/leaf-sinks.log
 
 selftest-wd-slack:
 	$(call need_db,$@,$(WD_DB))
@@ -151,3 +154,38 @@ selftest-wd-slack:
 	        echo "selftest wd-slack: passed with no wire parasitics"; exit 1; fi; \
 	    grep -h "have no parasitics" $(CHECKS_SELFTEST)/wd-slack-wires.log; \
 	    echo "selftest wd-slack: fails with no wire parasitics, as it should"; fi
+# FLOW AGAINST SIGN-OFF
+# The flow's timing of the final layout on its own corner extraction,
+# against sign-off's on sign-off's 20 worst setup endpoints at the slow
+# corner and 20 worst hold endpoints at the fast corner, func mode.
+CORNER_SLACK_DB ?= $(CHECK_BUILD)/final/$(DESIGN).odb
+CORNER_SLACK_SIGNOFF ?= $(CHECK_BUILD)/signoff/timing/func
+CORNER_SLACK_DIR ?= $(CHECKS)/corner_slack
+
+# corner_slack CORNER,CHECK
+define corner_slack
+	CORNER=$(1) MODE=func PARASITICS=corner ODB_FILE=$(CORNER_SLACK_DB) REPORT_FILE=$(CORNER_SLACK_DIR)/func_$(1).rpt \
+	    $(call layout_script,scripts/endpoint_slack.tcl) > $(CORNER_SLACK_DIR)/func_$(1).log 2>&1 \
+	    || { tail -5 $(CORNER_SLACK_DIR)/func_$(1).log; exit 1; }
+	$(PYTHON) scripts/compare_slack.py --signoff $(CORNER_SLACK_SIGNOFF)/$(1)/sta.tsv --check $(2) --count 20 \
+	    --flow flow=$(CORNER_SLACK_DIR)/func_$(1).rpt > $(CORNER_SLACK_DIR)/func_$(1)_$(2).txt; \
+	    status=$$?; grep "^compare slack" $(CORNER_SLACK_DIR)/func_$(1)_$(2).txt; exit $$status
+endef
+
+.PHONY: corner-slack selftest-corner-slack
+corner-slack selftest-corner-slack: THREADS = $(CHECK_THREADS)
+
+corner-slack:
+	$(call need_db,corner-slack,$(CORNER_SLACK_DB))
+	@mkdir -p $(CORNER_SLACK_DIR)
+	$(call corner_slack,slow_1p08V_125C,setup)
+	$(call corner_slack,fast_1p32V_m40C,hold)
+
+# Sign-off's endpoint tables cut short after their first thousand lines
+selftest-corner-slack:
+	$(call need_db,$@,$(CORNER_SLACK_DB))
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do mkdir -p $(CHECKS_SELFTEST)/signoff_cut/$$corner; \
+	    head -1000 $(CORNER_SLACK_SIGNOFF)/$$corner/sta.tsv > $(CHECKS_SELFTEST)/signoff_cut/$$corner/sta.tsv; done
+	$(call must_fail,corner-slack,corner-slack CORNER_SLACK_SIGNOFF=$(CHECKS_SELFTEST)/signoff_cut \
+	    CORNER_SLACK_DIR=$(CHECKS_SELFTEST)/corner_slack)
+	@grep -h "cut short" $(CHECKS_SELFTEST)/corner-slack.log

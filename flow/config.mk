@@ -67,20 +67,16 @@ export MAX_ROUTING_LAYER = Metal5
 
 # STAGES AFTER PLACEMENT
 # CTS
-# The kit's fanout limit of 8 binds the clock nets too. Leaves are built to
-# at most 6 sinks, so the association region keeps the 16 free sink
-# positions that the second late change needs, and every other leaf has
-# room for an ECO flop as well.
-export CTS_CLUSTER_SIZE = 6
-export CTS_BUF_DISTANCE = 100
-
-# A leaf cluster that spans the inner state row has its wire detour around
-# the row, which in the first routed layout gave 2.5 mm leaf nets and 500 ps
-# of clock slew. Clusters stay within 50 um, less than the row's height.
-export CTS_CLUSTER_DIAMETER = 50
-
-# Repairs from the tree on add no buffers against crosstalk.
-export PRE_CTS_TCL = $(FLOW_DIR)/../tools/pre_cts.tcl
+# The tree is built from the pin in the ST1/ST2 gap, and the sort channel
+# gets a tap and tree of its own first (flow/clock_channel.tcl). Leaves take
+# up to 8 sinks, the kit's fanout limit, within 60 um, which is less than
+# the inner state row's height, so no leaf spans the row. The slew aim of
+# 0.225 ns at the slow corner is the loosest that kept the typical corner's
+# clock pins within sign-off's 150 ps (run 11). The specification's clocking
+# section gives the reasons.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_slew 0.225
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Port budgets count from the tree's mean arrival, which exists only once
 # the tree is built. Timing is therefore repaired in the hook, after the
@@ -99,9 +95,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Setup and hold are repaired once more on the extracted detailed routes,
-# with margins for sign-off's heavier wires at the slow corner.
+# setup and limits on the slow corner's parasitics and hold on the fast
+# one's, both extracted as sign-off does (flow/corner_parasitics.tcl). The
+# setup margin covers the spread between the two extractions, derived in
+# run 10.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
-export ROUTED_SETUP_MARGIN ?= 0.7
+export ROUTED_SETUP_MARGIN ?= 0.1
 export ROUTED_LIMIT_MARGIN ?= 15
 
 # FILL

@@ -1,7 +1,7 @@
 # PIN EDGES
 # Samples, link clock and test on the west edge, results on the east edge,
-# and the seed interface with the core clock and reset in the 250 um seed
-# window at the west end of the north edge.
+# and the seed interface with the core reset in the 250 um seed window at
+# the west end of the north edge.
 # The window counts from the die's west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,11 +19,28 @@ proc ports {patterns} {
 }
 
 set west [ports {link_clk link_rst_n smp_valid smp_data[*] smp_ready scan_en scan_mode scan_in[*] scan_out[*]}]
-set north [ports {core_clk core_rst_n seed_valid seed_data[*] seed_ready}]
+set north [ports {core_rst_n seed_valid seed_data[*] seed_ready}]
 set east [ports {res_valid res_data[*] res_ready}]
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $north -region top:[format %.2f $die_left]-[format %.2f $seed_end]
 set_io_pin_constraint -pin_names $east -region right:*
+
+# CORE CLOCK
+# core_clk enters in the gap between ST1 and ST2 on the north edge, over the
+# east end of the inner state row. The pin sits at the middle of the
+# registers, so the trunk reaches both ends of the band and the sort channel
+# from there.
+proc macro_box {path} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq $path} {
+            return [$inst getBBox]
+        }
+    }
+    error "no macro $path"
+}
+set gap_west [expr {double([[macro_box u_state.u_state_ram1.u_ram] xMax]) / $dbu}]
+set gap_east [expr {double([[macro_box u_state.u_state_ram2.u_ram] xMin]) / $dbu}]
+set_io_pin_constraint -pin_names core_clk -region top:[format %.2f $gap_west]-[format %.2f $gap_east]
 
 # Buses keep their bit order along the edge.
 foreach bus {smp_data seed_data res_data scan_in scan_out} {

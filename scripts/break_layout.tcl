@@ -53,6 +53,31 @@ switch $::env(BREAK) {
         }
         puts "break: $added flops added on association clock nets"
     }
+    straddle {
+        # One register of the sort channel moves to a leaf below the inner row.
+        set top [[[$block findInst u_state.u_state_ram3.u_ram] getBBox] yMax]
+        set bottom [[[$block findInst u_state.u_state_ram3.u_ram] getBBox] yMin]
+        set above ""
+        set below ""
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x < 300000 || $x > 1800000} {
+                continue
+            }
+            if {$above eq "" && $y > $top} {
+                set above $inst
+            } elseif {$below eq "" && $y < $bottom && $y > $bottom - 50000} {
+                set below $inst
+            }
+        }
+        set pin [$above findITerm CLK]
+        $pin disconnect
+        $pin connect [[$below findITerm CLK] getNet]
+        puts "break: [$above getName] clocked from the leaf of [$below getName]"
+    }
     wd {
         # Twenty delay cells in front of one state write data register.
         set delay [$db findMaster sg13g2_dlygate4sd3_1]

@@ -19,7 +19,8 @@ PLAN_NAMES = [
 
 WEST_PORTS = r"^(smp_|link_clk|link_rst_n|scan_)"
 EAST_PORTS = r"^res_"
-NORTH_PORTS = r"^(seed_|core_clk|core_rst_n)"
+NORTH_PORTS = r"^(seed_|core_rst_n)"
+CLOCK_PORT = "core_clk"       # north edge, in the gap between ST1 and ST2
 SEED_WINDOW_UM = 250.0
 EDGE_SLACK_UM = 12.0          # a macro counts as flush within this distance of the core edge
 CHANNEL_UM = (80.0, 120.0)    # sort channel between the north and inner state rows
@@ -217,7 +218,15 @@ def check_macros(design, lef, core, die):
             fail("%s lies in the seed window keep-out (west %.0f um of the north edge)" % (label, SEED_WINDOW_UM))
 
 
-def check_pins(design):
+def plan_box(design, lef, wanted):
+    for name, component in design["components"].items():
+        for pattern, label in PLAN_NAMES:
+            if label == wanted and re.search(pattern, name.replace("\\", "")) and component["placed"]:
+                return macro_box(component, lef)
+    return None
+
+
+def check_pins(design, lef):
     die = design["die"]
     if not design["pins"]:
         fail("the DEF has no pins")
@@ -234,13 +243,20 @@ def check_pins(design):
             wanted = "east"
         elif re.match(NORTH_PORTS, port):
             wanted = "north"
+        elif port == CLOCK_PORT:
+            wanted = "north"
+            west, east = plan_box(design, lef, "ST1"), plan_box(design, lef, "ST2")
+            if west is None or east is None:
+                fail("pin %s: ST1 or ST2 not placed, so its gap is unknown" % port)
+            elif not west[2] <= pin["x"] <= east[0]:
+                fail("pin %s is at x %.1f um, outside the ST1/ST2 gap %.1f to %.1f" % (port, pin["x"], west[2], east[0]))
         else:
             wanted = None
             if not port.startswith(("VDD", "VSS")):
                 fail("pin %s has no planned side" % port)
         if wanted and side != wanted:
             fail("pin %s is on the %s edge, planned %s" % (port, side, wanted))
-        if wanted == "north" and pin["x"] - die[0] > SEED_WINDOW_UM:
+        if wanted == "north" and port != CLOCK_PORT and pin["x"] - die[0] > SEED_WINDOW_UM:
             fail("pin %s is %.1f um from the west end, outside the %.0f um seed window" % (port, pin["x"] - die[0], SEED_WINDOW_UM))
         if pin["layer"] and pin["layer"] not in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"):
             fail("pin %s is on %s" % (port, pin["layer"]))
@@ -400,7 +416,7 @@ def main():
         if args.skip_pins:
             notes.append("pins not checked, they are placed in a later stage")
         else:
-            check_pins(design)
+            check_pins(design, lef)
         check_layers(design, config)
         check_scan(design, lef, args.chains)
     except Exception as error:

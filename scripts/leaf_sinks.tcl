@@ -2,8 +2,7 @@ read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set fanout_limit 8
-set leaf_limit 6
-set free_needed 16
+set free_needed 18
 
 # ASSOCIATION REGION
 # Bounding box of the placed cells that keep the u_assoc name (its registers).
@@ -70,7 +69,7 @@ while {[llength $pending]} {
         }
     }
     if {$driver ne "" && [regexp {sg13g2_(buf|inv)_} [[$driver getMaster] getName]] && $sinks > 0} {
-        lappend leaves [list [$net getName] $driver [llength $loads] $gated]
+        lappend leaves [list [$net getName] $driver [llength $loads] $gated $net]
     }
 }
 if {![llength $leaves]} {
@@ -78,14 +77,48 @@ if {![llength $leaves]} {
     exit 1
 }
 
-# LEAVES IN THE REGION
+# INNER STATE ROW
+# A leaf with its driver or registers on both sides of the row routes
+# round it.
+proc macro_box {path} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq $path} {
+            set box [$inst getBBox]
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    puts "leaf sinks: no macro $path"
+    exit 1
+}
+lassign [macro_box u_state.u_state_ram3.u_ram] row_west row_bottom - row_top
+lassign [macro_box u_state.u_state_ram4.u_ram] - - row_east -
+
+# LEAVES
 set region_leaves 0
 set ungated_leaves 0
 set free 0
 set most 0
 set over {}
+set across {}
 foreach leaf $leaves {
-    lassign $leaf name driver sinks gated
+    lassign $leaf name driver sinks gated net
+    if {$sinks > $fanout_limit} {
+        lappend over "$name ($sinks)"
+    }
+    set sides {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        if {$x > $row_west && $x < $row_east} {
+            if {$y >= $row_top} {
+                dict set sides above 1
+            } elseif {$y < $row_bottom} {
+                dict set sides below 1
+            }
+        }
+    }
+    if {[dict size $sides] == 2} {
+        lappend across $name
+    }
     set box [$driver getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -94,9 +127,6 @@ foreach leaf $leaves {
     }
     incr region_leaves
     set most [expr {max($most, $sinks)}]
-    if {$sinks > $leaf_limit} {
-        lappend over "$name ($sinks)"
-    }
     if {!$gated} {
         incr ungated_leaves
         incr free [expr {max(0, $fanout_limit - $sinks)}]
@@ -106,8 +136,10 @@ foreach leaf $leaves {
 # RESULT
 puts "leaf sinks: [llength $leaves] leaf nets, $region_leaves in the region ($ungated_leaves ungated), most sinks $most"
 puts "leaf sinks: $free free sink positions on ungated leaves in the region (need $free_needed)"
-puts "leaf sinks: [llength $over] leaves in the region over $leaf_limit sinks [lrange $over 0 4]"
-if {$free < $free_needed || [llength $over]} {
+puts "leaf sinks: [llength $over] leaves over the fanout limit of $fanout_limit [lrange $over 0 4]"
+puts "leaf sinks: [llength $across] leaves with pins on both sides of the inner state row [lrange $across 0 4]"
+if {$free < $free_needed || [llength $over] || [llength $across]} {
     puts "leaf sinks: FAIL"
     exit 1
 }
+puts "leaf sinks: PASS"
