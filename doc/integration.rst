@@ -22,7 +22,7 @@ The chip checks antennas on the nets into the block from the LEF alone. Each inp
 
 The Liberty views are written from the func constraints without set_driving_cell, so no driver delay is counted into their arcs. Each view holds the block's clock tree delay, and the chip must time it with propagated clocks. With ideal clocks the timer takes the tree delay off every clock-to-output arc. The views leave out the crossing bounds between core_clk and link_clk, because the model writer drops exceptions given with -to. Every data port's arcs refer to its own clock only, so no arc is affected.
 
-Each corner's parasitics are extracted as sign-off states them. The kit's extraction rules are nominal, and the cut layers take the technology LEF's resistance (20 ohm a cut for Via1 to Via4). The rules' capacitance tables are scaled by 1.12 at the slow corner and 0.88 at the fast corner, and the typical corner is nominal (its SPEF stays in the work folder). Wire resistance is the same at every corner. Each Liberty view is written and each report is timed on its own corner's SPEF, in a session of that corner alone. The SPEF is read before the SDC and again after it, as sign-off does, because the port budgets count from the register nearest the mean clock arrival and the SDC picks that register by the timing it sees.
+Each corner's parasitics are extracted as sign-off states them. The kit's extraction rules are nominal, and the cut layers take the technology LEF's resistance (20 ohm a cut for Via1 to Via4). The rules' capacitance tables are scaled by sign-off's factors (1.12 at the slow corner, 1.0 at the typical corner and 0.88 at the fast corner) divided by 1.0256, because the flow's extractor reads 2.56% more capacitance than sign-off's from the same rules. Each SPEF then holds sign-off's total capacitance for its corner (the typical SPEF stays in the work folder). Wire resistance is the same at every corner. Each Liberty view is written and each report is timed on its own corner's SPEF, in a session of that corner alone. The SPEF is read before the SDC and again after it, as sign-off does, because the port budgets count from the register nearest the mean clock arrival and the SDC picks that register by the timing it sees.
 
 The flow's extraction reads the wires slightly heavier than sign-off's, so the hand-off reports are the more pessimistic. On the release 1.0 layout their worst slack lies within 0.05 ns of sign-off's in every mode and corner:
 

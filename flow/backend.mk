@@ -1,4 +1,4 @@
-.PHONY: cts grt route final gds layout signoff-run extra-drc
+.PHONY: cts grt route final gds layout signoff-run extra-drc clock-picture
 
 BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl \
     flow/corner_parasitics.tcl
@@ -112,6 +112,13 @@ layout: place cts grt final gds $(BUILD)/final/$(DESIGN).png
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/stamps/final flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ \
 	    openroad -exit -no_splash -threads $(THREADS) flow/route_picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# PICTURE OF THE CLOCK WIRES
+clock-picture: $(BUILD)/final/$(DESIGN)_clock.png
+
+$(BUILD)/final/$(DESIGN)_clock.png: $(BUILD)/stamps/final flow/clock_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$@ \
+	    openroad -exit -no_splash -threads $(THREADS) flow/clock_picture.tcl > $(BUILD)/final/clock_picture.log 2>&1
 
 # SIGN-OFF
 # The whole sign-off of this build's layout, reported in the build's own

@@ -3,9 +3,12 @@
 # 1.12 at the slow corner (max RC) and 0.88 at the fast one (min RC). The
 # flow does the same with a scaled copy of the rules for each corner, so
 # that coupling and ground capacitance scale alike and resistance stays.
+# The router's extraction reads 2.56% more capacitance than sign-off's from
+# the same rules (628.3 against 612.6 pF on the release 1.1 layout, 1.026
+# on release 1.0's), so each scale is divided by 1.0256 (run 10).
 set ::rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set ::rc_tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set ::rc_scale {max 1.12 nom 1.0 min 0.88}
+set ::rc_scale {max 1.092 nom 0.975 min 0.858}
 
 # rc_of CORNER: max, nom or min, by the corner's name
 proc rc_of {corner} {
@@ -49,9 +52,6 @@ proc set_cut_resistance {} {
 # second and third column of a distance row). The resistance tables stay.
 proc corner_rules {rc folder} {
     set scale [dict get $::rc_scale $rc]
-    if {$scale == 1.0} {
-        return $::rc_rules
-    }
     file mkdir $folder
     set path [file join $folder rcx_patterns_$rc.rules]
     set source [open $::rc_rules]

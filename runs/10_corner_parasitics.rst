@@ -287,19 +287,24 @@ Before: mean +0.007 ns, from -0.007 to +0.025 ns. After: mean +0.003 ns, from -0
 
 With sign-off's own SPEF read the same way, the flow's timer gives sign-off's slack on the 200 worst setup and hold endpoints within 0.009 ns, so what remains after the change is the extraction. The router's extraction gives 2.6% more total capacitance than sign-off's on this layout (631.2 against 615.0 pF nominal) and the same wire resistance within 0.5%.
 
+Calibration
+-----------
+
+The first release 1.1 layout (run 11's chosen tree, built with these scales) showed the rest of the gap. The flow's typical SPEF held 628.3 pF against sign-off's 612.6 pF on the same nets (1.0256, and 1.026 on release 1.0's layout), and the slow SPEF 703.7 against 686.1 pF. Sign-off's 20 worst setup endpoints read from 0.116 to 0.071 ns worse in the flow (mean 0.089 ns), and the hand-off's func slow setup report missed sign-off's worst slack by 0.073 ns, over the 0.05 ns that the hand-off check allows. The flow's extractor reads about 2.6% more capacitance than sign-off's from the same rules, so flow/corner_parasitics.tcl divides every scale by 1.0256: 1.092 at the slow corner, 0.975 at the typical corner and 0.858 at the fast corner. The corners keep sign-off's ratios of 1.12 and 0.88 to typical. On the same layout the 20 worst setup endpoints then read from 0.040 ns worse to 0.041 ns better (mean 0.006 ns worse), with the worst slack at +0.318 against sign-off's +0.288 ns, and the 20 worst hold endpoints within 0.005 ns.
+
 Routed setup margin
 -------------------
 
 The routed repair keeps ROUTED_SETUP_MARGIN = 0.1 ns (from 0.7).
 
-- After the change, the flow's slow-corner extraction reads sign-off's 200 worst setup endpoints of the release layout from 0.122 ns worse to 0.026 ns better than sign-off (mean 0.042 ns worse). On the layout rebuilt with the margin at 0.1 ns, the 20 worst read from 0.080 ns worse to 0.024 ns better.
-- The margin needs to cover only the paths that the flow reads better than sign-off, at most 0.03 ns. The remaining 0.07 ns is an allowance for the repair's quick pricing of the nets that it does not price exactly (about 2% by its own log) and for the fill after it. That share was not measured.
-- The layout rebuilt from HEAD, with this change and none of the edits in progress elsewhere, with the new repair and the 0.1 ns margin (a build of its own, 2 min 39 s to the final database on 4 threads) signs off the slack check with setup +0.392 ns at slow and hold +0.111 ns at fast, against +0.193 and +0.106 ns for release 1.0 with 0.7 ns.
+- The margin has to cover the paths that the flow reads better than sign-off. On the calibrated extraction that is at most 0.041 ns on sign-off's 20 worst setup endpoints, and at most 0.026 ns before calibration on release 1.0's 200 worst.
+- The remaining 0.06 ns is an allowance for the repair's quick pricing of the nets that it does not price exactly (about 2% by its own log) and for the fill after it. That share was not measured.
+- Release 1.1 (run 12) is routed with this margin, and its sign-off figures are in that run's record.
 
 Hand-off against sign-off
 -------------------------
 
-The views of release 1.0's layout, built into a folder of their own. Worst slack in ns:
+The views of release 1.0's layout, built into a folder of their own before the calibration above. Worst slack in ns:
 
 .. list-table::
    :header-rows: 1
