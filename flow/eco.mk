@@ -167,7 +167,7 @@ eco2-base-check: eco2_base-layout
 	$(MAKE) --no-print-directory eco-moves ECO_START_DB=$(BUILD)/final/$(DESIGN).odb \
 	    ECO_DB=$(BUILD)/eco2_base/final/$(DESIGN).odb ECO_CHECKS=$(BUILD)/eco2_base/checks/eco
 	signoff run $(ECO_SIGNOFF_eco2) -D build=$(BUILD) -D revision=eco2_base -D start=final \
-	    --only design,bench,equiv,rtl,frozen,placement,power,goals,slack -j $(THREADS) --out $(BUILD)/eco2_base/signoff \
+	    --only design,bench,equiv,rtl,frozen,placement,power,goals,slack,clocks,electrical -j $(THREADS) --out $(BUILD)/eco2_base/signoff \
 	    > $(BUILD)/eco2_base/signoff.log 2>&1; status=$$?; tail -20 $(BUILD)/eco2_base/signoff.log; exit $$status
 
 # HAND-OFF VIEWS OF THE ECO REVISION

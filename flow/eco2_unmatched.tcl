@@ -10,6 +10,77 @@ source $::env(PATCH_TCL)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# CLOCK LEAVES
+# Ungated core_clk leaves, traced from the port through buffers and
+# inverters only, with the worst slew at their register clock pins and
+# their load at the slow corner, timed on the start layout's own slow
+# extraction before any edit. The new registers join them after the cells
+# are spread (below), since the slew that a new register adds depends on
+# how far it sits from the leaf's wire.
+source [file join $::eco_dir corner_parasitics.tcl]
+extract_corners [list slow [file rootname $::env(OUT_ODB)]_start_slow.spef]
+set slow_scene [sta::find_scene slow]
+# lib_pin_cap MASTER PIN: the pin's capacitance in pF, from the first
+# library that has the cell
+proc lib_pin_cap {master pin} {
+    set lib_pins [get_lib_pins -quiet */$master/$pin]
+    if {![llength $lib_pins]} {
+        error "eco 2: no library pin $master/$pin"
+    }
+    return [get_property [lindex $lib_pins 0] capacitance]
+}
+set leaves {}
+set leaf_wire_cap 0.0
+set leaf_wire_length 0
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set loads 0
+    set pins {}
+    set slew 0.0
+    set pin_cap 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            lappend pins [$inst getLocation]
+            continue
+        }
+        incr loads
+        set master [[$inst getMaster] getName]
+        lappend pins [$inst getLocation]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set pin_cap [expr {$pin_cap + [lib_pin_cap $master [[$iterm getMTerm] getName]]}]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        } elseif {![string match *lgcp* $master]} {
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+        }
+    }
+    if {$driver ne "" && $slew > 0} {
+        set cap [expr {[[sta::find_net [$net getName]] capacitance $slow_scene max] * 1e12}]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "eco 2: clock leaf [$net getName] has no wire"
+        }
+        set leaf_wire_cap [expr {$leaf_wire_cap + $cap - $pin_cap}]
+        incr leaf_wire_length [$wire getLength]
+        lappend leaves [list $net $loads $pins $slew $cap]
+    }
+}
+if {![llength $leaves] || $leaf_wire_length == 0} {
+    error "eco 2: no ungated clock leaf found"
+}
+# Wire capacitance of the leaves in pF per micron, at the slow corner
+set wire_cap_per_um [expr {$leaf_wire_cap / (double($leaf_wire_length) / $micron)}]
+puts [format "eco 2: %d ungated leaves, worst slow slew %.3f ns, leaf wire %.3f fF/um" [llength $leaves] \
+    [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 3}]] [expr {$wire_cap_per_um * 1e3}]]
+
 proc register {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -181,67 +252,8 @@ foreach cell $eco_patch_cells {
 }
 puts "eco 2: [llength $eco_patch_cells] cells added, [llength $registers] of them registers"
 
-# CLOCK LEAVES
-# Ungated core_clk leaves, traced from the port through buffers and
-# inverters only. Each new register joins the nearest leaf that stays
-# within the kit's fanout limit of 8; no clock cell is added or moved.
-set leaves {}
-set pending [list [[$block findBTerm core_clk] getNet]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set loads 0
-    set registers_on_net 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-            set driver $inst
-            continue
-        }
-        incr loads
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        } elseif {![string match *lgcp* $master]} {
-            incr registers_on_net
-        }
-    }
-    if {$driver ne "" && $registers_on_net > 0} {
-        lappend leaves [list $net $driver $loads]
-    }
-}
-
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-set leaf_use [dict create]
-foreach register $registers {
-    set location [$register getLocation]
-    set best ""
-    foreach leaf $leaves {
-        lassign $leaf net driver sinks
-        set used [expr {[dict exists $leaf_use [$net getName]] ? [dict get $leaf_use [$net getName]] : 0}]
-        if {$sinks + $used >= 8} {
-            continue
-        }
-        set gap [distance $location [$driver getLocation]]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-            set best [list $net $gap]
-        }
-    }
-    if {$best eq ""} {
-        error "eco 2: no clock leaf with room for [$register getName]"
-    }
-    set net [lindex $best 0]
-    dict incr leaf_use [$net getName]
-    [$register findITerm CLK] connect $net
-    puts [format "eco 2: %s on leaf %s, %.1f um from its driver" [$register getName] [$net getName] \
-        [expr {double([lindex $best 1]) / $micron}]]
 }
 
 # RESET, SCAN ENABLE
@@ -369,11 +381,123 @@ $chain_to disconnect
 $chain_to connect $previous_net
 puts "eco 2: scan chain runs [$chain_from getName] -> [llength $ordered] new registers -> [[$chain_to getInst] getName]"
 
-# SPREAD AND FINISH
+# SPREAD
 # The first places of the added cells fall within a few microns of each
 # other, where the free sites hold only a small part of them. The cells
 # are spread over the free sites near their connections before the
-# legalizer sees them, and only after the leaves, resets and scan link
-# were chosen from the first places.
+# legalizer sees them, and only after the resets and scan link were chosen
+# from the first places. The clock pins pull nothing.
 eco_place_near
+
+# JOIN THE CLOCK LEAVES
+# Sign-off bounds the clock-pin slew at 150 ps at the typical corner, and
+# the slow corner's slew is 1.51 to 1.59 times the typical one on the
+# leaves of this layout (run 12), so a leaf may reach 0.215 ns at the slow
+# corner with a new register, which leaves about 8 ps at typical for the
+# estimate. The estimate takes the slew as proportional to the leaf's load
+# and adds the register's clock pin and a wire of the Manhattan distance
+# to the leaf's nearest pin. On the release 1.1 base it read from 3 ps
+# below to 31 ps above sign-off's slow slew on the 14 leaves taken (run
+# 12), within the bound's margin. The leaves near the change's logic are
+# sized for the slew aim of the tree and most have no room for a
+# distant pin, so each register goes to the free site nearest to a leaf
+# that has room, the leaf nearest to the register's place first, and the
+# added gates then follow their registers. The kit's fanout limit of 8
+# holds on every leaf. No clock cell is added, moved or resized.
+set slew_bound 0.215
+set clock_pin_cap [lib_pin_cap sg13g2_sdfrbpq_1 CLK]
+set leaf_use [dict create]
+# leaf_use_of NET NAME: registers added to the leaf, their load, their places
+proc leaf_use_of {key} {
+    if {[dict exists $::leaf_use $key]} {
+        return [dict get $::leaf_use $key]
+    }
+    return [list 0 0.0 {}]
+}
+# leaf_estimate LEAF PLACE: the nearest pin of the leaf to PLACE, the
+# distance to it, the load that a register at PLACE adds, and the leaf's
+# slow slew estimate with it
+proc leaf_estimate {leaf place} {
+    lassign $leaf net loads pins slew cap
+    lassign [leaf_use_of [$net getName]] used added added_pins
+    set nearest ""
+    set gap ""
+    foreach pin [concat $pins $added_pins] {
+        set d [distance $place $pin]
+        if {$gap eq "" || $d < $gap} {
+            set gap $d
+            set nearest $pin
+        }
+    }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set extra [expr {$added + $::clock_pin_cap + $::wire_cap_per_um * double($gap) / $micron}]
+    list $nearest $gap $extra [expr {$slew * ($cap + $extra) / $cap}]
+}
+set moved {}
+foreach register $registers {
+    set location [$register getLocation]
+    set width [[$register getMaster] getWidth]
+    set order {}
+    foreach leaf $leaves {
+        lassign $leaf net loads
+        if {$loads + [lindex [leaf_use_of [$net getName]] 0] >= 8} {
+            continue
+        }
+        lappend order [list $leaf {*}[lrange [leaf_estimate $leaf $location] 0 1]]
+    }
+    set best ""
+    foreach entry [lsort -integer -index 2 $order] {
+        lassign $entry leaf nearest
+        if {[lindex [leaf_estimate $leaf $nearest] 3] > $slew_bound} {
+            continue
+        }
+        # The register's place: where it is, if the leaf takes it there,
+        # else the free site nearest to the leaf's nearest pin
+        set place $location
+        if {[lindex [leaf_estimate $leaf $place] 3] > $slew_bound} {
+            eco_free_site $register
+            set site [eco_nearest_site $width {*}$nearest]
+            if {![llength $site]} {
+                eco_take_site $register {*}$location
+                continue
+            }
+            set place [lrange $site 0 1]
+            eco_take_site $register {*}$place
+        }
+        set estimate [leaf_estimate $leaf $place]
+        if {[lindex $estimate 3] <= $slew_bound} {
+            set best [list $leaf $place {*}$estimate]
+            break
+        }
+        # Back to its own place, and the next leaf
+        eco_free_site $register
+        eco_take_site $register {*}$location
+    }
+    if {$best eq ""} {
+        error "eco 2: no clock leaf with room for [$register getName] within the slew bound"
+    }
+    lassign $best leaf place nearest gap extra estimate
+    set net [lindex $leaf 0]
+    set key [$net getName]
+    lassign [leaf_use_of $key] used added added_pins
+    dict set leaf_use $key [list [incr used] $extra [concat $added_pins [list $place]]]
+    [$register findITerm CLK] connect $net
+    set move [expr {double([distance $location $place]) / $micron}]
+    if {$move > 0} {
+        lappend moved $register
+    }
+    puts [format "eco 2: %s on leaf %s, %.1f um from its nearest pin, moved %.1f um, slow slew estimate %.3f ns" \
+        [$register getName] $key [expr {double($gap) / $micron}] $move $estimate]
+}
+puts "eco 2: [llength $moved] registers moved to their leaves"
+
+# The added gates follow the registers' new places; the registers stay.
+set gates {}
+foreach inst $::eco_new {
+    if {[lsearch -exact $registers $inst] < 0} {
+        lappend gates $inst
+    }
+}
+eco_pull_rounds $gates 3
+
 eco_finish

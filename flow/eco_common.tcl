@@ -256,6 +256,12 @@ proc eco_place_near {{rounds 3}} {
         }
         eco_take_site $inst {*}[lrange $site 0 1]
     }
+    eco_pull_rounds $cells $rounds
+}
+
+# eco_pull_rounds CELLS ROUNDS: moves each cell to the free place nearest
+# to the mean of its connections, as they now stand, ROUNDS times
+proc eco_pull_rounds {cells rounds} {
     for {set round 0} {$round < $rounds} {incr round} {
         foreach inst $cells {
             set pull [eco_pull $inst]
