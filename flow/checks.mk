@@ -73,11 +73,15 @@ hold-area:
 
 # FREE CLOCK LEAF SINKS
 LEAF_DB ?= $(call latest_db,final route grt cts)
+# Slew room is timed on sign-off's slow SPEF of the final stage once it
+# exists, on the flow's extraction of a routed stage, else on the placement.
+LEAF_STAGE = $(call stage_of,$(LEAF_DB))
+LEAF_PARASITICS ?= $(if $(filter final,$(LEAF_STAGE)),$(if $(wildcard $(WD_SIGNOFF_SPEF)),$(WD_SIGNOFF_SPEF),extracted),$(if $(filter route,$(LEAF_STAGE)),extracted,placement))
 
 leaf-sinks:
 	$(call need_db,leaf-sinks,$(LEAF_DB))
 	@mkdir -p $(CHECKS)
-	ODB_FILE=$(LEAF_DB) $(call layout_check,leaf sinks,$(CHECKS)/leaf_sinks.log,$(call layout_script,scripts/leaf_sinks.tcl))
+	ODB_FILE=$(LEAF_DB) PARASITICS=$(LEAF_PARASITICS) $(call layout_check,leaf sinks,$(CHECKS)/leaf_sinks.log,$(call layout_script,scripts/leaf_sinks.tcl))
 
 # STATE WRITE DATA SLACK
 # Routed stages are extracted, earlier ones estimated from the placement.
@@ -137,6 +141,9 @@ selftest-leaf-sinks:
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(call break_db,leaf,$(LEAF_DB))
 	$(call must_fail,leaf-sinks,leaf-sinks LEAF_DB=$(CHECKS_SELFTEST)/leaf.odb)
+	$(call break_db,slew,$(LEAF_DB))
+	$(call must_fail,leaf-sinks,leaf-sinks LEAF_DB=$(CHECKS_SELFTEST)/slew.odb)
+	@grep -h "within the slew bound" $(CHECKS_SELFTEST)/leaf-sinks.log
 	$(call break_db,straddle,$(LEAF_DB))
 	$(call must_fail,leaf-sinks,leaf-sinks LEAF_DB=$(CHECKS_SELFTEST)/straddle.odb)
 	@grep -h "pins on both sides of the inner state row" $(CHECKS_SELFTEST)/leaf-sinks.log

@@ -36,11 +36,30 @@ switch $::env(BREAK) {
         puts "break: $count delay cells added"
     }
     leaf {
-        # Every clock net of the association registers filled to 8 loads.
+        # Every clock net of the registers in the association region (the
+        # box of the association cells, as the check takes it) filled to 8
+        # loads.
+        set region {}
+        foreach inst [$block getInsts] {
+            if {[string match u_assoc.* [$inst getName]] && [$inst isPlaced]} {
+                set box [$inst getBBox]
+                if {![llength $region]} {
+                    set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                lassign $region x0 y0 x1 y1
+                set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            }
+        }
+        lassign $region x0 y0 x1 y1
         set flop [$db findMaster sg13g2_sdfrbpq_1]
         set added 0
         foreach inst [$block getInsts] {
-            if {![string match u_assoc.* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} {
+            if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 || [[$inst findITerm CLK] getNet] eq "NULL"} {
                 continue
             }
             set net [[$inst findITerm CLK] getNet]
@@ -52,6 +71,53 @@ switch $::env(BREAK) {
             }
         }
         puts "break: $added flops added on association clock nets"
+    }
+    slew {
+        # Every clock net of the registers in the association region takes
+        # one more register 400 um away, so the leaves keep fanout room but
+        # lose their slew room.
+        set region {}
+        foreach inst [$block getInsts] {
+            if {[string match u_assoc.* [$inst getName]] && [$inst isPlaced]} {
+                set box [$inst getBBox]
+                if {![llength $region]} {
+                    set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+                lassign $region x0 y0 x1 y1
+                set region [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            }
+        }
+        lassign $region x0 y0 x1 y1
+        set flop [$db findMaster sg13g2_sdfrbpq_1]
+        set far [expr {400 * [$block getDbUnitsPerMicron]}]
+        set added 0
+        foreach net [$block getNets] {
+            # Clock leaves whose driver lies in the region, as the check
+            # takes them
+            set driver ""
+            set registers 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+                    incr registers
+                }
+            }
+            if {$driver eq "" || !$registers || [llength [$net getITerms]] > 8} {
+                continue
+            }
+            lassign [$driver getLocation] x y
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+                continue
+            }
+            set extra [odb::dbInst_create $block $flop slew_broken$added]
+            $extra setLocation [expr {$x > $far ? $x - $far : $x + $far}] $y
+            $extra setPlacementStatus PLACED
+            [$extra findITerm CLK] connect $net
+            incr added
+        }
+        puts "break: $added flops added 400 um from association clock leaves"
     }
     straddle {
         # One register of the sort channel moves to a leaf below the inner row.
