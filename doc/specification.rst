@@ -303,11 +303,11 @@ The core_clk tree is the largest power item that the RTL does not fix, and it is
 - Pin. core_clk enters on the north edge in the 14.7 um gap between ST1 and ST2 (x = 1843.4 to 1858.1 um), where the pin placer puts it at the gap's west end. The requirements fix the sides of the data pins only. This point lies at the registers' centre of mass along the band (x = 1825 um), so no register is more than 1.85 mm of trunk from it, against 3.0 mm from the seed window. It also lies at the east opening of the sort channel, right above the east end of the inner state row. core_rst_n stays in the seed window.
 - Sort channel tap. The sort channel opens to the band only at its ends, so a channel leaf fed from the band takes a wire around the inner state row (500 um or more) and arrives late. The channel's registers (about 450, SRAM clock pins and the seed window excluded) get a tap of their own (sg13g2_buf_16), fixed at the channel's east opening next to the pin, and their tree is built first. The tree from the pin is then built over the rest. The builder follows the tap's tree when it balances, and it may regroup some of the channel's leaves under its own branches, so the check that counts is the routed skew.
 - Trunk. The tree is grown from the pin, so it branches both ways along the band from the middle instead of running from one end. Every clock net above the leaves is routed on Metal4 and Metal5, away from the crowded lower layers. Metal5 has about half the capacitance per length of Metal2, and Metal4 about the same, but Metal4 is closed over the SRAMs, so the north to south runs stay in the band and the gaps.
-- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. The association region is not given smaller leaves, because at 8 sinks it still keeps far more than the 18 free positions on ungated leaves that the second late change needs for its new registers (see the run record of the clock tree). The project's leaf check counts them, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
+- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. The association region is not given smaller leaves, because at 8 sinks it still keeps far more than the 18 free positions on ungated leaves that the second late change needs for its new registers (see the run record of the clock tree). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The leaves are built for a slew aim of 0.225 ns, so a full leaf has none of that room, and a leaf with room may lie some way from the change's logic. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
 - Slew. The slew aim sets the tree's power more than any other setting, because the builder sizes every level to it. The tree aims at 0.225 ns at the slow corner, which read 147 ps at sign-off's typical corner against its 150 ps limit and brought the workload power under the 57.0 mW goal. An aim of 0.2 ns read 122 ps and 57.5 mW, and 0.25 ns read 158 ps at global route.
 - Skew. The tree is balanced and no skew is spent on purpose. Release 1.0's 0.90 ns of skew at the slow corner came from 11 registers whose leaves sat across the inner row from their drivers (write data and state word registers in the sort channel), not from useful skew. The goal is at most 0.40 ns at the slow corner. The chosen tree reads 0.53 ns in sign-off, over the goal, which is listed as open in the run record of the clock tree.
 
-SRAM clock pins are clocked early on purpose, between 0.04 and 0.91 ns ahead of the flops that capture their read data in the first routed layouts (run 04). The early clock gives the SRAM read paths, the slowest in the block (up to 6.89 ns derated), that much more of the cycle, and it eases the SRAM input hold (1.05 ns on DIN at the slow corner), since the data launched by the flops arrives later relative to the SRAM clock. The paths from flops into the SRAM inputs lose the same amount, and they had more than 5 ns to spare at placement. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
+SRAM clock pins are clocked early on purpose, between 0.04 and 0.91 ns ahead of the flops that capture their read data in the first routed layouts (run 04), and between 0.05 and 1.09 ns at the slow corner on release 1.1's tree (run 12, the flow's extraction). The early clock gives the SRAM read paths, the slowest in the block (up to 6.89 ns derated), that much more of the cycle, and it eases the SRAM input hold (1.05 ns on DIN at the slow corner), since the data launched by the flops arrives later relative to the SRAM clock. The paths from flops into the SRAM inputs lose the same amount, and they had more than 5 ns to spare at placement. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
 
 Every flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 16 chains. Chains 0 and 1 hold the link_clk flops and chains 2 to 15 the core_clk flops, so each scan port is timed against one clock. No chain mixes the two clocks, none ends on a synchronizer's first stage, and chains hold up to about 500 flops.
 
@@ -338,6 +338,6 @@ We keep a count for each context rather than a counter and a register that holds
 Changes on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each change is a script on the routed database of the revision before it (flow/eco1_saturation.tcl and flow/eco2_unmatched.tcl) that finds every object it touches by register name, so the second applies to the base as well. The first edits the netlist directly. The second builds in a gate-level netlist of its added logic, synthesized alone from unmatched_count and a small wrapper (flow/eco2_patch.sv) that ORs the count into the trailer bits' data, which the base loads with zeros in the trailer. The new registers are scan registers. They join the nearest ungated core_clk leaves with room under the fanout limit of 8, with no clock buffer added, moved or resized, and are stitched into the core_clk chain of the nearest association register. Their reset and scan enable come from the nets of nearby association and result unit registers on the core reset tree.
+Each change is a script on the routed database of the revision before it (flow/eco1_saturation.tcl and flow/eco2_unmatched.tcl) that finds every object it touches by register name, so the second applies to the base as well. The first edits the netlist directly. The second builds in a gate-level netlist of its added logic, synthesized alone from unmatched_count and a small wrapper (flow/eco2_patch.sv) that ORs the count into the trailer bits' data, which the base loads with zeros in the trailer. The new registers are scan registers. They join ungated core_clk leaves with no clock buffer added, moved or resized: each takes the nearest leaf that stays within the fanout limit of 8 and whose slew at the slow corner, estimated from the leaf's timed slew and load on the start layout's extraction, stays within 0.215 ns with the register added. Where that leaf is too far from the register's place for the estimate, the register moves to the free site nearest to the leaf and the change's gates follow it. The registers are stitched into the core_clk chain of the nearest association register. Their reset and scan enable come from the nets of nearby association and result unit registers on the core reset tree.
 
 The new cells start where their logic is: at their register for the first change. The second change's logic mostly drives itself, so the mean place of each cell's connections draws all 96 cells to one point, where no free room of that size lies within 15 um. Its cells are therefore placed, widest first, in the nearest free legal site to that place, on a map of the rows with every start cell, macro and hard blockage taken out, and then moved three times to the nearest free site to the mean place of their connections. Every start cell is held in place while the new cells are legalized, so no start cell moves and the bound of 400 cells and 15 um holds by construction. The nets whose pins changed are rerouted incrementally, the rows are filled again and the GDS is streamed anew. The project's move check compares every start cell, macro, pin and clock tree cell with the start database (see runs 07 and 08). Equivalence is proved against the patched RTL resynthesized.

@@ -6,6 +6,7 @@ ECO_DB ?= $(BUILD)/final/$(DESIGN).odb
 ECO_START_DB ?= $(BUILD)/final/$(DESIGN).odb
 ECO_CHECKS ?= $(CHECKS)/eco
 CLOCK_SPEF_SLOW ?= $(BUILD)/signoff/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_TYP ?= $(BUILD)/signoff/parasitics/typ_1p20V_25C.spef
 CLOCK_SPEF_FAST ?= $(BUILD)/signoff/parasitics/fast_1p32V_m40C.spef
 POWER_TABLE ?= $(BUILD)/signoff/power/instances.tsv
 CHECK_THREADS ?= 4
@@ -36,6 +37,7 @@ clock-tree:
 	$(call eco_need,clock-tree,$(ECO_DB))
 	@mkdir -p $(ECO_CHECKS)
 	$(call clock_tree_corner,slow,$(CLOCK_SPEF_SLOW))
+	$(call clock_tree_corner,typ,$(CLOCK_SPEF_TYP))
 	$(call clock_tree_corner,fast,$(CLOCK_SPEF_FAST))
 
 # ROOM FOR THE ECOS

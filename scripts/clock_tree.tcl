@@ -16,12 +16,16 @@ switch $corner {
         set cell_view slow_1p08V_125C
         set sram_view slow_1p08V_125C
     }
+    typ {
+        set cell_view typ_1p20V_25C
+        set sram_view typ_1p20V_25C
+    }
     fast {
         set cell_view fast_1p32V_m40C
         set sram_view fast_1p32V_m55C
     }
     default {
-        puts "clock tree: unknown corner $corner (slow or fast)"
+        puts "clock tree: unknown corner $corner (slow, typ or fast)"
         exit 1
     }
 }
