@@ -229,13 +229,13 @@ ci:
 # Every stage from an empty build folder to GDS, the whole sign-off of that
 # layout and the project's own checks on it, then the same for the first
 # late change on the base and the second on the first, the hand-off views
-# of the base and of the ECO revision, and the second change alone on the
-# base. It takes about an hour and runs outside CI. SIGNOFF_ARGS=--record
+# of the base and of the ECO revision, each compared with its own sign-off,
+# and the second change alone on the base. It takes about an hour and runs outside CI. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack corner-slack check-floorplan check-final \
     clock-tree eco-room handoff handoff-signoff \
     eco1-layout eco1-signoff-run eco1-checks \
-    eco2-layout eco2-signoff-run eco2-checks handoff-eco2 \
+    eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
     eco2-base-check
 
 signoff:

@@ -175,3 +175,10 @@ eco2-base-check: eco2_base-layout
 handoff-eco2: eco2-layout
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=eco2 FINAL_STAGE=$(BUILD)/eco2/final/$(DESIGN) \
 	    HANDOFF_SYNTH=$(BUILD)/eco2/synth/$(DESIGN).v
+
+# The ECO revision's hand-off reports against its own sign-off, which must
+# have run (eco2-signoff-run)
+.PHONY: handoff-signoff-eco2
+handoff-signoff-eco2: handoff-eco2
+	$(MAKE) --no-print-directory handoff-signoff HANDOFF_REVISION=eco2 FINAL_STAGE=$(BUILD)/eco2/final/$(DESIGN) \
+	    HANDOFF_SYNTH=$(BUILD)/eco2/synth/$(DESIGN).v
