@@ -211,4 +211,4 @@ Not checked
 
 - Crosstalk and the chip's own antenna check on this LEF were not run.
 - Metal density fill is not in the block. The kit's stricter antenna deck was not run.
-- The Liberty views and SPEF come from the flow's one-corner extraction, not from sign-off's.
+- The Liberty views and SPEF come from the flow's own extraction at each corner, calibrated to sign-off's total capacitance, not from sign-off's extraction; the reports' worst slack is compared with sign-off's in every mode and corner (above).

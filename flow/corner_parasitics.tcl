@@ -9,6 +9,9 @@
 set ::rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set ::rc_tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 set ::rc_scale {max 1.092 nom 0.975 min 0.858}
+# Sign-off's own factors, for an extraction by sign-off's extractor
+# (flow/extract_spef.tcl)
+set ::rc_scale_signoff {max 1.12 nom 1.0 min 0.88}
 
 # rc_of CORNER: max, nom or min, by the corner's name
 proc rc_of {corner} {

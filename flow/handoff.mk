@@ -65,22 +65,29 @@ $(HANDOFF_WORK)/sdc/func.sdc: $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/com
 	cp $^ $(dir $@)
 	sed -i '/set_driving_cell/d' $(dir $@)func.sdc $(dir $@)common.sdc
 
-# TIMING VIEWS
-# One session for each corner, because with several corners loaded the
-# fast model takes the slow corner's clock-to-output. The same session
-# extracts the corner's SPEF with its own RC scale, and the scaled rules
-# stay in the work folder.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/sdc/func.sdc flow/write_views.tcl \
-        flow/corner_parasitics.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	CORNER=$* ODB_FILE=$(HANDOFF_ODB) SDC_FILE=$(HANDOFF_WORK)/sdc/func.sdc \
-	    SPEF_FILE=$(call spef_path,$*) RULES_DIR=$(HANDOFF_WORK) LIB_FILE=$@ \
-	    $(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$*.log 2>&1 \
-	    || (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
-	@$(call check_sdc_log,$(HANDOFF_WORK)/views_$*.log)
+# PARASITICS AND TIMING VIEWS
+# Each corner's SPEF is extracted from the final DEF by OpenROAD, the
+# extractor that sign-off uses, with sign-off's scale for the corner. The
+# Liberty views take one session for each corner, because with several
+# corners loaded the fast model takes the slow corner's clock-to-output;
+# each is timed on its corner's SPEF.
+define corner_views
+$(call spef_path,$(1)): $(HANDOFF_DEF) flow/extract_spef.tcl flow/corner_parasitics.tcl
+	@mkdir -p $(HANDOFF_WORK)/rules_$(1) $$(dir $$@)
+	CORNER=$(1) DEF_FILE=$(HANDOFF_DEF) RULES_DIR=$(HANDOFF_WORK)/rules_$(1) SPEF_FILE=$$@ \
+	    openroad -exit -no_splash -threads $(THREADS) flow/extract_spef.tcl > $(HANDOFF_WORK)/spef_$(1).log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/spef_$(1).log; exit 1)
+	@grep -q "RCX-0443" $(HANDOFF_WORK)/spef_$(1).log || (echo "no extraction in $(HANDOFF_WORK)/spef_$(1).log"; exit 1)
 
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
-$(HANDOFF_WORK)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
+$(HANDOFF_DIR)/$(DESIGN)_$(1).lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/sdc/func.sdc flow/write_views.tcl $(call spef_path,$(1))
+	@mkdir -p $(HANDOFF_WORK)
+	CORNER=$(1) ODB_FILE=$(HANDOFF_ODB) SDC_FILE=$(HANDOFF_WORK)/sdc/func.sdc \
+	    SPEF_FILE=$(call spef_path,$(1)) LIB_FILE=$$@ \
+	    $(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
+	    || (tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1)
+	@$(call check_sdc_log,$(HANDOFF_WORK)/views_$(1).log)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_views,$(corner))))
 
 # TIMING REPORTS
 # Setup and hold of each mode and corner from the final database, with the

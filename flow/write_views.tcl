@@ -11,12 +11,6 @@ foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
 }
 read_db $::env(ODB_FILE)
 
-# PARASITICS
-# The corner's own extraction, as sign-off makes it: the kit's rules with
-# the corner's capacitance scale and the technology LEF's via resistance.
-source flow/corner_parasitics.tcl
-extract_corner $corner $::env(SPEF_FILE) $::env(RULES_DIR)
-
 # CONSTRAINTS
 # The func constraints without set_driving_cell, which would otherwise
 # count the slow buffer's delay into every arc of the model, the clock
