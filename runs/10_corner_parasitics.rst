@@ -3,6 +3,8 @@ Run 10: RC corners in the flow's timing
 
 The flow extracted one nominal set of parasitics for every corner, with the database's via resistance. Sign-off extracts the final layout with the kit's rules, sets each cut layer to the technology LEF's resistance and scales capacitance by 1.12 at the slow corner (max RC) and 0.88 at the fast corner (min RC). The database holds the platform's setRC.tcl values, 2.0 ohm for Via1 to Via4, 0.4 for TopVia1 and 0.22 for TopVia2, a tenth of the LEF's. The routed repair, the stage reports, the hand-off views and the wd-slack check therefore read the slow corner's setup about 0.5 ns better than sign-off on the finder paths, and the routed repair carried 0.7 ns of setup margin to cover that.
 
+Run 12 later moved the hand-off SPEF to OpenROAD's extraction, which sign-off runs, because the router's extraction differs from sign-off's by net size and one hand-off report missed sign-off's worst slack by 0.101 ns; the routed repair and the own timing scripts stay on the router's extraction described here.
+
 What changed
 ------------
 

@@ -129,6 +129,49 @@ Each form of the tree was built on the same placement (pin in the ST1/ST2 gap un
      - 144.5
      - 10.5
 
+The table above gives no insertion delay or timing for each form, and those figures were not kept. Release 1.0's tree (R) and the chosen tree as built for release 1.1 (T6, run 12's build) were measured again at both stages with scripts/clock_stage.tcl, on the layouts of runs 09 (rebuilt from its commit, run 12) and 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R, tree stage
+     - R, global route
+     - T6, tree stage
+     - T6, global route
+   * - core_clk insertion, slow (min / mean / max, ns)
+     - 2.295 / 2.344 / 2.392
+     - 2.337 / 2.446 / 3.302
+     - 2.557 / 2.657 / 2.703
+     - 2.558 / 2.745 / 2.946
+   * - core_clk skew, slow / fast (ns)
+     - 0.097 / 0.067
+     - 0.966 / 0.701
+     - 0.146 / 0.095
+     - 0.388 / 0.191
+   * - link_clk insertion, slow (min / mean / max, ns)
+     - 1.447 / 1.462 / 1.475
+     - 1.529 / 1.555 / 1.594
+     - 1.422 / 1.440 / 1.460
+     - 1.465 / 1.492 / 1.558
+   * - Worst register clock slew, typical (core_clk / link_clk, ps)
+     - 57.9 / 47.6
+     - 75.8 / 46.7
+     - 154.8 / 80.0
+     - 155.6 / 78.2
+   * - Setup, slow / hold, fast (ns)
+     - +0.612 / 0.096
+     - +0.582 / 0.069
+     - +0.672 / 0.094
+     - +0.704 / 0.096
+   * - Clock power estimate, core_clk + link_clk (mW)
+     - 13.41 + 0.63
+     - 13.67 + 0.66
+     - 9.76 + 0.43
+     - 9.78 + 0.44
+
+The stage timing is on the stage's own wire estimate and before the routed repair. T6's typical clock slew reads 155.6 ps at global route in this build against 144.5 ps in the trial build of the same settings above; the routed layout reads 146.6 ps in sign-off. The difference between the two builds was not traced.
+
 What the forms showed:
 
 - Moving the pin alone (F0) and larger leaves alone (F1) saved nothing: the builder sized the leaf drivers up to keep its own slew aim, so fewer leaves came with larger buffers. The slew aim is what sets the tree's power. At 0.2 to 0.3 ns at the slow corner the tree needs 30 to 40% less cell area and 20 to 30% less power, and sign-off's typical-corner limit of 150 ps then binds.

@@ -116,6 +116,36 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 877,720 / 877,901 / 879,744
      - 09_release_1_0.rst
+   * - 10
+     - a040f74
+     - release 1.0's layout timed on the corner extraction; routed repair margin 0.7 to 0.1 ns; calibration on the first release 1.1 layout (202aa8a)
+     - +0.193 (sign-off, release 1.0)
+     - 0.000
+     - 0.106 (sign-off, fast)
+     - 
+     - 
+     - 877,720
+     - 10_corner_parasitics.rst
+   * - 11
+     - 6c0da96
+     - clock tree forms at the tree stage and global route, two routed and timed by sign-off's slack, clocks, electrical and power checks
+     - +0.288 (sign-off, chosen form before calibration)
+     - 0.000
+     - 0.135 (sign-off, fast)
+     - 
+     - 
+     - 
+     - 11_clock_tree.rst
+   * - 12
+     - 394012c
+     - release 1.1: base, first and second late change to GDS, each sign-off with --record passed; workload power 55.997 mW
+     - +0.080 (sign-off, every revision)
+     - 0.000
+     - 0.135 (sign-off, fast)
+     - 4,021 (global route, base)
+     - 0
+     - 867,506 / 867,688 / 869,531
+     - 12_release_1_1.rst
 
 Verification runs
 -----------------
