@@ -22,9 +22,9 @@ The chip checks antennas on the nets into the block from the LEF alone. Each inp
 
 The Liberty views are written from the func constraints without set_driving_cell, so no driver delay is counted into their arcs. Each view holds the block's clock tree delay, and the chip must time it with propagated clocks. With ideal clocks the timer takes the tree delay off every clock-to-output arc. The views leave out the crossing bounds between core_clk and link_clk, because the model writer drops exceptions given with -to. Every data port's arcs refer to its own clock only, so no arc is affected.
 
-Each corner's parasitics are extracted as sign-off states them. The kit's extraction rules are nominal, and the cut layers take the technology LEF's resistance (20 ohm a cut for Via1 to Via4). The rules' capacitance tables are scaled by sign-off's factors (1.12 at the slow corner, 1.0 at the typical corner and 0.88 at the fast corner) divided by 1.0256, because the flow's extractor reads 2.56% more capacitance than sign-off's from the same rules. Each SPEF then holds sign-off's total capacitance for its corner (the typical SPEF stays in the work folder). Wire resistance is the same at every corner. Each Liberty view is written and each report is timed on its own corner's SPEF, in a session of that corner alone. The SPEF is read before the SDC and again after it, as sign-off does, because the port budgets count from the register nearest the mean clock arrival and the SDC picks that register by the timing it sees.
+Each corner's parasitics are extracted as sign-off extracts them: by OpenROAD from the final DEF, with the kit's nominal extraction rules and the technology LEF's cut resistance (20 ohm a cut for Via1 to Via4), and with the rules' capacitance tables scaled by sign-off's factor for the corner, 1.12 at the slow corner (max RC) and 0.88 at the fast corner (min RC). The typical SPEF is nominal and stays in the work folder. Wire resistance is the same at every corner. Each SPEF holds sign-off's capacitance on every net. Each Liberty view is written and each report is timed on its own corner's SPEF, in a session of that corner alone. The SPEF is read before the SDC and again after it, as sign-off does, because the port budgets count from the register nearest the mean clock arrival and the SDC picks that register by the timing it sees.
 
-The flow's extraction reads the wires slightly heavier than sign-off's, so the hand-off reports are the more pessimistic. On the release 1.0 layout their worst slack lies within 0.05 ns of sign-off's in every mode and corner:
+On the release 1.1 layout (run 12) the base's reports lie within 0.007 ns of sign-off's worst slack in every mode and corner, and the ECO revision's within the same:
 
 .. list-table::
    :header-rows: 1
@@ -35,35 +35,35 @@ The flow's extraction reads the wires slightly heavier than sign-off's, so the h
      - Hold, hand-off
      - Hold, sign-off
    * - func slow_1p08V_125C
-     - +0.149
-     - +0.193
-     - 0.295
-     - 0.293
+     - +0.080
+     - +0.080
+     - 0.323
+     - 0.323
    * - func typ_1p20V_25C
-     - +3.056
-     - +3.074
-     - 0.175
-     - 0.175
+     - +3.010
+     - +3.009
+     - 0.226
+     - 0.226
    * - func fast_1p32V_m40C
-     - +3.700
-     - +3.709
-     - 0.109
-     - 0.106
+     - +3.663
+     - +3.663
+     - 0.135
+     - 0.135
    * - shift slow_1p08V_125C
-     - +2.705
-     - +2.747
-     - 0.295
-     - 0.293
+     - +2.490
+     - +2.483
+     - 0.323
+     - 0.323
    * - shift typ_1p20V_25C
-     - +5.032
-     - +5.056
-     - 0.175
-     - 0.175
+     - +4.949
+     - +4.946
+     - 0.226
+     - 0.226
    * - shift fast_1p32V_m40C
-     - +6.226
-     - +6.241
-     - 0.109
-     - 0.106
+     - +6.265
+     - +6.265
+     - 0.135
+     - 0.135
 
 The build stops unless these checks pass (check.txt in the hand-off folder):
 
@@ -133,7 +133,7 @@ The block's constraints assume an sg13g2_buf_4 driving each input and a 20 fF lo
      - both
      - 25% of the period
 
-Each clock's insertion delay inside the block, from its pin to the register clock pins (the mean of early and late arrival, run 06, sign-off's extraction):
+Each clock's insertion delay inside the block, from its pin to the register clock pins (the mean of early and late arrival, release 1.1, run 12, sign-off's extraction). core_clk now enters at the middle of the north edge, and its tree is that of run 11:
 
 .. list-table::
    :header-rows: 1
@@ -145,24 +145,34 @@ Each clock's insertion delay inside the block, from its pin to the register cloc
      - Skew at the registers (ns)
    * - core_clk
      - slow_1p08V_125C
-     - 2.372 / 2.499 / 3.273
-     - 1.730 / 1.955 / 2.612
-     - 0.901
+     - 2.640 / 2.870 / 3.156
+     - 1.905 / 2.197 / 2.982
+     - 0.517
+   * - core_clk
+     - typ_1p20V_25C
+     - 1.638 / 1.783 / 1.977
+     - 1.190 / 1.365 / 1.830
+     - 0.339
    * - core_clk
      - fast_1p32V_m40C
-     - 1.044 / 1.081 / 1.392
-     - 0.781 / 0.852 / 1.077
-     - 0.349
+     - 1.073 / 1.163 / 1.312
+     - 0.782 / 0.892 / 1.176
+     - 0.239
    * - link_clk
      - slow_1p08V_125C
-     - 1.538 / 1.562 / 1.599
-     - 
-     - 0.061
+     - 1.581 / 1.612 / 1.702
+     -
+     - 0.122
+   * - link_clk
+     - typ_1p20V_25C
+     - 1.017 / 1.033 / 1.059
+     -
+     - 0.042
    * - link_clk
      - fast_1p32V_m40C
-     - 0.702 / 0.719 / 0.730
-     - 
-     - 0.028
+     - 0.692 / 0.711 / 0.721
+     -
+     - 0.029
 
 The chip's tree must allow for these delays. The port budgets above already count from the mean register arrival, so a chip that balances its own flops to that mean sees the budgets as stated.
 
@@ -211,4 +221,4 @@ Not checked
 
 - Crosstalk and the chip's own antenna check on this LEF were not run.
 - Metal density fill is not in the block. The kit's stricter antenna deck was not run.
-- The Liberty views and SPEF come from the flow's own extraction at each corner, calibrated to sign-off's total capacitance, not from sign-off's extraction; the reports' worst slack is compared with sign-off's in every mode and corner (above).
+- The Liberty views are not compared arc by arc with sign-off's timing; their reports' worst slack is compared in every mode and corner (above).
