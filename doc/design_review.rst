@@ -226,7 +226,7 @@ The clocking section of the specification was rewritten for a lower-power core_c
    * - C10
      - The SRAM clock figures of run 04 are stale, and GAIN's clock was 45 ps late against its capture flops in the trial layout.
      - low
-     - The specification gives them as run 04's. SRAM input hold is judged by sign-off at every corner.
+     - The specification gives them as run 04's and adds release 1.1's (0.05 to 1.09 ns early at the slow corner, GAIN's 0.05 ns early). SRAM input hold is judged by sign-off at every corner.
      - hold in the sign-off of run 12
    * - C11
      - A clock gate among the channel's registers stops the flow.
