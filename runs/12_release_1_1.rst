@@ -248,7 +248,91 @@ The room check now takes the change's own 22 source registers, counts only gaps 
 Release run
 -----------
 
-Not yet run.
+Release 1.1 is ``make signoff BUILD=build/rel11 SIGNOFF_ARGS=--release`` in a clean clone of commit 3562644, from an empty build folder, on 7 threads, in 45 minutes. All 23 steps passed. ``signoff run --release`` gave SIGNOFF PASS on the base (30 checks), the first change (31) and both changes (31), and each run's record check compared its 17 main figures with runs/signoff.csv of the record run above and found them equal within its bounds. The layout, sign-off figures and hand-off comparisons repeat the record run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - ``layout``
+     - passed
+     - 151
+   * - ``signoff-run``
+     - passed
+     - 670
+   * - ``scan-sim``
+     - passed
+     - 3
+   * - ``xprop-sim``
+     - passed
+     - 0
+   * - ``hold-area``
+     - passed
+     - 0
+   * - ``leaf-sinks``
+     - passed
+     - 1
+   * - ``wd-slack``
+     - passed
+     - 1
+   * - ``corner-slack``
+     - passed
+     - 5
+   * - ``check-floorplan``
+     - passed
+     - 3
+   * - ``check-final``
+     - passed
+     - 3
+   * - ``clock-tree``
+     - passed
+     - 5
+   * - ``eco-room``
+     - passed
+     - 0
+   * - ``handoff``
+     - passed
+     - 70
+   * - ``handoff-signoff``
+     - passed
+     - 3
+   * - ``eco1-layout``
+     - passed
+     - 35
+   * - ``eco1-signoff-run``
+     - passed
+     - 705
+   * - ``eco1-checks``
+     - passed
+     - 7
+   * - ``eco2-layout``
+     - passed
+     - 34
+   * - ``eco2-signoff-run``
+     - passed
+     - 673
+   * - ``eco2-checks``
+     - passed
+     - 9
+   * - ``handoff-eco2``
+     - passed
+     - 77
+   * - ``handoff-signoff-eco2``
+     - passed
+     - 3
+   * - ``eco2-base-check``
+     - passed
+     - 266
+
+::
+
+    SIGNOFF PASS medlar_dedx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       17 of 17 items passed
+    23 passed, 0 failed
 
 Open
 ----

@@ -138,7 +138,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 11_clock_tree.rst
    * - 12
      - 394012c
-     - release 1.1: base, first and second late change to GDS, each sign-off with --record passed; workload power 55.997 mW
+     - release 1.1: base, first and second late change to GDS, each sign-off with --record passed, then with --release from a clean clone of 3562644; workload power 55.997 mW
      - +0.080 (sign-off, every revision)
      - 0.000
      - 0.135 (sign-off, fast)
