@@ -89,7 +89,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 # repair of slew and load, and detailed placement.
 PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/sort_channel.tcl \
     flow/global_place_hook.tcl flow/scan_chains.tcl flow/post_global_place.tcl flow/tie_cells.tcl \
-    flow/port_registers.tcl
+    flow/port_registers.tcl flow/spare_cells.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 
@@ -143,13 +143,13 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --lef $(CHECK_LEFS) --con
 
 check-floorplan: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb
 	$(check_floorplan) $(BUILD)/floorplan/$(DESIGN).def --utilization 46 1 --skip-pins
-	$(check_floorplan) $(BUILD)/place/$(DESIGN).def --chains 16
+	$(check_floorplan) $(BUILD)/place/$(DESIGN).def --chains 16 --spares
 
 # The same check on the final layout gives the utilization there, by the
 # specification's definition (logic cells, tree and repair buffers included,
 # no taps, fill or antenna diodes, over the core less the macros).
 check-final: $(BUILD)/final/$(DESIGN).odb
-	$(check_floorplan) $(BUILD)/final/$(DESIGN).def --chains 16
+	$(check_floorplan) $(BUILD)/final/$(DESIGN).def --chains 16 --spares
 
 # SELF-TESTS
 # Each check runs on a broken copy of its input and must fail there, with
@@ -189,6 +189,8 @@ check-selftest: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb fl
 	sed -zE 's/sg13g2_buf_1 (output[0-9]+) \(\.A\(([^)]*)\),(\s*)\.X\(res_valid\)\)/sg13g2_inv_1 \1 (.A(\2),\3.Y(res_valid))/' \
 	    $(BUILD)/place/$(DESIGN).v > $(SELFTEST_DIR)/changed.v
 	$(call expect_check_failure,equivalence,$(call prove_equivalence,$(SELFTEST_DIR)/changed.v,$(SELFTEST_DIR)/equiv),equivalence check exit 1)
+	sed -E '/^ *- spare_assoc_/d; s/\( spare_assoc_[^ ]+ [^ ]+ \)//g' $(BUILD)/place/$(DESIGN).def > $(SELFTEST_DIR)/no_spares.def
+	$(call expect_check_failure,spares,$(check_floorplan) $(SELFTEST_DIR)/no_spares.def --chains 16 --spares,no spare group serves the assoc registers)
 	$(call expect_check_failure,drc_markers,$(PYTHON) scripts/drc_markers.py tests/cases/drc_one_marker.lyrdb,1 markers)
 
 # STEPS

@@ -14,3 +14,4 @@ foreach region [$block getRegions] {
 }
 
 source $flow_dir/port_registers.tcl
+source $flow_dir/spare_cells.tcl

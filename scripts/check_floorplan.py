@@ -28,6 +28,20 @@ ASPECT = (4.0, 5.0)
 CHAIN_LIMIT = 550             # "about 500" flops a chain
 NOT_FILLER = re.compile(r"sg13g2_(fill|decap|antenna)")
 
+# Spare groups: cells of each group, the second set of two-input gates of a
+# group at the result unit's output stage, and the registers they serve
+SPARE_MIX = {"inv": 2, "buf": 1, "nand2": 1, "nor2": 1, "and2": 1, "or2": 1, "aoi21": 1,
+             "oai21": 1, "mux2": 1, "xor2": 1, "flop": 2}
+SPARE_STAGE_EXTRA = {"nand2": 3, "nor2": 5, "and2": 1, "or2": 1, "aoi21": 1, "oai21": 1, "mux2": 1}
+SPARE_MASTERS = {"inv": "sg13g2_inv_1", "buf": "sg13g2_buf_2", "nand2": "sg13g2_nand2_1",
+                 "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1",
+                 "aoi21": "sg13g2_a21oi_1", "oai21": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1",
+                 "xor2": "sg13g2_xor2_1", "flop": "sg13g2_sdfrbpq_1"}
+SPARE_REGIONS = {"assoc": r"u_assoc\.", "result": r"u_result\.", "trailer": r"u_state\.token"}
+SPARE_REACH_UM = 60.0         # every served register within this of a group's centre
+SPARE_NAME = re.compile(r"^spare_(assoc|result|trailer)_(\d+)_(\w+?)_(\d+)$")
+TIE_FANOUT = 8
+
 failures = []
 notes = []
 
@@ -394,6 +408,125 @@ def check_scan(design, lef, chains):
         notes.append("chains %d, lengths %d to %d" % (len(lengths), min(lengths), max(lengths)))
 
 
+def check_spares(design, lef):
+    components = design["components"]
+    groups = {}
+    for name, component in components.items():
+        match = SPARE_NAME.match(name)
+        if not match:
+            continue
+        region, number, kind, _ = match.groups()
+        groups.setdefault((region, number), []).append((kind, name))
+    if not groups:
+        fail("no spare cells")
+        return
+    boxes = {plan: plan_box(design, lef, plan) for plan in ("ST1", "ST3", "ST4")}
+    if None in boxes.values():
+        fail("spare keep-outs need ST1, ST3 and ST4")
+        return
+    inner_west, inner_top = boxes["ST3"][0], boxes["ST3"][3]
+    inner_east, north_bottom = boxes["ST4"][2], boxes["ST1"][1]
+    keep_outs = {"the sort channel": (inner_west, inner_top, inner_east, north_bottom),
+                 "the hot spot at the channel's east opening": (inner_east - 150, inner_top - 20, inner_east + 100, north_bottom)}
+
+    # Mix of each group
+    centres = []
+    by_region = {}
+    by_type = {}
+    in_use = 0
+    stage_groups = 0
+    for (region, number), cells in sorted(groups.items()):
+        label = "spare_%s_%s" % (region, number)
+        kinds = {}
+        for kind, name in cells:
+            if kind in ("sg13g2_tielo", "sg13g2_tiehi"):
+                continue
+            kinds[kind] = kinds.get(kind, 0) + 1
+            by_type[kind] = by_type.get(kind, 0) + 1
+            if components[name]["master"] != SPARE_MASTERS.get(kind):
+                fail("%s is %s, not %s" % (name, components[name]["master"], SPARE_MASTERS.get(kind)))
+        stage = {kind: SPARE_MIX.get(kind, 0) + SPARE_STAGE_EXTRA.get(kind, 0) for kind in set(SPARE_MIX) | set(SPARE_STAGE_EXTRA)}
+        if kinds == stage:
+            stage_groups += 1
+        elif kinds != SPARE_MIX:
+            fail("%s holds %s, not the plan's mix" % (label, ", ".join("%d %s" % (n, k) for k, n in sorted(kinds.items()))))
+        by_region[region] = by_region.get(region, 0) + 1
+        places = [(components[name]["x"], components[name]["y"]) for _, name in cells if components[name]["placed"]]
+        if not places:
+            fail("%s is not placed" % label)
+            continue
+        centres.append((label, sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places)))
+        for _, name in cells:
+            component = components[name]
+            for where, box in keep_outs.items():
+                if component["placed"] and box[0] <= component["x"] <= box[2] and box[1] <= component["y"] <= box[3]:
+                    fail("%s lies in %s" % (name, where))
+
+        # Tie cells, and whether the group is still unused
+        for kind, name in cells:
+            if kind not in ("sg13g2_tielo", "sg13g2_tiehi"):
+                continue
+            output = pin_net(design, name, "L_LO") or pin_net(design, name, "L_HI")
+            loads = [member for member in design["nets"].get(output, []) if member[0] != name] if output else []
+            if len(loads) > TIE_FANOUT:
+                fail("%s drives %d loads, over %d" % (name, len(loads), TIE_FANOUT))
+        for kind, name in cells:
+            if kind == "flop":
+                root = clock_root(pin_net(design, name, "CLK"), design, lef, components)
+                if root != "core_clk" or gated_clock(pin_net(design, name, "CLK"), design, lef, components):
+                    fail("spare flop %s is not on an ungated core_clk leaf" % name)
+            if kind in ("sg13g2_tielo", "sg13g2_tiehi"):
+                continue
+            inputs = [pin for pin, direction in lef[components[name]["master"]]["pins"].items()
+                      if direction == "INPUT" and pin not in ("CLK", "SCD", "SCE")]
+            if not all(tie_driven(pin_net(design, name, pin), design, components) for pin in inputs):
+                in_use += 1
+    for region in SPARE_REGIONS:
+        if not by_region.get(region):
+            fail("no spare group serves the %s registers" % region)
+    if not stage_groups:
+        fail("no spare group holds the result stage's second set of gates")
+    notes.append("spare groups %d (%s), %d with the result stage's set; cells by type: %s; %d in use" % (
+        len(groups), ", ".join("%s %d" % item for item in sorted(by_region.items())), stage_groups,
+        ", ".join("%s %d" % item for item in sorted(by_type.items())), in_use))
+
+    # Reach of the served registers
+    worst = (0.0, None)
+    for name, component in components.items():
+        if not component["placed"] or "CLK" not in lef.get(component["master"], {}).get("pins", {}):
+            continue
+        plain = name.replace("\\", "")
+        if not any(re.match(pattern, plain) for pattern in SPARE_REGIONS.values()):
+            continue
+        gap = min(((component["x"] - x) ** 2 + (component["y"] - y) ** 2) ** 0.5 for _, x, y in centres)
+        worst = max(worst, (gap, name))
+    notes.append("served registers lie at most %.1f um from a spare group (%s)" % worst)
+    if worst[0] > SPARE_REACH_UM:
+        fail("register %s lies %.1f um from the nearest spare group, over %.0f um" % (worst[1], worst[0], SPARE_REACH_UM))
+
+
+def tie_driven(net, design, components):
+    if net is None:
+        return False
+    return any(component != "PIN" and components[component]["master"] in ("sg13g2_tielo", "sg13g2_tiehi")
+               for component, _ in design["nets"].get(net, []))
+
+
+def gated_clock(net, design, lef, components):
+    """True where a clock gate lies between the net and its port."""
+    for _ in range(64):
+        driver = driver_of(net, design, lef, components)
+        if driver is None:
+            return False
+        pins = lef[components[driver]["master"]]["pins"]
+        if "GCLK" in pins or "CLK" in pins:
+            return True
+        net = pin_net(design, driver, "A")
+        if net is None:
+            return False
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -403,6 +536,7 @@ def main():
     parser.add_argument("--chains", type=int, help="trace this many scan chains")
     parser.add_argument("--outline", required=True, help="the flow's outline settings, with CORE_AREA")
     parser.add_argument("--skip-pins", action="store_true", help="pins are placed in a later stage")
+    parser.add_argument("--spares", action="store_true", help="check the spare groups")
     args = parser.parse_args()
     try:
         lef = read_lef(args.lef)
@@ -419,6 +553,8 @@ def main():
             check_pins(design, lef)
         check_layers(design, config)
         check_scan(design, lef, args.chains)
+        if args.spares:
+            check_spares(design, lef)
     except Exception as error:
         fail("check could not run: %r" % error)
     for note in notes:
