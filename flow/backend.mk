@@ -1,6 +1,6 @@
 .PHONY: cts grt route final gds layout signoff-run extra-drc clock-picture
 
-BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl \
+BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl flow/clock_association.tcl \
     flow/corner_parasitics.tcl
 
 # stage_timing STAGE,PARASITICS: both corners of the stage's database, func mode
