@@ -5,6 +5,9 @@ SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(THREADS)
 # $(call synthesize_module,TOP,NETLIST,FILES): a late change's added logic alone
 synthesize_module = $(SYNTH_TOOL) tools/synth_module.tcl $(1) $(2) $(THREADS) $(3)
+# $(call synthesize_spares,TOP,NETLIST,CELLS,FILES): a metal-only change's
+# logic from the spare cell types alone (CELLS separated by commas)
+synthesize_spares = $(SYNTH_TOOL) tools/synth_spares.tcl $(1) $(2) $(THREADS) $(3) $(4)
 
 # LAYOUT
 # laypnr takes OpenROAD's commands and runs the OpenROAD-flow-scripts
