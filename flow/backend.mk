@@ -106,7 +106,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # ALL STAGES
-layout: place cts grt final gds $(BUILD)/final/$(DESIGN).png
+layout: place cts grt final gds $(BUILD)/final/$(DESIGN).png $(BUILD)/final/spares.png
+
+# PICTURE OF THE SPARE GROUPS
+$(BUILD)/final/spares.png: $(BUILD)/stamps/final scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --def $(BUILD)/final/$(DESIGN).def --lef $(CHECK_LEFS) --cells 'spare_*' \
+	    --margin 20 --out $(BUILD)/final/spares.svg > $(BUILD)/final/spares.log
+	convert $(BUILD)/final/spares.svg $@
 
 # PICTURE OF THE ROUTED LAYOUT
 $(BUILD)/final/$(DESIGN).png: $(BUILD)/stamps/final flow/route_picture.tcl

@@ -2,8 +2,10 @@
 # Late changes in the association region join existing ungated leaves
 # (the second change adds 18 registers there), and a leaf built to the
 # tree's slew aim of 0.225 ns with 8 sinks has room for neither the fanout
-# nor the slew of one more. The association unit's ungated registers
-# therefore get a tap and a tree of their own, built before the main tree,
+# nor the slew of one more. The ungated registers of the association unit
+# and of the result unit's east end, where the change's counts meet the
+# trailer bits, therefore get a tap and a tree of their own, built before
+# the main tree,
 # with leaves of at most 6 sinks within 40 um and a slew aim of 0.17 ns. A
 # register 10 um from such a leaf keeps its slow slew within the second
 # change's bound of 0.215 ns. The other registers of the region (track
@@ -16,10 +18,13 @@ set association_leaf_diameter 40
 set association_slew 0.17
 
 # REGION
-# Bounding box of the association unit's registers, for the tap
+# Bounding box of the association unit's registers and of the result
+# unit's output stage, where the trailer and track result bits are loaded
 set x0 ""
 foreach inst [$block getInsts] {
-    if {![string match u_assoc.* [$inst getName]] || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {!([string match u_assoc.* $name] || [string match u_result.stage_data* $name])
+            || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
         continue
     }
     set box [$inst getBBox]
@@ -47,12 +52,14 @@ foreach iterm [$root_net getITerms] {
     if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL" || [$master findMTerm Q] eq "NULL"} {
         continue
     }
-    if {[string match u_assoc.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    if {([string match u_assoc.* [$inst getName]] || [string match u_result.* [$inst getName]])
+            && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
         lappend sinks $iterm
     }
 }
 if {![llength $sinks]} {
-    error "association leaves: no ungated core_clk register in u_assoc"
+    error "association leaves: no ungated core_clk register in the region"
 }
 
 # TAP
@@ -67,7 +74,7 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect $tap_net
 }
-puts [format "association leaves: tap at %.1f %.1f drives %d u_assoc registers in (%.1f %.1f) to (%.1f %.1f) um" \
+puts [format "association leaves: tap at %.1f %.1f drives %d registers in (%.1f %.1f) to (%.1f %.1f) um" \
     [expr {double($x0 + $x1) / 2 / $dbu}] [expr {double($y0 + $y1) / 2 / $dbu}] [llength $sinks] \
     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 global_connect

@@ -10,7 +10,7 @@ set ::spare_block $block
 set ::spare_db $db
 set ::spare_dbu $dbu
 set spare_radius 50.0
-set spare_reach 60.0
+set spare_reach 54.0
 set candidate_pitch 10.0
 set ::spare_tie_fanout 8
 
@@ -22,7 +22,8 @@ set spare_targets {
 }
 
 # Mix of a group: type, master and count. Groups near the result unit's
-# output stage get more two-input gates, sized for an OR tree of 16 flags
+# output stage and near the sort channel's east opening get more two-input
+# gates, sized for an OR tree of 16 flags
 # and a held flag, which synthesis from these types builds mostly of NOR2
 # and NAND2.
 set spare_mix {
@@ -231,6 +232,8 @@ proc tie_pins {prefix master_name pins x y} {
     for {set first 0} {$first < [llength $pins]} {incr first $::spare_tie_fanout} {
         set tie [spare_cell ${prefix}_${master_name}_$count $master_name $x $y]
         lappend ::spare_held $tie
+        set master [$tie getMaster]
+        set ::spare_area [expr {$::spare_area + double([$master getWidth]) * [$master getHeight] / $::spare_dbu / $::spare_dbu}]
         set net [odb::dbNet_create $::spare_block ${prefix}_${master_name}_${count}_net]
         [$tie getFirstOutput] connect $net
         foreach iterm [lrange $pins $first [expr {$first + $::spare_tie_fanout - 1}]] {
@@ -260,11 +263,36 @@ set stage_y [expr {$stage_y / $stage_count}]
 set stage_reach 120.0
 set stage_groups 0
 
+# The result unit's saturated count gates sit in the sort channel with the
+# state word's entry flags, so a change that reads the flags leaves the
+# channel at its east opening. Groups near the opening get the larger mix
+# too.
+set opening_x [expr {$inner_east + [um 20]}]
+set opening_y [expr {($inner_top + $north_bottom) / 2}]
+set opening_reach 250.0
+
+# CHANNEL GROUPS
+# The entry flags of the state word reach no pin outside the sort channel,
+# and the channel's east opening is the global-route hot spot, so a change
+# that reads them gathers them inside the channel first. Four small groups
+# of NOR2 and NAND2 stand along the channel's middle line, which takes
+# about 230 um2 of the channel's room for the first change.
+set channel_mix {
+    inv   sg13g2_inv_1     1
+    nand2 sg13g2_nand2_1   2
+    nor2  sg13g2_nor2_1    3
+}
+set channel_count 4
+for {set index 0} {$index < $channel_count} {incr index} {
+    lappend groups [list channel [expr {$inner_west + ($inner_east - $inner_west) * (2 * $index + 1) / (2 * $channel_count)}] \
+        [expr {($inner_top + $north_bottom) / 2}] 0]
+}
+
 set root_net [[$block findBTerm core_clk] getNet]
 set ::spare_held {}
 set step [um 6]
 set counts {}
-set spare_area 0.0
+set ::spare_area 0.0
 set spare_flops {}
 foreach group $groups {
     lassign $group region gx gy served
@@ -275,7 +303,10 @@ foreach group $groups {
     set high_pins {}
     set offset 0
     set mix $spare_mix
-    if {$region eq "result" && hypot($gx - $stage_x, $gy - $stage_y) <= [um $stage_reach]} {
+    if {$region eq "channel"} {
+        set mix $channel_mix
+    } elseif {$region eq "result" && (hypot($gx - $stage_x, $gy - $stage_y) <= [um $stage_reach]
+            || hypot($gx - $opening_x, $gy - $opening_y) <= [um $opening_reach])} {
         set mix [concat $spare_mix $spare_extra]
         set prefix spare_${region}_${number}
         incr stage_groups
@@ -293,7 +324,7 @@ foreach group $groups {
             incr offset
             set inst [spare_cell $name $master_name $x $y]
             set master [$inst getMaster]
-            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            set ::spare_area [expr {$::spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
             if {$type eq "flop"} {
                 [$inst findITerm CLK] connect $root_net
                 lappend low_pins [$inst findITerm D]
@@ -357,10 +388,10 @@ foreach inst $::spare_held {
 
 global_connect
 set summary {}
-foreach region {assoc result trailer} {
+foreach region {assoc result trailer channel} {
     if {[dict exists $counts $region]} {
         lappend summary "$region [dict get $counts $region]"
     }
 }
-puts [format "spare cells: %d groups (%s, %d of them at the result stage), %d flops, %.1f um2" \
-    [llength $groups] [join $summary ", "] $stage_groups [llength $spare_flops] $spare_area]
+puts [format "spare cells: %d groups (%s, %d of them with the larger mix), %d flops, %.1f um2 with the tie cells" \
+    [llength $groups] [join $summary ", "] $stage_groups [llength $spare_flops] $::spare_area]

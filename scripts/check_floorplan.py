@@ -39,7 +39,9 @@ SPARE_MASTERS = {"inv": "sg13g2_inv_1", "buf": "sg13g2_buf_2", "nand2": "sg13g2_
                  "xor2": "sg13g2_xor2_1", "flop": "sg13g2_sdfrbpq_1"}
 SPARE_REGIONS = {"assoc": r"u_assoc\.", "result": r"u_result\.", "trailer": r"u_state\.token"}
 SPARE_REACH_UM = 60.0         # every served register within this of a group's centre
-SPARE_NAME = re.compile(r"^spare_(assoc|result|trailer)_(\d+)_(\w+?)_(\d+)$")
+SPARE_NAME = re.compile(r"^spare_(assoc|result|trailer|channel)_(\d+)_(\w+?)_(\d+)$")
+SPARE_CHANNEL_MIX = {"inv": 1, "nand2": 2, "nor2": 3}   # groups inside the sort channel, for the entry flags
+SPARE_CHANNEL_GROUPS = 4
 TIE_FANOUT = 8
 
 failures = []
@@ -446,7 +448,10 @@ def check_spares(design, lef):
             if components[name]["master"] != SPARE_MASTERS.get(kind):
                 fail("%s is %s, not %s" % (name, components[name]["master"], SPARE_MASTERS.get(kind)))
         stage = {kind: SPARE_MIX.get(kind, 0) + SPARE_STAGE_EXTRA.get(kind, 0) for kind in set(SPARE_MIX) | set(SPARE_STAGE_EXTRA)}
-        if kinds == stage:
+        if region == "channel":
+            if kinds != SPARE_CHANNEL_MIX:
+                fail("%s holds %s, not the plan's channel mix" % (label, ", ".join("%d %s" % (n, k) for k, n in sorted(kinds.items()))))
+        elif kinds == stage:
             stage_groups += 1
         elif kinds != SPARE_MIX:
             fail("%s holds %s, not the plan's mix" % (label, ", ".join("%d %s" % (n, k) for k, n in sorted(kinds.items()))))
@@ -455,10 +460,15 @@ def check_spares(design, lef):
         if not places:
             fail("%s is not placed" % label)
             continue
-        centres.append((label, sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places)))
+        if region != "channel":
+            centres.append((label, sum(p[0] for p in places) / len(places), sum(p[1] for p in places) / len(places)))
         for _, name in cells:
             component = components[name]
             for where, box in keep_outs.items():
+                if region == "channel" and where == "the sort channel":
+                    if not (box[0] <= component["x"] <= box[2] and box[1] <= component["y"] <= box[3]):
+                        fail("channel spare %s lies outside the sort channel" % name)
+                    continue
                 if component["placed"] and box[0] <= component["x"] <= box[2] and box[1] <= component["y"] <= box[3]:
                     fail("%s lies in %s" % (name, where))
 
@@ -485,8 +495,10 @@ def check_spares(design, lef):
         if not by_region.get(region):
             fail("no spare group serves the %s registers" % region)
     if not stage_groups:
-        fail("no spare group holds the result stage's second set of gates")
-    notes.append("spare groups %d (%s), %d with the result stage's set; cells by type: %s; %d in use" % (
+        fail("no spare group holds the larger mix")
+    if by_region.get("channel", 0) != SPARE_CHANNEL_GROUPS:
+        fail("%d spare groups in the sort channel, not %d" % (by_region.get("channel", 0), SPARE_CHANNEL_GROUPS))
+    notes.append("spare groups %d (%s), %d with the larger mix; cells by type: %s; %d in use" % (
         len(groups), ", ".join("%s %d" % item for item in sorted(by_region.items())), stage_groups,
         ", ".join("%s %d" % item for item in sorted(by_type.items())), in_use))
 
