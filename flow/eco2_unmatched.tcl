@@ -445,8 +445,25 @@ foreach register $registers {
         }
         lappend order [list $leaf {*}[lrange [leaf_estimate $leaf $location] 0 1]]
     }
+    # First the nearest leaf within 60 um that takes the register where it
+    # stands, then the nearest leaf that takes it once it moves next to the
+    # leaf.
     set best ""
     foreach entry [lsort -integer -index 2 $order] {
+        lassign $entry leaf nearest gap
+        if {$gap > 60 * $micron} {
+            break
+        }
+        set estimate [leaf_estimate $leaf $location]
+        if {[lindex $estimate 3] <= $slew_bound} {
+            set best [list $leaf $location {*}$estimate]
+            break
+        }
+    }
+    foreach entry [lsort -integer -index 2 $order] {
+        if {$best ne ""} {
+            break
+        }
         lassign $entry leaf nearest
         if {[lindex [leaf_estimate $leaf $nearest] 3] > $slew_bound} {
             continue
