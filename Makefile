@@ -220,9 +220,10 @@ signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF)
 
 # The ECO revisions' benches on their patched RTL
-signoff-ci-eco: $(BUILD)/eco1/src/design.json $(BUILD)/eco2/src/design.json
+signoff-ci-eco: $(BUILD)/eco1/src/design.json $(BUILD)/eco2/src/design.json $(BUILD)/eco3/src/design.json
 	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco1
 	signoff run signoff/$(DESIGN)_eco2.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco2
+	signoff run signoff/$(DESIGN)_eco3.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco3
 
 ci:
 	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))
@@ -238,6 +239,7 @@ SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-sl
     clock-tree eco-room handoff handoff-signoff \
     eco1-layout eco1-signoff-run eco1-checks \
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
+    eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
     eco2-base-check
 
 signoff:

@@ -1,0 +1,306 @@
+# THIRD LATE CHANGE: TRACK SATURATION FLAG, SPARES AND METAL ONLY
+# The cone comes as a gate-level netlist synthesized from the spare cell
+# types alone. Each of its gates is mapped onto the nearest free spare of
+# its type, and the flag's register onto the nearest free spare flop. The
+# script changes no cell: it writes the connections to make, which the
+# metal-only router then wires on Metal2 and Metal3.
+read_db $::env(START_ODB)
+source $::env(PATCH_TCL)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc register {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^$pattern\\\$" [string map {\\ ""} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "eco 3: [llength $found] registers match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco 3: [$inst getName] has no net on $pin"
+    }
+    return [$iterm getNet]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+    expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+
+# SIGNALS OF THE DESIGN
+set sources [dict create \
+    phase\[0\] [list {u_result\.phase\[0\]} Q] \
+    phase\[1\] [list {u_result\.phase\[1\]} Q] \
+    phase\[2\] [list {u_result\.phase\[2\]} Q] \
+    read_data_valid [list {u_state\.read_data_valid} Q] \
+    stage_valid [list {u_result\.stage_valid} Q] \
+    frame_open [list {u_result\.frame_open} Q] \
+    rb_valid [list {u_parser\.rb_valid} Q]]
+set port_net [dict create]
+set anchor [dict create]
+dict for {port source} $sources {
+    lassign $source pattern pin
+    set inst [register $pattern]
+    dict set port_net $port [pin_net $inst $pin]
+    dict set anchor $port [centre $inst]
+}
+
+# The 16 entry flags are state word bits 18i+17. Their registers, and the
+# result unit's saturated count gates that they feed, lie in the sort
+# channel along the state rows, and the channel's east opening is the
+# global-route hot spot. The flags are gathered by the spare groups inside
+# the channel, each flag tapped at its pin nearest to a channel group, and
+# only the tree's outputs leave the channel.
+proc macro_box {path} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq $path} {
+            set box [$inst getBBox]
+            return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    error "eco 3: no macro $path"
+}
+lassign [macro_box u_state.u_state_ram3.u_ram] ::inner_west - - ::inner_top
+lassign [macro_box u_state.u_state_ram4.u_ram] - - ::inner_east -
+lassign [macro_box u_state.u_state_ram1.u_ram] - ::north_bottom - -
+set ::opening [list [expr {$::inner_east + 20 * $micron}] [expr {($::inner_top + $::north_bottom) / 2}]]
+proc in_channel {point} {
+    lassign $point x y
+    expr {$x >= $::inner_west && $x <= $::inner_east && $y >= $::inner_top && $y <= $::north_bottom}
+}
+
+# A wire between the channel and the band runs through the east opening.
+proc route_distance {a b} {
+    if {[in_channel $a] != [in_channel $b]} {
+        return [expr {[distance $a $::opening] + [distance $::opening $b]}]
+    }
+    distance $a $b
+}
+
+set channel_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_channel_(\d+)_} [$inst getName] -> number]} {
+        dict lappend channel_groups $number [centre $inst]
+    }
+}
+set channel_centres {}
+dict for {number points} $channel_groups {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    lappend channel_centres [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+if {![llength $channel_centres]} {
+    set channel_centres [list $::opening]
+}
+for {set entry 0} {$entry < 16} {incr entry} {
+    set bit [expr {18 * $entry + 17}]
+    set net [pin_net [register "u_state\\.state_word\\\[$bit\\\]"] Q]
+    set nearest ""
+    set gap ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set point [centre [$iterm getInst]]
+        foreach group $channel_centres {
+            set d [route_distance $point $group]
+            if {$gap eq "" || $d < $gap} {
+                set gap $d
+                set nearest $point
+            }
+        }
+    }
+    dict set port_net entry_flags\[$entry\] $net
+    dict set anchor entry_flags\[$entry\] $nearest
+}
+
+# Bit 17 of the output stage: its data net goes into the cone, and the
+# cone's output drives its data pin.
+set stage [register {u_result\.stage_data\[17\]}]
+dict set port_net stage_data_in [pin_net $stage D]
+dict set anchor stage_data_in [centre $stage]
+dict set anchor stage_data_next [centre $stage]
+
+# FREE SPARES
+# A spare is free while every input other than clock and scan is on a tie
+# cell's net.
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set in_use 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE}
+                && ([$iterm getNet] eq "NULL" || ![tied [$iterm getNet]])} {
+            set in_use 1
+        }
+    }
+    if {!$in_use} {
+        dict lappend free [[$inst getMaster] getName] $inst
+    }
+}
+
+# Spares whose pins the router found shut in by the held wiring of an
+# earlier try
+set shut_in {}
+if {[info exists ::env(SHUT_IN_FILE)] && [file exists $::env(SHUT_IN_FILE)]} {
+    set file [open $::env(SHUT_IN_FILE)]
+    set shut_in [split [string trim [read $file]] "\n"]
+    close $file
+}
+dict for {master insts} $free {
+    dict set free $master [lmap inst $insts {expr {[$inst getName] in $shut_in ? [continue] : $inst}}]
+}
+if {[llength $shut_in]} {
+    puts "eco 3: [llength $shut_in] spares left out, their pins shut in"
+}
+
+# FLAG REGISTER
+# The nearest free spare flop to the output stage and the result unit's
+# sequencer holds the flag. Its clock, scan and reset stay as they are.
+set cone_place [list [expr {([lindex [dict get $anchor stage_data_in] 0] + [lindex [dict get $anchor phase\[0\]] 0]) / 2}] \
+    [expr {([lindex [dict get $anchor stage_data_in] 1] + [lindex [dict get $anchor phase\[0\]] 1]) / 2}]]
+proc take_spare {master place} {
+    global free
+    if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+        error "eco 3: no free spare $master"
+    }
+    set best ""
+    foreach inst [dict get $free $master] {
+        if {$best eq "" || [route_distance [centre $inst] $place] < [route_distance [centre $best] $place]} {
+            set best $inst
+        }
+    }
+    set left [dict get $free $master]
+    dict set free $master [lreplace $left [lsearch -exact $left $best] [lsearch -exact $left $best]]
+    return $best
+}
+set flag_flop [take_spare sg13g2_sdfrbpq_1 $cone_place]
+dict set port_net flag_held [pin_net $flag_flop Q]
+dict set anchor flag_held [centre $flag_flop]
+dict set anchor flag_next [centre $flag_flop]
+
+# PLACES OF THE CONE'S GATES
+# Each gate's place is the mean of the places of the design pins and
+# gates it connects to, found by rounds of averaging from the cone's
+# centre, and it then takes the nearest free spare of its type there. The
+# gates nearest to design pins are mapped first.
+foreach entry $eco_patch_ports {
+    lassign $entry direction port
+    if {![dict exists $anchor $port]} {
+        error "eco 3: the cone's port $port has no signal in the design"
+    }
+}
+set cell_nets [dict create]
+set place [dict create]
+foreach cell $eco_patch_cells {
+    lassign $cell master name connections
+    dict set cell_nets $name [dict values $connections]
+    dict set place $name $cone_place
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach cell $eco_patch_cells {
+        set name [lindex $cell 1]
+        set points {}
+        foreach net [dict get $cell_nets $name] {
+            if {[dict exists $anchor $net]} {
+                lappend points [dict get $anchor $net]
+            }
+            dict for {other nets} $cell_nets {
+                if {$other ne $name && $net in $nets} {
+                    lappend points [dict get $place $other]
+                }
+            }
+        }
+        if {[llength $points]} {
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            dict set place $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        }
+    }
+}
+set order [lsort -real -index 1 [lmap cell $eco_patch_cells {
+    list $cell [distance [dict get $place [lindex $cell 1]] $cone_place]
+}]]
+
+# MAPPING AND CONNECTIONS
+set edits [open $::env(EDIT_FILE) w]
+set mapping [open $::env(MAPPING_FILE) w]
+puts $mapping "cone cell\tcell type\tspare\tplace x (um)\tplace y (um)\tdistance from its place (um)"
+set new_nets [dict create]
+proc net_name {port} {
+    global port_net new_nets
+    if {[dict exists $port_net $port]} {
+        return [[dict get $port_net $port] getName]
+    }
+    if {![dict exists $new_nets $port]} {
+        dict set new_nets $port "eco3_[regsub -all {[^A-Za-z0-9_]} $port _]"
+    }
+    return [dict get $new_nets $port]
+}
+set used [list [$flag_flop getName]]
+foreach entry $order {
+    lassign [lindex $entry 0] master name connections
+    set spare [take_spare $master [dict get $place $name]]
+    lappend used [$spare getName]
+    lassign [dict get $place $name] x y
+    puts $mapping [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $name $master [$spare getName] \
+        [expr {double($x) / $micron}] [expr {double($y) / $micron}] \
+        [expr {[distance [centre $spare] [dict get $place $name]] / $micron}]]
+    foreach {pin port} $connections {
+        set iterm [$spare findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco 3: $master has no pin $pin"
+        }
+        if {[$iterm isInputSignal]} {
+            puts $edits "disconnect [$spare getName] $pin"
+        }
+        puts $edits "connect [$spare getName] $pin [net_name $port]"
+    }
+}
+puts $mapping [format "flag register\tsg13g2_sdfrbpq_1\t%s\t%.1f\t%.1f\t%.1f" [$flag_flop getName] \
+    [expr {double([lindex $cone_place 0]) / $micron}] [expr {double([lindex $cone_place 1]) / $micron}] \
+    [expr {[distance [centre $flag_flop] $cone_place] / $micron}]]
+dict for {port point} $anchor {
+    puts [format "eco 3: anchor %s at %.1f %.1f um" $port [expr {double([lindex $point 0]) / $micron}] \
+        [expr {double([lindex $point 1]) / $micron}]]
+}
+close $mapping
+puts $edits "disconnect [$flag_flop getName] D"
+puts $edits "connect [$flag_flop getName] D [net_name flag_next]"
+puts $edits "disconnect [$stage getName] D"
+puts $edits "connect [$stage getName] D [net_name stage_data_next]"
+close $edits
+set listing [open $::env(USED_FILE) w]
+puts $listing [join $used "\n"]
+close $listing
+puts "eco 3: [llength $eco_patch_cells] gates and 1 flop mapped onto spares, [dict size $new_nets] new nets"
