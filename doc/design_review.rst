@@ -248,3 +248,78 @@ The clocking section of the specification was rewritten for a lower-power core_c
      - low
      - The specification states where it lands. The router and DRC are clean there.
      - DRC in the sign-off of run 12
+
+Spare cells and the third change, release 1.2
+---------------------------------------------
+
+The plan for spare cells and a metal-only third change was read by a reviewer who had no part in it, with the RTL, flow scripts and run records of release 1.1 at hand. Rows S1 to S5 are the faults that reading showed, each fixed in the plan before the specification was written. The specification's new sections were then read the same way by another reviewer, whose findings follow from S6 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Spare flops and tie cells as first planned. With every spare dont_touch, a dont_touch flop stops the tree builder (ODB-0370). One tie cell for a whole group would drive about 21 inputs against the kit's fanout limit of 8.
+     - high
+     - Only spare gates and tie cells are dont_touch. Spare flops stay free. Each tie cell drives at most 8 loads.
+     - base layout through the tree stage with spares, and the floorplan check's tie count (run 13); sign-off's electrical check (fanout) on the base (run 15)
+   * - S2
+     - Flag taken from the result unit's held saturated count. With slots 0 and 1 active, slot 0 keeping one saturated entry and slot 1 none, the count adds up the whole frame, so slot 1 would report the flag. The per-word count exists only in the LOAD cycle.
+     - high
+     - The flag is the OR of the word's 16 entry flags at LOAD, held in a register of its own until the result push. The cone taps the flags in the result unit, not at the state word registers along the sort channel.
+     - bench of the third change: adjacent slots with and without saturated entries in both orders, and a saturated cluster left out of the kept 16 (flag cases in the saturation run)
+   * - S3
+     - Bit 17 is shared with bit 4 of the trailer's dropped count and bit 1 of a readback address. An AND into the output register under res_ready lets a stalled slot leave with the next slot's flag, and an AND qualified by phase alone sets dropped-count bit 4 or turns a readback of address 4 into 6.
+     - high
+     - The flag enters the staging register's data only on the push of a track result (EMIT, stage empty, no readback in that cycle).
+     - bench of the third change: res_ready stalls over result pushes, trailers with 0 to 31 dropped clusters after a saturated last slot, a readback ready in the first cycle of a result push; each wrong form was seen to fail there (run 14)
+   * - S4
+     - Third change routed as the earlier changes are finished. Destroying and rerouting whole nets on Metal2 to Metal5, a whole-database detailed route and antenna diodes break the held layers and the base layers, and the router moves neighbouring wires and the clock trunks. Mapping by type fails where the cone needs a type that the groups lack.
+     - high
+     - The cone is synthesized from the spare types only. New branches are routed on Metal2 and Metal3 in a window where every other net is held as special wiring, then spliced into the DEF. No diode or cell is added. The mix has AND2, OR2 and the types the earlier changes used, and the result stage's groups are sized for the cone.
+     - sign-off of the third revision with [frozen] base_layers, clock_tree and the held layers (runs 14 and 15)
+   * - S5
+     - Clock slew with extra sinks. Release 1.1's tree is 3.4 ps inside the 150 ps limit, and the same settings read 144.5 and 155.6 ps at global route in two builds. About 80 spare flops as sinks can break it, and the known remedy (slew aim 0.2 ns) read 57.52 mW against the goal of 57.0 mW.
+     - medium
+     - Spare flops join the main tree as sinks at the tree stage, and their power is budgeted against the goal (about 0.42 mW).
+     - sign-off's clocks and power checks on the base and every revision (run 15); leaf check
+   * - S6
+     - The clocking section described a tap over the association unit's 439 registers, while the tree script also takes the result unit's registers in a box stretched to its output stage (552 registers). The figures quoted were of the smaller tree, and bit 17 of the output stage then sits on the tap's tree while the flag's spare flop is on the main tree, so the third change's one new register path crosses the two trees, where a metal-only change can add no hold buffer.
+     - medium
+     - The specification describes the tree as built and takes its figures from the release 1.2 base. The crossing path is left to sign-off's hold check of the third revision.
+     - leaf check, clocks and power on the base, hold of the third revision (run 15)
+   * - S7
+     - The specification let the second change keep a register in place only with a leaf within 40 um, while the script allows 60 um. A register whose nearest leaf with room is 50 um away would move by the text and stay by the script.
+     - low
+     - The specification gives 60 um and says that the slew estimate counts the wire from the leaf's nearest pin.
+     - second change's log of each register's leaf, distance and slew estimate, sign-off's clocks check on every ECO revision (run 15)
+   * - S8
+     - The specification gave the larger mix to every group near the output stage, but the script gives it to result unit groups only; three association groups lie within 120 um of the stage.
+     - low
+     - The wording now says result unit groups.
+     - floorplan check's count of groups by mix (run 15)
+   * - S9
+     - The two groups at the output stage held 12 NOR2, one short of the 13 that the cone synthesized from the spare types needs, and the first trial mapping took NOR2 from groups up to 716 um away, because the flags reach no pin outside the sort channel.
+     - low
+     - Result unit groups within 250 um of the channel's east opening also get the larger mix (8 groups in all), and the cone's flag gates are drawn to the opening.
+     - third change's mapping and its distances (run 14)
+   * - S10
+     - The spare area left out the tie cells (172 of them, about 1,250 um2).
+     - low
+     - The script counts them, and the specification gives about 11,800 um2, 1.4% of the cell area.
+     - spare script's log (run 13)
+   * - S11
+     - The specification said the gates nearest to the design's pins are mapped first, while the script maps them in order of their distance from the output stage.
+     - low
+     - The wording follows the script.
+     - third change's mapping (run 14)
+   * - S12
+     - The specification cited run records that did not exist yet.
+     - low
+     - Runs 13 to 15 are recorded with release 1.2.
+     - runs/README.rst

@@ -231,7 +231,7 @@ Bits 31 and 30 of a result word give its kind.
      - Fields
    * - 00
      - track result
-     - slot [29:25], cluster count [24:18], truncated mean [16:0]
+     - slot [29:25], cluster count [24:18], saturation flag [17] (third revision, 0 before), truncated mean [16:0]
    * - 01
      - frame trailer
      - aborted [29], unmatched clusters [28:21], dropped clusters [20:13], saturated entries [12:5], frame number [4:0]
@@ -249,6 +249,8 @@ Track result
 Each active slot keeps, for the frame, the 16 largest charges of its clusters in decreasing order, with each one's saturation flag, the sum of all its charges and their count. At frame end, with count n, the largest q = n / 4 (rounded down) charges are taken from the sum and the rest is divided by n - q, rounded down. A slot with no cluster reports count 0 and mean 0.
 
 In the ECO revision a saturated cluster enters the sort with a charge of 131,071 (full scale) in place of its corrected charge. It is then kept ahead of every unsaturated cluster, its entry holds 131,071, the sum includes 131,071 for it, and it is among the first charges that truncation removes. Of two entries with equal charge the one kept earlier stays in front, as for any equal charges.
+
+In the third revision bit 17 of a track result is the track's saturation flag. It is 1 when at least one of the slot's kept entries (at most 16) has its saturation flag set, and 0 for a slot with count 0. It belongs to its slot alone, so a slot without a saturated kept entry reports 0 even where another slot of the frame has one. A saturated cluster that is not among the kept entries does not set it, which can happen only behind 16 earlier entries of exactly 131,071. Bit 17 keeps its meaning in the other words: bit 4 of the dropped clusters field in a trailer and bit 1 of the address in a readback word.
 
 The saturated entries field of the trailer counts, over the frame's active slots, the kept entries (at most 16 a slot) whose saturation flag is set, and stops at 255. The dropped clusters field counts the clusters lost because a row had more than 256, and stops at 255.
 
@@ -277,7 +279,7 @@ For row r a slot's predicted position is its row 0 position plus r times its ste
 Revisions
 ---------
 
-The block is delivered as the base revision and as the ECO revision, which carries two late changes. Ports, word formats, registers and timing are the same in both. What differs is seen only on the result stream:
+The block is delivered as the base revision, as the ECO revision, which carries two late changes, and as the third revision, which adds a third change to the ECO revision. Ports, word formats, registers and timing are the same in all three. What differs is seen only on the result stream:
 
 .. list-table::
    :header-rows: 1
@@ -285,12 +287,19 @@ The block is delivered as the base revision and as the ECO revision, which carri
    * - Field
      - Base revision
      - ECO revision
+     - Third revision
    * - charge of a saturated cluster in the sort, the kept entry and the sum
      - its corrected charge
+     - 131,071
      - 131,071
    * - trailer bits [28:21]
      - 0
      - unmatched clusters of the frame
+     - unmatched clusters of the frame
+   * - track result bit 17
+     - 0
+     - 0
+     - saturation flag of the track (see Track result)
 
 The unmatched count of a frame is the number of clusters of that frame that reached association and had no candidate slot (see Association). Clusters dropped because a row held more than 256 are not counted. The count stops at 255. Each frame's trailer carries its own frame's count, also when the trailer of the frame before is held back by res_ready low while the next frame is associated. An aborted frame's trailer shows 0, as for the other counts, and the next frame counts from 0. A core reset clears the count.
 

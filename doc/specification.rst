@@ -303,7 +303,7 @@ The core_clk tree is the largest power item that the RTL does not fix, and it is
 - Pin. core_clk enters on the north edge in the 14.7 um gap between ST1 and ST2 (x = 1843.4 to 1858.1 um), where the pin placer puts it at the gap's west end. The requirements fix the sides of the data pins only. This point lies at the registers' centre of mass along the band (x = 1825 um), so no register is more than 1.85 mm of trunk from it, against 3.0 mm from the seed window. It also lies at the east opening of the sort channel, right above the east end of the inner state row. core_rst_n stays in the seed window.
 - Sort channel tap. The sort channel opens to the band only at its ends, so a channel leaf fed from the band takes a wire around the inner state row (500 um or more) and arrives late. The channel's registers (about 450, SRAM clock pins and the seed window excluded) get a tap of their own (sg13g2_buf_16), fixed at the channel's east opening next to the pin, and their tree is built first. The tree from the pin is then built over the rest. The builder follows the tap's tree when it balances, and it may regroup some of the channel's leaves under its own branches, so the check that counts is the routed skew.
 - Trunk. The tree is grown from the pin, so it branches both ways along the band from the middle instead of running from one end. Every clock net above the leaves is routed on Metal4 and Metal5, away from the crowded lower layers. Metal5 has about half the capacitance per length of Metal2, and Metal4 about the same, but Metal4 is closed over the SRAMs, so the north to south runs stay in the band and the gaps.
-- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. The association region is not given smaller leaves, because at 8 sinks it still keeps far more than the 18 free positions on ungated leaves that the second late change needs for its new registers (see the run record of the clock tree). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The leaves are built for a slew aim of 0.225 ns, so a full leaf has none of that room, and a leaf with room may lie some way from the change's logic. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
+- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. Late changes in the association region join its ungated leaves, and a leaf of 8 sinks built for the tree's slew aim has room for neither the fanout nor the slew of one more register. The ungated registers of the association unit and of the result unit's east end, where the second change's counts meet the trailer bits, therefore get a tap of their own (sg13g2_buf_16) at the middle of their box and a tree built before the main tree, with leaves of at most 6 sinks within 40 um and a slew aim of 0.17 ns. The box spans the association unit's registers and the result unit's output stage, and the tap takes the u_assoc and u_result registers inside it (552 on the release 1.2 base). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The other registers of the box (track slots, cluster buffer control and the spare flops) stay on the main tree's leaves of 8, so spares take none of the small leaves' room, and the smaller leaves cost clock power only where the changes land. The third change's flag register is a spare flop on the main tree and its endpoint (bit 17 of the output stage) is on the tap's tree, so that path crosses the two trees, and sign-off's hold check of the third revision covers it. The free positions and the clock power of the release 1.2 base are in run 13. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
 - Slew. The slew aim sets the tree's power more than any other setting, because the builder sizes every level to it. The tree aims at 0.225 ns at the slow corner, which read 147 ps at sign-off's typical corner against its 150 ps limit and brought the workload power under the 57.0 mW goal. An aim of 0.2 ns read 122 ps and 57.5 mW, and 0.25 ns read 158 ps at global route.
 - Skew. The tree is balanced and no skew is spent on purpose. Release 1.0's 0.90 ns of skew at the slow corner came from 11 registers whose leaves sat across the inner row from their drivers (write data and state word registers in the sort channel), not from useful skew. The goal is at most 0.40 ns at the slow corner. The chosen tree reads 0.53 ns in sign-off, over the goal, which is listed as open in the run record of the clock tree.
 
@@ -335,9 +335,62 @@ A new module, unmatched_count, keeps an 8-bit count for each of the two frame co
 
 We keep a count for each context rather than a counter and a register that holds a finished count, because a context is activated again only after its trailer has left (see Track slots). Frame N+1 uses the other context, so it can be associated and end while the trailer of frame N is held back by res_ready, and each trailer still reads its own count. The holding form needs two more control flops and the frame-end marker. The change adds 18 flops (the two counts, the registered event and its context) and 78 gates.
 
+Third change
+~~~~~~~~~~~~
+
+Bit 17 of a track result, which reads 0 before, becomes the track's saturation flag (see the interface note under Track result and Revisions). The result unit's saturated count adds up every word of the frame, and its per-word count exists only in the LOAD cycle, so the flag is the OR of the word's 16 entry flags at LOAD, held in a register of its own (track_saturated, no reset) until the slot's result is pushed. A res_ready stall holds the result in the staging register, and the next slot's LOAD comes only after that push. Bit 17 of the staging and output registers also carries bit 4 of the trailer's dropped count and bit 1 of a readback address, so in the RTL the flag enters only result_word, which the staging register takes on the push of a track result and never on a trailer or readback word.
+
+The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group, the first levels of the OR tree sit in those groups, and only the tree's few outputs leave the channel. It ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the spare types alone it is 27 gates (13 NOR2, 7 NAND2, 3 AOI21, 2 AND2 and 2 inverters) and one spare flop.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed in the base after the last global placement, in groups, by flow/spare_cells.tcl. The mix follows the late changes seen so far: OR2 and buffers (first change), counters and a multiplexer (second change), an OR tree and a held flag (third change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each group
+     - Larger groups add
+   * - sg13g2_inv_1
+     - 2
+     - 
+   * - sg13g2_buf_2
+     - 1
+     - 
+   * - sg13g2_nand2_1
+     - 1
+     - 3
+   * - sg13g2_nor2_1
+     - 1
+     - 5
+   * - sg13g2_and2_1, sg13g2_or2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1
+     - 1 each
+     - 1 each
+   * - sg13g2_xor2_1
+     - 1
+     - 
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - 
+   * - sg13g2_tielo, sg13g2_tiehi
+     - as needed, at most 8 loads each
+     - 
+
+Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um, until every register is within 50 um of a group, or within 54 um for a few stray ones, which leaves 6 um for the moves of legalization and repair against the check's bound of 60 um. The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups (an inverter, 2 NAND2 and 3 NOR2 each, about 60 um2 with their tie cell) stand on the channel's middle line at its quarter points, for a change that gathers the flags. They take about 230 um2 of the channel's room for the first change, which the room check still holds under its density limit.
+
+Result unit groups within 120 um of its output stage or within 250 um of the sort channel's east opening, where a change that reads the entry flags leaves the channel, get the second column of the table, which covers the third change's cone with the groups around them. On the release 1.2 base this gives 45 groups (21 for association, 19 for the result unit, 8 of them with the larger mix, 1 for the trailer path and 4 in the channel), 82 spare flops and about 12,000 um2 with the tie cells, 1.4% of the cell area (run 13).
+
+Spare gates and tie cells are dont_touch, so that no repair sizes or removes them. Gate inputs and flop data inputs are tied low, flop resets tied high, and outputs are left open. Spare flops are not dont_touch, because a dont_touch flop stops the tree builder. They are clocked from the ungated core_clk net before the tree is built, so the main tree takes them as sinks, and each enters the scan chain just ahead of the nearest scan flop on that net, with its scan enable. Using one therefore changes no clock sink and leaves it in a chain.
+
+The spares cost about 0.42 mW of the workload power, almost all of it the spare flops' clock pins (5 uW each), and the groups add 1.4% to the cell area. With the association tree, the base's workload power is 56.3 mW against release 1.1's 55.997 mW and the locked goal of 57.0 mW (run 13). The floorplan check counts the groups by type and region, holds each group to the table's mix or the channel mix, keeps every other cell out of the channel and every cell out of the hot spot, holds tie cells to 8 loads and spare flops to ungated core_clk leaves, and fails where a served register lies more than 60 um from a group's centre.
+
 Changes on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each change is a script on the routed database of the revision before it (flow/eco1_saturation.tcl and flow/eco2_unmatched.tcl) that finds every object it touches by register name, so the second applies to the base as well. The first edits the netlist directly. The second builds in a gate-level netlist of its added logic, synthesized alone from unmatched_count and a small wrapper (flow/eco2_patch.sv) that ORs the count into the trailer bits' data, which the base loads with zeros in the trailer. The new registers are scan registers. They join ungated core_clk leaves with no clock buffer added, moved or resized: each takes the nearest leaf that stays within the fanout limit of 8 and whose slew at the slow corner, estimated from the leaf's timed slew and load on the start layout's extraction, stays within 0.215 ns with the register added. Where that leaf is too far from the register's place for the estimate, the register moves to the free site nearest to the leaf and the change's gates follow it. The registers are stitched into the core_clk chain of the nearest association register. Their reset and scan enable come from the nets of nearby association and result unit registers on the core reset tree.
+Each change is a script on the routed database of the revision before it (flow/eco1_saturation.tcl, flow/eco2_unmatched.tcl and flow/eco3_track_flag.tcl) that finds every object it touches by register name, so the second applies to the base as well. The first edits the netlist directly. The second builds in a gate-level netlist of its added logic, synthesized alone from unmatched_count and a small wrapper (flow/eco2_patch.sv) that ORs the count into the trailer bits' data, which the base loads with zeros in the trailer. The new registers are scan registers. They join ungated core_clk leaves with no clock buffer added, moved or resized: each takes the nearest leaf that stays within the fanout limit of 8 and whose slew at the slow corner, estimated from the leaf's timed slew and load on the start layout's extraction, stays within 0.215 ns with the register added, where the register stands. The estimate counts the wire from the leaf's nearest pin, so a leaf up to 60 um away may take a register without moving it, and the leaves of the association tree keep that room near every register of the change. Only where no leaf within 60 um takes it does the register move to the free site nearest to a leaf with room, and the change's gates follow it. The registers are stitched into the core_clk chain of the nearest association register. Their reset and scan enable come from the nets of nearby association and result unit registers on the core reset tree.
 
 The new cells start where their logic is: at their register for the first change. The second change's logic mostly drives itself, so the mean place of each cell's connections draws all 96 cells to one point, where no free room of that size lies within 15 um. Its cells are therefore placed, widest first, in the nearest free legal site to that place, on a map of the rows with every start cell, macro and hard blockage taken out, and then moved three times to the nearest free site to the mean place of their connections. Every start cell is held in place while the new cells are legalized, so no start cell moves and the bound of 400 cells and 15 um holds by construction. The nets whose pins changed are rerouted incrementally, the rows are filled again and the GDS is streamed anew. The project's move check compares every start cell, macro, pin and clock tree cell with the start database (see runs 07 and 08). Equivalence is proved against the patched RTL resynthesized.
+
+The third change adds, moves, sizes and removes no cell, and uses no diode, so it needs new masks for Metal1 to Metal3, Via1 and Via2 only. Its script places each gate of the cone at the mean place of the design pins and gates that it connects to, and maps it onto the nearest free spare of its type there (a spare is free while its inputs are on tie nets), the gates nearest to the output stage first, and the flag onto the nearest free spare flop to the output stage. It records the mapping. The router step (scripts/eco_wires.py and flow/eco_route.tcl) then makes the connections in the start DEF. A pin that leaves a net takes the net's wiring that served only that pin with it, and the step stops if that wiring reaches Metal4 or above. The changed nets are routed in a window of the DEF around their pins, in which every other net is held as special wiring, on Metal2 and Metal3 for new wire, and the result is spliced into the start DEF, every other line unchanged. A plain incremental route moves neighbouring wires and the clock trunks on Metal4 and Metal5, and a route of only the new branch onto a held net found no pin access (run 14), so the changed nets' own remaining wiring may move on Metal1 to Metal3. The step checks that no shape on Via3 or above changed, that each changed net is one connected piece touching no other net's pin, and that the router's rules find no violation around the change. An antenna fault would have to be cured by a nearer spare or a shorter branch, since a diode is a cell. Sign-off holds the change with [frozen] base_layers, clock_tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 against the ECO revision's final layout.
