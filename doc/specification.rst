@@ -378,7 +378,7 @@ Spare cells are placed in the base after the last global placement, in groups, b
      - as needed, at most 8 loads each
      - 
 
-Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um, until every register is within 50 um of a group, or within 54 um for a few stray ones, which leaves 6 um for the moves of legalization and repair against the check's bound of 60 um. The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups (an inverter, 2 NAND2 and 3 NOR2 each, about 60 um2 with their tie cell) stand on the channel's middle line at its quarter points, for a change that gathers the flags. They take about 230 um2 of the channel's room for the first change, which the room check still holds under its density limit.
+Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um, until every register is within 50 um of a group. That leaves 10 um for the moves of legalization and repair against the check's bound of 60 um, since a bound of 54 um for a few stray registers left one register 60.3 um from its group after detailed placement (run 13). The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups (an inverter, 2 NAND2 and 3 NOR2 each, about 60 um2 with their tie cell) stand on the channel's middle line at its quarter points, for a change that gathers the flags. They take about 230 um2 of the channel's room for the first change, which the room check still holds under its density limit.
 
 Result unit groups within 120 um of its output stage or within 250 um of the sort channel's east opening, where a change that reads the entry flags leaves the channel, get the second column of the table, which covers the third change's cone with the groups around them. On the release 1.2 base this gives 45 groups (21 for association, 19 for the result unit, 8 of them with the larger mix, 1 for the trailer path and 4 in the channel), 82 spare flops and about 12,000 um2 with the tie cells, 1.4% of the cell area (run 13).
 
