@@ -43,8 +43,23 @@ read_sdc flow/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# Outputs left open (the spare gates) count as unannotated drivers, though
+# they have no wire to annotate.
+proc open_outputs {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated] || $unannotated > 500} {
+if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
+        || $unannotated - [open_outputs] > 500} {
     puts "endpoint slack: the parasitics did not reach the timer"
     exit 1
 }

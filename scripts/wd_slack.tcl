@@ -34,6 +34,20 @@ if {$::env(PARASITICS) eq "placement"} {
     read_spef $::env(PARASITICS)
 }
 
+# Outputs left open (the spare gates) count as unannotated drivers, though
+# they have no wire to annotate.
+proc open_outputs {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
 # A few drivers (ports, tie cells) have no wire. Many more means that the
 # parasitics did not reach the timer, and the slack would be too good.
 if {$::env(PARASITICS) ne "placement"} {
@@ -42,6 +56,7 @@ if {$::env(PARASITICS) ne "placement"} {
         puts "wd slack: no parasitic annotation report"
         exit 1
     }
+    set unannotated [expr {$unannotated - [open_outputs]}]
     if {$unannotated > 500} {
         puts "wd slack: $unannotated drivers have no parasitics"
         exit 1
