@@ -199,17 +199,21 @@ In scan shift both clocks run at 25 MHz, with scan_en and scan_mode at 1. Chain 
      - 469 or 470 each
      - the same, but chain 12 has 487 (the 18 registers of the unmatched count)
 
-No chain ends on a synchronizer's first stage. The chains are shifted in simulation through every chain of both revisions. Capture with functional clocks is not tested.
+No chain ends on a synchronizer's first stage. The chains are shifted in simulation through every chain of every revision, the spare flops included. Capture with functional clocks is not tested.
 
 Revisions
 ---------
 
-The base revision and the ECO revision have the same pins, port timing budgets, outline, supply straps and clock tree. The ECO revision carries two late changes, both applied as scripts to the routed database:
+The base revision, the ECO revision and the third revision have the same pins, port timing budgets, outline, supply straps and clock tree. The ECO revision carries two late changes, both applied as scripts to the routed database:
 
 - A saturated cluster enters the sort at full scale (131,071). Seen at the ports, the mean of a track with saturated clusters changes.
 - Bits [28:21] of the frame trailer carry the frame's count of unmatched clusters, which the base revision sends as 0.
 
-The interface note gives both under Revisions. Nothing else at the ports changes, and the chip needs no new constraint.
+The third revision adds a third change to the ECO revision, made with spare cells and metal alone, so only the masks of Metal1 to Metal3, Via1 and Via2 change:
+
+- Bit 17 of each track result carries the track's saturation flag, which the earlier revisions send as 0.
+
+The interface note gives all three under Revisions. Nothing else at the ports changes, and the chip needs no new constraint. ``make handoff-eco3`` builds the third revision's views into handoff_eco3/, as for the others.
 
 Power
 -----

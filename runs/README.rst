@@ -146,6 +146,36 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 867,506 / 867,688 / 869,531
      - 12_release_1_1.rst
+   * - 13
+     - 3ee3015 to b3dc9be (trials in build/sp1)
+     - spare groups and association tree, base and both late changes routed for each form
+     - +0.165 (sign-off --only slack, trial with the u_assoc tap)
+     - 0.000
+     - 0.132 (fast)
+     - 3,450 (global route, first spare trial)
+     - 0
+     - 
+     - 13_spare_cells.rst
+   * - 14
+     - 8d0b876 (trials in build/sp1)
+     - third change with spares and metal alone, routed, frozen and equiv checks passed on the trial base
+     - 
+     - 
+     - 
+     - 
+     - 0 in the router's rules round the change
+     - 
+     - 14_eco3_metal_only.rst
+   * - 15
+     - b3dc9be
+     - release 1.2 record run: base to GDS and sign-off, 27 checks passed, clocks failed (typical clock-pin slew 151.7 ps on 7 pins); workload power 56.497 mW
+     - +0.362 (sign-off, base)
+     - 0.000
+     - 0.129 (sign-off, fast)
+     - 3,817 (global route, base)
+     - 0
+     - 885,470 (base)
+     - 15_release_1_2.rst
 
 Verification runs
 -----------------
