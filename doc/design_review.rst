@@ -282,27 +282,27 @@ The plan for spare cells and a metal-only third change was read by a reviewer wh
      - Third change routed as the earlier changes are finished. Destroying and rerouting whole nets on Metal2 to Metal5, a whole-database detailed route and antenna diodes break the held layers and the base layers, and the router moves neighbouring wires and the clock trunks. Mapping by type fails where the cone needs a type that the groups lack.
      - high
      - The cone is synthesized from the spare types only. New branches are routed on Metal2 and Metal3 in a window where every other net is held as special wiring, then spliced into the DEF. No diode or cell is added. The mix has AND2, OR2 and the types the earlier changes used, and the result stage's groups are sized for the cone.
-     - sign-off of the third revision with [frozen] base_layers, clock_tree and the held layers (runs 14 and 15)
+     - sign-off's frozen and equivalence checks of the third revision with [frozen] base_layers, clock_tree and the held layers, passed on the trial layout (run 14)
    * - S5
      - Clock slew with extra sinks. Release 1.1's tree is 3.4 ps inside the 150 ps limit, and the same settings read 144.5 and 155.6 ps at global route in two builds. About 80 spare flops as sinks can break it, and the known remedy (slew aim 0.2 ns) read 57.52 mW against the goal of 57.0 mW.
      - medium
      - Spare flops join the main tree as sinks at the tree stage, and their power is budgeted against the goal (about 0.42 mW).
-     - sign-off's clocks and power checks on the base and every revision (run 15); leaf check
+     - sign-off's clocks and power checks on the base (run 15): power passed at 56.497 mW, and the clocks check failed at 151.7 ps on one leaf of the main tree in the cluster finder, away from the spares' leaves; this finding stays open; leaf check
    * - S6
      - The clocking section described a tap over the association unit's 439 registers, while the tree script also takes the result unit's registers in a box stretched to its output stage (552 registers). The figures quoted were of the smaller tree, and bit 17 of the output stage then sits on the tap's tree while the flag's spare flop is on the main tree, so the third change's one new register path crosses the two trees, where a metal-only change can add no hold buffer.
      - medium
      - The specification describes the tree as built and takes its figures from the release 1.2 base. The crossing path is left to sign-off's hold check of the third revision.
-     - leaf check, clocks and power on the base, hold of the third revision (run 15)
+     - leaf check and power on the base (run 15); the third revision's hold was not yet signed off
    * - S7
      - The specification let the second change keep a register in place only with a leaf within 40 um, while the script allows 60 um. A register whose nearest leaf with room is 50 um away would move by the text and stay by the script.
      - low
      - The specification gives 60 um and says that the slew estimate counts the wire from the leaf's nearest pin.
-     - second change's log of each register's leaf, distance and slew estimate, sign-off's clocks check on every ECO revision (run 15)
+     - second change's log of each register's leaf, distance and slew estimate (run 13)
    * - S8
      - The specification gave the larger mix to every group near the output stage, but the script gives it to result unit groups only; three association groups lie within 120 um of the stage.
      - low
      - The wording now says result unit groups.
-     - floorplan check's count of groups by mix (run 15)
+     - floorplan check's count of groups by mix (run 15: 8 groups with the larger mix)
    * - S9
      - The two groups at the output stage held 12 NOR2, one short of the 13 that the cone synthesized from the spare types needs, and the first trial mapping took NOR2 from groups up to 716 um away, because the flags reach no pin outside the sort channel.
      - low
@@ -321,5 +321,5 @@ The plan for spare cells and a metal-only third change was read by a reviewer wh
    * - S12
      - The specification cited run records that did not exist yet.
      - low
-     - Runs 13 to 15 are recorded with release 1.2.
+     - Runs 13 to 15 are recorded.
      - runs/README.rst
