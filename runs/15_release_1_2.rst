@@ -35,7 +35,13 @@ Steps::
     handoff-signoff passed 6 s
     eco1-layout passed 79 s
 
-The steps listed are those finished when this record was written; the ECO revisions' layouts and sign-offs were still running.
+The steps listed are those finished when this record was written; the ECO revisions' layouts and sign-offs were still running. The first change's sign-off, then under way, had passed equiv, slack and frozen and failed clocks on the same leaf::
+
+    PASS  equiv        6 of 6 items passed, 214 s
+    PASS  slack        39 of 39 items passed, 224 s
+    FAIL  clocks       14 of 16 items passed, 374 s
+            fail slew/func/typ_1p20V_25C: 151.7 ps (at most 150), u_finder.map_far[361]$_DFFE_PP_/CLK; 7 of 7197 pins over
+    PASS  frozen       5 of 5 items passed, 424 s
 
 wd-slack and corner-slack failed on their guard against a SPEF that did not reach the timer: they allow at most 500 unannotated drivers, and the 679 open outputs of the spare gates count as unannotated. Both checks now leave open outputs out of that count (commit after b3dc9be). Run again by hand on run 15's layout, the write-data check reads ``wd slack: worst 0.881 ns at u_state.write_data[208]$_DFFE_PP_/D (need 0.5), 0 of 320 endpoints under``; corner-slack was not run again.
 
