@@ -1,4 +1,4 @@
-.PHONY: cts grt route final gds layout signoff-run extra-drc clock-picture
+.PHONY: cts grt route clock-slew final gds layout signoff-run extra-drc clock-picture
 
 BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl flow/clock_association.tcl \
     flow/corner_parasitics.tcl
@@ -60,12 +60,44 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call export_def,route,5_route)
 
+# CLOCK LEAF DRIVERS
+# The typical corner's clock-pin slew on the routed layout, as sign-off
+# bounds it, and the next drive strength for each clock buffer over the
+# bound, routed as a change to the routed database (flow/clock_slew.tcl).
+# The sized layout goes back to the flow as its routed stage.
+CLOCK_SLEW_BOUND_PS = 140
+CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/clock_slew_report.tcl flow/eco_common.tcl flow/corner_parasitics.tcl \
+    flow/routing_layers.tcl $(wildcard flow/constraints/*.sdc) tools/tools.mk
+clock-slew: $(BUILD)/clock_slew/$(DESIGN).odb
+
+# clock_slew_report ODB,REPORT
+define clock_slew_report
+	ODB_FILE=$(1) SDC_FILE=flow/constraints/func.sdc REPORT_FILE=$(2) SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) \
+	    $(call layout_script,flow/clock_slew_report.tcl) > $(basename $(2)).log 2>&1 || (tail -20 $(basename $(2)).log; exit 1)
+	@grep "^clock slew" $(basename $(2)).log
+endef
+
+$(BUILD)/stamps/clock_slew: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS))
+
+$(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
+	@mkdir -p $(BUILD)/clock_slew
+	$(call clock_slew_report,$(BUILD)/route/$(DESIGN).odb,$(BUILD)/clock_slew/before.txt)
+	START_ODB=$(BUILD)/route/$(DESIGN).odb START_SDC=$(ORFS_RESULTS)/5_route.sdc OUT_ODB=$(BUILD)/clock_slew/sized.odb \
+	    REPORT_FILE=$(BUILD)/clock_slew/before.txt SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) \
+	    $(call layout_script,flow/clock_slew.tcl) > $(BUILD)/clock_slew/clock_slew.log 2>&1 \
+	    || (tail -20 $(BUILD)/clock_slew/clock_slew.log; exit 1)
+	@grep -E "^(clock slew|eco)" $(BUILD)/clock_slew/clock_slew.log
+	$(call clock_slew_report,$(BUILD)/clock_slew/sized.odb,$(BUILD)/clock_slew/after.txt)
+	cp $(BUILD)/clock_slew/sized.odb $(ORFS_RESULTS)/5_route.odb
+	mv $(BUILD)/clock_slew/sized.odb $@
+
 # FINAL
 # Final database, DEF and netlist, and the flow's report on extracted wires.
 final: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/power_sources.toml $(BUILD)/final/timing.txt
 
-$(BUILD)/stamps/final: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/route $(BACKEND_INPUTS),$(LAYOUT_VERSION))
+$(BUILD)/stamps/final: $(BUILD)/clock_slew/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/clock_slew $(BACKEND_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
 	$(ORFS) do-finish

@@ -72,8 +72,11 @@ export MAX_ROUTING_LAYER = Metal5
 # up to 8 sinks, the kit's fanout limit, within 60 um, which is less than
 # the inner state row's height, so no leaf spans the row. The slew aim of
 # 0.225 ns at the slow corner is the loosest that kept the typical corner's
-# clock pins within sign-off's 150 ps (run 11). The specification's clocking
-# section gives the reasons.
+# clock pins within sign-off's 150 ps (run 11). On the base with spares
+# one routed leaf read 151.7 ps (run 15), so the routed layout's clock
+# buffers over 140 ps at the typical corner get the next drive strength
+# before the final stage (flow/clock_slew.tcl, run 16). The
+# specification's clocking section gives the reasons.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_slew 0.225
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
