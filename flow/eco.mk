@@ -212,7 +212,11 @@ handoff-signoff-eco2: handoff-eco2
 # Metal3 in a window where every other net is held as special wiring, then
 # spliced into the start DEF. The result is read back as the flow's routed
 # stage of the eco3 variant.
-SPARE_TYPES = sg13g2_inv_1,sg13g2_buf_2,sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_and2_1,sg13g2_or2_1,sg13g2_a21oi_1,sg13g2_o21ai_1,sg13g2_mux2_1,sg13g2_xor2_1
+# The cone takes only the types that the channel groups hold (NAND2, NOR2,
+# an inverter and the buffers that carry the gathered flags), so that no
+# gate of a group's share of the OR falls on a type that only groups
+# outside the channel have (run 16).
+SPARE_TYPES = sg13g2_inv_1,sg13g2_nand2_1,sg13g2_nor2_1,sg13g2_buf_8
 ECO3_DIR = $(BUILD)/eco3/eco
 ECO3_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/eco3
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef

@@ -216,18 +216,50 @@ foreach entry $eco_patch_ports {
         error "eco 3: the cone's port $port has no signal in the design"
     }
 }
+#
+# The cone's buffers carry a gathered flag from one channel group to the
+# next. A buffer stands at the gate that drives it, so that it drives the
+# long wire, and the wire it drives pulls no gate: the gates of each group
+# are placed by their own flags and by one another only.
 set cell_nets [dict create]
 set place [dict create]
+set buffer_driver [dict create]
+set buffer_out {}
+set driver_of [dict create]
 foreach cell $eco_patch_cells {
     lassign $cell master name connections
     dict set cell_nets $name [dict values $connections]
     dict set place $name $cone_place
+    foreach {pin net} $connections {
+        if {$pin in {X Y}} {
+            dict set driver_of $net $name
+        }
+    }
+}
+foreach cell $eco_patch_cells {
+    lassign $cell master name connections
+    if {[string match sg13g2_buf_* $master]} {
+        dict set buffer_driver $name [dict get $connections A]
+        lappend buffer_out [dict get $connections X]
+    }
 }
 for {set round 0} {$round < 20} {incr round} {
     foreach cell $eco_patch_cells {
         set name [lindex $cell 1]
+        if {[dict exists $buffer_driver $name]} {
+            set input [dict get $buffer_driver $name]
+            if {[dict exists $driver_of $input]} {
+                dict set place $name [dict get $place [dict get $driver_of $input]]
+            } elseif {[dict exists $anchor $input]} {
+                dict set place $name [dict get $anchor $input]
+            }
+            continue
+        }
         set points {}
         foreach net [dict get $cell_nets $name] {
+            if {$net in $buffer_out} {
+                continue
+            }
             if {[dict exists $anchor $net]} {
                 lappend points [dict get $anchor $net]
             }
@@ -268,9 +300,24 @@ proc net_name {port} {
     return [dict get $new_nets $port]
 }
 set used [list [$flag_flop getName]]
+# Buffers go last, each to the free spare buffer nearest to the spare that
+# its driver took.
+set order [concat [lmap entry $order {expr {[dict exists $buffer_driver [lindex $entry 0 1]] ? [continue] : $entry}}] \
+    [lmap entry $order {expr {[dict exists $buffer_driver [lindex $entry 0 1]] ? $entry : [continue]}}]]
+set mapped [dict create]
 foreach entry $order {
     lassign [lindex $entry 0] master name connections
+    if {[dict exists $buffer_driver $name] && [dict exists $driver_of [dict get $buffer_driver $name]]} {
+        dict set place $name [centre [dict get $mapped [dict get $driver_of [dict get $buffer_driver $name]]]]
+    }
     set spare [take_spare $master [dict get $place $name]]
+    dict set mapped $name $spare
+    if {[dict exists $buffer_driver $name]} {
+        set gap [expr {[distance [centre $spare] [dict get $place $name]] / $micron}]
+        if {$gap > 30} {
+            error [format "eco 3: buffer %s lies %.1f um from its driver on %s" $name $gap [$spare getName]]
+        }
+    }
     lappend used [$spare getName]
     lassign [dict get $place $name] x y
     puts $mapping [format "%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $name $master [$spare getName] \
@@ -285,6 +332,21 @@ foreach entry $order {
             puts $edits "disconnect [$spare getName] $pin"
         }
         puts $edits "connect [$spare getName] $pin [net_name $port]"
+    }
+}
+# Each flag goes to the group that the cone gives it. A gate that takes a
+# flag far from the flag's register means that the registers no longer lie
+# where the cone's grouping has them.
+foreach entry $order {
+    lassign [lindex $entry 0] master name connections
+    foreach {pin port} $connections {
+        if {[string match entry_flags* $port]} {
+            set gap [expr {[route_distance [centre [dict get $mapped $name]] [dict get $anchor $port]] / $micron}]
+            if {$gap > 300} {
+                error [format "eco 3: %s is taken %.1f um from its register, on %s" $port $gap \
+                    [[dict get $mapped $name] getName]]
+            }
+        }
     }
 }
 puts $mapping [format "flag register\tsg13g2_sdfrbpq_1\t%s\t%.1f\t%.1f\t%.1f" [$flag_flop getName] \

@@ -277,12 +277,21 @@ set opening_reach 250.0
 # The entry flags of the state word reach no pin outside the sort channel,
 # and the channel's east opening is the global-route hot spot, so a change
 # that reads them gathers them inside the channel first. Four small groups
-# of NOR2 and NAND2 stand along the channel's middle line, which takes
-# about 230 um2 of the channel's room for the first change.
+# of NOR2 and NAND2 stand along the channel's middle line. The channel is
+# 1,600 um long and opens to the east only, so a flag from its west end
+# travels about 2 mm on Metal2 and Metal3, about 0.45 fF/um at the slow
+# corner: a chain of size-1 gates drives that in about 10 ns, over the
+# clock period (run 16). Each channel group therefore also holds an
+# sg13g2_buf_8, which carries a gathered flag to the next group in about
+# 0.4 ns. A group's share of a 16-flag OR takes up to three NOR2, a NAND2
+# and an inverter; one more NOR2 and inverter stand in for a pin that the
+# held wiring shuts in. The groups take about 370 um2 of the channel's room
+# for the first change.
 set channel_mix {
-    inv   sg13g2_inv_1     1
+    inv   sg13g2_inv_1     2
     nand2 sg13g2_nand2_1   2
-    nor2  sg13g2_nor2_1    3
+    nor2  sg13g2_nor2_1    4
+    drv   sg13g2_buf_8     1
 }
 set channel_count 4
 for {set index 0} {$index < $channel_count} {incr index} {

@@ -36,11 +36,11 @@ SPARE_STAGE_EXTRA = {"nand2": 3, "nor2": 5, "and2": 1, "or2": 1, "aoi21": 1, "oa
 SPARE_MASTERS = {"inv": "sg13g2_inv_1", "buf": "sg13g2_buf_2", "nand2": "sg13g2_nand2_1",
                  "nor2": "sg13g2_nor2_1", "and2": "sg13g2_and2_1", "or2": "sg13g2_or2_1",
                  "aoi21": "sg13g2_a21oi_1", "oai21": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1",
-                 "xor2": "sg13g2_xor2_1", "flop": "sg13g2_sdfrbpq_1"}
+                 "xor2": "sg13g2_xor2_1", "flop": "sg13g2_sdfrbpq_1", "drv": "sg13g2_buf_8"}
 SPARE_REGIONS = {"assoc": r"u_assoc\.", "result": r"u_result\.", "trailer": r"u_state\.token"}
 SPARE_REACH_UM = 60.0         # every served register within this of a group's centre
 SPARE_NAME = re.compile(r"^spare_(assoc|result|trailer|channel)_(\d+)_(\w+?)_(\d+)$")
-SPARE_CHANNEL_MIX = {"inv": 1, "nand2": 2, "nor2": 3}   # groups inside the sort channel, for the entry flags
+SPARE_CHANNEL_MIX = {"inv": 2, "nand2": 2, "nor2": 4, "drv": 1}   # groups inside the sort channel, for the entry flags
 SPARE_CHANNEL_GROUPS = 4
 TIE_FANOUT = 8
 
