@@ -304,7 +304,7 @@ The core_clk tree is the largest power item that the RTL does not fix, and it is
 - Sort channel tap. The sort channel opens to the band only at its ends, so a channel leaf fed from the band takes a wire around the inner state row (500 um or more) and arrives late. The channel's registers (about 450, SRAM clock pins and the seed window excluded) get a tap of their own (sg13g2_buf_16), fixed at the channel's east opening next to the pin, and their tree is built first. The tree from the pin is then built over the rest. The builder follows the tap's tree when it balances, and it may regroup some of the channel's leaves under its own branches, so the check that counts is the routed skew.
 - Trunk. The tree is grown from the pin, so it branches both ways along the band from the middle instead of running from one end. Every clock net above the leaves is routed on Metal4 and Metal5, away from the crowded lower layers. Metal5 has about half the capacitance per length of Metal2, and Metal4 about the same, but Metal4 is closed over the SRAMs, so the north to south runs stay in the band and the gaps.
 - Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. Late changes in the association region join its ungated leaves, and a leaf of 8 sinks built for the tree's slew aim has room for neither the fanout nor the slew of one more register. The ungated registers of the association unit and of the result unit's east end, where the second change's counts meet the trailer bits, therefore get a tap of their own (sg13g2_buf_16) at the middle of their box and a tree built before the main tree, with leaves of at most 6 sinks within 40 um and a slew aim of 0.17 ns. The box spans the association unit's registers and the result unit's output stage, and the tap takes the u_assoc and u_result registers inside it (552 on the release 1.2 base). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The other registers of the box (track slots, cluster buffer control and the spare flops) stay on the main tree's leaves of 8, so spares take none of the small leaves' room, and the smaller leaves cost clock power only where the changes land. The third change's flag register is a spare flop on the main tree and its endpoint (bit 17 of the output stage) is on the tap's tree, so that path crosses the two trees, and sign-off's hold check of the third revision covers it. The free positions and the clock power of the release 1.2 base are in run 13. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
-- Slew. The slew aim sets the tree's power more than any other setting, because the builder sizes every level to it. The tree aims at 0.225 ns at the slow corner, which read 147 ps at sign-off's typical corner against its 150 ps limit and brought the workload power under the 57.0 mW goal. An aim of 0.2 ns read 122 ps and 57.5 mW, and 0.25 ns read 158 ps at global route. The aim is met on placement estimates, and routed leaves land on either side of 150 ps: on the release 1.2 base one leaf of seven registers on a sg13g2_buf_1 read 151.7 ps. The flow therefore times the routed layout at the typical corner, with that corner alone loaded, and gives each clock buffer whose pins read over 140 ps the next drive strength, one site wider, in place or at the nearest free place, with only its two nets routed again, before the final stage. The 10 ps cover the spread between the flow's extraction and sign-off's on single nets; on that leaf the flow read 160.0 ps where sign-off read 151.7 ps. Only the over-bound leaves are sized, so the tree's power stays near the aim's (run 16).
+- Slew. The slew aim sets the tree's power more than any other setting, because the builder sizes every level to it. The tree aims at 0.225 ns at the slow corner, which read 147 ps at sign-off's typical corner against its 150 ps limit and brought the workload power under the 57.0 mW goal. An aim of 0.2 ns read 122 ps and 57.5 mW, and 0.25 ns read 158 ps at global route. The aim is met on placement estimates, and routed leaves land on either side of 150 ps: on the release 1.2 base one leaf of seven registers on a sg13g2_buf_1 read 151.7 ps. The flow therefore times the routed layout at the typical corner, with that corner alone loaded, and gives each clock buffer whose pins read over 140 ps the next drive strength before the final stage (flow/clock_slew.tcl). The 10 ps cover the spread between the flow's extraction and sign-off's on single nets; on that leaf the flow read 160.0 ps where sign-off read 151.7 ps. Only the over-bound leaves are sized, so the tree's power stays near the aim's (run 16). The same stage sizes every signal driver that the routed repair left over 0.9 of its cell's Liberty load limit or driving a pin over its slew limit at the slow corner: the repair undoes a round that loses setup or hold, and on the release 1.2 base it undid all three rounds and left 12 drivers over their limit. A sized cell keeps its place where the wider cell fits, or one site to the left, and otherwise takes the nearest free place; the incremental route takes off only the wiring at its pins. The stage runs twice, since a sized cell loads its own driver more (run 16).
 - Skew. The tree is balanced and no skew is spent on purpose. Release 1.0's 0.90 ns of skew at the slow corner came from 11 registers whose leaves sat across the inner row from their drivers (write data and state word registers in the sort channel), not from useful skew. The goal is at most 0.40 ns at the slow corner. The chosen tree reads 0.53 ns in sign-off, over the goal, which is listed as open in the run record of the clock tree.
 
 SRAM clock pins are clocked early on purpose, between 0.04 and 0.91 ns ahead of the flops that capture their read data in the first routed layouts (run 04), and between 0.05 and 1.09 ns at the slow corner on release 1.1's tree (run 12, the flow's extraction). The early clock gives the SRAM read paths, the slowest in the block (up to 6.89 ns derated), that much more of the cycle, and it eases the SRAM input hold (1.05 ns on DIN at the slow corner), since the data launched by the flops arrives later relative to the SRAM clock. The paths from flops into the SRAM inputs lose the same amount, and they had more than 5 ns to spare at placement. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
@@ -340,7 +340,7 @@ Third change
 
 Bit 17 of a track result, which reads 0 before, becomes the track's saturation flag (see the interface note under Track result and Revisions). The result unit's saturated count adds up every word of the frame, and its per-word count exists only in the LOAD cycle, so the flag is the OR of the word's 16 entry flags at LOAD, held in a register of its own (track_saturated, no reset) until the slot's result is pushed. A res_ready stall holds the result in the staging register, and the next slot's LOAD comes only after that push. Bit 17 of the staging and output registers also carries bit 4 of the trailer's dropped count and bit 1 of a readback address, so in the RTL the flag enters only result_word, which the staging register takes on the push of a track result and never on a trailer or readback word.
 
-The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group, the first levels of the OR tree sit in those groups, and only the tree's few outputs leave the channel. It ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the spare types alone it is 27 gates (13 NOR2, 7 NAND2, 3 AOI21, 2 AND2 and 2 inverters) and one spare flop.
+The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group. The channel is about 1,600 um long and opens to the east only, so a flag from its west end travels about 2 mm on Metal2 and Metal3 to the flag register, at about 0.45 fF/um at the slow corner. A tree of size-1 spare gates drove up to 234 fF a stage and missed setup by 2.08 ns at the slow corner (run 16). The cone therefore gathers the flags group by group from west to east: each channel group ORs the flags nearest to it into what arrives from the west, and its sg13g2_buf_8 carries the result on to the next group, and the four flags east of the channel join at the flag register. Which flags each group takes follows where their registers lie: entries 0, 1, 10 and 11 at the first group, 2, 12 and 13 at the second, 14 at the third, 3, 4, 5 and 15 at the fourth, and 6 to 9 east of the channel. The change script fails where a flag is taken over 300 um from its register, which it would be if a later base placed the registers elsewhere. The buffers are instances in the cone, so synthesis keeps them and builds each group's gates on their own. The cone ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the channel groups' types alone (NAND2, NOR2, the inverter and the buffer), so that no gate of a group's share falls on a type that only groups outside the channel hold, it is 38 cells (17 NOR2, 11 NAND2, 6 inverters and the 4 buffers) and one spare flop.
 
 Spare cells
 ~~~~~~~~~~~
@@ -378,7 +378,7 @@ Spare cells are placed in the base after the last global placement, in groups, b
      - as needed, at most 8 loads each
      - 
 
-Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um, until every register is within 50 um of a group. That leaves 10 um for the moves of legalization and repair against the check's bound of 60 um, since a bound of 54 um for a few stray registers left one register 60.3 um from its group after detailed placement (run 13). The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups (an inverter, 2 NAND2 and 3 NOR2 each, about 60 um2 with their tie cell) stand on the channel's middle line at its quarter points, for a change that gathers the flags. They take about 230 um2 of the channel's room for the first change, which the room check still holds under its density limit.
+Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um, until every register is within 50 um of a group. That leaves 10 um for the moves of legalization and repair against the check's bound of 60 um, since a bound of 54 um for a few stray registers left one register 60.3 um from its group after detailed placement (run 13). The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups stand on the channel's middle line at its quarter points, for a change that gathers the flags. Each holds 4 NOR2, 2 NAND2, 2 inverters and an sg13g2_buf_8, about 90 um2 with its tie cells: a group's share of a 16-flag OR takes up to three NOR2, a NAND2 and an inverter, one more NOR2 and inverter stand in for a pin that held wiring shuts in, and the buffer drives the gathered flag the 400 um to the next group, or from the last group out of the channel, in about 0.4 ns, where a size-1 gate takes about 2 ns (run 16). They take about 370 um2 of the channel's room for the first change, which the room check still holds under its density limit.
 
 Result unit groups within 120 um of its output stage or within 250 um of the sort channel's east opening, where a change that reads the entry flags leaves the channel, get the second column of the table, which covers the third change's cone with the groups around them. On the release 1.2 base this gives 45 groups (21 for association, 19 for the result unit, 8 of them with the larger mix, 1 for the trailer path and 4 in the channel), 82 spare flops and about 12,000 um2 with the tie cells, 1.4% of the cell area (run 13).
 
@@ -393,4 +393,4 @@ Each change is a script on the routed database of the revision before it (flow/e
 
 The new cells start where their logic is: at their register for the first change. The second change's logic mostly drives itself, so the mean place of each cell's connections draws all 96 cells to one point, where no free room of that size lies within 15 um. Its cells are therefore placed, widest first, in the nearest free legal site to that place, on a map of the rows with every start cell, macro and hard blockage taken out, and then moved three times to the nearest free site to the mean place of their connections. Every start cell is held in place while the new cells are legalized, so no start cell moves and the bound of 400 cells and 15 um holds by construction. The nets whose pins changed are rerouted incrementally, the rows are filled again and the GDS is streamed anew. The project's move check compares every start cell, macro, pin and clock tree cell with the start database (see runs 07 and 08). Equivalence is proved against the patched RTL resynthesized.
 
-The third change adds, moves, sizes and removes no cell, and uses no diode, so it needs new masks for Metal1 to Metal3, Via1 and Via2 only. Its script places each gate of the cone at the mean place of the design pins and gates that it connects to, and maps it onto the nearest free spare of its type there (a spare is free while its inputs are on tie nets), the gates nearest to the output stage first, and the flag onto the nearest free spare flop to the output stage. It records the mapping. The router step (scripts/eco_wires.py and flow/eco_route.tcl) then makes the connections in the start DEF. A pin that leaves a net takes the net's wiring that served only that pin with it, and the step stops if that wiring reaches Metal4 or above. The changed nets are routed in a window of the DEF around their pins, in which every other net is held as special wiring, on Metal2 and Metal3 for new wire, and the result is spliced into the start DEF, every other line unchanged. A plain incremental route moves neighbouring wires and the clock trunks on Metal4 and Metal5, and a route of only the new branch onto a held net found no pin access (run 14), so the changed nets' own remaining wiring may move on Metal1 to Metal3. The step checks that no shape on Via3 or above changed, that each changed net is one connected piece touching no other net's pin, and that the router's rules find no violation around the change. An antenna fault would have to be cured by a nearer spare or a shorter branch, since a diode is a cell. Sign-off holds the change with [frozen] base_layers, clock_tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 against the ECO revision's final layout.
+The third change adds, moves, sizes and removes no cell, and uses no diode, so it needs new masks for Metal1 to Metal3, Via1 and Via2 only. Its script places each gate of the cone at the mean place of the design pins and gates that it connects to, and maps it onto the nearest free spare of its type there (a spare is free while its inputs are on tie nets), the gates nearest to the output stage first, and the flag onto the nearest free spare flop to the output stage. A buffer of the cone goes last, onto the free spare buffer nearest to the spare that its driver took, so that it drives the long wire; its output pulls no gate's place, so each group's gates are placed by their own flags. It records the mapping. The router step (scripts/eco_wires.py and flow/eco_route.tcl) then makes the connections in the start DEF. A pin that leaves a net takes the net's wiring that served only that pin with it, and the step stops if that wiring reaches Metal4 or above. The changed nets are routed in a window of the DEF around their pins, in which every other net is held as special wiring, on Metal2 and Metal3 for new wire, and the result is spliced into the start DEF, every other line unchanged. A plain incremental route moves neighbouring wires and the clock trunks on Metal4 and Metal5, and a route of only the new branch onto a held net found no pin access (run 14), so the changed nets' own remaining wiring may move on Metal1 to Metal3. The step checks that no shape on Via3 or above changed, that each changed net is one connected piece touching no other net's pin, and that the router's rules find no violation around the change. An antenna fault would have to be cured by a nearer spare or a shorter branch, since a diode is a cell. Sign-off holds the change with [frozen] base_layers, clock_tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 against the ECO revision's final layout.

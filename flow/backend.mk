@@ -60,11 +60,14 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call export_def,route,5_route)
 
-# CLOCK LEAF DRIVERS
+# DRIVERS SIZED ON THE ROUTED LAYOUT
 # The typical corner's clock-pin slew on the routed layout, as sign-off
-# bounds it, and the next drive strength for each clock buffer over the
-# bound, routed as a change to the routed database (flow/clock_slew.tcl).
-# The sized layout goes back to the flow as its routed stage.
+# bounds it, and the slow corner's loads and slews: each clock buffer over
+# the slew bound and each driver over a load or slew limit gets the next
+# drive strength, routed as a change to the routed database
+# (flow/clock_slew.tcl). A sized cell loads its own driver more, so the
+# stage runs twice. The sized layout goes back to the flow as its routed
+# stage.
 CLOCK_SLEW_BOUND_PS = 140
 CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/clock_slew_report.tcl flow/eco_common.tcl flow/corner_parasitics.tcl \
     flow/routing_layers.tcl $(wildcard flow/constraints/*.sdc) tools/tools.mk
@@ -77,17 +80,23 @@ define clock_slew_report
 	@grep "^clock slew" $(basename $(2)).log
 endef
 
+# clock_slew_round START,REPORT,OUT,LOG
+define clock_slew_round
+	START_ODB=$(1) START_SDC=$(ORFS_RESULTS)/5_route.sdc OUT_ODB=$(3) \
+	    REPORT_FILE=$(2) SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) \
+	    $(call layout_script,flow/clock_slew.tcl) > $(4) 2>&1 || (tail -20 $(4); exit 1)
+	@grep -E "^(clock slew: [0-9]|clock slew: WARNING|eco timing)" $(4)
+endef
+
 $(BUILD)/stamps/clock_slew: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS))
 
 $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 	@mkdir -p $(BUILD)/clock_slew
 	$(call clock_slew_report,$(BUILD)/route/$(DESIGN).odb,$(BUILD)/clock_slew/before.txt)
-	START_ODB=$(BUILD)/route/$(DESIGN).odb START_SDC=$(ORFS_RESULTS)/5_route.sdc OUT_ODB=$(BUILD)/clock_slew/sized.odb \
-	    REPORT_FILE=$(BUILD)/clock_slew/before.txt SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) \
-	    $(call layout_script,flow/clock_slew.tcl) > $(BUILD)/clock_slew/clock_slew.log 2>&1 \
-	    || (tail -20 $(BUILD)/clock_slew/clock_slew.log; exit 1)
-	@grep -E "^(clock slew|eco)" $(BUILD)/clock_slew/clock_slew.log
+	$(call clock_slew_round,$(BUILD)/route/$(DESIGN).odb,$(BUILD)/clock_slew/before.txt,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/round1.log)
+	$(call clock_slew_report,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/between.txt)
+	$(call clock_slew_round,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/between.txt,$(BUILD)/clock_slew/sized.odb,$(BUILD)/clock_slew/round2.log)
 	$(call clock_slew_report,$(BUILD)/clock_slew/sized.odb,$(BUILD)/clock_slew/after.txt)
 	cp $(BUILD)/clock_slew/sized.odb $(ORFS_RESULTS)/5_route.odb
 	mv $(BUILD)/clock_slew/sized.odb $@

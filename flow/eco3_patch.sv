@@ -24,6 +24,7 @@ module eco3_patch (
 
   logic load;
   logic result_push;
+  logic [2:0] phase_n;                     // each phase bit taken by one spare inverter only
   logic [3:0] gathered;                    // OR of the flags west of and at channel group g
   logic [3:0] carried;                     // the same, driven on by the group's buffer
   logic       any_flag;
@@ -45,12 +46,18 @@ module eco3_patch (
   // East of the channel (x 2,125 to 2,474 um): entries 6 to 9, next to the flag register
   assign any_flag = carried[3] | entry_flags[6] | entry_flags[7] | entry_flags[8] | entry_flags[9];
 
-  assign load      = (phase == 3'd3) & read_data_valid;
+  // The phase bits already drive up to 7 loads each, and the kit's fanout
+  // limit is 8, so the cone takes each through one inverter instance.
+  (* keep *) sg13g2_inv_1 phase_tap_0 (.A(phase[0]), .Y(phase_n[0]));
+  (* keep *) sg13g2_inv_1 phase_tap_1 (.A(phase[1]), .Y(phase_n[1]));
+  (* keep *) sg13g2_inv_1 phase_tap_2 (.A(phase[2]), .Y(phase_n[2]));
+
+  assign load      = (phase_n == 3'b100) & read_data_valid;      // LOAD, phase 3
   assign flag_next = load ? any_flag : flag_held;
 
   // Bit 17 of a track result is 0 before the change, so the flag is ORed in
   // exactly when a track result is pushed, never with a trailer or readback.
-  assign result_push     = (phase == 3'd6) & ~stage_valid & (~rb_valid | frame_open);
+  assign result_push     = (phase_n == 3'b001) & ~stage_valid & (~rb_valid | frame_open);   // EMIT, phase 6
   assign stage_data_next = stage_data_in | (result_push & flag_held);
 
 endmodule

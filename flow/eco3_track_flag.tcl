@@ -334,6 +334,33 @@ foreach entry $order {
         puts $edits "connect [$spare getName] $pin [net_name $port]"
     }
 }
+# FANOUT
+# Each design signal that the cone takes gains a load per cone pin on it,
+# and the kit's fanout limit of 8 holds for it as for every net.
+set taken [dict create]
+foreach entry $order {
+    lassign [lindex $entry 0] master name connections
+    foreach {pin port} $connections {
+        if {[dict exists $port_net $port] && $port ni {stage_data_in flag_held}
+                && [[dict get $mapped $name] findITerm $pin] ne "NULL"
+                && [[[dict get $mapped $name] findITerm $pin] isInputSignal]} {
+            dict incr taken $port
+        }
+    }
+}
+dict for {port count} $taken {
+    set net [dict get $port_net $port]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads + $count > 8} {
+        error "eco 3: [$net getName] ($port) would drive [expr {$loads + $count}] loads, over the fanout limit of 8"
+    }
+}
+
 # Each flag goes to the group that the cone gives it. A gate that takes a
 # flag far from the flag's register means that the registers no longer lie
 # where the cone's grouping has them.

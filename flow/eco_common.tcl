@@ -353,11 +353,16 @@ proc eco_finish {} {
     global_connect
 
     # ROUTE THE CHANGED NETS
+    # A change that only sizes cells (::eco_keep_wires) leaves the wires to
+    # the incremental route, which takes off only the parts at the changed
+    # pins and keeps the rest of each net as it was.
     set nets [eco_changed_nets]
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    if {![info exists ::eco_keep_wires] || !$::eco_keep_wires} {
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
     }
     puts "eco: [llength $::eco_new] cells added, [llength $nets] nets to route"
