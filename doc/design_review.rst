@@ -267,12 +267,12 @@ The plan for spare cells and a metal-only third change was read by a reviewer wh
      - Spare flops and tie cells as first planned. With every spare dont_touch, a dont_touch flop stops the tree builder (ODB-0370). One tie cell for a whole group would drive about 21 inputs against the kit's fanout limit of 8.
      - high
      - Only spare gates and tie cells are dont_touch. Spare flops stay free. Each tie cell drives at most 8 loads.
-     - base layout through the tree stage with spares, and the floorplan check's tie count (run 13); sign-off's electrical check (fanout) on the base (run 15)
+     - base layout through the tree stage with spares, and the floorplan check's tie count (run 13); sign-off's electrical check (fanout) on every revision (run 16)
    * - S2
      - Flag taken from the result unit's held saturated count. With slots 0 and 1 active, slot 0 keeping one saturated entry and slot 1 none, the count adds up the whole frame, so slot 1 would report the flag. The per-word count exists only in the LOAD cycle.
      - high
      - The flag is the OR of the word's 16 entry flags at LOAD, held in a register of its own until the result push. The cone taps the flags in the result unit, not at the state word registers along the sort channel.
-     - bench of the third change: adjacent slots with and without saturated entries in both orders, and a saturated cluster left out of the kept 16 (flag cases in the saturation run)
+     - bench of the third change: adjacent slots with and without saturated entries in both orders, and a saturated cluster left out of the kept 16 (flag cases in the saturation run); the cone does tap the flags at the state word registers, since they reach no pin outside the sort channel (S14)
    * - S3
      - Bit 17 is shared with bit 4 of the trailer's dropped count and bit 1 of a readback address. An AND into the output register under res_ready lets a stalled slot leave with the next slot's flag, and an AND qualified by phase alone sets dropped-count bit 4 or turns a readback of address 4 into 6.
      - high
@@ -282,17 +282,17 @@ The plan for spare cells and a metal-only third change was read by a reviewer wh
      - Third change routed as the earlier changes are finished. Destroying and rerouting whole nets on Metal2 to Metal5, a whole-database detailed route and antenna diodes break the held layers and the base layers, and the router moves neighbouring wires and the clock trunks. Mapping by type fails where the cone needs a type that the groups lack.
      - high
      - The cone is synthesized from the spare types only. New branches are routed on Metal2 and Metal3 in a window where every other net is held as special wiring, then spliced into the DEF. No diode or cell is added. The mix has AND2, OR2 and the types the earlier changes used, and the result stage's groups are sized for the cone.
-     - sign-off's frozen and equivalence checks of the third revision with [frozen] base_layers, clock_tree and the held layers, passed on the trial layout (run 14)
+     - sign-off's frozen and equivalence checks of the third revision with [frozen] base_layers, clock_tree and the held layers, passed on the trial layout (run 14) and in the whole sign-off of the third revision (run 16: 0 cells added or moved, 85 nets rerouted)
    * - S5
      - Clock slew with extra sinks. Release 1.1's tree is 3.4 ps inside the 150 ps limit, and the same settings read 144.5 and 155.6 ps at global route in two builds. About 80 spare flops as sinks can break it, and the known remedy (slew aim 0.2 ns) read 57.52 mW against the goal of 57.0 mW.
      - medium
      - Spare flops join the main tree as sinks at the tree stage, and their power is budgeted against the goal (about 0.42 mW).
-     - sign-off's clocks and power checks on the base (run 15): power passed at 56.497 mW, and the clocks check failed at 151.7 ps on one leaf of the main tree in the cluster finder, away from the spares' leaves; this finding stays open; leaf check
+     - sign-off's clocks and power checks: in run 15 power passed at 56.497 mW and clocks failed at 151.7 ps on one leaf of the main tree in the cluster finder, away from the spares' leaves; closed by S13 in run 16 (133.2 ps, 56.698 mW on the base, 56.779 mW on the third revision); leaf check
    * - S6
      - The clocking section described a tap over the association unit's 439 registers, while the tree script also takes the result unit's registers in a box stretched to its output stage (552 registers). The figures quoted were of the smaller tree, and bit 17 of the output stage then sits on the tap's tree while the flag's spare flop is on the main tree, so the third change's one new register path crosses the two trees, where a metal-only change can add no hold buffer.
      - medium
      - The specification describes the tree as built and takes its figures from the release 1.2 base. The crossing path is left to sign-off's hold check of the third revision.
-     - leaf check and power on the base (run 15); the third revision's hold was not yet signed off
+     - leaf check and power on the base (run 15); the crossing path's hold in the third revision's sign-off, +0.311 ns at fast (run 16)
    * - S7
      - The specification let the second change keep a register in place only with a leaf within 40 um, while the script allows 60 um. A register whose nearest leaf with room is 50 um away would move by the text and stay by the script.
      - low
@@ -323,3 +323,30 @@ The plan for spare cells and a metal-only third change was read by a reviewer wh
      - low
      - Runs 13 to 15 are recorded.
      - runs/README.rst
+
+The record runs of release 1.2 then showed three faults that neither reading had found. They are rows S13 to S15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S13
+     - The tree's slew aim is met on placement estimates, and the routed leaves land on either side of sign-off's typical bound: on the base with spares one leaf of seven finder registers on a sg13g2_buf_1 read 151.7 ps against 150 ps (run 15).
+     - high
+     - A stage on the routed base times the clock pins at the typical corner alone and gives each clock buffer over 140 ps the next drive strength, with an incremental route, before the final stage.
+     - sign-off's clocks check of every revision (run 16)
+   * - S14
+     - The third change's cone of size-1 spare gates drove the entry flags along the 1,600 um sort channel, which opens to the east only, up to 234 fF a stage, and missed setup into the flag register by 2.08 ns at the slow corner. No run before had timed the third revision.
+     - high
+     - Each channel group holds an sg13g2_buf_8, and the cone gathers the flags group by group from west to east, each group's buffer carrying the gathered flag to the next. The cone is synthesized from the channel groups' types, each buffer is mapped next to its driver, and the script fails where a flag is taken over 300 um from its register.
+     - sign-off's slack check of the third revision (run 16)
+   * - S15
+     - With the channel groups' new cells the routed repair undid all three of its rounds (each lost setup), which left 17 pins over sign-off's load limit, up to 361 fF against 300 fF. The third change also put two cone pins on phase[2], which then drove 9 loads against the kit's fanout limit of 8.
+     - high
+     - The sizing stage on the routed base also takes each driver over 0.9 of its cell's Liberty load limit or driving a pin over its slew limit, and runs twice. The cone takes each phase bit through one spare inverter, and the script fails on any tapped signal that would go over the fanout limit.
+     - sign-off's electrical check of every revision (run 16)

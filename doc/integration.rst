@@ -24,7 +24,7 @@ The Liberty views are written from the func constraints without set_driving_cell
 
 Each corner's parasitics are extracted as sign-off extracts them: by OpenROAD from the final DEF, with the kit's nominal extraction rules and the technology LEF's cut resistance (20 ohm a cut for Via1 to Via4), and with the rules' capacitance tables scaled by sign-off's factor for the corner, 1.12 at the slow corner (max RC) and 0.88 at the fast corner (min RC). The typical SPEF is nominal and stays in the work folder. Wire resistance is the same at every corner. Each SPEF holds sign-off's capacitance on every net. Each Liberty view is written and each report is timed on its own corner's SPEF, in a session of that corner alone. The SPEF is read before the SDC and again after it, as sign-off does, because the port budgets count from the register nearest the mean clock arrival and the SDC picks that register by the timing it sees.
 
-On the release 1.1 layout (run 12) the base's reports lie within 0.007 ns of sign-off's worst slack in every mode and corner, and the ECO revision's within the same:
+On the release 1.2 layout (run 16) the base's reports lie within 0.009 ns of sign-off's worst slack in every mode and corner, and those of the ECO revision and the third revision within the same:
 
 .. list-table::
    :header-rows: 1
@@ -35,35 +35,35 @@ On the release 1.1 layout (run 12) the base's reports lie within 0.007 ns of sig
      - Hold, hand-off
      - Hold, sign-off
    * - func slow_1p08V_125C
-     - +0.080
-     - +0.080
-     - 0.323
-     - 0.323
+     - +0.389
+     - +0.388
+     - 0.265
+     - 0.265
    * - func typ_1p20V_25C
-     - +3.010
-     - +3.009
-     - 0.226
-     - 0.226
+     - +3.287
+     - +3.287
+     - 0.188
+     - 0.188
    * - func fast_1p32V_m40C
-     - +3.663
-     - +3.663
-     - 0.135
-     - 0.135
+     - +3.848
+     - +3.848
+     - 0.129
+     - 0.129
    * - shift slow_1p08V_125C
-     - +2.490
-     - +2.483
-     - 0.323
-     - 0.323
+     - +1.357
+     - +1.348
+     - 0.265
+     - 0.265
    * - shift typ_1p20V_25C
-     - +4.949
-     - +4.946
-     - 0.226
-     - 0.226
+     - +4.212
+     - +4.212
+     - 0.188
+     - 0.188
    * - shift fast_1p32V_m40C
-     - +6.265
-     - +6.265
-     - 0.135
-     - 0.135
+     - +5.845
+     - +5.844
+     - 0.129
+     - 0.129
 
 The build stops unless these checks pass (check.txt in the hand-off folder):
 
@@ -133,7 +133,7 @@ The block's constraints assume an sg13g2_buf_4 driving each input and a 20 fF lo
      - both
      - 25% of the period
 
-Each clock's insertion delay inside the block, from its pin to the register clock pins (the mean of early and late arrival, release 1.1, run 12, sign-off's extraction). core_clk now enters at the middle of the north edge, and its tree is that of run 11:
+Each clock's insertion delay inside the block, from its pin to the register clock pins (the mean of early and late arrival, release 1.2, run 16, sign-off's extraction of the base). core_clk enters at the middle of the north edge; its tree is that of run 11 with the association region's own tap (run 13). The ECO and third revisions add no clock buffer; their new registers join existing leaves, and their insertion delays were not tabulated:
 
 .. list-table::
    :header-rows: 1
@@ -145,34 +145,34 @@ Each clock's insertion delay inside the block, from its pin to the register cloc
      - Skew at the registers (ns)
    * - core_clk
      - slow_1p08V_125C
-     - 2.640 / 2.870 / 3.156
-     - 1.905 / 2.197 / 2.982
-     - 0.517
+     - 2.533 / 2.708 / 3.161
+     - 1.721 / 2.072 / 2.789
+     - 0.628
    * - core_clk
      - typ_1p20V_25C
-     - 1.638 / 1.783 / 1.977
-     - 1.190 / 1.365 / 1.830
-     - 0.339
+     - 1.581 / 1.691 / 1.972
+     - 1.084 / 1.294 / 1.726
+     - 0.390
    * - core_clk
      - fast_1p32V_m40C
-     - 1.073 / 1.163 / 1.312
-     - 0.782 / 0.892 / 1.176
-     - 0.239
+     - 1.043 / 1.123 / 1.299
+     - 0.733 / 0.863 / 1.130
+     - 0.256
    * - link_clk
      - slow_1p08V_125C
-     - 1.581 / 1.612 / 1.702
+     - 1.634 / 1.670 / 1.769
      -
-     - 0.122
+     - 0.134
    * - link_clk
      - typ_1p20V_25C
-     - 1.017 / 1.033 / 1.059
+     - 1.054 / 1.084 / 1.106
      -
-     - 0.042
+     - 0.052
    * - link_clk
      - fast_1p32V_m40C
-     - 0.692 / 0.711 / 0.721
+     - 0.716 / 0.758 / 0.777
      -
-     - 0.029
+     - 0.060
 
 The chip's tree must allow for these delays. The port budgets above already count from the mean register arrival, so a chip that balances its own flops to that mean sees the budgets as stated.
 

@@ -380,11 +380,11 @@ Spare cells are placed in the base after the last global placement, in groups, b
 
 Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um, until every register is within 50 um of a group. That leaves 10 um for the moves of legalization and repair against the check's bound of 60 um, since a bound of 54 um for a few stray registers left one register 60.3 um from its group after detailed placement (run 13). The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups stand on the channel's middle line at its quarter points, for a change that gathers the flags. Each holds 4 NOR2, 2 NAND2, 2 inverters and an sg13g2_buf_8, about 90 um2 with its tie cells: a group's share of a 16-flag OR takes up to three NOR2, a NAND2 and an inverter, one more NOR2 and inverter stand in for a pin that held wiring shuts in, and the buffer drives the gathered flag the 400 um to the next group, or from the last group out of the channel, in about 0.4 ns, where a size-1 gate takes about 2 ns (run 16). They take about 370 um2 of the channel's room for the first change, which the room check still holds under its density limit.
 
-Result unit groups within 120 um of its output stage or within 250 um of the sort channel's east opening, where a change that reads the entry flags leaves the channel, get the second column of the table, which covers the third change's cone with the groups around them. On the release 1.2 base this gives 45 groups (21 for association, 19 for the result unit, 8 of them with the larger mix, 1 for the trailer path and 4 in the channel), 82 spare flops and about 12,000 um2 with the tie cells, 1.4% of the cell area (run 13).
+Result unit groups within 120 um of its output stage or within 250 um of the sort channel's east opening, where a change that reads the entry flags leaves the channel, get the second column of the table, which covers the third change's cone with the groups around them. On the release 1.2 base this gives 49 groups (22 for association, 22 for the result unit, 8 of them with the larger mix, 1 for the trailer path and 4 in the channel), 90 spare flops and 13,178 um2 with the tie cells, 1.5% of the cell area (run 16).
 
 Spare gates and tie cells are dont_touch, so that no repair sizes or removes them. Gate inputs and flop data inputs are tied low, flop resets tied high, and outputs are left open. Spare flops are not dont_touch, because a dont_touch flop stops the tree builder. They are clocked from the ungated core_clk net before the tree is built, so the main tree takes them as sinks, and each enters the scan chain just ahead of the nearest scan flop on that net, with its scan enable. Using one therefore changes no clock sink and leaves it in a chain.
 
-The spares cost about 0.42 mW of the workload power, almost all of it the spare flops' clock pins (5 uW each), and the groups add 1.4% to the cell area. With the association tree, the base's workload power is 56.3 mW against release 1.1's 55.997 mW and the locked goal of 57.0 mW (run 13). The floorplan check counts the groups by type and region, holds each group to the table's mix or the channel mix, keeps every other cell out of the channel and every cell out of the hot spot, holds tie cells to 8 loads and spare flops to ungated core_clk leaves, and fails where a served register lies more than 60 um from a group's centre.
+The spares cost 0.460 mW of the workload power, almost all of it the spare flops' clock pins (5 uW each), and the groups add 1.5% to the cell area. With the association tree and the sized drivers, the base's workload power is 56.698 mW and the third revision's 56.779 mW, against release 1.1's 55.997 mW and the locked goal of 57.0 mW (run 16). The floorplan check counts the groups by type and region, holds each group to the table's mix or the channel mix, keeps every other cell out of the channel and every cell out of the hot spot, holds tie cells to 8 loads and spare flops to ungated core_clk leaves, and fails where a served register lies more than 60 um from a group's centre.
 
 Changes on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Run 14: the third change with spares and metal alone
 ====================================================
 
-The third change sets bit 17 of each track result to the OR of the reported word's 16 entry flags (specification, Third change). It is made on the ECO revision's routed database with spare cells and metal alone: ``make eco3-layout``, whose steps are the cone's synthesis from the spare types, the mapping onto free spares, the DEF edits with stub cuts, the routing session in a window of held nets, the splice, the checks and the flow's final stage. The trials below, and the figures of the kept form, were made in build/sp1 on a trial base of run 13 (the spare groups of commit 420bca8, with 45 groups and stray registers to 60 um), with the change's scripts of commit 8d0b876. Run 15 builds the same change on its own base.
+The third change sets bit 17 of each track result to the OR of the reported word's 16 entry flags (specification, Third change). It is made on the ECO revision's routed database with spare cells and metal alone: ``make eco3-layout``, whose steps are the cone's synthesis from the spare types, the mapping onto free spares, the DEF edits with stub cuts, the routing session in a window of held nets, the splice, the checks and the flow's final stage. The trials below, and the figures of the kept form, were made in build/sp1 on a trial base of run 13 (the spare groups of commit 420bca8, with 45 groups and stray registers to 60 um), with the change's scripts of commit 8d0b876. Run 15 builds the same change on its own base. Run 16 timed the third revision for the first time: this cone of size-1 gates missed setup into the flag register by 2.08 ns at the slow corner, and the kept form there gathers the flags group by group along the channel with a strong spare buffer in each channel group (run 16, The third change).
 
 .. image:: 14_eco3_window.png
 
@@ -63,7 +63,7 @@ Sign-off's frozen and equivalence checks of the third revision on that layout (`
 
 The 69 nets are the 27 new nets of the cone, the 16 flag nets, the seven sequencer and stage nets that the cone reads, bit 17's old data net, the flag register's scan link, and the tie nets that lost pins.
 
-Sign-off of the third revision holds the ECO revision's base layers, clock tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 with [frozen]; on the sp1 trial its frozen and equivalence checks passed (above). Its whole sign-off was not run on the trial.
+Sign-off of the third revision holds the ECO revision's base layers, clock tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 with [frozen]; on the sp1 trial its frozen and equivalence checks passed (above). Its whole sign-off was not run on the trial, and its slack check, first run in run 16, fails on this form.
 
 Not run or open
 ---------------

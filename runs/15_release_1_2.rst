@@ -1,7 +1,7 @@
 Run 15: release 1.2 record run
 ==============================
 
-Release 1.2 is release 1.1 with spare cells in the base (run 13), an association tree of smaller leaves, both late changes rebuilt on the new base, and a third change made on the ECO revision with spares and metal alone (run 14). Its figures come from ``make signoff BUILD=build/rel12 SIGNOFF_ARGS=--record`` in a clean clone of commit b3dc9be, from an empty build folder at 7 threads. The base's sign-off failed one check, so runs/signoff.csv was not committed from it and keeps release 1.1's record.
+Release 1.2 is release 1.1 with spare cells in the base (run 13), an association tree of smaller leaves, both late changes rebuilt on the new base, and a third change made on the ECO revision with spares and metal alone (run 14). Its figures come from ``make signoff BUILD=build/rel12 SIGNOFF_ARGS=--record`` in a clean clone of commit b3dc9be, from an empty build folder at 7 threads. The base's sign-off failed one check, so runs/signoff.csv was not committed from it and keeps release 1.1's record. Run 16 builds the fix, finds and fixes two more faults, and records release 1.2; this record stays as it was written, with notes of what run 16 changed.
 
 Two earlier starts on commit 3b43cbc were stopped. The first, with ``SIGNOFF_ARGS="--release --record"``, passed its layout step (458 s), and its first sign-off stopped at once: signoff refuses both in one run ("CI and releases compare figures with the record; write it in a run of your own"). During the second, with ``--record``, CI's floorplan check failed on the same commit's placement: one association register lay 60.3 um from its spare group, over the check's 60 um, because the groups let a few stray registers lie up to 54 um off at placement and detailed placement moved them. The groups now reach every register within 50 um (b3dc9be), and that run was stopped. The release run with ``--release`` was not made.
 
@@ -118,7 +118,7 @@ The release 1.1 column is run 12's record run. The clock figures are scripts/clo
      - 49.1%
      - 
 
-The slew fault is one leaf of the main tree in the cluster finder, clknet_leaf_41_core_clk, driven by an sg13g2_buf_1 at (829.9, 268.4) um with 7 registers within about 50 um. The tree is built for a slew aim of 0.225 ns at the slow corner, which read 146.6 ps at the typical corner on release 1.1, so a weak leaf in another draw of the tree goes over. The spares change the placement and so the draw. The fix is a scripted stage on the routed base, ahead of the late changes, that sizes up each leaf driver whose typical slew on the flow's extraction lies within a few picoseconds of the limit (here one sg13g2_buf_1 to sg13g2_buf_2), with an incremental route of its pins; it was not built in this session. A lower slew aim for the whole tree costs about 0.5 mW (run 11).
+The slew fault is one leaf of the main tree in the cluster finder, clknet_leaf_41_core_clk, driven by an sg13g2_buf_1 at (829.9, 268.4) um with 7 registers within about 50 um. The tree is built for a slew aim of 0.225 ns at the slow corner, which read 146.6 ps at the typical corner on release 1.1, so a weak leaf in another draw of the tree goes over. The spares change the placement and so the draw. The fix is a scripted stage on the routed base, ahead of the late changes, that sizes up each leaf driver whose typical slew on the flow's extraction lies within a few picoseconds of the limit (here one sg13g2_buf_1 to sg13g2_buf_2), with an incremental route of its pins; it was not built in this session. A lower slew aim for the whole tree costs about 0.5 mW (run 11). Run 16 builds that stage (bound 140 ps on the flow's typical extraction, which read this leaf at 160.0 ps), and sign-off's clocks check passes there at 133.2 ps.
 
 
 Review findings of release 1.1

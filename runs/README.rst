@@ -176,6 +176,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 885,470 (base)
      - 15_release_1_2.rst
+   * - 16
+     - 1b4c158
+     - release 1.2: driver sizing on the routed base, strong spare buffers for the third change; base and three revisions to GDS, each sign-off with --record passed (28 of 28 steps); workload power 56.698 mW (base) to 56.779 mW (third revision)
+     - +0.388 (sign-off, every revision)
+     - 0.000
+     - 0.129 (sign-off, fast, base; 0.091 ECO revision)
+     - 3,961 (global route, base)
+     - 0
+     - 886,859 / 887,040 / 888,884 / 888,884
+     - 16_release_1_2.rst
 
 Verification runs
 -----------------
