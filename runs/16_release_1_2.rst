@@ -25,12 +25,12 @@ Each fix below was found by a run, and each came with the next run of the flow. 
      - Setup missed by 2.08 ns at the slow corner, from state_word[71] into the flag register: four size-1 spare gates drove 117, 234, 143 and 75 fF of channel wire, each in 1.5 to 2.6 ns. No run before had timed the third revision.
      - Each channel group holds an sg13g2_buf_8, and the cone gathers the flags group by group from west to east, each group's buffer carrying the gathered flag on (2ce52ea). The slack check then passed.
    * - Third revision, ``--only electrical``, then the same on the base
-     - 17 pins over sign-off's load limit (up to 361 fF against 300) on the base and every revision, and u_result.phase[2] driving 9 loads in the third revision, against the fanout limit of 8.
+     - 17 pins over sign-off's load limit (up to 361 fF against 300) on the base and on the third revision, and u_result.phase[2] driving 9 loads in the third revision, against the fanout limit of 8.
      - The sizing stage also takes every driver over 0.9 of its cell's Liberty load limit or driving a pin over its slew limit at the slow corner, keeps the sized cells' wiring but at their pins, and runs twice; the cone takes each phase bit through one spare inverter and fails on any tapped signal that would go over the fanout limit (1b4c158).
 
 Two record starts were stopped when a trial found the next fault: one on 8fc45a8, whose base had passed sign-off (28 checks) with the old channel groups, and one on 2ce52ea, whose base failed only the electrical check, on the load limit above.
 
-Why the routed repair left the loads: with the channel groups' new cells the detailed route drew a different layout, and laypnr's routed repair undid each of its three rounds, because each lost setup (slow setup -1.028, -0.213 and -0.456 ns after the rounds). It ends with "12 pin(s) are past their library's limit of slew or load (12 when the repair began)". Sizing the drivers adds no cell and moves no other cell. The first try rerouted the sized cells' whole nets, and through the crowded sort channel one net came back at 640 fF where it had been 349 fF, so the stage now leaves each net's wiring to the incremental route, which takes off only the parts at the changed pins.
+Why the routed repair left the loads: with the channel groups' new cells the detailed route drew a different layout, and the router's routed repair undid each of its three rounds, because each lost setup (slow setup -1.028, -0.213 and -0.456 ns after the rounds). Its log ends with 12 pins past their Liberty limit of slew or load, as many as when the repair began. Sizing the drivers adds no cell and moves no other cell. The first try rerouted the sized cells' whole nets, and through the crowded sort channel one net came back at 640 fF where it had been 349 fF, so the stage now leaves each net's wiring to the incremental route, which takes off only the parts at the changed pins.
 
 Sizing stage on the base
 ------------------------
@@ -68,12 +68,14 @@ Sign-off
 
 Base::
 
-    PASS  electrical   19 of 19 items passed, 146 s
-    PASS  slack        39 of 39 items passed, 147 s
-    PASS  clocks       16 of 16 items passed, 340 s
-    PASS  power        4 of 4 items passed, 488 s
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  electrical   19 of 19 items passed, 126 s
+    PASS  slack        39 of 39 items passed, 129 s
+    PASS  clocks       16 of 16 items passed, 306 s
+    PASS  power        4 of 4 items passed, 417 s
     PASS  lvs          14 of 14 items passed, 742 s
-    PASS  drc          3 of 3 items passed, 689 s
+    PASS  drc          3 of 3 items passed, 770 s
+    PASS  mutants      2 of 2 items passed, 799 s
     figures: bench_sample_rate=1 bench_cluster_interval=1.9712 synth_cells=43654 die_area_um2=2.5081e+06 core_area_um2=2.4206e+06 cell_area_um2=8.8686e+05 wire_length_um=3.783e+06 power_mw=56.698 period_ns=8.333 setup_slack_ns=0.38757 hold_slack_ns=0.12898 timed_endpoints=31425 exceptions=10 excepted_endpoints=1558 max_delays_ns=8.333
     SIGNOFF PASS medlar_dedx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
@@ -125,6 +127,8 @@ Steps::
     28 passed, 0 failed
 
 The run took 80 minutes. runs/signoff.csv is this run's record (commit e0c0704).
+
+The whole sign-off builds hand-off views of the base, the ECO revision and the third revision, the revisions that are delivered. The first change's revision got its views afterwards in the same build folder, by hand: ``make handoff-signoff BUILD=build/rel12 HANDOFF_REVISION=eco1 FINAL_STAGE=build/rel12/eco1/final/medlar_dedx HANDOFF_SYNTH=build/rel12/eco1/synth/medlar_dedx.v``. Its checks passed, and its reports lie within 0.008 ns of its sign-off in every mode and corner (shift mode, slow corner, setup +1.357 against +1.349 ns; every other within 0.001 ns).
 
 Before and after
 ----------------
