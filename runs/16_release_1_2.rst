@@ -245,14 +245,14 @@ The picture (``build/rel12/final/spares.png``) shows the spare groups in red in 
      - clear of the macros' halo, the channel (but its four groups) and the hot spot at its opening
      - held by the floorplan check on the placed and final layouts
    * - Area
-     - about 1.5% of the cell area
+     - about 1% of the cell area in the plan, 1.4% in the specification's first estimate (run 13)
      - 13,178 um2 with the tie cells, 1.5% of 886,859 um2
    * - Power
      - about 0.42 mW, almost all the flops' clock pins
      - 0.460 mW in sign-off's power table (flops 0.460 mW, gates and tie cells 0.0001 mW)
    * - Timing
      - none: inputs tied, outputs open
-     - the spare flops are sinks of the main tree; worst setup and hold of the base are elsewhere (+0.388 / +0.129 ns)
+     - the spare flops are sinks of the main tree; no spare flop is an endpoint of the base's worst setup or hold path in any mode and corner (+0.388 / +0.129 ns)
 
 The 90 spare flops sit in the 16 scan chains (7,197 scan flops on the base, all on chains), and the scan shift simulation passes through every chain on each revision, the third revision's used flop included.
 
@@ -350,4 +350,14 @@ Not run or open
 Release run
 -----------
 
-``make signoff BUILD=build/rel12 SIGNOFF_ARGS=--release`` in a clean clone of commit e0c0704, which holds this run's record, had not finished when this was written.
+Release 1.2 is ``make signoff BUILD=build/rel12 SIGNOFF_ARGS=--release`` in a clean clone of commit e0c0704, which holds this run's record, from an empty build folder at 7 threads, in 73 minutes. The clone stood beside the locked limits, so the lock check ran as well. All 28 steps passed::
+
+    SIGNOFF PASS medlar_dedx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed (base; 2 of 2 on each revision)
+    PASS  record       17 of 17 items passed (each revision)
+    28 passed, 0 failed
+
+Each revision's record check compared its 17 main figures with runs/signoff.csv of the record run above and found them within their bounds; the workload power read 56.698, 56.699, 56.774 and 56.779 mW again. The own checks, hand-off comparisons and the second change alone on the base passed as in the record run.

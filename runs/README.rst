@@ -178,7 +178,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 15_release_1_2.rst
    * - 16
      - 1b4c158
-     - release 1.2: driver sizing on the routed base, strong spare buffers for the third change; base and three revisions to GDS, each sign-off with --record passed (28 of 28 steps); workload power 56.698 mW (base) to 56.779 mW (third revision)
+     - release 1.2: driver sizing on the routed base, strong spare buffers for the third change; base and three revisions to GDS, each sign-off with --record passed (28 of 28 steps), then with --release from a clean clone of e0c0704; workload power 56.698 mW (base) to 56.779 mW (third revision)
      - +0.388 (sign-off, every revision)
      - 0.000
      - 0.129 (sign-off, fast, base; 0.091 ECO revision)
