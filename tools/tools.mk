@@ -48,6 +48,6 @@ prove_equivalence = rm -rf $(2)/in && mkdir -p $(2)/in \
         --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/reference.log 2>&1 \
     && $(PYTHON) tools/drop_output.py $(1) $(2)/in/net.v scan_out \
     && cp -r $(SYNTH_DIR)/stages $(2)/in/stages \
-    && sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" tools/equiv.yaml > $(2)/job.yaml \
+    && sed -e "s|@LIBS@|$(EQUIV_LIB_LIST)|" -e "s|@TOP@|$(DESIGN)|" tools/equiv.yaml > $(2)/job.yaml \
     && cd $$(readlink -f $(2)) && { $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
         grep -h Verdict run.log; echo "equivalence check exit $$status"; exit $$status; }
