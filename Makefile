@@ -50,7 +50,7 @@ ORFS_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 ORFS_LOGS = $(ORFS_HOME)/logs/ihp-sg13g2/$(DESIGN)/base
 OUTLINE_MK = $(BUILD)/floorplan/outline.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) DESIGN_NAME=$(DESIGN) DESIGN_NICKNAME=$(DESIGN) \
     OUTLINE_MK=$(abspath $(OUTLINE_MK)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_TOOL)
 LAYOUT_INPUTS = flow/config.mk tools/tools.mk $(wildcard flow/constraints/*.sdc)
 
@@ -73,10 +73,10 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/area.txt $(BUILD)/stamps/synth 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 $(BUILD)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION)$(if $(DIE_HEIGHT), die height $(DIE_HEIGHT)))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
-	tclsh flow/outline.tcl $(SYNTH_DIR)/area.txt $(OUTLINE_MK)
+	tclsh flow/outline.tcl $(SYNTH_DIR)/area.txt $(OUTLINE_MK) $(DIE_HEIGHT)
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	echo "source $(CURDIR)/flow/constraints/layout.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -251,6 +251,7 @@ signoff:
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/derivative.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,4 +1,4 @@
-.PHONY: cts grt route clock-slew final gds layout signoff-run extra-drc clock-picture
+.PHONY: cts grt route clock-slew final gds layout signoff-run extra-drc strict-antenna clock-picture
 
 BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl flow/clock_association.tcl \
     flow/corner_parasitics.tcl
@@ -119,7 +119,7 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
 # IR-drop feed points of the final outline and grid. The sign-off
 # configuration includes the committed copy, so the stage fails until a
 # changed copy is committed.
-POWER_SOURCES = signoff/power_sources.toml
+POWER_SOURCES = signoff/$(DESIGN).power_sources.toml
 
 $(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).odb scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py --def $(BUILD)/final/$(DESIGN).def --out $@.new
@@ -192,3 +192,29 @@ extra-drc:
 	    -rd run_mode=deep -rd threads=$(THREADS) -rd log=$(abspath $(EXTRA_DRC_DIR))/maximal.log \
 	    > $(abspath $(EXTRA_DRC_DIR))/klayout.log 2>&1 || { tail -20 $(abspath $(EXTRA_DRC_DIR))/klayout.log; exit 1; }
 	$(PYTHON) scripts/drc_markers.py $(EXTRA_DRC_DIR)/maximal.lyrdb
+
+# KIT'S ANTENNA DECK, STRICTER COPY
+# The kit's antenna deck counts a driver that only a higher metal joins as a
+# protection diode, so it passes nets that a hardened block's edge or a long
+# upper-metal route leaves unprotected. The stricter copy, made at run time
+# in the report folder and never committed, counts only a diffusion area
+# over 0.16 um2 on the net itself as a diode. It runs on a final GDS,
+# outside CI, and fails on any marker with the count of each rule.
+STRICT_ANTENNA_GDS ?= $(BUILD)/final/$(DESIGN).gds
+STRICT_ANTENNA_DIR ?= $(BUILD)/strict_antenna
+STRICT_ANTENNA_THREADS ?= 2
+
+strict-antenna:
+	@test -f $(STRICT_ANTENNA_GDS) || { echo "strict-antenna: no GDS $(STRICT_ANTENNA_GDS)"; exit 1; }
+	@mkdir -p $(STRICT_ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)/rule_decks'|" $(KIT_DRC)/rule_decks/antenna.drc \
+	    > $(STRICT_ANTENNA_DIR)/strict_antenna.drc
+	@for pattern in '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area' "script_dir = '$(KIT_DRC)/rule_decks'"; do \
+	    grep -qF "$$pattern" $(STRICT_ANTENNA_DIR)/strict_antenna.drc \
+	        || { echo "strict-antenna: the kit's deck no longer takes the change to: $$pattern"; exit 1; }; done
+	cd $(STRICT_ANTENNA_DIR) && klayout -b -r strict_antenna.drc \
+	    -rd input=$(abspath $(STRICT_ANTENNA_GDS)) -rd topcell=$(DESIGN) -rd report=$(abspath $(STRICT_ANTENNA_DIR))/antenna.lyrdb \
+	    -rd run_mode=deep -rd threads=$(STRICT_ANTENNA_THREADS) \
+	    > $(abspath $(STRICT_ANTENNA_DIR))/klayout.log 2>&1 || { tail -20 $(abspath $(STRICT_ANTENNA_DIR))/klayout.log; exit 1; }
+	$(PYTHON) scripts/drc_markers.py $(STRICT_ANTENNA_DIR)/antenna.lyrdb

@@ -39,7 +39,7 @@ scan-sim:
 	ODB_FILE=$(SCAN_DB) VERILOG_FILE=$(SCAN_DIR)/$(DESIGN).v \
 	    $(call layout_script,scripts/write_netlist.tcl) > $(SCAN_DIR)/write_netlist.log 2>&1
 	$(PYTHON) scripts/scan_chains.py $(SCAN_DIR)/$(DESIGN).v --header $(SCAN_DIR)/scan_chains.svh
-	echo +incdir+$(SCAN_DIR) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/$(DESIGN).v $(KIT_MODELS) > $(SCAN_DIR)/files.f
+	echo +define+DUT=$(DESIGN) +incdir+$(SCAN_DIR) tests/scan/scan_shift_tb.sv $(SCAN_DIR)/$(DESIGN).v $(KIT_MODELS) > $(SCAN_DIR)/files.f
 	$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f) > $(SCAN_DIR)/scan_sim.log 2>&1 \
 	    || { grep -v "^scan chain" $(SCAN_DIR)/scan_sim.log | tail -20; exit 1; }
 	@grep "^scan chain" $(SCAN_DIR)/scan_sim.log
@@ -54,8 +54,8 @@ XPROP_DIR ?= $(CHECKS)/xprop
 xprop-sim:
 	@test -f $(XPROP_NETLIST) || { echo "xprop-sim: no netlist $(XPROP_NETLIST)"; exit 1; }
 	@mkdir -p $(XPROP_DIR)
-	echo tests/xprop/xprop_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(XPROP_DIR)/rtl.f
-	echo tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_MODELS) > $(XPROP_DIR)/netlist.f
+	echo +define+DUT=$(DESIGN) tests/xprop/xprop_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(XPROP_DIR)/rtl.f
+	echo +define+DUT=$(DESIGN) tests/xprop/xprop_tb.sv $(XPROP_NETLIST) $(KIT_MODELS) > $(XPROP_DIR)/netlist.f
 	$(call simulate_rtl,xprop_tb,$(XPROP_DIR)/rtl.f) > $(XPROP_DIR)/rtl.log 2>&1 \
 	    || { tail -20 $(XPROP_DIR)/rtl.log; exit 1; }
 	$(call simulate_netlist,xprop_tb,$(XPROP_DIR)/netlist.f) > $(XPROP_DIR)/netlist.log 2>&1 \

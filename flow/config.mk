@@ -1,8 +1,8 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-export DESIGN_NAME = medlar_dedx
-export DESIGN_NICKNAME = medlar_dedx
+export DESIGN_NAME ?= medlar_dedx
+export DESIGN_NICKNAME ?= $(DESIGN_NAME)
 export PLATFORM = ihp-sg13g2
 
 # DESIGN

@@ -81,7 +81,7 @@ $(call spef_path,$(1)): $(HANDOFF_DEF) flow/extract_spef.tcl flow/corner_parasit
 
 $(HANDOFF_DIR)/$(DESIGN)_$(1).lib: $(HANDOFF_ODB) $(HANDOFF_WORK)/sdc/func.sdc flow/write_views.tcl $(call spef_path,$(1))
 	@mkdir -p $(HANDOFF_WORK)
-	CORNER=$(1) ODB_FILE=$(HANDOFF_ODB) SDC_FILE=$(HANDOFF_WORK)/sdc/func.sdc \
+	CORNER=$(1) DESIGN=$(DESIGN) ODB_FILE=$(HANDOFF_ODB) SDC_FILE=$(HANDOFF_WORK)/sdc/func.sdc \
 	    SPEF_FILE=$(call spef_path,$(1)) LIB_FILE=$$@ \
 	    $(call layout_script,flow/write_views.tcl) > $(HANDOFF_WORK)/views_$(1).log 2>&1 \
 	    || (tail -20 $(HANDOFF_WORK)/views_$(1).log; exit 1)

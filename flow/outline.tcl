@@ -1,9 +1,10 @@
-# tclsh flow/outline.tcl AREA_REPORT OUTLINE_MK
+# tclsh flow/outline.tcl AREA_REPORT OUTLINE_MK [DIE_HEIGHT]
 # Derives the die from the synthesis area report and the macro rows of the
 # floorplan: the core holds the macros plus the scan-counted cell area at
 # 46% utilization, the longer macro row with its gaps sets the width, and the
-# aspect stays between 4:1 and 5:1.
-lassign $argv area_report outline_mk
+# aspect stays between 4:1 and 5:1. A level that must fit its neighbours'
+# channel gives its die height, and the width then follows the area.
+lassign $argv area_report outline_mk die_height
 
 set utilization 0.46
 set seed_window 250.0   ;# west end of the north edge, 52 pins and no macro
@@ -69,17 +70,35 @@ if {$core_width / ($core_area / $core_width) > 5.0} {
 
 # A large cell area widens the core beyond the rows, to keep the die at
 # 4:1 with its margins. The height follows the area at each width.
-set core_width [expr {ceil(max($core_width, sqrt(4.0 * $core_area)) / $site_width) * $site_width}]
-while {1} {
-    set core_height [expr {max($core_area / $core_width, $core_width / 5.0)}]
-    set core_height [expr {round($core_height / $row_height) * $row_height}]
-    if {($core_width + 2 * $margin_x) / ($core_height + 2 * $margin_y) >= 4.0} {
-        break
+if {$die_height eq ""} {
+    set core_width [expr {ceil(max($core_width, sqrt(4.0 * $core_area)) / $site_width) * $site_width}]
+    while {1} {
+        set core_height [expr {max($core_area / $core_width, $core_width / 5.0)}]
+        set core_height [expr {round($core_height / $row_height) * $row_height}]
+        if {($core_width + 2 * $margin_x) / ($core_height + 2 * $margin_y) >= 4.0} {
+            break
+        }
+        set core_width [expr {$core_width + $site_width}]
     }
-    set core_width [expr {$core_width + $site_width}]
+    set die_height [expr {$core_height + 2 * $margin_y}]
+} else {
+    set rows [expr {($die_height - 2 * $margin_y) / $row_height}]
+    if {abs($rows - round($rows)) > 1e-6} {
+        error "die height $die_height um leaves no whole number of rows"
+    }
+    set core_height [expr {round($rows) * $row_height}]
+    set fixed_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+    if {$fixed_width < $core_width} {
+        error [format "die height %s um: the macro rows need %.2f um, the area %.2f um" \
+            $die_height $core_width $fixed_width]
+    }
+    set core_width $fixed_width
 }
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set aspect [expr {$die_width / $die_height}]
+if {$aspect < 4.0 || $aspect > 5.0} {
+    error [format "die %.2f x %.2f um has an aspect of %.2f, outside 4:1 to 5:1" $die_width $die_height $aspect]
+}
 
 # OUTLINE
 file mkdir [file dirname $outline_mk]
@@ -88,7 +107,7 @@ puts $channel "# Written by flow/outline.tcl from $area_report"
 puts $channel "# scan-counted cell area [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2,\
     core [format %.0f $core_area] um2 at [expr {round($utilization * 100)}]%"
 puts $channel "# south row [format %.2f $south] um, north row [format %.2f $north] um,\
-    die aspect [format %.2f [expr {$die_width / $die_height}]]"
+    die aspect [format %.2f $aspect]"
 puts $channel [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]
 puts $channel [format "export CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y \
     [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner $::env(CORNER)
-set design medlar_dedx
+set design $::env(DESIGN)
 
 # LIBRARIES OF THE CORNER
 # The SRAM fast views are characterized at -55 C.

@@ -3,6 +3,7 @@ and writes a design description whose paths point into the copy."""
 
 import argparse
 import json
+import re
 import shutil
 import subprocess
 import sys
@@ -13,6 +14,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder of the patched copy")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--slots", type=int, help="SLOTS set on the copy's top")
+    parser.add_argument("--top", help="module name of the copy's top")
     parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
@@ -42,6 +45,38 @@ def main():
     with open(out / "design.json") as handle:
         design = json.load(handle)
 
+    # DERIVATIVE
+    # Each edit must match exactly once, so a changed top stops the build.
+    top_file = out / "rtl" / (design["top"] + ".sv")
+    edits = []
+    if args.slots is not None:
+        if not 12 <= args.slots <= 24:
+            print("eco sources: SLOTS %d is outside 12 to 24" % args.slots)
+            return 1
+        edits.append((top_file, r"(parameter int SLOTS = )\d+", r"\g<1>%d" % args.slots))
+    if args.top:
+        edits.append((top_file, r"^module %s\b" % design["top"], "module %s" % args.top))
+        for bench_file in design.get("bench", {}).get("files", []):
+            if Path(bench_file).parent.name == "tb":
+                edits.append((out / bench_file, r"^(\s*)%s(\s+dut\b)" % design["top"], r"\g<1>%s\g<2>" % args.top))
+    for path, pattern, replacement in edits:
+        text = path.read_text()
+        text, count = re.subn(pattern, replacement, text, flags=re.M)
+        if count != 1 and not (count == 0 and "dut" in pattern):
+            print("eco sources: %s matches %s %d times" % (path, pattern, count))
+            return 1
+        path.write_text(text)
+    if args.top:
+        if not any(re.search(r"^\s*%s\s+dut\b" % args.top, (out / path).read_text(), re.M)
+                   for path in design["bench"]["files"]):
+            print("eco sources: no bench instantiates %s" % args.top)
+            return 1
+        renamed = top_file.with_name(args.top + ".sv")
+        top_file.rename(renamed)
+        design["files"] = [str(Path(path).with_name(renamed.name)) if Path(path).name == top_file.name else path
+                           for path in design["files"]]
+        design["top"] = args.top
+
     def moved(path):
         if path.startswith("rtl/") or path.startswith("tb/"):
             return str(out / path)
@@ -62,7 +97,8 @@ def main():
     with open(out / "design.json", "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print("eco sources: %s with %s" % (out / "design.json", " ".join(args.patches) or "no patch"))
+    print("eco sources: %s with %s%s" % (out / "design.json", " ".join(args.patches) or "no patch",
+                                          "" if args.slots is None else ", SLOTS %d, top %s" % (args.slots, design["top"])))
     return 0
 
 

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT medlar_dedx
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"      // CHAIN_LENGTH, CHAIN_INVERTED of the netlist under test
@@ -19,7 +23,7 @@ module scan_shift_tb;
   wire         res_valid;
   wire  [31:0] res_data;
 
-  medlar_dedx dut (
+  `DUT dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .link_clk   (link_clk),

@@ -1,5 +1,9 @@
 `timescale 1ns/1ps
 
+`ifndef DUT
+`define DUT medlar_dedx
+`endif
+
 module xprop_tb;
 
   localparam real CORE_PERIOD_NS = 8.333;
@@ -22,7 +26,7 @@ module xprop_tb;
   wire  [31:0] res_data;
   wire  [15:0] scan_out;
 
-  medlar_dedx dut (
+  `DUT dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .link_clk   (link_clk),

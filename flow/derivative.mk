@@ -1,0 +1,23 @@
+# 16-SLOT DERIVATIVE
+# medlar_dedx_s16 is the frozen RTL with the three late changes applied in
+# order and SLOTS = 16 on its top. It is a level of its own, built by the
+# same stages in its own build folder, and s16-TARGET makes TARGET there.
+S16 = medlar_dedx_s16
+S16_BUILD = $(BUILD)/s16
+S16_PATCHES = $(ECO_PATCHES_eco3)
+S16_MAKE = $(MAKE) --no-print-directory DESIGN=$(S16) BUILD=$(S16_BUILD) DESIGN_JSON=$(S16_BUILD)/src/design.json
+
+# The derivative keeps the base's die height, so that it fits the same
+# channel between its neighbours, and takes a longer width.
+ifeq ($(DESIGN),$(S16))
+DIE_HEIGHT = 790.02
+endif
+
+$(BUILD)/stamps/s16_src: FORCE
+	$(call hash_inputs,design.json $(RTL_FILES) $(wildcard tb/*) $(S16_PATCHES) scripts/eco_sources.py,16 $(S16))
+
+$(S16_BUILD)/src/design.json: $(BUILD)/stamps/s16_src
+	$(PYTHON) scripts/eco_sources.py --out $(S16_BUILD)/src --slots 16 --top $(S16) $(S16_PATCHES)
+
+s16-%: $(S16_BUILD)/src/design.json FORCE
+	+$(S16_MAKE) $*
