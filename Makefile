@@ -94,7 +94,7 @@ PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/sor
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 
 $(BUILD)/stamps/place: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(PLACE_INPUTS),$(LAYOUT_VERSION))
+	$(call hash_inputs,$(PLACE_INPUTS),$(LAYOUT_VERSION)$(if $(SPARE_RADIUS), spare radius $(SPARE_RADIUS)))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 	$(ORFS) do-place
@@ -214,7 +214,8 @@ endef
 # CONTINUOUS INTEGRATION
 CI_SIGNOFF = lock,design,bench,coverage,mutants
 CI_ECO_SIGNOFF = lock,design,bench
-CI_STEPS = signoff-ci signoff-ci-eco synth floorplan place check-floorplan check-selftest equiv early
+CI_STEPS = signoff-ci signoff-ci-eco synth floorplan place check-floorplan check-selftest equiv early \
+    signoff-ci-s16 s16-synth s16-floorplan s16-place s16-check-floorplan s16-equiv s16-early
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF)
@@ -224,6 +225,10 @@ signoff-ci-eco: $(BUILD)/eco1/src/design.json $(BUILD)/eco2/src/design.json $(BU
 	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco1
 	signoff run signoff/$(DESIGN)_eco2.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco2
 	signoff run signoff/$(DESIGN)_eco3.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco3
+
+# The derivative's design, bench, coverage and mutants on its own RTL
+signoff-ci-s16: $(S16_BUILD)/src/design.json
+	signoff run signoff/$(S16).toml -D build=$(S16_BUILD) --only $(CI_SIGNOFF) --out $(BUILD)/ci/s16
 
 ci:
 	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))
@@ -240,7 +245,7 @@ SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-sl
     eco1-layout eco1-signoff-run eco1-checks \
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
     eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
-    eco2-base-check
+    eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 $(S16_STEPS)
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac
@@ -252,6 +257,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/derivative.mk
+include flow/crosstalk.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -82,7 +82,7 @@ Every data interface is valid/ready. A word is transferred at a rising clock edg
      - test
      - scan chains (scan_out is 0 in the RTL, chains are stitched in layout)
 
-The block size is set by the parameter SLOTS, the number of track slots (legal range 12 to 24). It is 12 in this design, the value whose cell count comes nearest the planned size. Register 6 reads it back.
+The block size is set by the parameter SLOTS, the number of track slots (legal range 12 to 24). It is 12 in the base revision and its late revisions, the value whose cell count comes nearest the planned size, and 16 in the derivative medlar_dedx_s16 (see Revisions). Register 6 reads it back.
 
 Sample stream
 -------------
@@ -300,6 +300,29 @@ The block is delivered as the base revision, as the ECO revision, which carries 
      - 0
      - 0
      - saturation flag of the track (see Track result)
+
+The 16-slot derivative, medlar_dedx_s16, is a separate block with all three changes and SLOTS = 16. Its module, LEF macro, GDS top cell and Liberty cells carry that name, so that it cannot be taken for the 12-slot block at integration. Its ports, word formats, registers, resets and timing budgets are the base revision's, and its result stream is the third revision's, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base, ECO and third revision
+     - 16-slot derivative
+   * - register 6 (SLOTS)
+     - 12
+     - 16
+   * - seed slots that act
+     - 0 to 11, slots 12 to 31 are ignored
+     - 0 to 15, slots 16 to 31 are ignored
+   * - track results of a frame
+     - up to 12, one for each active slot
+     - up to 16
+   * - outline
+     - 3,174.72 x 790.02 um
+     - 3,335.04 x 790.02 um, the same height and pin edges
+
+Slot numbers in seed and result words stay 5 bits wide (0 to 31) in both.
 
 The unmatched count of a frame is the number of clusters of that frame that reached association and had no candidate slot (see Association). Clusters dropped because a row held more than 256 are not counted. The count stops at 255. Each frame's trailer carries its own frame's count, also when the trailer of the frame before is held back by res_ready low while the next frame is associated. An aborted frame's trailer shows 0, as for the other counts, and the next frame counts from 0. A core reset clears the count.
 

@@ -1,4 +1,4 @@
-.PHONY: cts grt route clock-slew final gds layout signoff-run extra-drc strict-antenna clock-picture
+.PHONY: cts grt route clock-slew final gds layout signoff-run extra-drc strict-antenna clock-picture floorplan-picture
 
 BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl flow/clock_association.tcl \
     flow/corner_parasitics.tcl
@@ -147,7 +147,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # ALL STAGES
-layout: place cts grt final gds $(BUILD)/final/$(DESIGN).png $(BUILD)/final/spares.png
+layout: place cts grt final gds $(BUILD)/final/$(DESIGN).png $(BUILD)/final/spares.png \
+    $(BUILD)/place/$(DESIGN)_floorplan.png
 
 # PICTURE OF THE SPARE GROUPS
 $(BUILD)/final/spares.png: $(BUILD)/stamps/final scripts/eco_picture.py
@@ -218,3 +219,13 @@ strict-antenna:
 	    -rd run_mode=deep -rd threads=$(STRICT_ANTENNA_THREADS) \
 	    > $(abspath $(STRICT_ANTENNA_DIR))/klayout.log 2>&1 || { tail -20 $(abspath $(STRICT_ANTENNA_DIR))/klayout.log; exit 1; }
 	$(PYTHON) scripts/drc_markers.py $(STRICT_ANTENNA_DIR)/antenna.lyrdb
+
+# PICTURE OF THE FLOORPLAN
+# Macros, sort channel, pins and the placed cells by unit, with the data
+# flow between the units' centroids.
+floorplan-picture: $(BUILD)/place/$(DESIGN)_floorplan.png
+
+$(BUILD)/place/$(DESIGN)_floorplan.png: $(BUILD)/stamps/place scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py --def $(BUILD)/place/$(DESIGN).def --lef $(CHECK_LEFS) \
+	    --title "$(DESIGN), placed" --out $(BUILD)/place/$(DESIGN)_floorplan.svg
+	convert $(BUILD)/place/$(DESIGN)_floorplan.svg $@

@@ -13,6 +13,14 @@ ifeq ($(DESIGN),$(S16))
 DIE_HEIGHT = 790.02
 endif
 
+# Its association region is denser than the base's, and detailed
+# placement moved one of its registers 10.5 um, so a group placed at the
+# base's 50 um left it 64.4 um from the group, over the floorplan check's
+# 60 um. Groups are placed within 45 um of every served register.
+ifeq ($(DESIGN),$(S16))
+export SPARE_RADIUS = 45
+endif
+
 $(BUILD)/stamps/s16_src: FORCE
 	$(call hash_inputs,design.json $(RTL_FILES) $(wildcard tb/*) $(S16_PATCHES) scripts/eco_sources.py,16 $(S16))
 
@@ -21,3 +29,10 @@ $(S16_BUILD)/src/design.json: $(BUILD)/stamps/s16_src
 
 s16-%: $(S16_BUILD)/src/design.json FORCE
 	+$(S16_MAKE) $*
+
+# WHOLE SIGN-OFF OF THE DERIVATIVE
+# Its layout, sign-off and own checks, hand-off views against its sign-off
+# and the crosstalk bound, each a step of make signoff.
+S16_STEPS = s16-layout s16-signoff-run s16-scan-sim s16-xprop-sim s16-hold-area s16-leaf-sinks s16-wd-slack \
+    s16-corner-slack s16-check-floorplan s16-check-final s16-clock-tree \
+    s16-handoff s16-handoff-signoff s16-crosstalk

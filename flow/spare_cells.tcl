@@ -9,10 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 set ::spare_block $block
 set ::spare_db $db
 set ::spare_dbu $dbu
-set spare_radius 50.0
+set spare_radius [expr {[info exists ::env(SPARE_RADIUS)] ? $::env(SPARE_RADIUS) : 50.0}]
 # Stray registers may be served from this far; at the radius itself every
 # register gets a group within it, which leaves room for later moves.
-set spare_reach 50.0
+set spare_reach $spare_radius
 set candidate_pitch 10.0
 set ::spare_tie_fanout 8
 
