@@ -221,7 +221,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
        for (int row = 0; row < 64; row++) begin
          stim.dense[row] = 0;
          stim.burst[row] = 0;
-@@ -967,6 +969,213 @@
+@@ -967,6 +969,231 @@
        stim.push(stim.readback_word(0, 4));
      end
      stim.push(stim.readback_word(0, 5));
@@ -260,16 +260,28 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 +    return 1'b1;
 +  endfunction
 +
++  // A bin five or more from the centre of every track's cluster in the row is clear of the cluster, of
++  // the second peak three bins after it and of the slot's time window (four bins at the reset TIME_WINDOW
++  // of 128), whatever the track's pad.
++  function automatic bit clear_of_tracks(int row, int bin);
++    foreach (stim.tracks[i]) begin
++      int centre;
++      centre = (stim.tracks[i].time0 + row * stim.tracks[i].time_step + 16) >>> 5;
++      if (bin > centre - 5 && bin < centre + 5)
++        return 1'b0;
++    end
++    return 1'b1;
++  endfunction
++
 +  // Banded tracks with a cluster in every row, and in each row the number of isolated peaks that peaks
-+  // gives, on even pads and time bins beyond the tracks' pad windows. In rows below seconds each track
-+  // also has a peak three time bins after its cluster, inside its window. Gives the frame number.
++  // gives, on odd pads and on even time bins clear of every track, pad 1 to 63 in each bin before the
++  // next. In rows below seconds each track also has a peak three time bins after its cluster, inside its
++  // window. Gives the frame number.
 +  task automatic push_unmatched_frame(int tracks, int peaks [64], output int number, input int low = 100,
 +                                      input int high = 900, input int seconds = 0);
-+    int first_pad, columns;
++    int free_bins [$];
 +    number = 16 + unmatched_frames;
 +    unmatched_frames++;
-+    first_pad = 4 * tracks + 2;
-+    columns   = (64 - first_pad) / 2;
 +    stim.make_tracks(tracks, 3, 3, 100, 1'b1);
 +    stim.push_seeds();
 +    stim.push_lone_start(number);
@@ -282,8 +294,12 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 +          stim.put((stim.tracks[i].pad0 + row * stim.tracks[i].pad_step + 16) >>> 5,
 +                   ((stim.tracks[i].time0 + row * stim.tracks[i].time_step + 16) >>> 5) + 3,
 +                   stim.rand_range(low, high));
++      free_bins = {};
++      for (int bin = 0; bin < 512 && 32 * free_bins.size() < peaks[row]; bin += 2)
++        if (clear_of_tracks(row, bin))
++          free_bins.push_back(bin);
 +      for (int k = 0; k < peaks[row]; k++)
-+        stim.put(first_pad + 2 * (k % columns), 2 * (k / columns), stim.rand_range(low, high));
++        stim.put(2 * (k % 32) + 1, free_bins[k / 32], stim.rand_range(low, high));
 +      stim.emit_row(row);
 +    end
 +    stim.push(stim.frame_end_word());
@@ -309,7 +325,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 +
 +  task automatic unmatched_cases(int frames);
 +    int peaks [64];
-+    int number, held [6], trailer;
++    int number, held [6], trailer, in_sector;
 +    unmatched_only = "";
 +    void'($value$plusargs("case=%s", unmatched_only));
 +    unmatched_cases_run = 0;
@@ -369,13 +385,15 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 +      check_unmatched("unmatched_300", number, 255);
 +    end
 +
-+    // the 257th cluster of row 40 is a peak, dropped and not counted
-+    if (unmatched_case("unmatched_dropped", $sformatf("%0d tracks, %0d peaks behind them in row 40", slots,
-+                                                      257 - slots))) begin
++    // Banded tracks from slot 16 up lie beyond pad 63 and leave no cluster. The 257th cluster of row 40
++    // is a peak on pad 63, behind every track's cluster, so it is dropped and not counted.
++    in_sector = slots < 16 ? slots : 16;
++    if (unmatched_case("unmatched_dropped", $sformatf("%0d tracks, %0d in the sector, and %0d peaks in row 40",
++                                                      slots, in_sector, 257 - in_sector))) begin
 +      peaks = '{default: 0};
-+      peaks[40] = 257 - slots;
++      peaks[40] = 257 - in_sector;
 +      push_unmatched_frame(slots, peaks, number);
-+      check_unmatched("unmatched_dropped", number, 256 - slots, 1);
++      check_unmatched("unmatched_dropped", number, 256 - in_sector, 1);
 +    end
 +
 +    // res_ready is held low from before the first frame of each group. In the first group that frame has
