@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sums each net's ground and coupling capacitance in a SPEF file."""
+"""Sums each net's ground and coupling capacitance in a SPEF file, in pF."""
 
 import argparse
 import re
@@ -28,6 +28,7 @@ def read_spef(path):
     nets = {}
     section = None
     net = None
+    unit = None
     with open(path, errors="replace") as spef:
         for number, line in enumerate(spef, 1):
             fields = line.split()
@@ -37,10 +38,17 @@ def read_spef(path):
                 keyword = fields[0]
                 if keyword == "*NAME_MAP":
                     section = "names"
+                elif keyword == "*C_UNIT":
+                    scales = {"PF": 1.0, "FF": 1e-3}
+                    if len(fields) != 3 or fields[2].upper() not in scales:
+                        fail(f"{path}:{number}: unparsed *C_UNIT line")
+                    unit = float(fields[1]) * scales[fields[2].upper()]
                 elif keyword == "*D_NET":
+                    if unit is None:
+                        fail(f"{path}:{number}: *D_NET ahead of *C_UNIT")
                     if len(fields) != 3:
                         fail(f"{path}:{number}: unparsed *D_NET line")
-                    net = [capacitance(fields[2], path, number), 0.0, 0.0, 0]
+                    net = [unit * capacitance(fields[2], path, number), 0.0, 0.0, 0]
                     nets[fields[1]] = net
                     section = None
                 elif keyword == "*CAP":
@@ -53,9 +61,9 @@ def read_spef(path):
             if section != "cap":
                 continue
             if len(fields) == 3:
-                net[1] += capacitance(fields[2], path, number)
+                net[1] += unit * capacitance(fields[2], path, number)
             elif len(fields) == 4:
-                value = capacitance(fields[3], path, number)
+                value = unit * capacitance(fields[3], path, number)
                 net[2] += value
                 net[3] += value > 0
             else:

@@ -8,8 +8,15 @@ from pathlib import Path
 
 SIDES = {"setup": "max", "hold": "min"}
 WORST = re.compile(r"^worst slack plain (-?\d+\.\d+) ns bound (-?\d+\.\d+) ns$")
+FULL_CREDIT = re.compile(r"^worst slack bound full credit (-?\d+\.\d+) ns no crpr (-?\d+\.\d+) ns$")
+CANDIDATES = re.compile(r"^candidates \d+ below -?\d+\.\d+ ns without crpr, \d+ launch pairs, \d+ failing on the floor$")
 FAILING = re.compile(r"^failing endpoints (\d+) listed (\d+)$")
-COLUMNS = ["endpoint", "plain", "bound", "net", "coupling_pf", "total_pf", "share"]
+COLUMNS = {
+    "setup": ["endpoint", "plain", "credit", "no_crpr", "bound", "net", "coupling_pf", "total_pf", "share"],
+    "hold": ["endpoint", "plain", "bound", "net", "coupling_pf", "total_pf", "share"],
+}
+TEXT_COLUMNS = ("endpoint", "net")
+CRPR = "setup plain credit only, hold full credit"
 
 
 def fail(message):
@@ -31,13 +38,13 @@ def number(text, path, line):
 
 
 def read_report(path, revision, mode, corner, checks):
-    """{check: (plain, bound, failing count, [rows])} of one session's report."""
+    """{check: (plain, bound, full credit bound, failing count, [rows])} of one session's report."""
     lines = read_text(path).splitlines()
     # The report ends on a line of its own, so a cut copy is told from a whole one.
     if not lines or lines[-1] != "end":
         fail(f"{path} has no end line, so it is cut short")
-    header = dict(line.split(" ", 1) for line in lines if line.startswith(("revision ", "mode ", "corner ")))
-    for key, wanted in (("revision", revision), ("mode", mode), ("corner", corner)):
+    header = dict(line.split(" ", 1) for line in lines if line.startswith(("revision ", "mode ", "corner ", "crpr ")))
+    for key, wanted in (("revision", revision), ("mode", mode), ("corner", corner), ("crpr", CRPR)):
         if header.get(key) != wanted:
             fail(f"{path} gives {key} {header.get(key)!r}, not {wanted}")
 
@@ -48,23 +55,30 @@ def read_report(path, revision, mode, corner, checks):
             check = line.split(" ", 1)[1]
             if check in sections:
                 fail(f"{path}:{index}: second {check} section")
-            sections[check] = {"start": index, "worst": None, "failing": None, "rows": []}
+            if check not in COLUMNS:
+                fail(f"{path}:{index}: unknown check {check!r}")
+            sections[check] = {"start": index, "worst": None, "full": None, "failing": None, "rows": []}
         elif check is None or not line or line == "end":
             continue
         elif WORST.match(line):
             plain, bound = WORST.match(line).groups()
             sections[check]["worst"] = (number(plain, path, index), number(bound, path, index))
+        elif FULL_CREDIT.match(line) and check == "setup":
+            full, _ = FULL_CREDIT.match(line).groups()
+            sections[check]["full"] = number(full, path, index)
+        elif CANDIDATES.match(line) and check == "setup":
+            continue
         elif FAILING.match(line):
             sections[check]["failing"] = tuple(int(value) for value in FAILING.match(line).groups())
-        elif line.split("\t") == COLUMNS:
+        elif line.split("\t") == COLUMNS[check]:
             continue
         else:
             fields = line.split("\t")
-            if len(fields) != len(COLUMNS):
+            if len(fields) != len(COLUMNS[check]):
                 fail(f"{path}:{index}: unparsed line {line[:60]!r}")
-            row = dict(zip(COLUMNS, fields))
-            for column in COLUMNS[1:]:
-                if column != "net":
+            row = dict(zip(COLUMNS[check], fields))
+            for column in COLUMNS[check]:
+                if column not in TEXT_COLUMNS:
                     row[column] = number(row[column], path, index)
             sections[check]["rows"].append(row)
 
@@ -75,6 +89,8 @@ def read_report(path, revision, mode, corner, checks):
         where = f"{path}:{section['start']}"
         if section["worst"] is None:
             fail(f"{where}: {check} section has no worst slack")
+        if check == "setup" and section["full"] is None:
+            fail(f"{where}: setup section has no bound with the full CRPR credit")
         if section["failing"] is None:
             fail(f"{where}: {check} section has no count of failing endpoints")
         count, listed = section["failing"]
@@ -83,7 +99,7 @@ def read_report(path, revision, mode, corner, checks):
             fail(f"{where}: {check} section lists {len(rows)} endpoints for {listed} of {count}")
         if any(row["bound"] >= 0 for row in rows):
             fail(f"{where}: {check} section lists an endpoint that meets the bound")
-        results[check] = (*section["worst"], count, rows)
+        results[check] = (*section["worst"], section["full"], count, rows)
     return results
 
 
@@ -116,6 +132,8 @@ def main():
     parser.add_argument("--corner", required=True, action="append", metavar="CORNER=CHECK,...",
                         help="a corner and its checks; may repeat")
     parser.add_argument("--count", type=int, default=20, help="failing endpoints listed")
+    parser.add_argument("--tolerance", type=float, default=0.05,
+                        help="largest difference in ns between plain and sign-off's worst slack")
     args = parser.parse_args()
 
     corners = []
@@ -132,20 +150,38 @@ def main():
         for corner, checks in corners:
             report = read_report(args.reports / f"{mode}_{corner}.rpt", args.revision, mode, corner, checks)
             for check in checks:
-                plain, bound, count, rows = report[check]
+                plain, bound, full, count, rows = report[check]
                 signoff = signoff_worst(args.signoff / mode / corner / "sta.tsv", check)
-                table.append((mode, corner, check, signoff, plain, bound, count))
+                table.append((mode, corner, check, signoff, plain, bound, full, count))
                 failing += [(mode, corner, check, row) for row in rows]
+
+    # PLAIN AGAINST SIGN-OFF
+    # A session whose plain timing differs from sign-off is not timing the
+    # same layout or constraints, so its bound says nothing about sign-off.
+    # The 1e-6 ns keeps float rounding from failing a difference of exactly
+    # the tolerance.
+    apart = [entry for entry in table if abs(entry[4] - entry[3]) > args.tolerance + 1e-6]
+    for mode, corner, check, signoff, plain, *_ in apart:
+        print(f"crosstalk summary: {mode} {corner} {check} plain worst slack {plain:.3f} ns is "
+              f"{abs(plain - signoff):.3f} ns from sign-off's {signoff:.3f} ns, over {args.tolerance:.3f} ns")
+    if apart:
+        sys.exit(1)
 
     # TABLE
     print(f"crosstalk bound of revision {args.revision}, coupling x2 on late and x0 on early paths")
+    print("setup: crosstalk on the common clock path gets no CRPR credit, only the plain timing's credit")
+    print("hold: full CRPR credit, since launch and capture share a clock edge")
+    print(f"plain is within {args.tolerance:.3f} ns of sign-off's worst slack in every check")
     print()
-    print(f"{'mode':<6} {'corner':<16} {'check':<5} {'sign-off':>8} {'plain':>7} {'bound':>7} {'change':>7} {'failing':>7}")
-    for mode, corner, check, signoff, plain, bound, count in table:
-        print(f"{mode:<6} {corner:<16} {check:<5} {signoff:8.3f} {plain:7.3f} {bound:7.3f} {bound - plain:+7.3f} {count:7d}")
+    print(f"{'mode':<6} {'corner':<16} {'check':<5} {'sign-off':>8} {'plain':>7} {'bound':>7} {'change':>7} "
+          f"{'failing':>7} {'full CRPR':>9}")
+    for mode, corner, check, signoff, plain, bound, full, count in table:
+        full_text = "-" if full is None else f"{full:.3f}"
+        print(f"{mode:<6} {corner:<16} {check:<5} {signoff:8.3f} {plain:7.3f} {bound:7.3f} {bound - plain:+7.3f} "
+              f"{count:7d} {full_text:>9}")
 
     # FAILING ENDPOINTS
-    total = sum(entry[-1] for entry in table)
+    total = sum(entry[7] for entry in table)
     failing.sort(key=lambda entry: entry[3]["bound"])
     shown = failing[:args.count]
     print()
@@ -153,11 +189,14 @@ def main():
     if shown:
         width = max(len(row["endpoint"]) for *_, row in shown)
         net_width = max(len(row["net"]) for *_, row in shown)
-        print(f"{'mode':<6} {'corner':<16} {'check':<5} {'endpoint':<{width}} {'plain':>7} {'bound':>7} "
-              f"{'worst net':<{net_width}} {'coupling pF':>11} {'share':>5}")
+        print(f"{'mode':<6} {'corner':<16} {'check':<5} {'endpoint':<{width}} {'plain':>7} {'credit':>7} "
+              f"{'no CRPR':>7} {'bound':>7} {'worst net':<{net_width}} {'coupling pF':>11} {'share':>5}")
         for mode, corner, check, row in shown:
-            print(f"{mode:<6} {corner:<16} {check:<5} {row['endpoint']:<{width}} {row['plain']:7.3f} "
-                  f"{row['bound']:7.3f} {row['net']:<{net_width}} {row['coupling_pf']:11.4f} {row['share']:5.2f}")
+            credit = f"{row['credit']:.3f}" if "credit" in row else "-"
+            no_crpr = f"{row['no_crpr']:.3f}" if "no_crpr" in row else "-"
+            print(f"{mode:<6} {corner:<16} {check:<5} {row['endpoint']:<{width}} {row['plain']:7.3f} {credit:>7} "
+                  f"{no_crpr:>7} {row['bound']:7.3f} {row['net']:<{net_width}} {row['coupling_pf']:11.4f} "
+                  f"{row['share']:5.2f}")
     print()
     print(f"crosstalk summary: {len(table)} checks, worst bound slack {min(entry[5] for entry in table):.3f} ns, "
           f"{total} failing endpoints")
