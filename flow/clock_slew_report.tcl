@@ -25,9 +25,15 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-source $flow_dir/corner_parasitics.tcl
-extract_corners [list typ [file rootname $::env(REPORT_FILE)]_typ.spef]
+# A given SPEF (SPEF_FILE) is timed in place of the extraction, so that the
+# list can be compared with sign-off's own parasitics.
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef -corner typ $::env(SPEF_FILE)
+} else {
+    source $platform/setRC.tcl
+    source $flow_dir/corner_parasitics.tcl
+    extract_corners [list typ [file rootname $::env(REPORT_FILE)]_typ.spef]
+}
 
 set block [ord::get_db_block]
 set bound [expr {$::env(SLEW_BOUND_PS) * 1e-3}]

@@ -177,6 +177,45 @@ proc arrival {clock iterm} {
     expr {($early + $late) / 2.0}
 }
 
+# Clock cells from a sink's leaf up to the root port
+proc leaf_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength $chain] < 64} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        lappend chain $inst
+        set net "NULL"
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                set net [$input getNet]
+                break
+            }
+        }
+    }
+    return $chain
+}
+
+proc describe_sink {clock corner label iterm time} {
+    set chain [leaf_chain $iterm]
+    set leaf [lindex $chain 0]
+    lassign [$leaf getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts [format "clock tree: %s %s %s register %s at %.3f ns, leaf %s (%s) at %.1f %.1f um, %d clock cells to the root" \
+        $clock $corner $label [string map {\\ ""} [[$iterm getInst] getName]] $time \
+        [string map {\\ ""} [$leaf getName]] [[$leaf getMaster] getName] [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}] [llength $chain]]
+}
+
 proc spread {values} {
     set sorted [lsort -real $values]
     list [lindex $sorted 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $sorted end]
@@ -187,12 +226,20 @@ foreach clock $clocks {
     foreach group {registers srams} {
         set times {}
         set missing {}
+        set earliest ""
+        set latest ""
         foreach iterm [dict get $network $clock $group] {
             set time [arrival $clock $iterm]
             if {$time eq ""} {
                 lappend missing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             } else {
                 lappend times $time
+                if {$earliest eq "" || $time < [lindex $earliest 1]} {
+                    set earliest [list $iterm $time]
+                }
+                if {$latest eq "" || $time > [lindex $latest 1]} {
+                    set latest [list $iterm $time]
+                }
             }
         }
         if {[llength $missing]} {
@@ -204,6 +251,8 @@ foreach clock $clocks {
                 $clock $corner [string trimright $group s] $least $mean $most [llength $times]]
             if {$group eq "registers"} {
                 puts [format "clock tree: %s %s register skew %.3f ns" $clock $corner [expr {$most - $least}]]
+                describe_sink $clock $corner earliest {*}$earliest
+                describe_sink $clock $corner latest {*}$latest
             }
         } elseif {$group eq "registers"} {
             fail "FAIL $clock $corner no timed register clock pins"
