@@ -245,7 +245,7 @@ SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-sl
     eco1-layout eco1-signoff-run eco1-checks \
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
     eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
-    eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 $(S16_STEPS)
+    eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 crosstalk-selftest $(S16_STEPS)
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac

@@ -350,3 +350,43 @@ The record runs of release 1.2 then showed three faults that neither reading had
      - high
      - The sizing stage on the routed base also takes each driver over 0.9 of its cell's Liberty load limit or driving a pin over its slew limit, and runs twice. The cone takes each phase bit through one spare inverter, and the script fails on any tapped signal that would go over the fanout limit.
      - sign-off's electrical check of every revision (run 16)
+
+16-slot derivative and crosstalk bound
+--------------------------------------
+
+The plan for release 1.3 was read by a reviewer who had no part in it, against the requirements, both sets of locked limits and release 1.2 as it landed. Rows D1 to D5 are that reading's findings, each fixed in the plan before work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The outline script kept no height. It took the width from the longer macro row or a 4:1 square root and the height from the area, which at about 837,000 um2 of cells gives 3,253.9 x 812.7 um, inside the area window and the aspect range but 22.7 um taller than the channel between the neighbours.
+     - high
+     - The script takes a die height for a level that needs one, holds it at 790.02 um for the derivative and takes the width from the 46% rule. The locked limits hold the height between 789.9 and 790.1 um.
+     - sign-off's goals check of the derivative (die height and area) and the floorplan check's aspect and starting utilization (run 17: 3,335.04 x 790.02 um, 4.22:1, 46.3%)
+   * - D2
+     - One file of IR feed points for two outlines. The final stage wrote the feed points at the assumed TopMetal2 crossings to one committed file and failed when it differed, and the base's configuration included it, so one of two final stages would always fail, or a level would be fed at points outside its die.
+     - high
+     - Data generated from one layout is kept for each level (signoff/LEVEL.power_sources.toml), and each configuration includes its own.
+     - sign-off's ir check of the base and the derivative in one make signoff (run 20)
+   * - D3
+     - A bench case sized for 12 slots. The second change's unmatched-and-dropped case placed its extra peaks from pad 4 x tracks + 2, which is pad 66 with 16 tracks. The stimulus drops samples outside the sector, so the row held only the tracks' clusters and the case's 240 unmatched and 1 dropped never happened.
+     - high
+     - The case puts its extra peaks in time bins that the tracks leave free, so it holds at every legal SLOTS value. The released revisions' benches still pass.
+     - the derivative's bench in CI, the ECO and third revisions' benches, and the case alone at 12, 16, 20 and 24 slots (run 17)
+   * - D4
+     - The crosstalk figure was not a bound. Coupling doubled on every net also delays capture clock leaves, which adds setup slack, and coupling removed everywhere makes the capture clock early, which adds hold slack. Hold was bounded only at the fast corner, though the SRAMs' input hold (DIN 1.05 ns) is largest at the slow corner.
+     - high
+     - Late paths take the doubled coupling and early paths none, so a capture clock is never helped. Setup is bounded at slow, hold at slow and fast, in both modes.
+     - crosstalk bound of the base, the ECO revision, the third revision and the derivative (run 18)
+   * - D5
+     - The die area window was locked from an estimate. At 790.02 um the first window admitted 818,600 to 849,800 um2 of scan-counted cells against an estimate of up to about 840,000 um2, about 1.2% of room above, and a missed locked goal keeps a level from SIGNOFF PASS.
+     - medium
+     - The window was widened on the high side to 2,690,000 um2 (819,000 to 854,000 um2 of cells at 46%). A miss is listed with its figure.
+     - the derivative's first synthesis (829,442 um2) and floorplan check, and sign-off's goals check (run 17)

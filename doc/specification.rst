@@ -3,7 +3,7 @@ Medlar-DEDX specification
 
 Medlar-DEDX is the dE/dx unit of a TPC readout concentrator. It takes the zero-suppressed pad samples of one sector on the link clock, finds 3 x 3 pad-by-time clusters on the core clock, corrects their charge for pad gain and drift, buffers them by pad row, associates them with up to SLOTS seeded tracks, and keeps for each track the 16 largest charges with their sum and count. At frame end each track reports its truncated mean. The behaviour at the ports, the word formats and the registers are in the Medlar-DEDX interface note. This note says how the block does it, with the sizes and margins that the floorplan and the constraints rest on.
 
-The block is one flat level, medlar_dedx, of about 44,000 cells and ten SRAMs in IHP SG13G2. A partition boundary would cut the association-to-state loop, the tightest path of the block, so there is none, and flat timing across a hierarchy does not apply.
+The block is one flat level, medlar_dedx, of about 44,000 cells and ten SRAMs in IHP SG13G2. A derivative with 16 slots, medlar_dedx_s16, is a level of its own with the same structure (see 16-slot derivative). A partition boundary would cut the association-to-state loop, the tightest path of the block, so there is none, and flat timing across a hierarchy does not apply.
 
 Cluster finder
 --------------
@@ -270,14 +270,14 @@ SLOTS sets the number of track slots, and with it the size of track_slots, assoc
      - 8,075
      - 860,648
 
-Each slot costs about 740 cells. SLOTS = 12 comes nearest the planned 32,000 cells and is the value of the design. At that first synthesis the design was 26% over the estimate, and later timing fixes in the finder added about 3,000 cells (the README gives the current count and its run). Most of the difference is in the cluster finder (about 18,000 cells, of which 1,536 flops are the occupancy maps and about 1,000 the divider pipeline and output queue), which the plan's estimate did not size. Nothing was removed to reach the estimate and nothing added.
+Each slot costs about 740 cells. SLOTS = 12 comes nearest the planned 32,000 cells and is the value of the base and its revisions. The derivative takes the planned 16. At that first synthesis the design was 26% over the estimate, and later timing fixes in the finder added about 3,000 cells (the README gives the current count and its run). Most of the difference is in the cluster finder (about 18,000 cells, of which 1,536 flops are the occupancy maps and about 1,000 the divider pipeline and output queue), which the plan's estimate did not size. Nothing was removed to reach the estimate and nothing added.
 
 The planned size is therefore corrected to about 44,000 cells at SLOTS = 12, the difference being mostly the cluster finder. The locked limits give the level a ceiling of 64,000 cells, which is the planned maximum and not the estimate. The size check allows up to 1.5 times that figure.
 
 Floorplan
 ---------
 
-The starting utilization is the standard-cell area at floorplan, counting every flop as its scan flop (sg13g2_sdfrbpq_1, 63.50 um2 against 48.99 um2 for the plain flop), divided by the core area less the macros. At 46% the core area is 740,207 um2 plus the cell area divided by 0.46. The outline is computed from the first synthesis at the final SLOTS value by the floorplan script. The core width is set by the longer macro row with its gaps, the height by the area, and the aspect stays between 4:1 and 5:1.
+The starting utilization is the standard-cell area at floorplan, counting every flop as its scan flop (sg13g2_sdfrbpq_1, 63.50 um2 against 48.99 um2 for the plain flop), divided by the core area less the macros. At 46% the core area is 740,207 um2 plus the cell area divided by 0.46. The outline is computed from the first synthesis at the final SLOTS value by the floorplan script. The core is at least as wide as the longer macro row with its gaps (2,959.73 um, the south row) and at least twice the square root of its area, and the height follows the area, with the die kept between 4:1 and 5:1. On the base that gives a core of 3,154.56 um by 203 rows. The derivative holds the base's height and takes its width from the area (see 16-slot derivative).
 
 Every utilization figure in the documents uses this definition: standard-cell area (no taps, fill cells or antenna diodes) over the core area less the macros' LEF area. The floorplan check's script gives it at floorplan, where flops are already scan flops, and on the final layout, where clock tree, repair and hold buffers are included. Figures of the placer, the router or the sign-off under other definitions are named as theirs.
 
@@ -309,7 +309,7 @@ The core_clk tree is the largest power item that the RTL does not fix, and it is
 
 SRAM clock pins are clocked early on purpose, between 0.04 and 0.91 ns ahead of the flops that capture their read data in the first routed layouts (run 04), and between 0.05 and 1.09 ns at the slow corner on release 1.1's tree (run 12, the flow's extraction). The early clock gives the SRAM read paths, the slowest in the block (up to 6.89 ns derated), that much more of the cycle, and it eases the SRAM input hold (1.05 ns on DIN at the slow corner), since the data launched by the flops arrives later relative to the SRAM clock. The paths from flops into the SRAM inputs lose the same amount, and they had more than 5 ns to spare at placement. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
 
-Every flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 16 chains. Chains 0 and 1 hold the link_clk flops and chains 2 to 15 the core_clk flops, so each scan port is timed against one clock. No chain mixes the two clocks, none ends on a synchronizer's first stage, and chains hold up to about 500 flops.
+Every flop is a scan flop, swapped after the floorplan and stitched by location after global placement into 16 chains. Chains 0 and 1 hold the link_clk flops and chains 2 to 15 the core_clk flops, so each scan port is timed against one clock. No chain mixes the two clocks, none ends on a synchronizer's first stage, and chains hold up to about 500 flops. The stitcher and the floorplan check bound a chain at 550. The base's chains hold up to 494 flops with the spare flops (run 16).
 
 RTL freeze
 ----------
@@ -378,7 +378,7 @@ Spare cells are placed in the base after the last global placement, in groups, b
      - as needed, at most 8 loads each
      - 
 
-Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um, until every register is within 50 um of a group. That leaves 10 um for the moves of legalization and repair against the check's bound of 60 um, since a bound of 54 um for a few stray registers left one register 60.3 um from its group after detailed placement (run 13). The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups stand on the channel's middle line at its quarter points, for a change that gathers the flags. Each holds 4 NOR2, 2 NAND2, 2 inverters and an sg13g2_buf_8, about 90 um2 with its tie cells: a group's share of a 16-flag OR takes up to three NOR2, a NAND2 and an inverter, one more NOR2 and inverter stand in for a pin that held wiring shuts in, and the buffer drives the gathered flag the 400 um to the next group, or from the last group out of the channel, in about 0.4 ns, where a size-1 gate takes about 2 ns (run 16). They take about 370 um2 of the channel's room for the first change, which the room check still holds under its density limit.
+Late changes land where the association unit, the result unit and the trailer path (the frame token through the state update) are, so the groups serve their registers. A greedy cover on a 10 um grid places a group where it reaches the most registers not yet served within 50 um (45 um in the derivative), until every register is within that radius of a group. That leaves 10 um for the moves of legalization and repair against the check's bound of 60 um, since a bound of 54 um for a few stray registers left one register 60.3 um from its group after detailed placement (run 13). The grid leaves out the macros with a 12 um halo, the sort channel, whose density is held for the first change, and the global-route hot spot at the channel's east opening under ST2 (116% of detailed-route capacity in release 1.1, 150 um west to 100 um east of the inner row's end, from 20 um below its top to the north row). The plan kept every spare out of the sort channel. The state word's entry flags, though, reach no pin outside it, so four small groups stand on the channel's middle line at its quarter points, for a change that gathers the flags. Each holds 4 NOR2, 2 NAND2, 2 inverters and an sg13g2_buf_8, about 90 um2 with its tie cells: a group's share of a 16-flag OR takes up to three NOR2, a NAND2 and an inverter, one more NOR2 and inverter stand in for a pin that held wiring shuts in, and the buffer drives the gathered flag the 400 um to the next group, or from the last group out of the channel, in about 0.4 ns, where a size-1 gate takes about 2 ns (run 16). They take about 370 um2 of the channel's room for the first change, which the room check still holds under its density limit.
 
 Result unit groups within 120 um of its output stage or within 250 um of the sort channel's east opening, where a change that reads the entry flags leaves the channel, get the second column of the table, which covers the third change's cone with the groups around them. On the release 1.2 base this gives 49 groups (22 for association, 22 for the result unit, 8 of them with the larger mix, 1 for the trailer path and 4 in the channel), 90 spare flops and 13,178 um2 with the tie cells, 1.5% of the cell area (run 16).
 
@@ -394,3 +394,43 @@ Each change is a script on the routed database of the revision before it (flow/e
 The new cells start where their logic is: at their register for the first change. The second change's logic mostly drives itself, so the mean place of each cell's connections draws all 96 cells to one point, where no free room of that size lies within 15 um. Its cells are therefore placed, widest first, in the nearest free legal site to that place, on a map of the rows with every start cell, macro and hard blockage taken out, and then moved three times to the nearest free site to the mean place of their connections. Every start cell is held in place while the new cells are legalized, so no start cell moves and the bound of 400 cells and 15 um holds by construction. The nets whose pins changed are rerouted incrementally, the rows are filled again and the GDS is streamed anew. The project's move check compares every start cell, macro, pin and clock tree cell with the start database (see runs 07 and 08). Equivalence is proved against the patched RTL resynthesized.
 
 The third change adds, moves, sizes and removes no cell, and uses no diode, so it needs new masks for Metal1 to Metal3, Via1 and Via2 only. Its script places each gate of the cone at the mean place of the design pins and gates that it connects to, and maps it onto the nearest free spare of its type there (a spare is free while its inputs are on tie nets), the gates nearest to the output stage first, and the flag onto the nearest free spare flop to the output stage. A buffer of the cone goes last, onto the free spare buffer nearest to the spare that its driver took, so that it drives the long wire; its output pulls no gate's place, so each group's gates are placed by their own flags. It records the mapping. The router step (scripts/eco_wires.py and flow/eco_route.tcl) then makes the connections in the start DEF. A pin that leaves a net takes the net's wiring that served only that pin with it, and the step stops if that wiring reaches Metal4 or above. The changed nets are routed in a window of the DEF around their pins, in which every other net is held as special wiring, on Metal2 and Metal3 for new wire, and the result is spliced into the start DEF, every other line unchanged. A plain incremental route moves neighbouring wires and the clock trunks on Metal4 and Metal5, and a route of only the new branch onto a held net found no pin access (run 14), so the changed nets' own remaining wiring may move on Metal1 to Metal3. The step checks that no shape on Via3 or above changed, that each changed net is one connected piece touching no other net's pin, and that the router's rules find no violation around the change. An antenna fault would have to be cured by a nearer spare or a shorter branch, since a diode is a cell. Sign-off holds the change with [frozen] base_layers, clock_tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 against the ECO revision's final layout.
+
+16-slot derivative
+------------------
+
+The derivative medlar_dedx_s16 is the frozen RTL with the three late changes applied in order as their patches, and SLOTS = 16 set on the copy's top. It is a new netlist with its own layout, not a change on the base's database, so it has no frozen table, and its sign-off configuration takes its own locked limits (the base's, with its outline and no power goal). The build makes the copy (scripts/eco_sources.py with the derivative's slot count and name), so the frozen RTL is not touched and RTL freeze holds. The module, the LEF macro, the GDS top cell and the Liberty cells are named medlar_dedx_s16.
+
+What changes at 16 slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Track slots hold four more predictor and window registers, and association four more window comparators. The nearest-slot reduction over 16 candidates still has four levels, but the cluster register now drives 16 comparators.
+- The state memories hold 2 contexts x 16 slots in 32 of their 64 words, so the ten macros do not change. Slot numbers stay 0 to 31 on seed and result words.
+- The result unit sends up to 16 track results a frame. Register 6 reads 16.
+- Ports, port budgets, clocks, modes, resets and the two throughput figures are the base's. In the sustained workload all 16 tracks find a slot.
+
+The first synthesis of the derivative gave 46,383 cells (43,985 without buffers), 7,590 flops and 829,442 um2 of scan-counted cell area, against 43,586 cells and 775,908 um2 for the third revision.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The neighbours north and south of the block are the same for both levels, so the derivative keeps the base's die height of 790.02 um (203 rows of 3.78 um and the margins) and only the width grows. The outline script is given the height and takes the width from the starting utilization of 46%, counted as for the base: the core holds the 740,207 um2 of macros plus the scan-counted cell area over 0.46, which at 829,442 um2 is 2,543,343 um2, or a core 3,314.88 um wide. The die is 3,335.04 x 790.02 um (2,634,748 um2, aspect 4.22:1), inside the locked window of 2,610,000 to 2,690,000 um2. The floorplan check reads 46.3% at the floorplan.
+
+The macro rows are placed by the base's queries from the west, with the same order, orientation and gaps, so the added 160 um lies at the east end of both rows. The placer gives it to the units that grow, association and track slots, between the channel's opening under ST2 and the result unit. The core_clk pin stays in the gap between ST1 and ST2 and the seed pins in the west 250 um of the north edge. The sort channel keeps its width and its 65% density bound.
+
+Scripts that place or check the layout find their objects by query. Two bounds were set on the base and read again for the derivative:
+
+- The stitcher's bound of about 500 flops a chain is the floorplan check's 550. The derivative's 7,052 core_clk flops need 504 in each of the 14 core_clk chains.
+- Spare groups are placed within 45 um of every served register, where the base uses 50 um. The derivative's association region is denser. At 50 um detailed placement moved one register 10.5 um and the group's centre, the mean of its cells' places, landed 3.9 um off the grid point, which left the register 64.4 um from the centre, over the check's 60 um. At 45 um the check reads 58.5 um.
+
+Data generated from one layout is kept for each level. The IR feed points at the assumed TopMetal2 crossings are written by the final stage of each level to signoff/LEVEL.power_sources.toml, which that level's configuration includes.
+
+The flow's stages, clock plan (north entry, channel tap, the association region's small leaves), spare plan and power grid are the base's. The derivative keeps the base's readiness for late changes: spares by region within reach, and free ungated leaf positions near association.
+
+Crosstalk bound
+---------------
+
+Neither the sign-off timer nor the flow computes crosstalk delay. The layout tool's own noise cures are turned off in the flow, because at this size they strung long buffer chains (tools/README.rst), and its timing leaves crosstalk out. We bound it on the routed layouts of the base, the ECO revision, the third revision and the derivative. The layout is extracted as sign-off extracts it, with its coupling capacitance kept in the SPEF (the hand-off SPEF of the corner), and timed with that coupling counted twice on late paths and not at all on early paths, which are the Miller factors 2 and 0 of a neighbour switching against or with the victim. Under the constraints' on-chip variation the late side takes the launch clock and the data for setup and the capture clock for hold, so a capture clock is never helped by the bound. Setup is bounded at the slow corner, and hold at the slow and the fast corner, because the SRAMs' input hold is largest at the slow corner. Both modes are timed.
+
+On the derivative the routed sizing stage also cures the nets behind the bound's failures at their cause, a weak driver on a long coupled wire. It times the routed layout on the flow's slow extraction with the bound's factors and the layout constraints, and takes every net with at least 20 fF of coupling whose driver misses setup under them. A driver needs one drive strength for each 50 fF of its net under the bound, the coupling counted twice (an sg13g2_buf_1 on 120 fF of wire, 80 fF of it coupling, becomes an sg13g2_buf_4). A driver that is already that strong is left alone, since a buffer behind a strong inverter only adds a stage. A driver whose cell has no size that strong (sg13g2_o21ai_1, sg13g2_a22oi_1, a flop at sg13g2_sdfrbpq_2) gets a buffer of that strength on a free site within 10 um of its output pin, which then drives the whole net. Where no site is free that near, the driver is listed and left. SRAM outputs are never buffered, because every read port is captured by flops at its pins. The stage runs twice like the rest of the sizing, and the bound is measured again on the final layout. Hold under the bound is listed and not cured. The base and its revisions are released as they were and keep their figures.
+
+The bound assumes that every neighbour of every net switches against it at once, so it is pessimistic. It is a measurement and not a sign-off. The failing endpoints are counted, and the worst 100 of each session are listed with the net on their path that has the most coupling capacitance and that net's coupling share. The same session times the layout with factor 1 on both sides, which repeats the hand-off report and thus sign-off's timing. flow/crosstalk_bound.tcl fails on a SPEF without coupling capacitance, and the summary fails on a report that is missing or cut short.

@@ -70,7 +70,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
 # stage.
 CLOCK_SLEW_BOUND_PS = 140
 CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/clock_slew_report.tcl flow/eco_common.tcl flow/corner_parasitics.tcl \
-    flow/routing_layers.tcl $(wildcard flow/constraints/*.sdc) tools/tools.mk
+    flow/routing_layers.tcl scripts/crosstalk_nets.py $(wildcard flow/constraints/*.sdc) tools/tools.mk
 clock-slew: $(BUILD)/clock_slew/$(DESIGN).odb
 
 # clock_slew_report ODB,REPORT
@@ -82,14 +82,14 @@ endef
 
 # clock_slew_round START,REPORT,OUT,LOG
 define clock_slew_round
-	START_ODB=$(1) START_SDC=$(ORFS_RESULTS)/5_route.sdc OUT_ODB=$(3) \
+	START_ODB=$(1) START_SDC=$(ORFS_RESULTS)/5_route.sdc OUT_ODB=$(3) PYTHON=$(PYTHON) \
 	    REPORT_FILE=$(2) SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) \
 	    $(call layout_script,flow/clock_slew.tcl) > $(4) 2>&1 || (tail -20 $(4); exit 1)
 	@grep -E "^(clock slew: [0-9]|clock slew: WARNING|eco timing)" $(4)
 endef
 
 $(BUILD)/stamps/clock_slew: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS))
+	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS)$(if $(CROSSTALK_SIZING), crosstalk $(CROSSTALK_MIN_FF) $(CROSSTALK_FF_PER_SIZE) $(CROSSTALK_BUFFER_REACH_UM)))
 
 $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 	@mkdir -p $(BUILD)/clock_slew
@@ -172,9 +172,12 @@ $(BUILD)/final/$(DESIGN)_clock.png: $(BUILD)/stamps/final flow/clock_picture.tcl
 # The whole sign-off of this build's layout, reported in the build's own
 # folder: signoff-run SIGNOFF_ARGS=--record writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# Sign-off's own parallel jobs, which change no result; the layout's
+# THREADS stay pinned.
+SIGNOFF_JOBS ?= $(THREADS)
 
 signoff-run: $(BUILD)/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff.log; exit $$status
 
 # KIT'S EXTRA DRC RULES

@@ -1,7 +1,9 @@
-# DRIVERS SIZED ON THE ROUTED BASE
+# DRIVERS SIZED ON THE ROUTED LAYOUT
 # Two kinds of driver leave the routed repair over a sign-off limit, and
 # both are mended here by the next drive strength of the same cell, which
-# adds no cell and leaves every other cell in its place.
+# adds no cell and leaves every other cell in its place. A level that sets
+# CROSSTALK_SIZING also has its weak drivers of coupled nets sized, or
+# buffered where the cell has no size strong enough (below).
 #
 # Clock leaves. The tree is built for a slew of 0.225 ns at the slow corner
 # on placement estimates, and the routed leaves land on either side of
@@ -25,17 +27,30 @@
 # place. Only the sized cells' nets are routed again.
 set bound $::env(SLEW_BOUND_PS)
 
-# next_size MASTER: the next drive strength of the same cell, or ""
-proc next_size {master} {
+# next_size MASTER [LEAST]: the next drive strength of the same cell, or
+# the first one of at least LEAST, or the largest there is; "" if none
+proc next_size {master {least 0}} {
     if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> stem size]} {
         return ""
     }
+    set found ""
     foreach larger {2 4 8 16} {
         if {$larger > $size && [[ord::get_db] findMaster ${stem}_$larger] ne "NULL"} {
-            return ${stem}_$larger
+            set found ${stem}_$larger
+            if {$larger >= $least} {
+                break
+            }
         }
     }
-    return ""
+    return $found
+}
+
+# drive_of MASTER: its drive strength, the number after the last underscore
+proc drive_of {master} {
+    if {![regexp {_(\d+)$} $master -> size]} {
+        return 0
+    }
+    return $size
 }
 
 source [file join [file dirname [info script]] eco_common.tcl]
@@ -48,6 +63,10 @@ eco_start
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set sized [dict create]
+set strength [dict create]
+set driven [dict create]
+set to_buffer [dict create]
+set buffered 0
 set unsized {}
 
 # CLOCK LEAVES OVER THE TYPICAL BOUND
@@ -141,15 +160,89 @@ foreach line [split $text \n] {
 }
 puts "clock slew: $slews pins over their slew limit at the slow corner"
 
+# DRIVERS BEHIND THE CROSSTALK BOUND
+# A level that sets CROSSTALK_SIZING is timed at the slow corner with its
+# coupling counted twice on late paths and not at all on early ones, as the
+# crosstalk bound does. Each net with at least CROSSTALK_MIN_FF of coupling
+# whose driver misses setup under it gets a stronger driver, since
+# weak drivers on long coupled wires lose the most (run 17). The driver
+# takes at least one drive strength for each CROSSTALK_FF_PER_SIZE of its
+# net's capacitance under the bound (the coupling counted twice), since one
+# step a round left a size-2 buffer on 390 fF.
+# A driver as strong as that already is left alone: a size-2 buffer put
+# behind an sg13g2_inv_16 on scan_en cost 2 ns of setup.
+if {[info exists ::env(CROSSTALK_SIZING)] && [string is true -strict $::env(CROSSTALK_SIZING)]} {
+    set spef [file rootname $::env(OUT_ODB)]_start_slow.spef
+    set nets_file [file rootname $::env(OUT_ODB)]_start_nets.tsv
+    set summary [exec $::env(PYTHON) [file join $::eco_dir .. scripts crosstalk_nets.py] --spef $spef --out $nets_file]
+    if {![regexp {coupling capacitors (\d+)} $summary -> capacitors] || $capacitors == 0} {
+        error "clock slew: $spef holds no coupling capacitance ($summary)"
+    }
+    set coupling_of [dict create]
+    set total_of [dict create]
+    set file [open $nets_file]
+    while {[gets $file line] >= 0} {
+        lassign [split $line "\t"] net total coupling
+        dict set coupling_of $net $coupling
+        dict set total_of $net $total
+    }
+    close $file
+    set minimum [expr {$::env(CROSSTALK_MIN_FF) * 1e-3}]
+    read_spef -corner slow -max -coupling_reduction_factor 2.0 $spef
+    read_spef -corner slow -min -coupling_reduction_factor 0.0 $spef
+    set coupled 0
+    set strong 0
+    foreach net [$block getNets] {
+        set name [string map {\\ ""} [$net getName]]
+        if {[$net getSigType] ne "SIGNAL" || ![dict exists $coupling_of $name]
+                || [dict get $coupling_of $name] < $minimum} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+                continue
+            }
+            set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+            set driver [string map {\\ ""} [[$iterm getInst] getName]]
+            if {$slack eq "" || $slack >= 0 || [dict exists $sized $driver]} {
+                continue
+            }
+            set load [expr {([dict get $total_of $name] + [dict get $coupling_of $name]) * 1e3}]
+            set need [expr {int(ceil($load / $::env(CROSSTALK_FF_PER_SIZE)))}]
+            if {[drive_of [[[$iterm getInst] getMaster] getName]] >= $need} {
+                incr strong
+                continue
+            }
+            incr coupled
+            dict set driven $driver $iterm
+            dict set strength $driver $need
+            dict set sized $driver [format "crosstalk, %.1f fF coupling, %.1f fF under the bound on %s, slack %.3f ns" \
+                [expr {[dict get $coupling_of $name] * 1e3}] $load $name $slack]
+        }
+    }
+    read_spef -corner slow $spef
+    puts "clock slew: $coupled drivers of coupled nets miss under the crosstalk bound and are weaker than their nets need, $strong more are not"
+}
+
 # SIZE UP
 set tech_db [ord::get_db]
+set prefix crosstalk_[file tail [file rootname $::env(OUT_ODB)]]
 dict for {name reason} $sized {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "clock slew: no cell $name"
     }
     set from [[$inst getMaster] getName]
-    set to [next_size $from]
+    set to [next_size $from [expr {[dict exists $strength $name] ? [dict get $strength $name] : 0}]]
+
+    # A crosstalk driver that has no larger size gets a buffer of the
+    # strength its net needs, which takes the whole net. The buffer is
+    # placed once the sized cells have their places.
+    if {[dict exists $driven $name] && ![$inst isDoNotTouch]
+            && ($to eq "" || [drive_of $to] < [dict get $strength $name])} {
+        dict set to_buffer $name [list [next_size sg13g2_buf_1 [dict get $strength $name]] $reason]
+        continue
+    }
     if {$to eq "" || [$inst isDoNotTouch]} {
         lappend unsized $name
         puts "clock slew: WARNING $name ($from) has no larger size or is dont_touch: $reason"
@@ -165,6 +258,9 @@ dict for {name reason} $sized {
 }
 
 # With nothing to size the routed layout goes on unchanged.
+if {![llength $::eco_new] && [dict size $to_buffer]} {
+    puts "clock slew: WARNING [dict size $to_buffer] drivers to buffer, but no cell to size marks out free sites"
+}
 if {![llength $::eco_new]} {
     puts "clock slew: 0 cells sized"
     file copy -force $::env(START_ODB) $::env(OUT_ODB)
@@ -196,5 +292,37 @@ foreach inst $::eco_new {
         eco_take_site $inst {*}[lrange $site 0 1]
     }
 }
-puts "clock slew: [llength $::eco_new] cells sized"
+
+# BUFFERS
+# Only on a free site within CROSSTALK_BUFFER_REACH_UM of the driver's pin,
+# so that the net between them stays short. In the crowded channel the
+# legalizer took buffers up to 197 um away.
+set sized_count [llength $::eco_new]
+dict for {name entry} $to_buffer {
+    lassign $entry buffer reason
+    set inst [$block findInst $name]
+    set master [$tech_db findMaster $buffer]
+    set output [dict get $driven $name]
+    lassign [$output getAvgXY] found x y
+    if {!$found} {
+        lassign [$inst getLocation] x y
+    }
+    set site [eco_nearest_site [$master getWidth] $x $y]
+    if {![llength $site] || [lindex $site 2] > $::env(CROSSTALK_BUFFER_REACH_UM) * $micron} {
+        lappend unsized $name
+        puts "clock slew: WARNING $name ([[$inst getMaster] getName]) has no larger size and no free site for a buffer nearby: $reason"
+        continue
+    }
+    set net [$output getNet]
+    set short [odb::dbNet_create $block ${prefix}_net_$buffered]
+    $output disconnect
+    $output connect $short
+    set added [eco_add_inst $master ${prefix}_buf_$buffered [lrange $site 0 1]]
+    [$added findITerm A] connect $short
+    [$added findITerm X] connect $net
+    eco_take_site $added {*}[lrange $site 0 1]
+    incr buffered
+    puts "clock slew: $name ([[$inst getMaster] getName]) drives [$added getName] ($buffer) ($reason)"
+}
+puts "clock slew: $sized_count cells sized, $buffered buffers added"
 eco_finish

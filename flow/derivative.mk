@@ -21,6 +21,15 @@ ifeq ($(DESIGN),$(S16))
 export SPARE_RADIUS = 45
 endif
 
+# The derivative's routed sizing stage also takes the drivers of coupled
+# nets on the paths that miss under the crosstalk bound (run 17).
+ifeq ($(DESIGN),$(S16))
+export CROSSTALK_SIZING = 1
+export CROSSTALK_MIN_FF = 20
+export CROSSTALK_FF_PER_SIZE = 50
+export CROSSTALK_BUFFER_REACH_UM = 10
+endif
+
 $(BUILD)/stamps/s16_src: FORCE
 	$(call hash_inputs,design.json $(RTL_FILES) $(wildcard tb/*) $(S16_PATCHES) scripts/eco_sources.py,16 $(S16))
 
