@@ -226,10 +226,6 @@ signoff-ci-eco: $(BUILD)/eco1/src/design.json $(BUILD)/eco2/src/design.json $(BU
 	signoff run signoff/$(DESIGN)_eco2.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco2
 	signoff run signoff/$(DESIGN)_eco3.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco3
 
-# The derivative's design, bench, coverage and mutants on its own RTL
-signoff-ci-s16: $(S16_BUILD)/src/design.json
-	signoff run signoff/$(S16).toml -D build=$(S16_BUILD) --only $(CI_SIGNOFF) --out $(BUILD)/ci/s16
-
 ci:
 	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))
 

@@ -36,6 +36,10 @@ $(BUILD)/stamps/s16_src: FORCE
 $(S16_BUILD)/src/design.json: $(BUILD)/stamps/s16_src
 	$(PYTHON) scripts/eco_sources.py --out $(S16_BUILD)/src --slots 16 --top $(S16) $(S16_PATCHES)
 
+# The derivative's design, bench, coverage and mutants on its own RTL, in CI
+signoff-ci-s16: $(S16_BUILD)/src/design.json
+	signoff run signoff/$(S16).toml -D build=$(S16_BUILD) --only $(CI_SIGNOFF) --out $(BUILD)/ci/s16
+
 s16-%: $(S16_BUILD)/src/design.json FORCE
 	+$(S16_MAKE) $*
 
