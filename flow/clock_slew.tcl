@@ -257,7 +257,35 @@ dict for {name reason} $sized {
     puts "clock slew: $name $from -> $to ($reason)"
 }
 
+# PORTS WITHOUT A BUFFER
+# Sign-off wants a buffer or inverter between every port and the logic.
+# The repair behind the tree can fold a port's buffer into a gate: in the
+# derivative smp_valid met an sg13g2_nand3_1 (run 17). Such a port gets a
+# buffer next to its pin, placed with the others below.
+proc is_port_cell {master} {
+    expr {[$master isBlock] || [string match sg13g2_buf_* [$master getName]]
+          || [string match sg13g2_inv_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]
+          || [string match sg13g2_antenna* [$master getName]]}
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![is_port_cell [[$iterm getInst] getMaster]]} {
+            lappend bare_ports $bterm
+            puts "clock slew: port [$bterm getName] meets [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) with no buffer"
+            break
+        }
+    }
+}
+
 # With nothing to size the routed layout goes on unchanged.
+if {![llength $::eco_new] && [llength $bare_ports]} {
+    error "clock slew: [llength $bare_ports] ports need a buffer, but no cell to size marks out free sites"
+}
 if {![llength $::eco_new] && [dict size $to_buffer]} {
     puts "clock slew: WARNING [dict size $to_buffer] drivers to buffer, but no cell to size marks out free sites"
 }
@@ -323,6 +351,43 @@ dict for {name entry} $to_buffer {
     eco_take_site $added {*}[lrange $site 0 1]
     incr buffered
     puts "clock slew: $name ([[$inst getMaster] getName]) drives [$added getName] ($buffer) ($reason)"
+}
+
+# PORT BUFFERS
+# The port's own net keeps only the pin, the buffer and any antenna diode,
+# and is routed anew, as is the net between the buffer and the logic.
+set port_buffer [$tech_db findMaster sg13g2_buf_2]
+foreach bterm $bare_ports {
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set site [eco_nearest_site [$port_buffer getWidth] $x $y]
+    if {![llength $site] || [lindex $site 2] > 40 * $micron} {
+        error "clock slew: no free site within 40 um of port [$bterm getName] for its buffer"
+    }
+    set inner [odb::dbNet_create $block ${prefix}_port_net_$buffered]
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+    }
+    set added [eco_add_inst $port_buffer ${prefix}_port_buf_$buffered [lrange $site 0 1]]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        [$added findITerm A] connect $inner
+        [$added findITerm X] connect $net
+    } else {
+        [$added findITerm A] connect $net
+        [$added findITerm X] connect $inner
+    }
+    eco_take_site $added {*}[lrange $site 0 1]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend ::eco_touched $net $inner
+    incr buffered
+    puts "clock slew: port [$bterm getName] gets [$added getName] (sg13g2_buf_2)"
 }
 puts "clock slew: $sized_count cells sized, $buffered buffers added"
 eco_finish
