@@ -390,3 +390,85 @@ The plan for release 1.3 was read by a reviewer who had no part in it, against t
      - medium
      - The window was widened on the high side to 2,690,000 um2 (819,000 to 854,000 um2 of cells at 46%). A miss is listed with its figure.
      - the derivative's first synthesis (829,442 um2) and floorplan check, and sign-off's goals check (run 17)
+
+The specification's new sections (16-slot derivative, crosstalk bound) and the interface note's derivative table were then read by a reviewer who had no part in them, against the requirements, the plan, the limits and the scripts, on a trial layout of the derivative. Rows V1 to V14 are that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The setup bound handed back the coupling on the shared clock trunk. With CRPR on, the late (x2) and early (x0) delays of the common launch and capture clock path were credited back, although launch and capture are different edges. At u_state.write_data[193] on the trial layout the credit was 0.270 ns under the bound against 0.180 ns plain on the same launch register.
+     - medium
+     - Setup is timed under the bound with CRPR off, and each launch and capture pair gets back only its plain credit. Hold keeps CRPR, since there launch and capture are one edge. Release 1.2's base moves from -1.969 to -2.039 ns.
+     - crosstalk bound of every layout (run 18)
+   * - V2
+     - The cure could put a buffer behind an SRAM read output (a trial round buffered A_DOUT[2] of the gain table), against the rule that every read port is captured at its pins, and it measured its 10 um reach from the cell's origin.
+     - medium
+     - Drivers that are macros are skipped, and the reach counts from the driver's pin.
+     - the sizing stage's log of the derivative (run 17)
+   * - V3
+     - The cure was broader than the text: every driver of a coupled net that missed under the bound was sized, 2,445 cells in two rounds on one trial, some on nets of 31 fF, and a trial with buffers behind strong inverters lost 2 ns of plain setup. Hold under the bound was not mentioned, nor the plan's power comparison by unit.
+     - medium
+     - A driver is changed only where it is weaker than one size for each 50 fF of its net under the bound. The specification states the scope, that hold is listed only, and the run record gives the power by unit against the third revision.
+     - run 17 (counts, power by unit), run 18 (bound before and after)
+   * - V4
+     - "At least one drive strength for each 50 fF" was false for cells whose largest size falls short (sg13g2_a21o_2 on 168 fF).
+     - low
+     - Such a driver gets a buffer of the needed strength.
+     - the sizing stage's log (run 17)
+   * - V5
+     - The sizing stage's coupling check could not fail: its table holds every net, coupled or not.
+     - low
+     - The stage reads the count of coupling capacitors from the SPEF's summary and fails on none.
+     - code reading; the bound's own check is seen to fail in crosstalk-selftest
+   * - V6
+     - The factor-1 check could not tell the two sides apart, and nothing compared the plain timing with sign-off's.
+     - low
+     - A second check reads -min alone at factor 0 and needs the early arrival to move and the late one to stay; it was seen to fail on a copy that reads -max for both sides. The summary fails where plain and sign-off's worst slack differ by over 0.05 ns.
+     - crosstalk bound of every layout (run 18)
+   * - V7
+     - The third revision's scan-counted area was given as 775,672 um2, which is the base's.
+     - low
+     - 775,908 um2.
+     - specification
+   * - V8
+     - The spare radius arithmetic did not add up (50 + 10.5 is not 64.4).
+     - low
+     - The text gives both parts: 10.5 um of the register's move and 3.9 um of the group's centre.
+     - floorplan check of the derivative (run 17)
+   * - V9
+     - "Every routed layout" was bounded, but the first change alone and the second change on the base have no target, and the self-test ran in no step list.
+     - low
+     - The four layouts are named, and crosstalk-selftest is a step of make signoff.
+     - make signoff (run 20)
+   * - V10
+     - "A failing endpoint is listed" overstated the report, which lists the worst 100 of each session.
+     - low
+     - The wording says so.
+     - specification
+   * - V11
+     - Older text contradicted the derivative: one flat level, SLOTS = 12 as the design's value, a core width set by the macro row (false on the base too, whose width comes from the 4:1 rule), 50 um spare reach and chains of about 500 for every level.
+     - low
+     - Each statement names its level, the outline rule is stated as the script applies it, and the chain bound is given as 550.
+     - specification
+   * - V12
+     - The integration notes had no pin places or feed points of the derivative.
+     - low
+     - The integration notes give the derivative's pins and its own feed-point file.
+     - integration notes (run 17)
+   * - V13
+     - Stale comments: the sizing stage's header said it adds no cell, and run 17 was cited before it existed.
+     - low
+     - Header updated; run 17 recorded.
+     - runs/
+   * - V14
+     - The statement that the flow computes no crosstalk delay holds only because the layout tool's noise cures are turned off.
+     - low
+     - The specification says so and points to the tools notes.
+     - specification

@@ -215,6 +215,68 @@ The third revision adds a third change to the ECO revision, made with spare cell
 
 The interface note gives all three under Revisions. Nothing else at the ports changes, and the chip needs no new constraint. ``make handoff-eco3`` builds the third revision's views into handoff_eco3/, as for the others.
 
+16-slot derivative
+------------------
+
+The derivative medlar_dedx_s16 is a separate block with all three changes and 16 track slots. It fits the same channel: the die is 3,335.04 x 790.02 um, the height of the 12-slot block and 160.32 um longer, with the same macro rows from the west and the added width at the east end. Its views carry its own name (``make s16-handoff`` builds them into s16/handoff/ of the build folder) and are made and checked as for the base. Its pins stay on their edges and layers, and only their places along the west and east edges differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Place and order (um from the south-west corner)
+   * - West
+     - from y = 417.9 to 616.1; scan_in[15] at 417.9 up to scan_in[0] at 430.5, scan_out[15] at 460.7 up to scan_out[0] at 473.3, link_clk at 536.3, smp_data[31] at 590.1 up to smp_data[0] at 616.1
+   * - North, west 250 um
+     - as the base, from x = 201.1 to 249.1
+   * - North, core_clk
+     - x = 1843.7, as the base, in the gap between ST1 and ST2
+   * - East (x = 3,334.7)
+     - from y = 582.5 to 610.3; res_data[31] at 582.5 up to res_data[0] at 608.6, res_ready at 609.4, res_valid at 610.3
+
+Its supply straps follow the same pitch over the longer die, and its IR feed points at the assumed TopMetal2 crossings are its own (signoff/medlar_dedx_s16.power_sources.toml). The port budgets, the constraints and the scan chains are the base's. Its clock insertion delays (mean of early and late arrival, release 1.3, run 17, sign-off's extraction) are longer than the base's, link_clk's by about 1.2 ns at the slow corner, and the chip's tree must allow for them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers, min / mean / max (ns)
+     - SRAM clock pins, min / mean / max (ns)
+     - Skew at the registers (ns)
+   * - core_clk
+     - slow_1p08V_125C
+     - 2.806 / 3.003 / 3.444
+     - 1.910 / 2.319 / 2.963
+     - 0.637
+   * - core_clk
+     - typ_1p20V_25C
+     - 1.731 / 1.852 / 2.124
+     - 1.184 / 1.430 / 1.820
+     - 0.393
+   * - core_clk
+     - fast_1p32V_m40C
+     - 1.116 / 1.205 / 1.391
+     - 0.777 / 0.936 / 1.188
+     - 0.274
+   * - link_clk
+     - slow_1p08V_125C
+     - 2.864 / 2.957 / 3.010
+     -
+     - 0.147
+   * - link_clk
+     - typ_1p20V_25C
+     - 1.801 / 1.863 / 1.902
+     -
+     - 0.101
+   * - link_clk
+     - fast_1p32V_m40C
+     - 1.197 / 1.238 / 1.274
+     -
+     - 0.077
+
+Its hand-off reports lie within 0.003 ns of its sign-off in every mode and corner (run 17).
+
 Power
 -----
 

@@ -417,10 +417,12 @@ The neighbours north and south of the block are the same for both levels, so the
 
 The macro rows are placed by the base's queries from the west, with the same order, orientation and gaps, so the added 160 um lies at the east end of both rows. The placer gives it to the units that grow, association and track slots, between the channel's opening under ST2 and the result unit. The core_clk pin stays in the gap between ST1 and ST2 and the seed pins in the west 250 um of the north edge. The sort channel keeps its width and its 65% density bound.
 
-Scripts that place or check the layout find their objects by query. Two bounds were set on the base and read again for the derivative:
+Scripts that place or check the layout find their objects by query. Two bounds set on the base were read again for the derivative, and one repair was added:
 
 - The stitcher's bound of about 500 flops a chain is the floorplan check's 550. The derivative's 7,052 core_clk flops need 504 in each of the 14 core_clk chains.
 - Spare groups are placed within 45 um of every served register, where the base uses 50 um. The derivative's association region is denser. At 50 um detailed placement moved one register 10.5 um and the group's centre, the mean of its cells' places, landed 3.9 um off the grid point, which left the register 64.4 um from the centre, over the check's 60 um. At 45 um the check reads 58.5 um.
+
+- Every port must meet a buffer, an inverter or a delay buffer before any logic. On the derivative the repair behind the tree folded smp_valid's port buffer into an sg13g2_nand3_1, so the routed sizing stage buffers such a port next to its pin. The base has none.
 
 Data generated from one layout is kept for each level. The IR feed points at the assumed TopMetal2 crossings are written by the final stage of each level to signoff/LEVEL.power_sources.toml, which that level's configuration includes.
 
