@@ -86,7 +86,7 @@ The flow's own figures at the slow corner, func mode (layout constraints, with 0
    * - Sign-off (sign-off's SPEF, func constraints)
      - +0.642
      - +0.061 (fast)
-     - state update write data and the cluster finder
+     - gain stage, the gain table's read data into u_gain.b_gain_word[14], [0], [21] (SRAM read path)
 
 Global route ends with 6,195 tracks over the adjusted capacity (the base: 3,961), and its tightest place is the sort channel's east opening under ST2, at 1,836 um and 619 um, 34 wires on 22 tracks, as in the base. Detailed routing ends with no violation.
 
