@@ -186,6 +186,46 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 886,859 / 887,040 / 888,884 / 888,884
      - 16_release_1_2.rst
+   * - 17
+     - 1a509ea, 3c79187
+     - 16-slot derivative to GDS, trials and record build; SIGNOFF PASS after the port buffer fix
+     - +0.642 (sign-off)
+     - 0.000
+     - 0.061 (sign-off, fast)
+     - 6,195 (global route)
+     - 0
+     - 967,531
+     - 17_derivative_s16.rst
+   * - 18
+     - 3569b6b, 1a509ea
+     - crosstalk bound of the base, the ECO and third revisions and the derivative; the derivative's cure
+     - -2.039 base, -0.225 derivative (under the bound)
+     - 
+     - -0.030 derivative (under the bound, fast)
+     - 
+     - 
+     - 
+     - 18_crosstalk_bound.rst
+   * - 19
+     - 1a509ea, 3c79187
+     - the kit's extra DRC rules and stricter antenna deck on four GDS, skew cause, sizing margins
+     - 
+     - 
+     - 
+     - 
+     - 0 markers
+     - 
+     - 19_decks_and_findings.rst
+   * - 20
+     - 1a509ea, 3c79187, 03ef484
+     - release 1.3: record run, derivative fixed and recorded, release run
+     - +0.388 (base), +0.642 (derivative)
+     - 0.000
+     - 0.129 (base), 0.061 (derivative)
+     - 3,961 / 6,195
+     - 0
+     - 886,859 / 967,531
+     - 20_release_1_3.rst
 
 Verification runs
 -----------------
