@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Checks that each corner's SPEF holds the typical SPEF's capacitance times the corner's scale."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Compares the flow's endpoint slack with sign-off's on sign-off's worst endpoints."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Sums each net's ground and coupling capacitance in a SPEF file, in pF."""
-
 import argparse
 import re
 import sys

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Gathers the crosstalk bound reports of one revision beside sign-off's worst slack."""
-
 import argparse
 import re
 import sys

@@ -1,5 +1,3 @@
-"""Counts the markers of a KLayout report database by rule, and fails on any."""
-
 import sys
 import xml.etree.ElementTree as ElementTree
 from collections import Counter

@@ -1,7 +1,3 @@
-"""Turns a flat gate-level netlist of a late change's added logic into Tcl
-lists that the change script builds into the routed database: the module's
-port bits, its cells with their pin connections, and its assigns."""
-
 import argparse
 import re
 import sys

@@ -1,8 +1,3 @@
-"""Draws the cells of a late change in a window of the final layout: every
-cell in grey, fill cells left out, macros in dark grey, the change's cells
-in red and the clock buffers whose leaves it joined in blue. Writes SVG,
-which ImageMagick turns into PNG."""
-
 import argparse
 import fnmatch
 import sys

@@ -1,6 +1,3 @@
-"""Copies the frozen RTL and bench, applies late-change patches to the copy,
-and writes a design description whose paths point into the copy."""
-
 import argparse
 import json
 import re

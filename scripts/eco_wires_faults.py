@@ -1,7 +1,3 @@
-"""Faulty copies of a metal-only change's output, which the router step's
-check must fail: a branch left unrouted, a stub left on a pin that moved,
-a Metal4 wire moved and a short to a neighbour."""
-
 import argparse
 import sys
 from pathlib import Path

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Spread between the flow's extraction and sign-off's parasitics on the
-nets that the routed sizing stage bounds: the worst clock-pin slew of each
-clock net at the typical corner, and the load of each heavily loaded net at
-the slow corner."""
-
 import argparse
 import re
 import sys
