@@ -66,11 +66,14 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
 # the slew bound and each driver over a load or slew limit gets the next
 # drive strength, routed as a change to the routed database
 # (flow/clock_slew.tcl). A sized cell loads its own driver more, so the
-# stage runs twice. The sized layout goes back to the flow as its routed
-# stage.
+# stage runs twice. A level that sets CROSSTALK_HOLD then mends hold under
+# the crosstalk bound on the sized layout (flow/crosstalk_hold.tcl). The
+# last layout goes back to the flow as its routed stage.
 CLOCK_SLEW_BOUND_PS = 140
 CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/clock_slew_report.tcl flow/eco_common.tcl flow/corner_parasitics.tcl \
-    flow/routing_layers.tcl scripts/crosstalk_nets.py $(wildcard flow/constraints/*.sdc) tools/tools.mk
+    flow/routing_layers.tcl scripts/crosstalk_nets.py $(wildcard flow/constraints/*.sdc) tools/tools.mk \
+    $(if $(CROSSTALK_HOLD),flow/crosstalk_hold.tcl flow/extract_spef.tcl flow/export_def.tcl)
+CLOCK_SLEW_LAST = $(BUILD)/clock_slew/$(if $(CROSSTALK_HOLD),held,sized).odb
 clock-slew: $(BUILD)/clock_slew/$(DESIGN).odb
 
 # clock_slew_report ODB,REPORT
@@ -88,8 +91,26 @@ define clock_slew_round
 	@grep -E "^(clock slew: [0-9]|clock slew: WARNING|eco timing)" $(4)
 endef
 
+# crosstalk_hold_round START,OUT,LOG
+# The cure is timed on sign-off's extraction of the sized layout's DEF, as
+# the hand-off SPEF is made (flow/extract_spef.tcl).
+define crosstalk_hold_round
+	ODB_FILE=$(1) DEF_FILE=$(basename $(1)).def VERILOG_FILE=$(basename $(1)).v \
+	    $(call layout_script,flow/export_def.tcl) > $(basename $(3))_def.log 2>&1 || (tail -20 $(basename $(3))_def.log; exit 1)
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do mkdir -p $(BUILD)/clock_slew/rules_$$corner; \
+	    CORNER=$$corner DEF_FILE=$(basename $(1)).def RULES_DIR=$(BUILD)/clock_slew/rules_$$corner \
+	    SPEF_FILE=$(basename $(1))_signoff_$$corner.spef openroad -exit -no_splash -threads $(THREADS) \
+	    flow/extract_spef.tcl > $(basename $(3))_spef_$$corner.log 2>&1 \
+	    && grep -q "RCX-0443" $(basename $(3))_spef_$$corner.log || { tail -20 $(basename $(3))_spef_$$corner.log; exit 1; }; done
+	START_ODB=$(1) START_SDC=$(ORFS_RESULTS)/5_route.sdc OUT_ODB=$(2) \
+	    SLOW_SPEF=$(basename $(1))_signoff_slow_1p08V_125C.spef FAST_SPEF=$(basename $(1))_signoff_fast_1p32V_m40C.spef \
+	    CROSSTALK_HOLD_MARGIN_NS=$(CROSSTALK_HOLD_MARGIN_NS) CROSSTALK_HOLD_REACH_UM=$(CROSSTALK_HOLD_REACH_UM) \
+	    $(call layout_script,flow/crosstalk_hold.tcl) > $(3) 2>&1 || (tail -20 $(3); exit 1)
+	@grep -E "^(crosstalk hold|eco timing)" $(3)
+endef
+
 $(BUILD)/stamps/clock_slew: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS)$(if $(CROSSTALK_SIZING), crosstalk $(CROSSTALK_MIN_FF) $(CROSSTALK_FF_PER_SIZE) $(CROSSTALK_BUFFER_REACH_UM)))
+	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS)$(if $(CROSSTALK_SIZING), crosstalk $(CROSSTALK_MIN_FF) $(CROSSTALK_FF_PER_SIZE) $(CROSSTALK_BUFFER_REACH_UM))$(if $(CROSSTALK_SIZE_FALLBACK), larger size)$(if $(CROSSTALK_HOLD), hold $(CROSSTALK_HOLD_MARGIN_NS) $(CROSSTALK_HOLD_REACH_UM)))
 
 $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 	@mkdir -p $(BUILD)/clock_slew
@@ -97,9 +118,10 @@ $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 	$(call clock_slew_round,$(BUILD)/route/$(DESIGN).odb,$(BUILD)/clock_slew/before.txt,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/round1.log)
 	$(call clock_slew_report,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/between.txt)
 	$(call clock_slew_round,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/between.txt,$(BUILD)/clock_slew/sized.odb,$(BUILD)/clock_slew/round2.log)
-	$(call clock_slew_report,$(BUILD)/clock_slew/sized.odb,$(BUILD)/clock_slew/after.txt)
-	cp $(BUILD)/clock_slew/sized.odb $(ORFS_RESULTS)/5_route.odb
-	mv $(BUILD)/clock_slew/sized.odb $@
+	$(if $(CROSSTALK_HOLD),$(call crosstalk_hold_round,$(BUILD)/clock_slew/sized.odb,$(CLOCK_SLEW_LAST),$(BUILD)/clock_slew/hold.log))
+	$(call clock_slew_report,$(CLOCK_SLEW_LAST),$(BUILD)/clock_slew/after.txt)
+	cp $(CLOCK_SLEW_LAST) $(ORFS_RESULTS)/5_route.odb
+	mv $(CLOCK_SLEW_LAST) $@
 
 # FINAL
 # Final database, DEF and netlist, and the flow's report on extracted wires.

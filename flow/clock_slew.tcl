@@ -3,7 +3,10 @@
 # both are mended here by the next drive strength of the same cell, which
 # adds no cell and leaves every other cell in its place. A level that sets
 # CROSSTALK_SIZING also has its weak drivers of coupled nets sized, or
-# buffered where the cell has no size strong enough (below).
+# buffered where the cell has no size strong enough (below). Where such a
+# buffer finds no free site nearby, a level that sets
+# CROSSTALK_SIZE_FALLBACK gives the driver the largest size of its own that
+# fits near its place.
 #
 # Clock leaves. The tree is built for a slew of 0.225 ns at the slow corner
 # on placement estimates, and the routed leaves land on either side of
@@ -43,6 +46,72 @@ proc next_size {master {least 0}} {
         }
     }
     return $found
+}
+
+# sized_place INST: {x y distance} of the place a sized cell takes, its own
+# or one site to the left where the sites beside it are free, or else the
+# nearest free place; "" if none
+proc sized_place {inst} {
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set site_width [lindex [dict get $::eco_rows $y] 1]
+    foreach candidate [list $x [expr {$x - $site_width}]] {
+        foreach gap [dict get $::eco_gaps $y] {
+            lassign $gap start end
+            if {$candidate >= $start && $candidate + $width <= $end} {
+                return [list $candidate $y [expr {$x - $candidate}]]
+            }
+        }
+    }
+    return [eco_nearest_site $width $x $y]
+}
+
+# size_in_place INST NEED REASON: gives a driver without room for its
+# buffer the size of its own cell that comes nearest to NEED, placed as the
+# other sized cells within the same reach, and tells whether it did. The
+# state word flops in the sort channel (sg13g2_sdfrbpq_1) take
+# sg13g2_sdfrbpq_2, which is one site wider (run 21).
+proc size_in_place {inst need reason} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set from [[$inst getMaster] getName]
+    set to [next_size $from $need]
+    if {$to eq ""} {
+        return 0
+    }
+    lassign [$inst getLocation] x y
+    eco_free_site $inst
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    set place [sized_place $inst]
+    if {![llength $place] || abs([lindex $place 2]) > $::env(CROSSTALK_BUFFER_REACH_UM) * $micron} {
+        $inst swapMaster [[ord::get_db] findMaster $from]
+        eco_take_site $inst $x $y
+        return 0
+    }
+    dict set ::eco_first $inst [list $x $y]
+    eco_take_site $inst {*}[lrange $place 0 1]
+    lappend ::eco_new $inst
+    puts "clock slew: [$inst getName] $from -> $to, no free site for a buffer ($reason)"
+    return 1
+}
+
+# weaker_buffer BUFFER DRIVE X Y: {buffer site} of the strongest buffer
+# weaker than BUFFER, yet stronger than the driver's own DRIVE, that has a
+# free site within reach of {X Y}; {} if none. In release 1.3 the state
+# word flop u_state.state_word[8] had room neither for sg13g2_sdfrbpq_2 nor
+# for its size-8 buffer, but a size-4 one fitted 4 um from its pin (run 21).
+proc weaker_buffer {buffer drive x y} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach size {8 4 2} {
+        if {$size >= [drive_of $buffer] || $size <= $drive} {
+            continue
+        }
+        set master [[ord::get_db] findMaster sg13g2_buf_$size]
+        set site [eco_nearest_site [$master getWidth] $x $y]
+        if {[llength $site] && [lindex $site 2] <= $::env(CROSSTALK_BUFFER_REACH_UM) * $micron} {
+            return [list sg13g2_buf_$size $site]
+        }
+    }
+    return {}
 }
 
 # drive_of MASTER: its drive strength, the number after the last underscore
@@ -282,43 +351,42 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+set size_fallback [expr {[info exists ::env(CROSSTALK_SIZE_FALLBACK)]
+    && [string is true -strict $::env(CROSSTALK_SIZE_FALLBACK)] && [dict size $to_buffer]}]
+
 # With nothing to size the routed layout goes on unchanged.
 if {![llength $::eco_new] && [llength $bare_ports]} {
     error "clock slew: [llength $bare_ports] ports need a buffer, but no cell to size marks out free sites"
 }
-if {![llength $::eco_new] && [dict size $to_buffer]} {
+if {![llength $::eco_new] && [dict size $to_buffer] && !$size_fallback} {
     puts "clock slew: WARNING [dict size $to_buffer] drivers to buffer, but no cell to size marks out free sites"
 }
-if {![llength $::eco_new]} {
+if {![llength $::eco_new] && !$size_fallback} {
     puts "clock slew: 0 cells sized"
     file copy -force $::env(START_ODB) $::env(OUT_ODB)
     exit
 }
 
 # PLACES
+# Drivers that may take a larger size instead of their buffer need their
+# rows among the free sites, so they widen the box for a moment and then
+# hold their own sites again.
+set box_cells {}
+if {$size_fallback} {
+    set box_cells [lmap name [dict keys $to_buffer] {$block findInst $name}]
+}
+set ::eco_new [concat $::eco_new $box_cells]
 eco_free_rows [expr {30 * $micron}]
+set ::eco_new [lrange $::eco_new 0 end-[llength $box_cells]]
+foreach inst $box_cells {
+    eco_take_site $inst {*}[$inst getLocation]
+}
 foreach inst $::eco_new {
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set site_width [lindex [dict get $::eco_rows $y] 1]
-    set place ""
-    foreach candidate [list $x [expr {$x - $site_width}]] {
-        foreach gap [dict get $::eco_gaps $y] {
-            lassign $gap start end
-            if {$place eq "" && $candidate >= $start && $candidate + $width <= $end} {
-                set place $candidate
-            }
-        }
+    set place [sized_place $inst]
+    if {![llength $place]} {
+        error "clock slew: no free place for [$inst getName]"
     }
-    if {$place ne ""} {
-        eco_take_site $inst $place $y
-    } else {
-        set site [eco_nearest_site $width $x $y]
-        if {![llength $site]} {
-            error "clock slew: no free place for [$inst getName]"
-        }
-        eco_take_site $inst {*}[lrange $site 0 1]
-    }
+    eco_take_site $inst {*}[lrange $place 0 1]
 }
 
 # BUFFERS
@@ -328,6 +396,7 @@ foreach inst $::eco_new {
 set sized_count [llength $::eco_new]
 dict for {name entry} $to_buffer {
     lassign $entry buffer reason
+    set wanted $buffer
     set inst [$block findInst $name]
     set master [$tech_db findMaster $buffer]
     set output [dict get $driven $name]
@@ -337,9 +406,20 @@ dict for {name entry} $to_buffer {
     }
     set site [eco_nearest_site [$master getWidth] $x $y]
     if {![llength $site] || [lindex $site 2] > $::env(CROSSTALK_BUFFER_REACH_UM) * $micron} {
-        lappend unsized $name
-        puts "clock slew: WARNING $name ([[$inst getMaster] getName]) has no larger size and no free site for a buffer nearby: $reason"
-        continue
+        if {$size_fallback && [size_in_place $inst [dict get $strength $name] $reason]} {
+            incr sized_count
+            continue
+        }
+        set site {}
+        if {$size_fallback} {
+            lassign [weaker_buffer $buffer [drive_of [[$inst getMaster] getName]] $x $y] buffer site
+        }
+        if {![llength $site]} {
+            lappend unsized $name
+            puts "clock slew: WARNING $name ([[$inst getMaster] getName]) has no larger size and no free site for a buffer nearby: $reason"
+            continue
+        }
+        set master [$tech_db findMaster $buffer]
     }
     set net [$output getNet]
     set short [odb::dbNet_create $block ${prefix}_net_$buffered]
@@ -350,7 +430,16 @@ dict for {name entry} $to_buffer {
     [$added findITerm X] connect $net
     eco_take_site $added {*}[lrange $site 0 1]
     incr buffered
+    if {$buffer ne $wanted} {
+        set buffer "$buffer, no free site for $wanted"
+    }
     puts "clock slew: $name ([[$inst getMaster] getName]) drives [$added getName] ($buffer) ($reason)"
+}
+
+if {![llength $::eco_new]} {
+    puts "clock slew: 0 cells sized"
+    file copy -force $::env(START_ODB) $::env(OUT_ODB)
+    exit
 }
 
 # PORT BUFFERS

@@ -23,11 +23,26 @@ endif
 
 # The derivative's routed sizing stage also takes the drivers of coupled
 # nets on the paths that miss under the crosstalk bound (run 17).
+# A driver whose buffer finds no free site within the reach takes the
+# larger size of its own cell instead, or else the strongest weaker buffer
+# that fits. In release 1.3 two state word flops in the sort channel
+# (sg13g2_sdfrbpq_1) were left unsized and held five setup endpoints under
+# the bound, and a third had room for neither its larger size nor its
+# buffer (run 21).
+# The stage then mends hold under the bound with delay cells at the data
+# pins under the margin, timed on sign-off's extraction. Scan paths from
+# the main tree into the channel tap's flops failed by up to 30 ps at the
+# fast corner. The margin of 20 ps covers the delay cell's own wires, which
+# are not yet routed when the cell is chosen.
 ifeq ($(DESIGN),$(S16))
 export CROSSTALK_SIZING = 1
 export CROSSTALK_MIN_FF = 20
 export CROSSTALK_FF_PER_SIZE = 50
 export CROSSTALK_BUFFER_REACH_UM = 10
+export CROSSTALK_SIZE_FALLBACK = 1
+CROSSTALK_HOLD = 1
+CROSSTALK_HOLD_MARGIN_NS = 0.02
+CROSSTALK_HOLD_REACH_UM = 20
 endif
 
 $(BUILD)/stamps/s16_src: FORCE
