@@ -226,6 +226,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 886,859 / 967,531
      - 20_release_1_3.rst
+   * - 21
+     - 590a049
+     - derivative's sizing stage with the flop and weaker buffer fallbacks and the hold round, to sign-off
+     - +0.643 (derivative)
+     - 0.000
+     - 0.074 (derivative)
+     - 
+     - 0
+     - 967,790
+     - 21_derivative_crosstalk.rst
 
 Verification runs
 -----------------
