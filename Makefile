@@ -225,6 +225,7 @@ signoff-ci-eco: $(BUILD)/eco1/src/design.json $(BUILD)/eco2/src/design.json $(BU
 	signoff run signoff/$(DESIGN)_eco1.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco1
 	signoff run signoff/$(DESIGN)_eco2.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco2
 	signoff run signoff/$(DESIGN)_eco3.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco3
+	signoff run signoff/$(DESIGN)_eco4.toml -D build=$(BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/eco4
 
 ci:
 	$(call run_steps,$(BUILD)/ci,$(CI_STEPS))
@@ -241,7 +242,9 @@ SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-sl
     eco1-layout eco1-signoff-run eco1-checks \
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
     eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
-    eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 crosstalk-selftest $(S16_STEPS)
+    eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 crosstalk-selftest \
+    release-digest release-digest-selftest eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 \
+    crosstalk-eco4 $(S16_STEPS)
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac
@@ -254,6 +257,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/derivative.mk
 include flow/crosstalk.mk
+include flow/eco4.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,0 +1,174 @@
+# CROSSTALK REVISION
+# medlar_dedx_eco4 is the third revision's final layout with the drivers
+# behind its crosstalk bound failures sized or buffered. It adds no
+# function, so its RTL, bench and equivalence reference are the third
+# revision's. Its rounds and settings are its own, and the base, the
+# three revisions and the derivative do not read them.
+.PHONY: eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 crosstalk-eco4 release-digest \
+    release-digest-selftest
+
+ECO4_DIR = $(BUILD)/eco4/eco
+ECO4_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/eco4
+ECO4_START = $(BUILD)/eco3/final/$(DESIGN)
+ECO4_ROUNDS = 8
+ECO4_CORNER = slow_1p08V_125C
+
+# Settings of the rounds: neighbours shift by at most 15 um, a buffer
+# stands within 10 um of its driver's pin, and a driver takes one drive
+# strength for each 50 fF of its net under the bound (the coupling
+# counted twice), on nets with at least 20 fF of coupling, or 5 fF where
+# the net alone adds 0.1 ns to a failing path.
+ECO4_SETTINGS = MAX_SHIFT_UM=15 BUFFER_REACH_UM=10
+ECO4_PLAN_ARGS = --min-ff 20 --slow-growth 0.1 --slow-min-ff 5 --ff-per-size 50 --growth-min 0.02 --cure 0.7 --margin 0.05
+ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flow/extract_spef.tcl flow/export_def.tcl \
+    flow/eco_common.tcl flow/corner_parasitics.tcl flow/routing_layers.tcl scripts/eco4_plan.py \
+    scripts/crosstalk_nets.py flow/constraints/func.sdc flow/constraints/common.sdc tools/tools.mk
+
+# eco4_extract DEF,FOLDER: the slow corner's SPEF as the bound reads it,
+# from the hand-off's extraction. The router's own extraction reads 410 pF
+# of coupling on the third revision where this one reads 247 pF, so it
+# would send the rounds after failures that the bound does not see.
+eco4_extract = CORNER=$(ECO4_CORNER) DEF_FILE=$(1) RULES_DIR=$(2)/rules SPEF_FILE=$(2)/slow.spef \
+    openroad -exit -no_splash -threads $(THREADS) flow/extract_spef.tcl > $(2)/spef.log 2>&1 \
+    || { tail -20 $(2)/spef.log; exit 1; }
+
+# eco4_charge ODB,SPEF,FOLDER
+eco4_charge = CORNER=$(ECO4_CORNER) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=flow/constraints/func.sdc \
+    ENDPOINT_FILE=$(3)/endpoints.tsv NET_FILE=$(3)/nets.tsv $(call layout_script,flow/crosstalk_charge.tcl) \
+    > $(3)/charge.log 2>&1 || { tail -20 $(3)/charge.log; exit 1; }
+
+# RELEASE 1.2 LAYOUTS
+# The crosstalk revision must start from the third revision that
+# integration has, so the rebuilt base and revisions must match release
+# 1.2's final DEF byte for byte. flow/release_1_2_def.sha256 is written by
+# scripts/def_digest.sh from release 1.2's build.
+RELEASE_DEFS = final eco1/final eco2/final eco3/final
+release-digest: $(BUILD)/eco4/digest.txt
+
+$(BUILD)/eco4/digest.txt: $(foreach folder,$(RELEASE_DEFS),$(BUILD)/$(folder)/$(DESIGN).odb) \
+        flow/release_1_2_def.sha256 scripts/def_digest.sh
+	@mkdir -p $(dir $@)
+	scripts/def_digest.sh check flow/release_1_2_def.sha256 $(BUILD) $(DESIGN) $(RELEASE_DEFS) > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# A copy of the four DEF files with one cell of the third revision moved
+release-digest-selftest: release-digest
+	rm -rf $(BUILD)/selftest/digest
+	for folder in $(RELEASE_DEFS); do mkdir -p $(BUILD)/selftest/digest/$$folder; \
+	    cp $(BUILD)/$$folder/$(DESIGN).def $(BUILD)/selftest/digest/$$folder/; done
+	sed -i -E '0,/\+ PLACED \( [0-9]+ /s/\+ PLACED \( ([0-9]+) /+ PLACED ( 4\1 /' \
+	    $(BUILD)/selftest/digest/eco3/final/$(DESIGN).def
+	$(call expect_check_failure,digest,scripts/def_digest.sh check flow/release_1_2_def.sha256 \
+	    $(BUILD)/selftest/digest $(DESIGN) $(RELEASE_DEFS),eco3/final/$(DESIGN).def differs from release 1.2)
+
+# ROUNDS
+# Each round charges the failing endpoints of the bound to the nets on
+# their paths, plans the sizes and buffers, and makes them on the routed
+# database. The first round reads the third revision's own extraction,
+# each later one the extraction of the round before.
+$(BUILD)/stamps/eco4_eco: $(BUILD)/eco3/final/$(DESIGN).odb $(BUILD)/eco4/digest.txt FORCE
+	$(call hash_inputs,$(BUILD)/stamps/eco3_final $(ECO4_INPUTS),$(LAYOUT_VERSION) $(ECO4_SETTINGS) $(ECO4_PLAN_ARGS))
+
+# Each round after the first also lists every victim with at least 20 fF
+# of coupling to a net made stronger so far, with both transitions, and
+# sizes the victim's driver where its transition is over twice the other's.
+# A driver that a sized load put over its load limit takes the next size.
+# The rounds end when nothing of these is left, and the last layout is
+# charged once more for the record.
+$(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
+	@rm -rf $(ECO4_DIR) && mkdir -p $(ECO4_DIR)/round0 $(dir $@)
+	cp $(ECO4_START).sdc $(dir $@)5_route.sdc
+	$(call eco4_extract,$(ECO4_START).def,$(ECO4_DIR)/round0)
+	touch $(ECO4_DIR)/skipped.tsv
+	odb=$(ECO4_START).odb; spef=$(ECO4_DIR)/round0/slow.spef; pairs=; \
+	for round in $$(seq 1 $(ECO4_ROUNDS)) final; do \
+	    folder=$(ECO4_DIR)/round$$round; mkdir -p $$folder; \
+	    PAIRS_FILE=$$pairs $(call eco4_charge,$$odb,$$spef,$$folder); \
+	    grep "^crosstalk charge" $$folder/charge.log | sed "s/^/round $$round: /"; \
+	    transitions=$$(test -n "$$pairs" && echo --transitions $$folder/nets_transitions.tsv); \
+	    if [ $$round = final ]; then break; fi; \
+	    if ! awk -F"\t" '$$6 == 1 { found = 1 } END { exit !found }' $$folder/endpoints.tsv \
+	        && ! awk -F"\t" 'NR > 1 && $$8 > 2 { found = 1 } END { exit !found }' $$folder/nets_transitions.tsv 2>/dev/null \
+	        && [ $$(wc -l < $$folder/nets_loads.tsv) -le 1 ]; then \
+	        echo "eco 4: round $$round: no failing endpoint, no victim to size and no driver over its load limit"; break; fi; \
+	    $(PYTHON) scripts/eco4_plan.py --charges $$folder/nets_charges.tsv --nets $$folder/nets.tsv \
+	        --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(ECO4_PLAN_ARGS) --skip $(ECO4_DIR)/skipped.tsv $$transitions \
+	        --loads $$folder/nets_loads.tsv \
+	        --out $$folder/plan.tsv --listed $$folder/listed.tsv || exit 1; \
+	    if ! grep -qv "^#" $$folder/plan.tsv; then echo "eco 4: round $$round: nothing left to size or buffer"; break; fi; \
+	    START_ODB=$$odb START_SDC=$(ECO4_START).sdc PLAN_FILE=$$folder/plan.tsv ROUND=$$round \
+	        SKIPPED_FILE=$$folder/skipped.tsv OUT_ODB=$$folder/eco4.odb $(ECO4_SETTINGS) \
+	        $(call layout_script,flow/eco4_crosstalk.tcl) > $$folder/eco.log 2>&1 || { tail -20 $$folder/eco.log; exit 1; }; \
+	    grep -E "^eco( 4: round|:| timing)" $$folder/eco.log; \
+	    if grep -q "^eco 4: round $$round: 0 cells sized, 0 buffers added" $$folder/eco.log; then \
+	        cat $$folder/skipped.tsv >> $(ECO4_DIR)/skipped.tsv; echo "eco 4: round $$round: no change made"; continue; fi; \
+	    cat $$folder/skipped.tsv >> $(ECO4_DIR)/skipped.tsv; \
+	    ODB_FILE=$$folder/eco4.odb DEF_FILE=$$folder/eco4.def VERILOG_FILE=$$folder/eco4.v \
+	        $(call layout_script,flow/export_def.tcl) > $$folder/export_def.log 2>&1 || { tail -20 $$folder/export_def.log; exit 1; }; \
+	    $(call eco4_extract,$$folder/eco4.def,$$folder); \
+	    awk -F"\t" '!/^#/ { print $$5 }' $(ECO4_DIR)/round*/plan.tsv | sort -u > $(ECO4_DIR)/strengthened.txt; \
+	    $(PYTHON) scripts/eco4_pairs.py --spef $$folder/slow.spef --changed $(ECO4_DIR)/strengthened.txt \
+	        --min-ff 20 --out $$folder/pairs.tsv || exit 1; \
+	    odb=$$folder/eco4.odb; spef=$$folder/slow.spef; pairs=$$folder/pairs.tsv; \
+	done; \
+	cp $$odb $@
+
+# FINAL STAGE AND GDS
+$(BUILD)/stamps/eco4_final: $(ECO4_RESULTS)/5_route.odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/eco4_eco $(BACKEND_INPUTS),$(LAYOUT_VERSION))
+
+$(BUILD)/eco4/final/$(DESIGN).odb: $(BUILD)/stamps/eco4_final
+	$(ORFS) FLOW_VARIANT=eco4 do-finish > $(ECO4_DIR)/final.log 2>&1 || (tail -20 $(ECO4_DIR)/final.log; exit 1)
+	@mkdir -p $(BUILD)/eco4/final
+	cd $(ECO4_RESULTS) && cp 6_final.def $(CURDIR)/$(BUILD)/eco4/final/$(DESIGN).def \
+	    && cp 6_final.v $(CURDIR)/$(BUILD)/eco4/final/$(DESIGN).v && cp 6_final.sdc $(CURDIR)/$(BUILD)/eco4/final/$(DESIGN).sdc \
+	    && cp 6_final.odb $(CURDIR)/$@
+
+$(BUILD)/eco4/final/$(DESIGN).gds: $(BUILD)/eco4/final/$(DESIGN).odb
+	$(ORFS) FLOW_VARIANT=eco4 do-gds > $(ECO4_DIR)/gds.log 2>&1 || (tail -20 $(ECO4_DIR)/gds.log; exit 1)
+	cp $(ECO4_RESULTS)/6_final.gds $@
+
+$(BUILD)/eco4/final/timing.txt: $(BUILD)/eco4/final/$(DESIGN).odb flow/stage_timing.tcl
+	ODB_FILE=$(BUILD)/eco4/final/$(DESIGN).odb REPORT_FILE=$@ PARASITICS=extracted \
+	    $(call layout_script,flow/stage_timing.tcl) > $(BUILD)/eco4/final/stage_timing.log 2>&1 \
+	    || (tail -20 $(BUILD)/eco4/final/stage_timing.log; exit 1)
+	@grep -E "^(corner|wns|tns|hold)" $@
+
+$(BUILD)/eco4/final/$(DESIGN).png: $(BUILD)/eco4/final/$(DESIGN).odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/eco4/final/$(DESIGN).def IMAGE_FILE=$@ \
+	    openroad -exit -no_splash -threads $(THREADS) flow/route_picture.tcl > $(BUILD)/eco4/final/picture.log 2>&1
+
+# The changed cells and the nets they drive, over the third revision
+$(BUILD)/eco4/final/eco_cells.png: $(BUILD)/eco4/final/$(DESIGN).odb scripts/eco4_picture.py
+	$(PYTHON) scripts/eco4_picture.py --start-def $(ECO4_START).def --def $(BUILD)/eco4/final/$(DESIGN).def \
+	    --lef $(ECO_WIRE_LEFS) --out $(BUILD)/eco4/final/eco_cells.svg --table $(BUILD)/eco4/final/changes.tsv
+	convert $(BUILD)/eco4/final/eco_cells.svg $@
+
+eco4-layout: $(BUILD)/eco4/final/eco_cells.png $(BUILD)/eco4/final/$(DESIGN).gds $(BUILD)/eco4/final/timing.txt \
+    $(BUILD)/eco4/final/$(DESIGN).png
+
+# SIGN-OFF AND OWN CHECKS
+# The moves against the third revision, the scan shift and four-state
+# simulations of its netlist, the hold buffer area and the write data slack
+eco4-signoff-run: eco4-layout
+	signoff run signoff/$(DESIGN)_eco4.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/eco4/signoff $(SIGNOFF_ARGS) \
+	    > $(BUILD)/eco4/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/eco4/signoff.log; exit $$status
+
+eco4-checks: eco4-layout
+	$(MAKE) --no-print-directory eco-moves ECO_START_DB=$(ECO4_START).odb \
+	    ECO_DB=$(BUILD)/eco4/final/$(DESIGN).odb ECO_CHECKS=$(BUILD)/eco4/checks/eco
+	$(MAKE) --no-print-directory CHECK_BUILD=$(BUILD)/eco4 CHECKS=$(BUILD)/eco4/checks \
+	    DESIGN_JSON=$(BUILD)/eco3/src/design.json scan-sim xprop-sim hold-area wd-slack
+
+# HAND-OFF VIEWS AND CROSSTALK BOUND
+ECO4_VIEWS = HANDOFF_REVISION=eco4 FINAL_STAGE=$(BUILD)/eco4/final/$(DESIGN) HANDOFF_SYNTH=$(BUILD)/eco3/synth/$(DESIGN).v
+handoff-eco4: eco4-layout
+	$(MAKE) --no-print-directory handoff $(ECO4_VIEWS)
+
+handoff-signoff-eco4: handoff-eco4
+	$(MAKE) --no-print-directory handoff-signoff $(ECO4_VIEWS)
+
+crosstalk-eco4: eco4-layout
+	$(MAKE) --no-print-directory crosstalk $(ECO4_VIEWS)
