@@ -244,7 +244,7 @@ SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-sl
     eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
     eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 crosstalk-selftest \
     release-digest release-digest-selftest eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 \
-    crosstalk-eco4 $(S16_STEPS)
+    crosstalk-eco4 eco4-selftest $(S16_STEPS)
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac

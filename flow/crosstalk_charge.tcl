@@ -19,6 +19,9 @@ while {[gets $file line] >= 0} {
     dict set coupling_of $net [list $total $coupling]
 }
 close $file
+if {![regexp {coupling capacitors (\d+)} $summary -> capacitors] || $capacitors == 0} {
+    fail "$spef holds no coupling capacitance"
+}
 
 # LIBRARIES, LAYOUT AND CONSTRAINTS
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -10,7 +10,7 @@
 ECO4_DIR = $(BUILD)/eco4/eco
 ECO4_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/eco4
 ECO4_START = $(BUILD)/eco3/final/$(DESIGN)
-ECO4_ROUNDS = 8
+ECO4_ROUNDS = 10
 ECO4_CORNER = slow_1p08V_125C
 
 # Settings of the rounds: neighbours shift by at most 15 um, a buffer
@@ -114,6 +114,26 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	    odb=$$folder/eco4.odb; spef=$$folder/slow.spef; pairs=$$folder/pairs.tsv; \
 	done; \
 	cp $$odb $@
+
+# SELF-TEST
+# The charge and the coupled pairs must refuse a SPEF without coupling, and
+# the plan a charge of a net that the net table lacks.
+ECO4_SELFTEST = $(ECO4_DIR)/selftest
+.PHONY: eco4-selftest
+eco4-selftest: SELFTEST_DIR = $(ECO4_SELFTEST)
+eco4-selftest: $(ECO4_RESULTS)/5_route.odb
+	rm -rf $(ECO4_SELFTEST) && mkdir -p $(ECO4_SELFTEST)
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|INDUC|END)/ { cap = 0 } !(cap && NF == 4)' $(ECO4_DIR)/round0/slow.spef \
+	    > $(ECO4_SELFTEST)/no_coupling.spef
+	$(call expect_check_failure,charge_no_coupling,$(call eco4_charge,$(ECO4_START).odb,$(ECO4_SELFTEST)/no_coupling.spef,$(ECO4_SELFTEST)),holds no coupling capacitance)
+	echo net14233 > $(ECO4_SELFTEST)/strengthened.txt
+	$(call expect_check_failure,pairs_no_coupling,$(PYTHON) scripts/eco4_pairs.py --spef $(ECO4_SELFTEST)/no_coupling.spef \
+	    --changed $(ECO4_SELFTEST)/strengthened.txt --out $(ECO4_SELFTEST)/pairs.tsv,holds no coupling capacitance)
+	{ head -1 $(ECO4_DIR)/round1/nets_charges.tsv; printf 'u_state.write_data[1]/D\t-0.5\tdata\tno_such_net\t0.3\n'; } \
+	    > $(ECO4_SELFTEST)/charges.tsv
+	$(call expect_check_failure,plan_unknown_net,$(PYTHON) scripts/eco4_plan.py --charges $(ECO4_SELFTEST)/charges.tsv \
+	    --nets $(ECO4_DIR)/round1/nets.tsv --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --out $(ECO4_SELFTEST)/plan.tsv \
+	    --listed $(ECO4_SELFTEST)/listed.tsv,net no_such_net is charged but not in)
 
 # FINAL STAGE AND GDS
 $(BUILD)/stamps/eco4_final: $(ECO4_RESULTS)/5_route.odb FORCE
