@@ -215,6 +215,8 @@ The third revision adds a third change to the ECO revision, made with spare cell
 
 The interface note gives all three under Revisions. Nothing else at the ports changes, and the chip needs no new constraint. ``make handoff-eco3`` builds the third revision's views into handoff_eco3/, as for the others.
 
+The crosstalk revision is the third revision with the drivers behind its crosstalk bound failures sized or buffered. Its function, pins, port budgets, outline, supply straps and clock tree are the third revision's, and ``make handoff-eco4`` builds its views into handoff_eco4/. It is an all-layer revision: sized and added cells change the base layers, so integration takes a full mask set of it in place of the third revision's. It is the revision for integration.
+
 16-slot derivative
 ------------------
 

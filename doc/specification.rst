@@ -395,6 +395,30 @@ The new cells start where their logic is: at their register for the first change
 
 The third change adds, moves, sizes and removes no cell, and uses no diode, so it needs new masks for Metal1 to Metal3, Via1 and Via2 only. Its script places each gate of the cone at the mean place of the design pins and gates that it connects to, and maps it onto the nearest free spare of its type there (a spare is free while its inputs are on tie nets), the gates nearest to the output stage first, and the flag onto the nearest free spare flop to the output stage. A buffer of the cone goes last, onto the free spare buffer nearest to the spare that its driver took, so that it drives the long wire; its output pulls no gate's place, so each group's gates are placed by their own flags. It records the mapping. The router step (scripts/eco_wires.py and flow/eco_route.tcl) then makes the connections in the start DEF. A pin that leaves a net takes the net's wiring that served only that pin with it, and the step stops if that wiring reaches Metal4 or above. The changed nets are routed in a window of the DEF around their pins, in which every other net is held as special wiring, on Metal2 and Metal3 for new wire, and the result is spliced into the start DEF, every other line unchanged. A plain incremental route moves neighbouring wires and the clock trunks on Metal4 and Metal5, and a route of only the new branch onto a held net found no pin access (run 14), so the changed nets' own remaining wiring may move on Metal1 to Metal3. The step checks that no shape on Via3 or above changed, that each changed net is one connected piece touching no other net's pin, and that the router's rules find no violation around the change. An antenna fault would have to be cured by a nearer spare or a shorter branch, since a diode is a cell. Sign-off holds the change with [frozen] base_layers, clock_tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 against the ECO revision's final layout.
 
+Crosstalk revision
+------------------
+
+The third revision is the one that chip integration takes, and under the crosstalk bound it fails setup by 2.085 ns on 362 endpoints (func, slow corner). The cause is the one the derivative showed: the routed repair sizes drivers for plain slack and leaves weak drivers on long coupled wires, such as the sg13g2_inv_1 repair inverter rebuffer5337 on 208 fF of sort-channel wire (net3261, 62% coupling). The crosstalk revision medlar_dedx_eco4 mends this on the third revision's final database, as an ECO after integration timing. It adds no function, so its RTL, bench and equivalence reference are the third revision's, and it is signed off with the base's locked limits (the 57.0 mW workload power goal included) and the late changes' goals of at most 150 cells added and 400 start cells moved. Its frozen table keeps the ports, pins, pin order, outline, clock tree and logic, so only sizes and buffers may differ. The project's own move check holds every moved cell within 15 um, the macros unchanged and every clock cell in place, unsized and with its start sinks.
+
+It is an all-layer revision made before tapeout. Sized and added cells change the base layers, so integration takes a full mask set of it in place of the third revision's.
+
+The target is a worst slack of at least zero under the bound on every endpoint: setup at the slow corner and hold at the slow and the fast corner, in both modes, on the revision's own final extraction. Sign-off of the plain timing stays at SIGNOFF PASS.
+
+The ECO works in rounds (flow/eco4.mk). Each round is timed on sign-off's extraction of the round's layout, because the router's own extraction reads 410 pF of coupling on the third revision where sign-off's reads 247 pF and would send the ECO after failures that the bound does not see.
+
+- Charge. Every endpoint that fails under the bound, with the plain CRPR credit as the bound gives it, is taken with its worst path, and the same path is timed plainly. Each stage's growth, from a cell's input to the next cell's input, is charged to the net that the cell drives, and the launch and capture clock paths are charged stage by stage too (flow/crosstalk_charge.tcl). A slower slew also slows the next cell, which is charged to the next net. The charge must make up the slack lost on each endpoint within 0.1 ns, the rest being the endpoint's setup time.
+- Plan. Nets are taken in the order of the failing endpoints that they cover, and an endpoint counts as covered once 70% of the growth of the nets taken for it exceeds its deficit by 0.05 ns (scripts/eco4_plan.py). A second pass takes the nets of each endpoint still uncovered, largest growth first. A net qualifies with at least 20 fF of coupling, or 5 fF where it alone adds 0.1 ns to a failing path. Its driver needs one drive strength for each 50 fF of the net under the bound (the coupling counted twice), as on the derivative. A weaker driver takes the size of its own cell that comes nearest, sg13g2_sdfrbpq_2 for a flop. Where the cell has no larger size, or a larger cell found no room in an earlier round, a buffer of that strength goes next to the driver's output pin and drives the whole net. A driver as strong as its net needs is listed, not sized.
+- Place. A wider cell keeps its place where the sites beside it are free. Otherwise its row neighbours are pushed aside, each only as far as the cell that makes room pushes it, and every site within 15 um in the nearest rows is tried, the place with the smallest largest shift winning. With the row and the order of its cells fixed, this gives the least largest displacement (A Linear-Time Algorithm for Placement Legalization with Optimal Maximum Displacement, section 3.2). Registers, clock tree cells, macros and cells already moved stand still. A buffer is placed in the same way within 10 um of its driver's pin, and takes a smaller buffer, down to size 2, where the planned one finds no room. The incremental route keeps each net's wiring and mends it only at the changed and moved pins.
+- Coupled pairs. After each round every victim with at least 20 fF of coupling to a net that the ECO made stronger is listed with both transitions (scripts/eco4_pairs.py), and its driver is sized too where its transition is over twice its neighbour's, since the bound's factor 2 assumes comparable slews.
+- A driver that a larger load put over 0.9 of its Liberty load limit takes the next size of its cell in the next round.
+- The rounds end when no endpoint fails and no such victim or driver is left, or after ten, and the last layout is charged once more for the record.
+
+The rounds time setup under the bound at the slow corner. Hold under the bound, which a stronger driver can only lower, is timed on the final layout at both corners and in both modes by the bound itself, not between rounds.
+
+The rounds use no spare cell. The sort channel and its opening, where most failing endpoints lie, hold no spare buffer, and every failing net but one (u_finder.map_near[194], whose paths were cured at other nets) took a size or a buffer. Nets whose driver is already as strong as they need are listed and left. Routing such a victim again with double spacing or on Metal4 and Metal5, in a held window that keeps off the tracks beside clock wires, is the cure the plan gives for them, but the flow has no such session: in run 22 no endpoint was left failing behind a strong driver or behind clock coupling, so none was built. Clock wires stay as they are.
+
+The base and its three revisions must be release 1.2's layouts, so flow/release_1_2_def.sha256 keeps the digest of each of their final DEF files, written by scripts/def_digest.sh, and make signoff fails before the crosstalk revision starts when a rebuilt one differs.
+
 16-slot derivative
 ------------------
 

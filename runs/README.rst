@@ -236,6 +236,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 967,790
      - 21_derivative_crosstalk.rst
+   * - 22
+     - 3a266e2
+     - crosstalk revision on the third revision's routed database, ten rounds, to sign-off (no record row yet)
+     - +0.524 (crosstalk revision)
+     - 0.000
+     - 0.092 (crosstalk revision)
+     - 
+     - 0
+     - 890,108
+     - 22_crosstalk_revision.rst
 
 Verification runs
 -----------------
