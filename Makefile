@@ -258,6 +258,7 @@ include flow/eco.mk
 include flow/derivative.mk
 include flow/crosstalk.mk
 include flow/eco4.mk
+include flow/eco4_checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)

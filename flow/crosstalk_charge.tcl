@@ -157,7 +157,10 @@ puts "crosstalk charge: $loads drivers over 0.9 of their load limit"
 read_spef -max -coupling_reduction_factor 2.0 $spef
 read_spef -min -coupling_reduction_factor 0.0 $spef
 set ::sta_crpr_enabled 0
-set limit [expr {[info exists ::env(SLACK_LIMIT)] ? $::env(SLACK_LIMIT) : 0.0}]
+# An endpoint fails below TARGET_NS, with the plain CRPR credit. Without
+# CRPR no slack is higher, so every such endpoint is among these paths.
+set target [expr {[info exists ::env(TARGET_NS)] ? $::env(TARGET_NS) : 0.0}]
+set limit $target
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000000 \
         -endpoint_path_count 1 -sort_by_slack] {
@@ -267,7 +270,7 @@ foreach entry $endpoints {
         -to [dict get $entry end]] slack] - $plain_slack}]
     set ::sta_crpr_enabled 0
     lappend rows [list [dict get $entry endpoint] [dict get $entry slack] $plain_slack $total $growth $credit]
-    if {[dict get $entry slack] + $credit >= 0} {
+    if {[dict get $entry slack] + $credit >= $target} {
         continue
     }
     lappend charges [list [dict get $entry endpoint] [expr {[dict get $entry slack] + $credit}] $growth]
@@ -288,7 +291,7 @@ set worst_gap 0.0
 set failing 0
 foreach row $rows {
     lassign $row endpoint bound plain total growth credit
-    set fails [expr {$bound + $credit < 0}]
+    set fails [expr {$bound + $credit < $target}]
     incr failing $fails
     set gap [expr {abs(($plain - $bound) - $total)}]
     set worst_gap [expr {max($worst_gap, $gap)}]

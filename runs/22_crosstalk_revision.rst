@@ -184,7 +184,7 @@ Open
 
 - Hold under the bound is timed on the final layout, not between rounds. The rounds time setup only.
 - u_finder.map_near[194] had room neither for its larger size nor for a buffer within 10 um, and load_slew14765 no room for its larger size. Their endpoints were cured at other nets of the same paths.
-- One endpoint fails the bound by 0.015 ns on the final extraction (above). The rounds need a margin over zero.
+- One endpoint fails the bound by 0.015 ns on the final extraction (above). The rounds now aim at 0.03 ns instead of zero, and ``eco4-checks`` names the shared synthesized netlist. That build has not been run.
 - ``eco4-checks`` as committed in 3a266e2 fails at the four-state simulation for want of a netlist path.
 - The extra DRC rules and the stricter antenna deck had not finished on this layout.
 - The record run and the release run were not made.

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--growth-min", type=float, default=0.02)
     parser.add_argument("--cure", type=float, default=0.7)
     parser.add_argument("--margin", type=float, default=0.05)
+    parser.add_argument("--target", type=float, default=0.0, help="slack that an endpoint must reach, ns")
     parser.add_argument("--skip", help="drivers an earlier round found no place for, one per line")
     parser.add_argument("--transitions", help="victims of strengthened nets with both transitions")
     parser.add_argument("--ratio", type=float, default=2.0)
@@ -78,7 +79,7 @@ def main():
     remaining = {}
     growth = defaultdict(dict)
     for row in read_table(args.charges, ["endpoint", "slack", "side", "net", "growth"]):
-        remaining[row["endpoint"]] = -float(row["slack"]) + args.margin
+        remaining[row["endpoint"]] = args.target - float(row["slack"]) + args.margin
         value = float(row["growth"])
         if value >= args.growth_min:
             growth[row["net"]][row["endpoint"]] = growth[row["net"]].get(row["endpoint"], 0.0) + value

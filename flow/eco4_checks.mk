@@ -1,0 +1,76 @@
+# CROSSTALK REVISION: DIGEST, SIGN-OFF, CHECKS, VIEWS AND SELF-TEST
+# These rules read the layout that flow/eco4.mk makes, and a change to them
+# does not start the rounds again.
+
+# RELEASE 1.2 LAYOUTS
+# The crosstalk revision must start from the third revision that
+# integration has, so the rebuilt base and revisions must match release
+# 1.2's final DEF byte for byte. flow/release_1_2_def.sha256 is written by
+# scripts/def_digest.sh from release 1.2's build.
+RELEASE_DEFS = final eco1/final eco2/final eco3/final
+release-digest: $(BUILD)/eco4/digest.txt
+
+$(BUILD)/eco4/digest.txt: $(foreach folder,$(RELEASE_DEFS),$(BUILD)/$(folder)/$(DESIGN).odb) \
+        flow/release_1_2_def.sha256 scripts/def_digest.sh
+	@mkdir -p $(dir $@)
+	scripts/def_digest.sh check flow/release_1_2_def.sha256 $(BUILD) $(DESIGN) $(RELEASE_DEFS) > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# A copy of the four DEF files with one cell of the third revision moved
+release-digest-selftest: release-digest
+	rm -rf $(BUILD)/selftest/digest
+	for folder in $(RELEASE_DEFS); do mkdir -p $(BUILD)/selftest/digest/$$folder; \
+	    cp $(BUILD)/$$folder/$(DESIGN).def $(BUILD)/selftest/digest/$$folder/; done
+	sed -i -E '0,/\+ PLACED \( [0-9]+ /s/\+ PLACED \( ([0-9]+) /+ PLACED ( 4\1 /' \
+	    $(BUILD)/selftest/digest/eco3/final/$(DESIGN).def
+	$(call expect_check_failure,digest,scripts/def_digest.sh check flow/release_1_2_def.sha256 \
+	    $(BUILD)/selftest/digest $(DESIGN) $(RELEASE_DEFS),eco3/final/$(DESIGN).def differs from release 1.2)
+
+# SELF-TEST
+# The charge and the coupled pairs must refuse a SPEF without coupling, and
+# the plan a charge of a net that the net table lacks.
+ECO4_SELFTEST = $(ECO4_DIR)/selftest
+.PHONY: eco4-selftest
+eco4-selftest: SELFTEST_DIR = $(ECO4_SELFTEST)
+eco4-selftest: $(ECO4_RESULTS)/5_route.odb
+	rm -rf $(ECO4_SELFTEST) && mkdir -p $(ECO4_SELFTEST)
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|INDUC|END)/ { cap = 0 } !(cap && NF == 4)' $(ECO4_DIR)/round0/slow.spef \
+	    > $(ECO4_SELFTEST)/no_coupling.spef
+	$(call expect_check_failure,charge_no_coupling,$(call eco4_charge,$(ECO4_START).odb,$(ECO4_SELFTEST)/no_coupling.spef,$(ECO4_SELFTEST)),holds no coupling capacitance)
+	echo net14233 > $(ECO4_SELFTEST)/strengthened.txt
+	$(call expect_check_failure,pairs_no_coupling,$(PYTHON) scripts/eco4_pairs.py --spef $(ECO4_SELFTEST)/no_coupling.spef \
+	    --changed $(ECO4_SELFTEST)/strengthened.txt --out $(ECO4_SELFTEST)/pairs.tsv,holds no coupling capacitance)
+	{ head -1 $(ECO4_DIR)/round1/nets_charges.tsv; printf 'u_state.write_data[1]/D\t-0.5\tdata\tno_such_net\t0.3\n'; } \
+	    > $(ECO4_SELFTEST)/charges.tsv
+	$(call expect_check_failure,plan_unknown_net,$(PYTHON) scripts/eco4_plan.py --charges $(ECO4_SELFTEST)/charges.tsv \
+	    --nets $(ECO4_DIR)/round1/nets.tsv --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --out $(ECO4_SELFTEST)/plan.tsv \
+	    --listed $(ECO4_SELFTEST)/listed.tsv,net no_such_net is charged but not in)
+
+# SIGN-OFF AND OWN CHECKS
+# The moves against the third revision, the scan shift through the final
+# netlist, the four-state simulation of the synthesized netlist that it
+# shares with the third revision, the hold buffer area and the write data
+# slack
+eco4-signoff-run: eco4-layout
+	signoff run signoff/$(DESIGN)_eco4.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/eco4/signoff $(SIGNOFF_ARGS) \
+	    > $(BUILD)/eco4/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/eco4/signoff.log; exit $$status
+
+eco4-checks: eco4-layout
+	$(MAKE) --no-print-directory eco-moves ECO_START_DB=$(ECO4_START).odb \
+	    ECO_DB=$(BUILD)/eco4/final/$(DESIGN).odb ECO_CHECKS=$(BUILD)/eco4/checks/eco
+	$(MAKE) --no-print-directory CHECK_BUILD=$(BUILD)/eco4 CHECKS=$(BUILD)/eco4/checks \
+	    DESIGN_JSON=$(BUILD)/eco3/src/design.json XPROP_NETLIST=$(BUILD)/eco3/synth/$(DESIGN).v \
+	    scan-sim xprop-sim hold-area wd-slack
+
+# HAND-OFF VIEWS AND CROSSTALK BOUND
+ECO4_VIEWS = HANDOFF_REVISION=eco4 FINAL_STAGE=$(BUILD)/eco4/final/$(DESIGN) HANDOFF_SYNTH=$(BUILD)/eco3/synth/$(DESIGN).v
+handoff-eco4: eco4-layout
+	$(MAKE) --no-print-directory handoff $(ECO4_VIEWS)
+
+handoff-signoff-eco4: handoff-eco4
+	$(MAKE) --no-print-directory handoff-signoff $(ECO4_VIEWS)
+
+crosstalk-eco4: eco4-layout
+	$(MAKE) --no-print-directory crosstalk $(ECO4_VIEWS)
