@@ -177,7 +177,7 @@ The one endpoint left fails on the final extraction only::
 
 The rounds' last charge, on sign-off's extraction of round 9's layout, read +0.001 ns there. The final stage's layout extracts 0.016 ns worse on this path, behind the sort channel's state word flop u_state.state_word[190] (an sg13g2_sdfrbpq_1 on 175 fF with 111 fF of coupling). The rounds stop at zero, with no margin for that difference. The target of zero on every endpoint is therefore missed by 0.015 ns on one endpoint in this build.
 
-The scan shift simulation, the four-state simulation (on the third revision's synthesized netlist, which the crosstalk revision shares), the hold buffer area and the write data slack were run on the crosstalk revision's files. ``eco4-checks`` as committed stopped at the four-state simulation, which looked for a synthesized netlist in the crosstalk revision's own folder, so the last three were run by hand with the third revision's netlist named. The kit's extra DRC rules and its stricter antenna deck were started on the final GDS and had not finished when this record was written.
+The scan shift simulation, the four-state simulation (on the third revision's synthesized netlist, which the crosstalk revision shares), the hold buffer area and the write data slack were run on the crosstalk revision's files. ``eco4-checks`` as committed stopped at the four-state simulation, which looked for a synthesized netlist in the crosstalk revision's own folder, so the last three were run by hand with the third revision's netlist named. On a copy of the final GDS, the kit's stricter antenna deck (``strict-antenna``) found 0 markers in 31 rules. The extra DRC rules (``extra-drc``) had not finished when this record was written.
 
 Open
 ----
@@ -186,5 +186,5 @@ Open
 - u_finder.map_near[194] had room neither for its larger size nor for a buffer within 10 um, and load_slew14765 no room for its larger size. Their endpoints were cured at other nets of the same paths.
 - One endpoint fails the bound by 0.015 ns on the final extraction (above). The rounds now aim at 0.03 ns instead of zero, and ``eco4-checks`` names the shared synthesized netlist. That build has not been run.
 - ``eco4-checks`` as committed in 3a266e2 fails at the four-state simulation for want of a netlist path.
-- The extra DRC rules and the stricter antenna deck had not finished on this layout.
+- The extra DRC rules had not finished on this layout.
 - The record run and the release run were not made.
