@@ -20,10 +20,8 @@ ECO4_CORNER = slow_1p08V_125C
 # the net alone adds 0.1 ns to a failing path.
 ECO4_SETTINGS = MAX_SHIFT_UM=15 BUFFER_REACH_UM=10
 
-# The rounds aim at 0.03 ns, not zero. The final stage's layout extracted
-# 0.016 ns worse than the last round's on a sort-channel write data path,
-# which left one endpoint at -0.015 ns with rounds that stopped at zero
-# (run 22).
+# The rounds aim at 0.03 ns, not zero. Rounds that stopped at zero left
+# one endpoint at -0.015 ns under the bound (run 22).
 ECO4_TARGET_NS = 0.03
 ECO4_PLAN_ARGS = --min-ff 20 --slow-growth 0.1 --slow-min-ff 5 --ff-per-size 50 --growth-min 0.02 --cure 0.7 --margin 0.05
 ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flow/extract_spef.tcl flow/export_def.tcl \

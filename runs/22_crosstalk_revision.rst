@@ -175,7 +175,16 @@ The one endpoint left fails on the final extraction only::
 
     func   slow_1p08V_125C  setup u_state.write_data[207]$_DFFE_PP_/D   1.552   0.075  -0.090  -0.015 u_state.state_word[190]      0.1112  0.64
 
-The rounds' last charge, on sign-off's extraction of round 9's layout, read +0.001 ns there. The final stage's layout extracts 0.016 ns worse on this path, behind the sort channel's state word flop u_state.state_word[190] (an sg13g2_sdfrbpq_1 on 175 fF with 111 fF of coupling). The rounds stop at zero, with no margin for that difference. The target of zero on every endpoint is therefore missed by 0.015 ns on one endpoint in this build.
+The rounds' last charge read +0.001 ns there. The rounds and the bound read the same extraction (the SPEF files have the same 403,794 coupling capacitors and 247.63 pF), so the difference is in the CRPR credit. The charge gives each endpoint the plain credit of its worst path's launch point alone, while the bound takes the worst corrected slack over up to 20 launch points of the endpoint, each with its own credit. Where a second launch point has a smaller credit, the charge reads the endpoint better than the bound does. The target of zero on every endpoint is therefore missed by 0.015 ns on one endpoint in this build.
+
+Second build
+------------
+
+A second build from 214bb00 made the rounds aim at 0.03 ns, on the reading then that the final stage extracted worse. Its rounds went from 389 endpoints under 0.03 ns to none, with the worst at +0.044 ns on the charge, in ten rounds (91 cells sized, 33 added, 285 moved, largest 6.66 um). The bound then read -0.013 ns on one other endpoint::
+
+    func   slow_1p08V_125C  setup u_state.write_data[77]$_DFFE_PP_/D   plain 1.723  credit 0.075  no CRPR -0.088  bound -0.013  _09176_  0.0421 pF  share 0.60
+
+The charge had read the same endpoint at -0.118 ns without CRPR and +0.143 ns with a credit of 0.261 ns, the credit of another launch point. That build's sign-off passed 30 checks with only the record row missing (56.807 mW, setup +0.524 ns, hold +0.092 ns), its hold and shift figures under the bound are those of the first build, and its own checks passed (``eco4-checks``, including the four-state simulation; hold buffers 1.81%, write data +1.401 ns), as did ``eco4-selftest`` and the hand-off comparison (within 0.009 ns). The margin does not address the cause. The charge must take the bound's corrected slack, over all the launch points that the bound weighs, and that is not done yet.
 
 The scan shift simulation, the four-state simulation (on the third revision's synthesized netlist, which the crosstalk revision shares), the hold buffer area and the write data slack were run on the crosstalk revision's files. ``eco4-checks`` as committed stopped at the four-state simulation, which looked for a synthesized netlist in the crosstalk revision's own folder, so the last three were run by hand with the third revision's netlist named. On a copy of the final GDS, the kit's stricter antenna deck (``strict-antenna``) found 0 markers in 31 rules. The extra DRC rules (``extra-drc``) had not finished when this record was written.
 
@@ -184,7 +193,7 @@ Open
 
 - Hold under the bound is timed on the final layout, not between rounds. The rounds time setup only.
 - u_finder.map_near[194] had room neither for its larger size nor for a buffer within 10 um, and load_slew14765 no room for its larger size. Their endpoints were cured at other nets of the same paths.
-- One endpoint fails the bound by 0.015 ns on the final extraction (above). The rounds now aim at 0.03 ns instead of zero, and ``eco4-checks`` names the shared synthesized netlist. That build has not been run.
-- ``eco4-checks`` as committed in 3a266e2 fails at the four-state simulation for want of a netlist path.
+- One endpoint fails the bound, by 0.015 ns in the first build and by 0.013 ns in the second, because the charge's CRPR credit is that of one launch point where the bound weighs up to 20 (above).
+- ``eco4-checks`` as committed in 3a266e2 fails at the four-state simulation for want of a netlist path, which 214bb00 mends.
 - The extra DRC rules had not finished on this layout.
 - The record run and the release run were not made.
