@@ -152,57 +152,139 @@ close $file
 puts "crosstalk charge: $loads drivers over 0.9 of their load limit"
 
 # FAILING ENDPOINTS UNDER THE BOUND
-# Setup is timed with CRPR off, as the bound does: coupling on the common
-# clock path is not common to launch and capture, which are a cycle apart.
+# Setup is timed as the bound times it. CRPR is off, because coupling on
+# the common clock path is not common to launch and capture, which are a
+# cycle apart, and each launch point then gets back the plain CRPR credit
+# of its own pair. An endpoint keeps the worst path from each launch point
+# among its first 20, and its slack is the worst of these corrected, or the
+# 20th path's slack without CRPR where that is lower. Run 22 took the
+# credit of the worst path's launch point alone, and one endpoint that the
+# rounds passed failed the bound through another launch point.
 read_spef -max -coupling_reduction_factor 2.0 $spef
 read_spef -min -coupling_reduction_factor 0.0 $spef
 set ::sta_crpr_enabled 0
-# An endpoint fails below TARGET_NS, with the plain CRPR credit. Without
-# CRPR no slack is higher, so every such endpoint is among these paths.
+# An endpoint fails below TARGET_NS. Without CRPR no slack is higher, so
+# every pair that fails is among these paths.
 set target [expr {[info exists ::env(TARGET_NS)] ? $::env(TARGET_NS) : 0.0}]
 set limit $target
-set endpoints {}
-foreach path_end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 1000000 \
-        -endpoint_path_count 1 -sort_by_slack] {
+set launch_paths 20
+set pairs [dict create]
+set floor [dict create]
+set listed [dict create]
+set launch_cache [dict create]
+set capture_cache [dict create]
+set path_count 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 10000000 \
+        -endpoint_path_count $launch_paths -sort_by_slack] {
     set slack [get_property $path_end slack]
     if {$slack >= $limit} {
         continue
     }
+    incr path_count
     set end_pin [get_property $path_end endpoint]
+    set endpoint [get_full_name $end_pin]
     set start_pin [get_property $path_end startpoint]
+    set start [get_full_name $start_pin]
+    set group [list $endpoint [get_property [get_property $path_end endpoint_clock] name]]
+    dict incr listed $group
+    if {[dict get $listed $group] == $launch_paths} {
+        set value $slack
+        if {[dict exists $floor $endpoint]} {
+            set value [expr {min($value, [dict get $floor $endpoint])}]
+        }
+        dict set floor $endpoint $value
+    }
+    if {[dict exists $pairs $endpoint $start]} {
+        continue
+    }
     set points {}
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         lappend points [list $pin [get_property $point arrival]]
     }
-    set capture [get_property $path_end endpoint_clock_pin]
-    set launch_stages {}
     set launch_pin ""
     if {[get_cells -quiet -of_objects $start_pin] ne ""} {
         set launch_pin [clock_input [get_cells -of_objects $start_pin]]
     }
-    if {$launch_pin ne ""} {
-        set launch_stages [clock_stages $launch_pin]
+    set launch_key [expr {$launch_pin eq "" ? "" : [get_full_name $launch_pin]}]
+    if {![dict exists $launch_cache $launch_key]} {
+        set stages {}
+        if {$launch_pin ne ""} {
+            set stages [clock_stages $launch_pin]
+        }
+        dict set launch_cache $launch_key [list $stages [stage_arrivals $stages max]]
     }
-    set capture_stages {}
-    if {$capture ne ""} {
-        set capture_stages [clock_stages $capture]
+    set capture [get_property $path_end endpoint_clock_pin]
+    set capture_key [expr {$capture eq "" ? "" : [get_full_name $capture]}]
+    if {![dict exists $capture_cache $capture_key]} {
+        set stages {}
+        if {$capture ne ""} {
+            set stages [clock_stages $capture]
+        }
+        dict set capture_cache $capture_key [list $stages [stage_arrivals $stages min]]
     }
-    lappend endpoints [dict create endpoint [get_full_name $end_pin] start $start_pin end $end_pin slack $slack \
+    lassign [dict get $launch_cache $launch_key] launch_stages launch_bound
+    lassign [dict get $capture_cache $capture_key] capture_stages capture_bound
+    dict set pairs $endpoint $start [dict create endpoint $endpoint start $start_pin end $end_pin slack $slack \
         launch_pin $launch_pin points $points launch $launch_stages capture $capture_stages \
-        launch_bound [stage_arrivals $launch_stages max] capture_bound [stage_arrivals $capture_stages min]]
+        launch_bound $launch_bound capture_bound $capture_bound]
 }
-puts "crosstalk charge: [llength $endpoints] endpoints below $limit ns under the bound at $corner"
+set pair_count 0
+foreach endpoint [dict keys $pairs] {
+    incr pair_count [dict size [dict get $pairs $endpoint]]
+}
+puts "crosstalk charge: [dict size $pairs] endpoints below $limit ns under the bound at $corner without CRPR,\
+    $path_count paths, $pair_count launch pairs"
 
-# PLAIN TIMING OF THE SAME PATHS
-# The same launch pin, every pin of the path and the same endpoint, so
-# that the plain path is the bound's path.
+# HOLD UNDER THE BOUND
+# Launch and capture share a clock edge, so the full CRPR credit stands.
+set ::sta_crpr_enabled 1
+set hold_bound [worst_slack -min]
+set hold_failing 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+    if {[get_property $path_end slack] < 0} {
+        incr hold_failing
+    }
+}
+puts [format "crosstalk charge: hold under the bound at %s %.3f ns, %d endpoints failing" $corner $hold_bound \
+    $hold_failing]
+
+# PLAIN CRPR CREDIT OF EACH PAIR
+# The worst plain path of the pair with CRPR and without it, as the bound
+# takes it
 read_spef -max -coupling_reduction_factor 1.0 $spef
 read_spef -min -coupling_reduction_factor 1.0 $spef
-set rows {}
-set charges {}
-set nets [dict create]
-foreach entry $endpoints {
+proc pair_slack {start_pin end_pin} {
+    set path_end [find_timing_paths -path_delay max -from $start_pin -to $end_pin]
+    if {$path_end eq ""} {
+        fail "no plain path from [get_full_name $start_pin] to [get_full_name $end_pin]"
+    }
+    return [get_property $path_end slack]
+}
+set with_crpr [dict create]
+dict for {endpoint starts} $pairs {
+    dict for {start entry} $starts {
+        dict set with_crpr $endpoint $start [pair_slack [dict get $entry start] [dict get $entry end]]
+    }
+}
+set ::sta_crpr_enabled 0
+set credit_of [dict create]
+dict for {endpoint starts} $pairs {
+    dict for {start entry} $starts {
+        set credit [expr {[dict get $with_crpr $endpoint $start] - [pair_slack [dict get $entry start] [dict get $entry end]]}]
+        if {$credit < -0.0005} {
+            fail [format "plain CRPR credit from %s to %s is %.3f ns, below zero" $start $endpoint $credit]
+        }
+        dict set credit_of $endpoint $start $credit
+    }
+}
+
+# growth_of ENTRY: the plain slack of the bound's path without CRPR and
+# the growth of each net on it under the bound, as {plain growth}. The
+# plain path takes the same launch pin, every pin of the path and the same
+# endpoint, so that it is the bound's path.
+proc growth_of {entry} {
     set throughs {}
     foreach point [lrange [dict get $entry points] 1 end-1] {
         lappend throughs -through [lindex $point 0]
@@ -226,13 +308,13 @@ foreach entry $endpoints {
         set name [get_full_name $launch_pin]
         set previous [expr {[dict get $entry launch_bound $name] - [get_property $launch_pin arrival_max]}]
     }
+    set first [lindex [dict get $entry points] 0]
     foreach point [dict get $entry points] plain_point $plain_points {
         lassign $point pin bound_arrival
         set delta [expr {$bound_arrival - [get_property $plain_point arrival]}]
         set direction [get_property $pin direction]
-        if {$direction eq "input" && $point ne [lindex [dict get $entry points] 0]} {
-            set net [net_of $pin]
-            add growth "data $net" [expr {$delta - $previous}]
+        if {$direction eq "input" && $point ne $first} {
+            add growth "data [net_of $pin]" [expr {$delta - $previous}]
         }
         if {$direction eq "input"} {
             set previous $delta
@@ -253,57 +335,104 @@ foreach entry $endpoints {
                 set bound_delay [dict get $arrivals $load_name]
                 set plain_delay [get_property $load arrival_$analysis]
             }
-            set key "$side $net"
-            add growth $key [expr {$sign * ($bound_delay - $plain_delay)}]
+            add growth "$side $net" [expr {$sign * ($bound_delay - $plain_delay)}]
         }
     }
+    return [list [get_property $plain_end slack] $growth]
+}
 
-    set total 0.0
-    foreach value [dict values $growth] {
-        set total [expr {$total + $value}]
+# CHARGES
+# An endpoint's failing pairs are charged, each net with the largest
+# growth that it adds to any of them. On the floor, every pair listed is.
+# An endpoint that passes is charged nothing, and its row shows its worst
+# pair.
+set rows {}
+set charges {}
+set nets [dict create]
+set worst_gap 0.0
+set floored 0
+dict for {endpoint starts} $pairs {
+    set worst ""
+    dict for {start entry} $starts {
+        set corrected [expr {[dict get $entry slack] + [dict get $credit_of $endpoint $start]}]
+        if {$worst eq "" || $corrected < [lindex $worst 0]} {
+            set worst [list $corrected $start]
+        }
     }
-    # The bound gets back the plain CRPR credit of the pair, as in the
-    # bound's own report
-    set plain_slack [get_property $plain_end slack]
-    set ::sta_crpr_enabled 1
-    set credit [expr {[get_property [find_timing_paths -path_delay max -from [dict get $entry start] {*}$throughs \
-        -to [dict get $entry end]] slack] - $plain_slack}]
-    set ::sta_crpr_enabled 0
-    lappend rows [list [dict get $entry endpoint] [dict get $entry slack] $plain_slack $total $growth $credit]
-    if {[dict get $entry slack] + $credit >= $target} {
+    lassign $worst slack worst_start
+    set on_floor [expr {[dict exists $floor $endpoint] && [dict get $floor $endpoint] < $slack}]
+    if {$on_floor} {
+        set slack [dict get $floor $endpoint]
+        if {$slack < $target} {
+            incr floored
+        }
+    }
+    set fails [expr {$slack < $target}]
+    set charged [dict create]
+    set row ""
+    dict for {start entry} $starts {
+        set corrected [expr {[dict get $entry slack] + [dict get $credit_of $endpoint $start]}]
+        set take [expr {$corrected < $target || ($fails && $on_floor)}]
+        if {!$take && $start ne $worst_start} {
+            continue
+        }
+        lassign [growth_of $entry] plain growth
+        set total 0.0
+        foreach value [dict values $growth] {
+            set total [expr {$total + $value}]
+        }
+        set worst_gap [expr {max($worst_gap, abs(($plain - [dict get $entry slack]) - $total))}]
+        if {$start eq $worst_start} {
+            set row [list $endpoint [dict get $entry slack] $plain $total $growth [dict get $credit_of $endpoint $start] \
+                $slack $fails [dict size $starts]]
+        }
+        if {$take} {
+            dict for {key value} $growth {
+                if {![dict exists $charged $key] || $value > [dict get $charged $key]} {
+                    dict set charged $key $value
+                }
+            }
+        }
+    }
+    lappend rows $row
+    if {!$fails} {
         continue
     }
-    lappend charges [list [dict get $entry endpoint] [expr {[dict get $entry slack] + $credit}] $growth]
-    dict for {key value} $growth {
+    lappend charges [list $endpoint $slack $charged]
+    dict for {key value} $charged {
         lassign $key side net
-        dict lappend nets $net [list [dict get $entry endpoint] $side $value [dict get $entry slack]]
+        dict lappend nets $net [list $endpoint $side $value $slack]
     }
 }
 set ::sta_crpr_enabled 1
 
 # REPORTS
-# Per endpoint: its slack under the bound without CRPR, the plain slack of
-# the same path without CRPR, the growth charged to nets, and each net's
-# share. The growth must make up the slack lost, or a stage was missed.
+# Per endpoint, its worst pair: its slack under the bound without CRPR,
+# the plain slack of the same path without CRPR, the growth charged to
+# nets, the pair's plain CRPR credit, and the endpoint's slack as the bound
+# takes it over all its pairs. The growth of each pair timed must make up
+# the slack it lost, or a stage was missed.
 set file [open $::env(ENDPOINT_FILE) w]
-puts $file "endpoint\tbound\tplain\tcharged\tcredit\tfailing\tnets"
-set worst_gap 0.0
+puts $file "endpoint\tbound\tplain\tcharged\tcredit\tfailing\tslack\tpairs\tnets"
 set failing 0
-foreach row $rows {
-    lassign $row endpoint bound plain total growth credit
-    set fails [expr {$bound + $credit < $target}]
+foreach row [lsort -real -index 6 $rows] {
+    lassign $row endpoint bound plain total growth credit slack fails count
     incr failing $fails
-    set gap [expr {abs(($plain - $bound) - $total)}]
-    set worst_gap [expr {max($worst_gap, $gap)}]
     set listed [lsort -real -decreasing -index 1 [lmap {key value} $growth {list $key $value}]]
     set parts [lmap item [lrange $listed 0 7] {format "%s %.3f" [lindex $item 0] [lindex $item 1]}]
-    puts $file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%d\t%s" $endpoint $bound $plain $total $credit $fails [join $parts ", "]]
+    puts $file [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%d\t%.3f\t%d\t%s" $endpoint $bound $plain $total $credit $fails \
+        $slack $count [join $parts ", "]]
 }
 close $file
-puts [format "crosstalk charge: charged growth lies within %.3f ns of the slack lost on every endpoint" $worst_gap]
+puts [format "crosstalk charge: charged growth lies within %.3f ns of the slack lost on every pair timed" $worst_gap]
 if {$worst_gap > 0.1} {
     fail [format "charged growth differs from the slack lost by up to %.3f ns" $worst_gap]
 }
+set worst_setup none
+if {[llength $rows]} {
+    set worst_setup [format %.3f [lindex [lsort -real -index 6 $rows] 0 6]]
+}
+puts "crosstalk charge: setup under the bound at $corner, worst endpoint $worst_setup, $floored endpoints on the floor"
 
 # Every failing endpoint with the growth of each net on its path
 set file [open [file rootname $::env(NET_FILE)]_charges.tsv w]
@@ -358,7 +487,7 @@ foreach row [lsort -integer -decreasing -index 1 [lsort -real -decreasing -index
         $total $coupling $driver $cell]
 }
 close $file
-puts "crosstalk charge: $failing endpoints fail with the plain CRPR credit, [llength $table] nets grow by $threshold ns or more on their paths"
+puts "crosstalk charge: $failing endpoints fail below $target ns with the plain CRPR credit of each pair, [llength $table] nets grow by $threshold ns or more on their paths"
 
 # TRANSITIONS OF COUPLED PAIRS
 # Each victim with much coupling to a net whose driver the ECO made

@@ -24,7 +24,8 @@ ECO4_SETTINGS = MAX_SHIFT_UM=15 BUFFER_REACH_UM=10
 # one endpoint at -0.015 ns under the bound (run 22).
 ECO4_TARGET_NS = 0.03
 ECO4_PLAN_ARGS = --min-ff 20 --slow-growth 0.1 --slow-min-ff 5 --ff-per-size 50 --growth-min 0.02 --cure 0.7 --margin 0.05
-ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flow/extract_spef.tcl flow/export_def.tcl \
+ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flow/crosstalk_bound.tcl flow/extract_spef.tcl \
+    flow/export_def.tcl \
     flow/eco_common.tcl flow/corner_parasitics.tcl flow/routing_layers.tcl scripts/eco4_plan.py \
     scripts/crosstalk_nets.py flow/constraints/func.sdc flow/constraints/common.sdc tools/tools.mk
 
@@ -35,6 +36,18 @@ ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flo
 eco4_extract = CORNER=$(ECO4_CORNER) DEF_FILE=$(1) RULES_DIR=$(2)/rules SPEF_FILE=$(2)/slow.spef \
     openroad -exit -no_splash -threads $(THREADS) flow/extract_spef.tcl > $(2)/spef.log 2>&1 \
     || { tail -20 $(2)/spef.log; exit 1; }
+
+# eco4_fast_hold ODB,DEF,FOLDER: hold under the bound at the fast corner,
+# by the bound's own session on the layout's own extraction. The charge
+# times setup and hold at the slow corner.
+ECO4_FAST = fast_1p32V_m40C
+eco4_fast_hold = CORNER=$(ECO4_FAST) DEF_FILE=$(2) RULES_DIR=$(3)/rules_fast SPEF_FILE=$(3)/fast.spef \
+    openroad -exit -no_splash -threads $(THREADS) flow/extract_spef.tcl > $(3)/spef_fast.log 2>&1 \
+    || { tail -20 $(3)/spef_fast.log; exit 1; }; \
+    MODE=func CORNER=$(ECO4_FAST) REVISION=eco4 CHECKS=hold ENDPOINT_LIMIT=20 ODB_FILE=$(1) \
+    SDC_FILE=flow/constraints/func.sdc SPEF_FILE=$(3)/fast.spef REPORT_FILE=$(3)/hold_fast.rpt WORK_DIR=$(3) \
+    PYTHON=$(PYTHON) $(call layout_script,flow/crosstalk_bound.tcl) > $(3)/hold_fast.log 2>&1 \
+    || { tail -20 $(3)/hold_fast.log; exit 1; }
 
 # eco4_charge ODB,SPEF,FOLDER
 eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=flow/constraints/func.sdc \
@@ -59,12 +72,18 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	@rm -rf $(ECO4_DIR) && mkdir -p $(ECO4_DIR)/round0 $(dir $@)
 	cp $(ECO4_START).sdc $(dir $@)5_route.sdc
 	$(call eco4_extract,$(ECO4_START).def,$(ECO4_DIR)/round0)
+	$(call eco4_fast_hold,$(ECO4_START).odb,$(ECO4_START).def,$(ECO4_DIR)/round0)
 	touch $(ECO4_DIR)/skipped.tsv
-	odb=$(ECO4_START).odb; spef=$(ECO4_DIR)/round0/slow.spef; pairs=; \
+	printf 'round\tsetup_slow\tsetup_failing\thold_slow\thold_slow_failing\thold_fast\thold_fast_failing\n' \
+	    > $(ECO4_DIR)/rounds.tsv
+	odb=$(ECO4_START).odb; spef=$(ECO4_DIR)/round0/slow.spef; pairs=; fast=$(ECO4_DIR)/round0; layout=start; \
 	for round in $$(seq 1 $(ECO4_ROUNDS)) final; do \
 	    folder=$(ECO4_DIR)/round$$round; mkdir -p $$folder; \
 	    PAIRS_FILE=$$pairs $(call eco4_charge,$$odb,$$spef,$$folder); \
 	    grep "^crosstalk charge" $$folder/charge.log | sed "s/^/round $$round: /"; \
+	    grep "^crosstalk bound" $$fast/hold_fast.log | sed "s/^/round $$round: /"; \
+	    $(PYTHON) scripts/eco4_round_row.py --layout $$layout --charge-log $$folder/charge.log \
+	        --hold-log $$fast/hold_fast.log --table $(ECO4_DIR)/rounds.tsv || exit 1; \
 	    transitions=$$(test -n "$$pairs" && echo --transitions $$folder/nets_transitions.tsv); \
 	    if [ $$round = final ]; then break; fi; \
 	    if ! awk -F"\t" '$$6 == 1 { found = 1 } END { exit !found }' $$folder/endpoints.tsv \
@@ -89,7 +108,8 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	    awk -F"\t" '!/^#/ { print $$5 }' $(ECO4_DIR)/round*/plan.tsv | sort -u > $(ECO4_DIR)/strengthened.txt; \
 	    $(PYTHON) scripts/eco4_pairs.py --spef $$folder/slow.spef --changed $(ECO4_DIR)/strengthened.txt \
 	        --min-ff 20 --out $$folder/pairs.tsv || exit 1; \
-	    odb=$$folder/eco4.odb; spef=$$folder/slow.spef; pairs=$$folder/pairs.tsv; \
+	    $(call eco4_fast_hold,$$folder/eco4.odb,$$folder/eco4.def,$$folder); \
+	    odb=$$folder/eco4.odb; spef=$$folder/slow.spef; pairs=$$folder/pairs.tsv; fast=$$folder; layout=$$round; \
 	done; \
 	cp $$odb $@
 

@@ -29,8 +29,9 @@ release-digest-selftest: release-digest
 	    $(BUILD)/selftest/digest $(DESIGN) $(RELEASE_DEFS),eco3/final/$(DESIGN).def differs from release 1.2)
 
 # SELF-TEST
-# The charge and the coupled pairs must refuse a SPEF without coupling, and
-# the plan a charge of a net that the net table lacks.
+# The charge and the coupled pairs must refuse a SPEF without coupling, the
+# plan a charge of a net that the net table lacks, and the rounds' table a
+# layout that fails hold under the bound or a log without its figures.
 ECO4_SELFTEST = $(ECO4_DIR)/selftest
 .PHONY: eco4-selftest
 eco4-selftest: SELFTEST_DIR = $(ECO4_SELFTEST)
@@ -47,6 +48,14 @@ eco4-selftest: $(ECO4_RESULTS)/5_route.odb
 	$(call expect_check_failure,plan_unknown_net,$(PYTHON) scripts/eco4_plan.py --charges $(ECO4_SELFTEST)/charges.tsv \
 	    --nets $(ECO4_DIR)/round1/nets.tsv --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef --out $(ECO4_SELFTEST)/plan.tsv \
 	    --listed $(ECO4_SELFTEST)/listed.tsv,net no_such_net is charged but not in)
+	sed 's/, 0 failing$$/, 3 failing/' $(ECO4_DIR)/round0/hold_fast.log > $(ECO4_SELFTEST)/hold_fast.log
+	$(call expect_check_failure,rounds_hold,$(PYTHON) scripts/eco4_round_row.py --layout start \
+	    --charge-log $(ECO4_DIR)/round1/charge.log --hold-log $(ECO4_SELFTEST)/hold_fast.log \
+	    --table $(ECO4_SELFTEST)/rounds.tsv,fails hold under the bound on 0 endpoints at the slow corner and 3)
+	grep -v "^crosstalk charge: hold under" $(ECO4_DIR)/round1/charge.log > $(ECO4_SELFTEST)/charge.log
+	$(call expect_check_failure,rounds_unparsed,$(PYTHON) scripts/eco4_round_row.py --layout start \
+	    --charge-log $(ECO4_SELFTEST)/charge.log --hold-log $(ECO4_DIR)/round0/hold_fast.log \
+	    --table $(ECO4_SELFTEST)/rounds.tsv,has no line matching)
 
 # SIGN-OFF AND OWN CHECKS
 # The moves against the third revision, the scan shift through the final
