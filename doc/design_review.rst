@@ -491,24 +491,24 @@ The plan for release 1.4 was read by a reviewer who had no part in it, against t
      - The masks were left unstated. The third change was made with spares and metal alone, and its frozen table holds the base layers, but sizing the sg13g2_inv_1 on the 208 fF net and adding buffers change the base layers, so the crosstalk revision cannot be built on the third revision's base masks.
      - high
      - The crosstalk revision is an all-layer revision made before tapeout, and integration takes a full mask set of it in place of the third revision's. Its frozen table keeps ports, pins, pin order, outline, clock tree and logic.
-     - sign-off's frozen check of the crosstalk revision, the integration notes (run 22)
+     - sign-off's frozen check of the crosstalk revision, the integration notes (runs 22 and 23)
    * - X2
      - Clock coupling was called incurable. A victim moved onto Metal4 or Metal5 beside a capture-only clock branch adds coupling that the bound counts twice on the late capture clock, although that coupling is on signal wires that could be routed again.
      - medium
      - Clock wires stay as they are, coupling onto them is cured at their signal neighbours, and an endpoint is listed for clock coupling only after that cure failed. The charge of every failing endpoint gives its launch and capture clock shares.
-     - the charge of each round and of the final layout, with each endpoint's clock share (run 22)
+     - the charge of each round and of the final layout, with each endpoint's clock share (runs 22 and 23)
    * - X3
      - The factor 2 assumes comparable slews. Sizing the driver of a failing net beside a weak passing victim makes a fast aggressor, whose effect on that victim can exceed the factor that the bound applies.
      - medium
      - Every victim with over 20 fF of coupling to a net that the ECO made stronger is listed with both transitions, and its driver is sized too where its transition is over twice its neighbour's.
-     - the list of such pairs after each round and on the final layout (run 22)
+     - the list of such pairs after each round and on the final layout (runs 22 and 23)
    * - X4
      - The ECO could start from a third revision that integration does not have. make signoff rebuilds the base and the three revisions from the current scripts, and a changed routing session or a shared derivative cure would change the rebuilt third revision while every check still passed against the rebuilt reference.
      - medium
      - The crosstalk revision's settings are its own, the derivative's cures are switched on for it alone, and the build fails before the crosstalk revision starts when a rebuilt final DEF of release 1.2 differs from its kept digest.
-     - release-digest and release-digest-selftest in make signoff (run 22)
+     - release-digest and release-digest-selftest in make signoff (runs 22 and 23)
    * - X5
      - Spare buffers were planned where there are none. The sort channel and its opening, where the write-data endpoints lie, hold no spare buffer, and a branch to a band group crosses ST3 and ST4 on long coupled wire.
      - low
      - Spares only for band nets with a group within reach, and the sort channel's cures are sizes and added buffers.
-     - the cells used by kind and region (run 22)
+     - the cells used by kind and region (runs 22 and 23)

@@ -406,16 +406,16 @@ The target is a worst slack of at least zero under the bound on every endpoint: 
 
 The ECO works in rounds (flow/eco4.mk). Each round is timed on sign-off's extraction of the round's layout, because the router's own extraction reads 410 pF of coupling on the third revision where sign-off's reads 247 pF and would send the ECO after failures that the bound does not see.
 
-- Charge. Every endpoint that fails under the bound is taken with its worst path, and the same path is timed plainly. The endpoint's slack gets back the plain CRPR credit of that path's launch point, which can be larger than the credit of the launch point that the bound finds worst (run 22). Each stage's growth, from a cell's input to the next cell's input, is charged to the net that the cell drives, and the launch and capture clock paths are charged stage by stage too (flow/crosstalk_charge.tcl). A slower slew also slows the next cell, which is charged to the next net. The charge must make up the slack lost on each endpoint within 0.1 ns, the rest being the endpoint's setup time.
+- Charge. Every endpoint below the target under the bound is taken as the bound takes it: with CRPR off, the worst path from each launch point among the endpoint's first 20 paths, each with the plain CRPR credit of its own launch and capture pair, and the endpoint's slack is the worst of these, or the 20th path's slack without CRPR where that is lower. Every pair below the target is timed plainly along the same path (all of the endpoint's pairs where the 20th path sets its slack). Each stage's growth, from a cell's input to the next cell's input, is charged to the net that the cell drives, and the launch and capture clock paths are charged stage by stage too (flow/crosstalk_charge.tcl). A slower slew also slows the next cell, which is charged to the next net. A net is charged the largest growth that it adds to any failing pair of the endpoint. The charge must make up the slack lost on each pair timed within 0.1 ns, the rest being the endpoint's setup time. Run 22 gave each endpoint the credit of its worst path's launch point alone, and left one endpoint failing the bound through another launch point with a smaller credit (run 23).
 - Plan. Nets are taken in the order of the failing endpoints that they cover, and an endpoint counts as covered once 70% of the growth of the nets taken for it exceeds its deficit by 0.05 ns (scripts/eco4_plan.py). A second pass takes the nets of each endpoint still uncovered, largest growth first. A net qualifies with at least 20 fF of coupling, or 5 fF where it alone adds 0.1 ns to a failing path. Its driver needs one drive strength for each 50 fF of the net under the bound (the coupling counted twice), as on the derivative. A weaker driver takes the size of its own cell that comes nearest, sg13g2_sdfrbpq_2 for a flop. Where the cell has no larger size, or a larger cell found no room in an earlier round, a buffer of that strength goes next to the driver's output pin and drives the whole net. A driver as strong as its net needs is listed, not sized.
 - Place. A wider cell keeps its place where the sites beside it are free. Otherwise its row neighbours are pushed aside, each only as far as the cell that makes room pushes it, and every site within 15 um in the nearest rows is tried, the place with the smallest largest shift winning. With the row and the order of its cells fixed, this gives the least largest displacement (A Linear-Time Algorithm for Placement Legalization with Optimal Maximum Displacement, section 3.2). Registers, clock tree cells, macros and cells already moved stand still. A buffer is placed in the same way within 10 um of its driver's pin, and takes a smaller buffer, down to size 2, where the planned one finds no room. The incremental route keeps each net's wiring and mends it only at the changed and moved pins.
 - Coupled pairs. After each round every victim with at least 20 fF of coupling to a net that the ECO made stronger is listed with both transitions (scripts/eco4_pairs.py), and its driver is sized too where its transition is over twice its neighbour's, since the bound's factor 2 assumes comparable slews.
 - A driver that a larger load put over 0.9 of its Liberty load limit takes the next size of its cell in the next round.
 - The rounds aim at 0.03 ns of slack and end when no endpoint is below it and no such victim or driver is left, or after ten, and the last layout is charged once more for the record.
 
-The rounds time setup under the bound at the slow corner. Hold under the bound, which a stronger driver can only lower, is timed on the final layout at both corners and in both modes by the bound itself, not between rounds.
+Each layout is timed under the bound on both sides before the next round, since a stronger driver makes early paths faster: setup and hold at the slow corner in the charge, and hold at the fast corner by the bound's own session on the layout's fast extraction, in func mode. The rounds stop with an error when a layout fails hold under the bound, and rounds.tsv keeps each layout's figures. Shift mode differs from func mode only in its case analysis on the scan enable, and the bound times both modes on the final layout.
 
-The rounds use no spare cell. The sort channel and its opening, where most failing endpoints lie, hold no spare buffer, and every failing net but one (u_finder.map_near[194], whose paths were cured at other nets) took a size or a buffer. Nets whose driver is already as strong as they need are listed and left. Routing such a victim again with double spacing or on Metal4 and Metal5, in a held window that keeps off the tracks beside clock wires, is the cure the plan gives for them, but the flow has no such session: in run 22 no endpoint was left failing behind a strong driver or behind clock coupling, so none was built. Clock wires stay as they are.
+The rounds use no spare cell. The sort channel and its opening, where most failing endpoints lie, hold no spare buffer, and every failing net but one (u_finder.map_near[194], whose paths were cured at other nets) took a size or a buffer. Nets whose driver is already as strong as they need are listed and left. Routing such a victim again with double spacing or on Metal4 and Metal5, in a held window that keeps off the tracks beside clock wires, is the cure the plan gives for them, but the flow has no such session: in runs 22 and 23 no endpoint was left failing behind a strong driver or behind clock coupling, so none was built. Clock wires stay as they are.
 
 The base and its three revisions must be release 1.2's layouts, so flow/release_1_2_def.sha256 keeps the digest of each of their final DEF files, written by scripts/def_digest.sh, and make signoff fails before the crosstalk revision starts when a rebuilt one differs.
 

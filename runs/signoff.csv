@@ -59,18 +59,33 @@ medlar_dedx_eco3,setup_slack_ns,0.387574
 medlar_dedx_eco3,synth_cells,43586
 medlar_dedx_eco3,timed_endpoints,31535
 medlar_dedx_eco3,wire_length_um,3.80031e+06
+medlar_dedx_eco4,bench_cluster_interval,1.9712
+medlar_dedx_eco4,bench_sample_rate,1
+medlar_dedx_eco4,cell_area_um2,890121
+medlar_dedx_eco4,core_area_um2,2.42062e+06
+medlar_dedx_eco4,die_area_um2,2.50809e+06
+medlar_dedx_eco4,excepted_endpoints,1594
+medlar_dedx_eco4,exceptions,10
+medlar_dedx_eco4,hold_slack_ns,0.091273
+medlar_dedx_eco4,max_delays_ns,8.333
+medlar_dedx_eco4,period_ns,8.333
+medlar_dedx_eco4,power_mw,56.8072
+medlar_dedx_eco4,setup_slack_ns,0.524158
+medlar_dedx_eco4,synth_cells,43586
+medlar_dedx_eco4,timed_endpoints,31535
+medlar_dedx_eco4,wire_length_um,3.79839e+06
 medlar_dedx_s16,bench_cluster_interval,1.9711
 medlar_dedx_s16,bench_sample_rate,1
-medlar_dedx_s16,cell_area_um2,967531
+medlar_dedx_s16,cell_area_um2,967790
 medlar_dedx_s16,core_area_um2,2.54364e+06
 medlar_dedx_s16,die_area_um2,2.63475e+06
 medlar_dedx_s16,excepted_endpoints,1654
 medlar_dedx_s16,exceptions,10
-medlar_dedx_s16,hold_slack_ns,0.061461
+medlar_dedx_s16,hold_slack_ns,0.073642
 medlar_dedx_s16,max_delays_ns,8.333
 medlar_dedx_s16,period_ns,8.333
-medlar_dedx_s16,power_mw,59.1014
-medlar_dedx_s16,setup_slack_ns,0.642442
+medlar_dedx_s16,power_mw,59.11
+medlar_dedx_s16,setup_slack_ns,0.642779
 medlar_dedx_s16,synth_cells,46383
 medlar_dedx_s16,timed_endpoints,33589
-medlar_dedx_s16,wire_length_um,3.93543e+06
+medlar_dedx_s16,wire_length_um,3.93693e+06
