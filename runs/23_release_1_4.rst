@@ -249,9 +249,10 @@ The development build's sign-off of the crosstalk revision passed 30 checks, fro
 Extra DRC rules and the stricter antenna deck
 ---------------------------------------------
 
-Both were run on a copy of the development build's final GDS (SHA-256 13fdba77...b06552) at 2 threads.
+Both were run on a copy of the development build's final GDS (SHA-256 13fdba77...b06552), which is equal to the record run's under strmcmp, at 2 threads (``make extra-drc`` and ``make strict-antenna`` with EXTRA_DRC_GDS, EXTRA_DRC_DIR, STRICT_ANTENNA_GDS and STRICT_ANTENNA_DIR pointing at the copy)::
 
-(to follow)
+    extra-drc (90 minutes):      drc markers: 272 rules checked, 0 markers
+    strict-antenna (16 minutes): drc markers: 31 rules checked, 0 markers
 
 Record run
 ----------
