@@ -254,6 +254,11 @@ Both were run on a copy of the development build's final GDS (SHA-256 13fdba77..
     extra-drc (90 minutes):      drc markers: 272 rules checked, 0 markers
     strict-antenna (16 minutes): drc markers: 31 rules checked, 0 markers
 
+Hand-off timing views
+---------------------
+
+Sign-off's notes on closing now say that a block's timing view must be written in a session of its own for each corner, since with several corners loaded the fast view takes the slow corner's clock-to-output and hides hold misses at the top. flow/handoff.mk already writes each corner's Liberty view in its own session of flow/write_views.tcl, which loads that corner's libraries alone, for every revision and the derivative, so no view changed. In the crosstalk revision's development views, res_valid's clock-to-output rises in 3.71 to 5.03 ns in the slow view and 1.52 to 2.06 ns in the fast view over the first row of its table.
+
 Record run
 ----------
 
