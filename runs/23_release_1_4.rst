@@ -321,7 +321,16 @@ Record run
 Release run
 -----------
 
-(to follow)
+Release 1.4 is commit c3e5c23. ``make signoff BUILD=build/rel14 SIGNOFF_ARGS=--release`` in a clean clone of it, beside the locked limits and from an empty build folder at 7 threads (SIGNOFF_JOBS=12), passed all 55 steps in 144 minutes. Every configuration passed its lock check (2 of 2) and its record check (17 of 17 figures within their bounds)::
+
+    SIGNOFF PASS medlar_dedx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco4: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_s16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The steps included every own check, release-digest and its self-test, the crosstalk revision's rounds, sign-off, own checks, hand-off views, comparison and bound, and the derivative's. The crosstalk revision's bound again failed no endpoint. The later commits b26666e and 77995e0 change only this record and the README.
 
 Open
 ----

@@ -248,7 +248,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 22_crosstalk_revision.rst
    * - 23
      - abeeaf2
-     - crosstalk revision closed: charge by launch pair, each layout timed under the bound on both sides, eight rounds; record run and release run of release 1.4
+     - crosstalk revision closed: charge by launch pair, each layout timed under the bound on both sides, eight rounds; record run (abeeaf2) and release run (c3e5c23) of release 1.4
      - +0.524 (crosstalk revision)
      - 0.000
      - 0.091 (crosstalk revision)
