@@ -243,8 +243,8 @@ SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-sl
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
     eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
     eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 crosstalk-selftest \
-    release-digest release-digest-selftest eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 \
-    crosstalk-eco4 eco4-selftest $(S16_STEPS)
+    eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 \
+    crosstalk-eco4 eco4-selftest $(S16_STEPS) release-digest release-digest-selftest
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac

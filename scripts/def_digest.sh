@@ -1,43 +1,81 @@
 #!/bin/sh
-# def_digest.sh write|check DIGEST_FILE BUILD DESIGN FOLDER...
+# def_digest.sh write|check DIGEST_FILE RELEASE BUILD DEF...
+# Each DEF is a path under BUILD (eco4/final/medlar_dedx.def).
 set -eu
+if [ $# -lt 5 ]; then
+    echo "usage: def_digest.sh write|check DIGEST_FILE RELEASE BUILD DEF..."
+    exit 1
+fi
 action=$1
 digest=$2
-build=$3
-design=$4
+release=$3
+build=$4
 shift 4
+
+digest_of() {
+    sha256sum < "$1" | cut -d' ' -f1
+}
 
 case $action in
 write)
-    {
-        echo "# SHA-256 of the final DEF of each layout, written by scripts/def_digest.sh from the release build"
-        for folder in "$@"; do
-            test -f "$build/$folder/$design.def" || { echo "def digest: no $build/$folder/$design.def" >&2; exit 1; }
-            printf '%s  %s\n' "$(sha256sum < "$build/$folder/$design.def" | cut -d' ' -f1)" "$folder/$design.def"
+    (
+        echo "# SHA-256 of the final DEF of each layout, written by scripts/def_digest.sh from the build of release $release"
+        for file in "$@"; do
+            test -f "$build/$file" || { echo "def digest: no $build/$file" >&2; exit 1; }
+            sum=$(digest_of "$build/$file")
+            [ ${#sum} -eq 64 ] || { echo "def digest: cannot read $build/$file" >&2; exit 1; }
+            printf '%s  %s\n' "$sum" "$file"
         done
-    } > "$digest"
+    ) > "$digest.new" || { rm -f "$digest.new"; exit 1; }
+    mv "$digest.new" "$digest"
     ;;
 check)
-    test -f "$digest" || { echo "def digest: no $digest"; exit 1; }
+    test -f "$digest" || { echo "def digest: FAIL no $digest"; exit 1; }
     failed=0
-    for folder in "$@"; do
-        file=$folder/$design.def
-        expected=$(awk -v file="$file" '$2 == file { print $1 }' "$digest")
+
+    # Digest file
+    # Every line but a comment must be a digest and a path, each path once.
+    # The release that the header names, if any, must be the one checked.
+    named=$(sed -n '1s/^#.* release \([0-9][0-9.]*[0-9]\)$/\1/p' "$digest")
+    if [ -n "$named" ] && [ "$named" != "$release" ]; then
+        echo "def digest: FAIL $digest is written from release $named, not $release"
+        failed=1
+    fi
+    unparsed=$(awk '!/^#/ && !(/^[0-9a-f]+  [^ ]+$/ && length($1) == 64) { print NR }' "$digest")
+    for line in $unparsed; do
+        echo "def digest: FAIL line $line of $digest is not a digest and a path"
+        failed=1
+    done
+    repeated=$(awk '/^[0-9a-f]+  [^ ]+$/ { count[$2]++ } END { for (file in count) if (count[file] > 1) print file }' "$digest")
+    for file in $repeated; do
+        echo "def digest: FAIL $file is listed more than once in $digest"
+        failed=1
+    done
+    listed=$(awk '/^[0-9a-f]+  [^ ]+$/ { print $2 }' "$digest")
+    for file in $listed; do
+        case " $* " in
+        *" $file "*) ;;
+        *) echo "def digest: FAIL $file is listed in $digest but not checked"; failed=1;;
+        esac
+    done
+
+    # Layouts
+    for file in "$@"; do
+        expected=$(awk -v file="$file" '!/^#/ && $2 == file { print $1; exit }' "$digest")
         if [ -z "$expected" ]; then
-            echo "def digest: $file is not in $digest"
+            echo "def digest: FAIL $file is not in $digest"
             failed=1
             continue
         fi
         if [ ! -f "$build/$file" ]; then
-            echo "def digest: no $build/$file"
+            echo "def digest: FAIL no $build/$file"
             failed=1
             continue
         fi
-        actual=$(sha256sum < "$build/$file" | cut -d' ' -f1)
-        if [ "$actual" = "$expected" ]; then
-            echo "def digest: $file matches release 1.2"
+        if [ "$(digest_of "$build/$file")" = "$expected" ]; then
+            echo "def digest: $file matches release $release"
         else
-            echo "def digest: FAIL $file differs from release 1.2"
+            echo "def digest: FAIL $file differs from release $release"
             failed=1
         fi
     done
