@@ -266,3 +266,4 @@ clean-flow:
 FORCE:
 include flow/checks.mk
 include flow/eco_checks.mk
+include flow/grade_checks.mk
