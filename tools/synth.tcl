@@ -79,7 +79,15 @@ read_rtl -top $top {*}$include_options {*}$sources
 link_design
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff flow/constraints/func.sdc
+# The level's func constraints (flow/constraints unless CONSTRAINTS names
+# another folder, as for the speed grade)
+set constraints flow/constraints
+if {[info exists ::env(CONSTRAINTS)]} {
+    set constraints $::env(CONSTRAINTS)
+}
+# A grade's folder links to the shared common.sdc, which synthesis reads
+# only in a folder that it is allowed.
+read_sdc -read_dir /opt/signoff -read_dir flow/constraints $constraints/func.sdc
 
 # An always-enabled gate would otherwise be folded into its clock.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
