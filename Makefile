@@ -8,6 +8,13 @@ PYTHON ?= python3
 
 include tools/tools.mk
 
+# CONSTRAINTS
+# Each level's mode files (func, shift and the layout flow's) stand in one
+# folder and source flow/constraints/common.sdc. Scripts read the folder
+# from CONSTRAINTS too.
+export CONSTRAINTS ?= flow/constraints
+CONSTRAINT_FILES = $(wildcard $(CONSTRAINTS)/*.sdc)
+
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif
@@ -30,7 +37,7 @@ endef
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(wildcard flow/constraints/*.sdc)
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINT_FILES)
 
 synth: $(SYNTH_NETLIST)
 
@@ -52,7 +59,7 @@ OUTLINE_MK = $(BUILD)/floorplan/outline.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_HOME) DESIGN_NAME=$(DESIGN) DESIGN_NICKNAME=$(DESIGN) \
     OUTLINE_MK=$(abspath $(OUTLINE_MK)) NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_TOOL)
-LAYOUT_INPUTS = flow/config.mk tools/tools.mk $(wildcard flow/constraints/*.sdc)
+LAYOUT_INPUTS = flow/config.mk tools/tools.mk $(CONSTRAINT_FILES)
 
 # export_def STAGE: keeps the stage's database and writes its DEF and
 # netlist beside it
@@ -73,13 +80,13 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SYNTH_DIR)/area.txt $(BUILD)/stamps/synth 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 $(BUILD)/stamps/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION)$(if $(DIE_HEIGHT), die height $(DIE_HEIGHT)))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),$(LAYOUT_VERSION)$(if $(DIE_HEIGHT), die height $(DIE_HEIGHT))$(if $(DIE_WIDTH), width $(DIE_WIDTH)))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
-	tclsh flow/outline.tcl $(SYNTH_DIR)/area.txt $(OUTLINE_MK) $(DIE_HEIGHT)
+	tclsh flow/outline.tcl $(SYNTH_DIR)/area.txt $(OUTLINE_MK) $(DIE_HEIGHT) $(DIE_WIDTH)
 	@mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/flow/constraints/layout.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/$(CONSTRAINTS)/layout.sdc" > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	@$(call check_sdc_log,$(ORFS_LOGS)/2_*.log)
 	$(call export_def,floorplan,2_floorplan)
@@ -89,7 +96,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 # repair of slew and load, and detailed placement.
 PLACE_INPUTS = $(BUILD)/stamps/floorplan $(LAYOUT_INPUTS) flow/pins.tcl flow/sort_channel.tcl \
     flow/global_place_hook.tcl flow/scan_chains.tcl flow/post_global_place.tcl flow/tie_cells.tcl \
-    flow/port_registers.tcl flow/spare_cells.tcl
+    flow/port_registers.tcl flow/spare_cells.tcl $(PIN_TABLE)
 
 place: $(BUILD)/place/$(DESIGN).odb $(BUILD)/place/timing.txt
 
@@ -104,7 +111,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 # Slow-corner func timing of the placed layout, wires estimated
 $(BUILD)/stamps/place_timing: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(BUILD)/stamps/place flow/report_timing.tcl flow/check_constraints.tcl \
-	    $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+	    $(CONSTRAINT_FILES),$(LAYOUT_VERSION))
 
 $(BUILD)/place/timing.txt: $(BUILD)/stamps/place_timing
 	ODB_FILE=$(BUILD)/place/$(DESIGN).odb REPORT_FILE=$@ REPORTS_DIR=$(BUILD)/place \
@@ -259,6 +266,7 @@ include flow/derivative.mk
 include flow/crosstalk.mk
 include flow/eco4.mk
 include flow/eco4_checks.mk
+include flow/grade.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 .PHONY: cts grt route clock-slew final gds layout signoff-run extra-drc strict-antenna clock-picture floorplan-picture
 
-BACKEND_INPUTS = $(LAYOUT_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl flow/clock_association.tcl \
+BACKEND_INPUTS = $(LAYOUT_INPUTS) $(LEVEL_INPUTS) tools/pre_cts.tcl tools/post_route.tcl flow/pre_cts.tcl flow/clock_channel.tcl flow/clock_association.tcl \
     flow/corner_parasitics.tcl
 
 # stage_timing STAGE,PARASITICS: both corners of the stage's database, func mode
@@ -23,7 +23,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts
 	$(call export_def,cts,4_cts)
 
 $(BUILD)/stamps/cts_timing: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/cts flow/stage_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+	$(call hash_inputs,$(BUILD)/stamps/cts flow/stage_timing.tcl $(CONSTRAINT_FILES),$(LAYOUT_VERSION))
 
 $(BUILD)/cts/timing.txt: $(BUILD)/stamps/cts_timing
 	$(call stage_timing,cts,placement)
@@ -44,7 +44,7 @@ $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/stamps/grt
 	grep -E "GRT-0096|overflow|Total" $(ORFS_HOME)/logs/ihp-sg13g2/$(DESIGN)/base/5_1_grt.log | tail -8
 
 $(BUILD)/stamps/grt_timing: $(BUILD)/grt/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/grt flow/stage_timing.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+	$(call hash_inputs,$(BUILD)/stamps/grt flow/stage_timing.tcl $(CONSTRAINT_FILES),$(LAYOUT_VERSION))
 
 $(BUILD)/grt/timing.txt: $(BUILD)/stamps/grt_timing
 	$(call stage_timing,grt,global_routing)
@@ -71,14 +71,14 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
 # last layout goes back to the flow as its routed stage.
 CLOCK_SLEW_BOUND_PS = 140
 CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/clock_slew_report.tcl flow/eco_common.tcl flow/corner_parasitics.tcl \
-    flow/routing_layers.tcl scripts/crosstalk_nets.py $(wildcard flow/constraints/*.sdc) tools/tools.mk \
+    flow/routing_layers.tcl scripts/crosstalk_nets.py $(CONSTRAINT_FILES) tools/tools.mk \
     $(if $(CROSSTALK_HOLD),flow/crosstalk_hold.tcl flow/extract_spef.tcl flow/export_def.tcl)
 CLOCK_SLEW_LAST = $(BUILD)/clock_slew/$(if $(CROSSTALK_HOLD),held,sized).odb
 clock-slew: $(BUILD)/clock_slew/$(DESIGN).odb
 
 # clock_slew_report ODB,REPORT
 define clock_slew_report
-	ODB_FILE=$(1) SDC_FILE=flow/constraints/func.sdc REPORT_FILE=$(2) SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) \
+	ODB_FILE=$(1) SDC_FILE=$(CONSTRAINTS)/func.sdc REPORT_FILE=$(2) SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) \
 	    $(call layout_script,flow/clock_slew_report.tcl) > $(basename $(2)).log 2>&1 || (tail -20 $(basename $(2)).log; exit 1)
 	@grep "^clock slew" $(basename $(2)).log
 endef
@@ -152,7 +152,7 @@ $(BUILD)/final/power_sources.toml: $(BUILD)/final/$(DESIGN).odb scripts/power_so
 	mv $@.new $@
 
 $(BUILD)/stamps/final_timing: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/final flow/stage_timing.tcl flow/corner_parasitics.tcl $(wildcard flow/constraints/*.sdc),$(LAYOUT_VERSION))
+	$(call hash_inputs,$(BUILD)/stamps/final flow/stage_timing.tcl flow/corner_parasitics.tcl $(CONSTRAINT_FILES),$(LAYOUT_VERSION))
 
 $(BUILD)/final/timing.txt: $(BUILD)/stamps/final_timing
 	$(call stage_timing,final,extracted)

@@ -9,7 +9,9 @@ export PLATFORM = ihp-sg13g2
 # The netlist comes from synthesis outside this flow. The root Makefile
 # copies it to the flow's results before the first stage.
 export VERILOG_FILES =
-export SDC_FILE = $(FLOW_DIR)/constraints/layout.sdc
+# CONSTRAINTS names the level's folder of mode files.
+CONSTRAINTS_DIR = $(abspath $(or $(CONSTRAINTS),$(FLOW_DIR)/constraints))
+export SDC_FILE = $(CONSTRAINTS_DIR)/layout.sdc
 
 MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
          RM_IHPSG13_1P_512x64_c2_bm_bist \
@@ -86,7 +88,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 # constraints are read again. SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export LAYOUT_SDC = $(FLOW_DIR)/constraints/layout.sdc
+export LAYOUT_SDC = $(CONSTRAINTS_DIR)/layout.sdc
 
 # The SRAM inputs need 0.1 ns of hold margin at both corners to pass
 # sign-off, and the flops get the same.
@@ -105,6 +107,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
 export ROUTED_SETUP_MARGIN ?= 0.1
 export ROUTED_LIMIT_MARGIN ?= 15
+
+# SPEED GRADE
+# The 133 MHz grade's own tree and clock settings
+ifeq ($(DESIGN_NAME),medlar_dedx_f133)
+include $(FLOW_DIR)/f133_config.mk
+endif
 
 # FILL
 # Decap cells break rule M1.b, so the rows get plain fill cells only.

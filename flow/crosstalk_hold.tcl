@@ -35,7 +35,11 @@ dict for {corner spef} $spef_of {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-read_sdc [file join $::eco_dir constraints func.sdc]
+if {[info exists ::env(CONSTRAINTS)]} {
+    read_sdc [file join $::env(CONSTRAINTS) func.sdc]
+} else {
+    read_sdc [file join $::eco_dir constraints func.sdc]
+}
 set_propagated_clock [all_clocks]
 dict for {corner spef} $spef_of {
     read_spef -corner $corner $spef

@@ -50,7 +50,7 @@ $(BUILD)/$(1)/src/design.json: $(BUILD)/stamps/$(1)_src
 
 # SYNTHESIS OF THE PATCHED RTL
 $(BUILD)/stamps/$(1)_synth: $(BUILD)/$(1)/src/design.json FORCE
-	$$(call hash_inputs,$(BUILD)/stamps/$(1)_src tools/synth.tcl tools/tools.mk $$(wildcard flow/constraints/*.sdc),$$(SYNTH_VERSION))
+	$$(call hash_inputs,$(BUILD)/stamps/$(1)_src tools/synth.tcl tools/tools.mk $$(CONSTRAINT_FILES),$$(SYNTH_VERSION))
 
 $(BUILD)/$(1)/synth/$(DESIGN).v: $(BUILD)/stamps/$(1)_synth
 	@mkdir -p $(BUILD)/$(1)/synth

@@ -27,7 +27,7 @@ ECO4_PLAN_ARGS = --min-ff 20 --slow-growth 0.1 --slow-min-ff 5 --ff-per-size 50 
 ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flow/crosstalk_bound.tcl flow/extract_spef.tcl \
     flow/export_def.tcl \
     flow/eco_common.tcl flow/corner_parasitics.tcl flow/routing_layers.tcl scripts/eco4_plan.py \
-    scripts/crosstalk_nets.py flow/constraints/func.sdc flow/constraints/common.sdc tools/tools.mk
+    scripts/crosstalk_nets.py $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/common.sdc tools/tools.mk
 
 # eco4_extract DEF,FOLDER: the slow corner's SPEF as the bound reads it,
 # from the hand-off's extraction. The router's own extraction reads 410 pF
@@ -45,12 +45,12 @@ eco4_fast_hold = CORNER=$(ECO4_FAST) DEF_FILE=$(2) RULES_DIR=$(3)/rules_fast SPE
     openroad -exit -no_splash -threads $(THREADS) flow/extract_spef.tcl > $(3)/spef_fast.log 2>&1 \
     || { tail -20 $(3)/spef_fast.log; exit 1; }; \
     MODE=func CORNER=$(ECO4_FAST) REVISION=eco4 CHECKS=hold ENDPOINT_LIMIT=20 ODB_FILE=$(1) \
-    SDC_FILE=flow/constraints/func.sdc SPEF_FILE=$(3)/fast.spef REPORT_FILE=$(3)/hold_fast.rpt WORK_DIR=$(3) \
+    SDC_FILE=$(CONSTRAINTS)/func.sdc SPEF_FILE=$(3)/fast.spef REPORT_FILE=$(3)/hold_fast.rpt WORK_DIR=$(3) \
     PYTHON=$(PYTHON) $(call layout_script,flow/crosstalk_bound.tcl) > $(3)/hold_fast.log 2>&1 \
     || { tail -20 $(3)/hold_fast.log; exit 1; }
 
 # eco4_charge ODB,SPEF,FOLDER
-eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=flow/constraints/func.sdc \
+eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=$(CONSTRAINTS)/func.sdc \
     ENDPOINT_FILE=$(3)/endpoints.tsv NET_FILE=$(3)/nets.tsv $(call layout_script,flow/crosstalk_charge.tcl) \
     > $(3)/charge.log 2>&1 || { tail -20 $(3)/charge.log; exit 1; }
 

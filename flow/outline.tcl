@@ -1,10 +1,13 @@
-# tclsh flow/outline.tcl AREA_REPORT OUTLINE_MK [DIE_HEIGHT]
+# tclsh flow/outline.tcl AREA_REPORT OUTLINE_MK [DIE_HEIGHT [DIE_WIDTH]]
 # Derives the die from the synthesis area report and the macro rows of the
 # floorplan: the core holds the macros plus the scan-counted cell area at
 # 46% utilization, the longer macro row with its gaps sets the width, and the
 # aspect stays between 4:1 and 5:1. A level that must fit its neighbours'
-# channel gives its die height, and the width then follows the area.
-lassign $argv area_report outline_mk die_height
+# channel gives its die height, and the width then follows the area. A
+# level that must drop into another's place gives both, and its cell area
+# must then stay at or under the base's starting utilization of 46.5% of
+# the core less the macros.
+lassign $argv area_report outline_mk die_height die_width
 
 set utilization 0.46
 set seed_window 250.0   ;# west end of the north edge, 52 pins and no macro
@@ -88,11 +91,28 @@ if {$die_height eq ""} {
     }
     set core_height [expr {round($rows) * $row_height}]
     set fixed_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-    if {$fixed_width < $core_width} {
-        error [format "die height %s um: the macro rows need %.2f um, the area %.2f um" \
-            $die_height $core_width $fixed_width]
+    if {$die_width eq ""} {
+        if {$fixed_width < $core_width} {
+            error [format "die height %s um: the macro rows need %.2f um, the area %.2f um" \
+                $die_height $core_width $fixed_width]
+        }
+        set core_width $fixed_width
+    } else {
+        set given_width [expr {$die_width - 2 * $margin_x}]
+        if {abs($given_width / $site_width - round($given_width / $site_width)) > 1e-6} {
+            error "die width $die_width um leaves no whole number of sites"
+        }
+        if {$given_width < $core_width} {
+            error [format "die width %s um: the macro rows need a core of %.2f um" $die_width $core_width]
+        }
+        set core_width $given_width
+        set given_utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
+        if {$given_utilization > 0.465} {
+            error [format "die %s x %s um: the cell area of %.0f um2 fills %.2f%% of the core less the macros,\
+                over the base's 46.5%%" $die_width $die_height $cell_area [expr {100 * $given_utilization}]]
+        }
+        set utilization $given_utilization
     }
-    set core_width $fixed_width
 }
 set die_width [expr {$core_width + 2 * $margin_x}]
 set aspect [expr {$die_width / $die_height}]
@@ -105,7 +125,7 @@ file mkdir [file dirname $outline_mk]
 set channel [open $outline_mk w]
 puts $channel "# Written by flow/outline.tcl from $area_report"
 puts $channel "# scan-counted cell area [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2,\
-    core [format %.0f $core_area] um2 at [expr {round($utilization * 100)}]%"
+    core [format %.0f [expr {$macro_area + $cell_area / $utilization}]] um2 at [format %.2f [expr {$utilization * 100}]]%"
 puts $channel "# south row [format %.2f $south] um, north row [format %.2f $north] um,\
     die aspect [format %.2f $aspect]"
 puts $channel [format "export DIE_AREA = 0 0 %.2f %.2f" $die_width $die_height]

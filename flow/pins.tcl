@@ -1,3 +1,45 @@
+# PINS FROM A TABLE
+# A level that drops into another's place (the speed grade) takes every
+# signal pin at the position, layer and size that PIN_TABLE gives, fixed,
+# and no pin constraint applies.
+if {[info exists ::env(PIN_TABLE)] && $::env(PIN_TABLE) ne ""} {
+    set table [open $::env(PIN_TABLE)]
+    set placed {}
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string match "name\t*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 6} {
+            close $table
+            error "pins: unparsed line in $::env(PIN_TABLE): $line"
+        }
+        lassign $fields name layer x y width height
+        if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+            close $table
+            error "pins: $name in $::env(PIN_TABLE) is no port of the design"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set placed $name 1
+    }
+    close $table
+    set missing {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $placed [$bterm getName]]} {
+            lappend missing [$bterm getName]
+        }
+    }
+    if {[llength $missing]} {
+        error "pins: [llength $missing] ports are not in $::env(PIN_TABLE), first [lrange $missing 0 4]"
+    }
+    puts "pins: [dict size $placed] pins placed from $::env(PIN_TABLE)"
+    return
+}
+
 # PIN EDGES
 # Samples, link clock and test on the west edge, results on the east edge,
 # and the seed interface with the core reset in the 250 um seed window at

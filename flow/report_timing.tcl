@@ -7,7 +7,11 @@ foreach macro {2P_512x32 1P_512x64 1P_512x16 1P_256x48 1P_64x64} {
     read_liberty $sram_dir/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_db $::env(ODB_FILE)
-read_sdc flow/constraints/func.sdc
+# The level's mode files (flow/constraints unless CONSTRAINTS names another folder)
+if {![info exists ::env(CONSTRAINTS)]} {
+    set ::env(CONSTRAINTS) flow/constraints
+}
+read_sdc $::env(CONSTRAINTS)/func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 source flow/check_constraints.tcl

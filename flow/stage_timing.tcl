@@ -16,7 +16,11 @@ read_db $::env(ODB_FILE)
 
 # CONSTRAINTS BEHIND THE TREE
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+# The level's mode files (flow/constraints unless CONSTRAINTS names another folder)
+if {![info exists ::env(CONSTRAINTS)]} {
+    set ::env(CONSTRAINTS) flow/constraints
+}
+read_sdc $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

@@ -49,7 +49,11 @@ foreach file [list $::env(SPEF_FILE) $::env(POWER_TABLE)] {
 }
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+# The level's mode files (flow/constraints unless CONSTRAINTS names another folder)
+if {![info exists ::env(CONSTRAINTS)]} {
+    set ::env(CONSTRAINTS) flow/constraints
+}
+read_sdc $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
@@ -250,14 +254,38 @@ foreach clock $clocks {
             puts [format "clock tree: %s %s %s insertion min %.3f mean %.3f max %.3f ns over %d pins" \
                 $clock $corner [string trimright $group s] $least $mean $most [llength $times]]
             if {$group eq "registers"} {
-                puts [format "clock tree: %s %s register skew %.3f ns" $clock $corner [expr {$most - $least}]]
+                set skew [expr {$most - $least}]
+                set register_mean($clock) $mean
+                puts [format "clock tree: %s %s register skew %.3f ns" $clock $corner $skew]
                 describe_sink $clock $corner earliest {*}$earliest
                 describe_sink $clock $corner latest {*}$latest
+                if {$clock eq "core_clk" && $corner eq "slow" && [info exists ::env(MAX_SKEW_NS)]
+                        && $skew > $::env(MAX_SKEW_NS)} {
+                    fail [format "FAIL core_clk slow register skew %.3f ns over %.3f ns" $skew $::env(MAX_SKEW_NS)]
+                }
             }
         } elseif {$group eq "registers"} {
             fail "FAIL $clock $corner no timed register clock pins"
         } else {
             puts "clock tree: $clock $corner sram insertion none, no SRAM clock pins on this clock"
+        }
+    }
+
+    # DEPTH
+    # Clock cells (buffers, inverters and gates) from each register up to
+    # the port
+    set depths {}
+    foreach iterm [dict get $network $clock registers] {
+        dict incr depths [llength [leaf_chain $iterm]]
+    }
+    set levels [lsort -integer [dict keys $depths]]
+    if {[llength $levels]} {
+        set cell_spread [expr {[lindex $levels end] - [lindex $levels 0]}]
+        puts [format "clock tree: %s clock cells from root to register %d to %d, spread %d (%s)" $clock \
+            [lindex $levels 0] [lindex $levels end] $cell_spread \
+            [join [lmap level $levels {string cat $level ":" [dict get $depths $level]}] " "]]
+        if {$clock eq "core_clk" && [info exists ::env(MAX_CELL_SPREAD)] && $cell_spread > $::env(MAX_CELL_SPREAD)} {
+            fail "FAIL core_clk registers lie $cell_spread clock cells apart in depth, over $::env(MAX_CELL_SPREAD)"
         }
     }
 
@@ -290,6 +318,59 @@ foreach clock $clocks {
     if {[llength $others]} {
         puts "clock tree: $clock [llength $others] sinks that are no clock pins, first\
             [lmap iterm [lrange $others 0 4] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
+    }
+}
+
+# SRAM CLOCK ADVANCES
+# Each planned advance against the built one, the mean register arrival
+# less the pin's, at the slow corner for which the table was derived
+if {[info exists ::env(SRAM_ADVANCE_TABLE)] && $corner eq "slow"} {
+    set tolerance $::env(ADVANCE_TOLERANCE_NS)
+    if {![file readable $::env(SRAM_ADVANCE_TABLE)] || ![info exists register_mean(core_clk)]} {
+        puts "clock tree: no table $::env(SRAM_ADVANCE_TABLE) or no core_clk register arrival"
+        exit 1
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [string map {\\ ""} [$inst getName]] $inst
+        }
+    }
+    set table [open $::env(SRAM_ADVANCE_TABLE)]
+    set planned 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line] || [string match "pin\t*" $line]} {
+            continue
+        }
+        set fields [split $line \t]
+        set advance [lindex $fields 6]
+        if {[llength $fields] != 8 || ![string is double -strict $advance]} {
+            puts "clock tree: unparsed line in $::env(SRAM_ADVANCE_TABLE): $line"
+            exit 1
+        }
+        lassign [split [lindex $fields 0] /] instance pin
+        if {![dict exists $macros $instance] || [[dict get $macros $instance] findITerm $pin] eq "NULL"} {
+            fail "FAIL SRAM clock pin [lindex $fields 0] of the advance table is not in the layout"
+            continue
+        }
+        set time [arrival core_clk [[dict get $macros $instance] findITerm $pin]]
+        if {$time eq ""} {
+            fail "FAIL SRAM clock pin [lindex $fields 0] has no core_clk arrival"
+            continue
+        }
+        set built [expr {$register_mean(core_clk) - $time}]
+        puts [format "clock tree: sram advance %s planned %.2f built %.3f ns" [lindex $fields 0] $advance $built]
+        if {$advance > 0.0} {
+            incr planned
+            if {abs($built - $advance) > $tolerance} {
+                fail [format "FAIL sram advance of %s built %.3f ns, planned %.2f ns, over %.2f ns apart" \
+                    [lindex $fields 0] $built $advance $tolerance]
+            }
+        }
+    }
+    close $table
+    if {!$planned} {
+        fail "FAIL no planned advance in $::env(SRAM_ADVANCE_TABLE)"
     }
 }
 

@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--slots", type=int, help="SLOTS set on the copy's top")
     parser.add_argument("--top", help="module name of the copy's top")
+    parser.add_argument("--period", type=float, help="core_clk period in ns of the copy (a speed grade)")
+    parser.add_argument("--constraints", help="folder of the copy's mode files (a speed grade)")
     parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
@@ -79,6 +81,30 @@ def main():
             return str(out / path)
         return path
 
+    # SPEED GRADE
+    # The core clock's period, the bench's +period_ns on every run and the
+    # flow's constraints follow the grade.
+    if args.period is not None:
+        clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "core_clk"]
+        if len(clocks) != 1:
+            print("eco sources: the description has %d core_clk clocks" % len(clocks))
+            return 1
+        clocks[0]["period_ns"] = args.period
+        clocks[0]["target_ns"] = args.period
+        bench = design.get("bench") or {}
+        if not bench.get("plusargs"):
+            print("eco sources: the bench has no runs to give +period_ns")
+            return 1
+        if any("+period_ns=" in run for run in bench["plusargs"]):
+            print("eco sources: a bench run already sets +period_ns")
+            return 1
+        bench["plusargs"] = ["%s +period_ns=%g" % (run, args.period) for run in bench["plusargs"]]
+    if args.constraints:
+        if not (Path(args.constraints) / "func.sdc").is_file():
+            print("eco sources: no func.sdc in %s" % args.constraints)
+            return 1
+        design["flow"]["sdc"] = [str(Path(args.constraints) / "func.sdc")]
+
     design["files"] = [moved(path) for path in design["files"]]
     design["inc"] = [moved(path) for path in design.get("inc", [])]
     if isinstance(design.get("model"), str):
@@ -95,7 +121,8 @@ def main():
         json.dump(design, handle, indent=2)
         handle.write("\n")
     print("eco sources: %s with %s%s" % (out / "design.json", " ".join(args.patches) or "no patch",
-                                          "" if args.slots is None else ", SLOTS %d, top %s" % (args.slots, design["top"])))
+                                          "" if args.slots is None else ", SLOTS %d, top %s" % (args.slots, design["top"]))
+          + ("" if args.period is None else ", core_clk %g ns" % args.period))
     return 0
 
 

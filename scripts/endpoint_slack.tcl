@@ -39,7 +39,11 @@ switch $parasitics {
 # load set by the SDC is not timed until the parasitics are read again.
 read_spef $spef
 set ::clock_tree_built 1
-read_sdc flow/constraints/$mode.sdc
+# The level's mode files (flow/constraints unless CONSTRAINTS names another folder)
+if {![info exists ::env(CONSTRAINTS)]} {
+    set ::env(CONSTRAINTS) flow/constraints
+}
+read_sdc $::env(CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 

@@ -20,7 +20,11 @@ set free_needed 18
 set slew_bound 0.215
 set near_um 10.0
 set ::clock_tree_built 1
-read_sdc flow/constraints/func.sdc
+# The level's mode files (flow/constraints unless CONSTRAINTS names another folder)
+if {![info exists ::env(CONSTRAINTS)]} {
+    set ::env(CONSTRAINTS) flow/constraints
+}
+read_sdc $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "placement"} {

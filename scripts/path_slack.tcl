@@ -25,7 +25,11 @@ read_db $::env(ODB_FILE)
 # it for the loads that the SDC sets.
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_sdc flow/constraints/$mode.sdc
+# The level's mode files (flow/constraints unless CONSTRAINTS names another folder)
+if {![info exists ::env(CONSTRAINTS)]} {
+    set ::env(CONSTRAINTS) flow/constraints
+}
+read_sdc $::env(CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 

@@ -12,7 +12,11 @@ read_db $::env(ODB_FILE)
 # CONSTRAINTS
 # Sign-off's func constraints, with the clocks propagated once a tree exists.
 set ::clock_tree_built $::env(CLOCK_TREE)
-read_sdc flow/constraints/func.sdc
+# The level's mode files (flow/constraints unless CONSTRAINTS names another folder)
+if {![info exists ::env(CONSTRAINTS)]} {
+    set ::env(CONSTRAINTS) flow/constraints
+}
+read_sdc $::env(CONSTRAINTS)/func.sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -3,14 +3,6 @@
 [decks]
 extra_rules = false
 
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

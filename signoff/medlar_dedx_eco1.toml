@@ -1,4 +1,4 @@
-include = ["signoff/medlar_dedx.limits.toml", "signoff/medlar_dedx.power_sources.toml", "signoff/medlar_dedx_common.toml"]
+include = ["signoff/medlar_dedx.limits.toml", "signoff/medlar_dedx.power_sources.toml", "signoff/medlar_dedx_modes.toml", "signoff/medlar_dedx_common.toml"]
 design = "$build/eco1/src/design.json"
 
 # The patched RTL and bench are copied into the build folder, and its

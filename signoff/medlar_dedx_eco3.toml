@@ -1,4 +1,4 @@
-include = ["signoff/medlar_dedx.limits.toml", "signoff/medlar_dedx.power_sources.toml", "signoff/medlar_dedx_common.toml"]
+include = ["signoff/medlar_dedx.limits.toml", "signoff/medlar_dedx.power_sources.toml", "signoff/medlar_dedx_modes.toml", "signoff/medlar_dedx_common.toml"]
 design = "$build/eco3/src/design.json"
 
 # The RTL and bench with all three changes are copied into the build

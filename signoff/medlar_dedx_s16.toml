@@ -1,4 +1,4 @@
-include = ["signoff/medlar_dedx_s16.limits.toml", "signoff/medlar_dedx_s16.power_sources.toml", "signoff/medlar_dedx_common.toml"]
+include = ["signoff/medlar_dedx_s16.limits.toml", "signoff/medlar_dedx_s16.power_sources.toml", "signoff/medlar_dedx_modes.toml", "signoff/medlar_dedx_common.toml"]
 design = "$build/src/design.json"
 
 # The RTL and bench with all three late changes and SLOTS = 16 are copied

@@ -76,15 +76,23 @@ set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_edge -max [expr {0.25 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
 
+# BOUNDS
+# The reset and crossing bounds below hold in every mode. They are one
+# period of the fastest functional clock, core_clk, which a level's mode
+# files give as bound_ns; the base's is its 8.333 ns period.
+if {![info exists bound_ns]} {
+    set bound_ns 8.333
+}
+
 # RESETS
 # core_rst_n is asserted asynchronously and released through u_core_reset,
 # so it has no clock. Bound its wire to one core_clk period.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $bound_ns -ignore_clock_latency -from [get_ports core_rst_n]
 # The release is resynchronized, so no hold relation to any clock exists.
 set_false_path -hold -from [get_ports core_rst_n]
 # link_rst_n is asserted asynchronously and released through u_link_reset.
 # Its bound is the same core_clk period, the tightest allowed for any bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports link_rst_n]
+set_max_delay $bound_ns -ignore_clock_latency -from [get_ports link_rst_n]
 # The release is resynchronized, so no hold relation to any clock exists.
 set_false_path -hold -from [get_ports link_rst_n]
 
@@ -93,11 +101,11 @@ set_false_path -hold -from [get_ports link_rst_n]
 # link side's reset copy enter the core through two-flop synchronizers or
 # are read only after one. Keep each such wire within one core_clk period,
 # so the bits of a Gray pointer land within one capture cycle of each other.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
+set_max_delay $bound_ns -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
 # The FIFO read pointer (Gray), the clear request and the core side's reset
 # copy enter the link domain through two-flop synchronizers. Same bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
+set_max_delay $bound_ns -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]

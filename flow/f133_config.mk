@@ -1,0 +1,14 @@
+# CTS
+# The grade's core_clk tree is built in one piece from the pin, with no
+# separate sort channel or association taps, so that every register lies
+# within two clock cells of the others' depth. Buffers stand up to 600 um
+# apart on the upper layers, which takes the depth from the base's 22 to
+# 37 cells down to about 12. The skew bound keeps the builder from
+# spending skew on timing. The SRAM read ports that need it are clocked
+# early by the table in flow/f133_sram_advance.tsv, which the builder takes
+# as their insertion targets.
+export CTS_ARGS = -distance_between_buffers 600 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -max_slew 0.225 -max_skew 0.25 -latency_as_skew -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_DIR)/f133_pre_cts.tcl
+export SRAM_ADVANCE_TABLE = $(FLOW_DIR)/f133_sram_advance.tsv
+export POST_CTS_TCL = $(FLOW_DIR)/f133_post_cts.tcl
