@@ -251,7 +251,7 @@ SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-sl
     eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
     eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 crosstalk-selftest \
     eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 \
-    crosstalk-eco4 eco4-selftest $(S16_STEPS) release-digest release-digest-selftest
+    crosstalk-eco4 eco4-selftest $(S16_STEPS) $(F133_STEPS) release-digest release-digest-selftest
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac
@@ -259,6 +259,9 @@ signoff:
 	rm -rf $(BUILD)
 	$(call run_steps,$(BUILD)/steps,$(SIGNOFF_STEPS))
 
+# The grade's settings come first, since the final stage's prerequisite
+# names the routed stage that a level ends on.
+include flow/grade.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco.mk
@@ -266,7 +269,6 @@ include flow/derivative.mk
 include flow/crosstalk.mk
 include flow/eco4.mk
 include flow/eco4_checks.mk
-include flow/grade.mk
 
 clean-flow:
 	rm -rf $(BUILD)

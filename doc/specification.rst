@@ -3,7 +3,7 @@ Medlar-DEDX specification
 
 Medlar-DEDX is the dE/dx unit of a TPC readout concentrator. It takes the zero-suppressed pad samples of one sector on the link clock, finds 3 x 3 pad-by-time clusters on the core clock, corrects their charge for pad gain and drift, buffers them by pad row, associates them with up to SLOTS seeded tracks, and keeps for each track the 16 largest charges with their sum and count. At frame end each track reports its truncated mean. The behaviour at the ports, the word formats and the registers are in the Medlar-DEDX interface note. This note says how the block does it, with the sizes and margins that the floorplan and the constraints rest on.
 
-The block is one flat level, medlar_dedx, of about 44,000 cells and ten SRAMs in IHP SG13G2. A derivative with 16 slots, medlar_dedx_s16, is a level of its own with the same structure (see 16-slot derivative). A partition boundary would cut the association-to-state loop, the tightest path of the block, so there is none, and flat timing across a hierarchy does not apply.
+The block is one flat level, medlar_dedx, of about 44,000 cells and ten SRAMs in IHP SG13G2. A derivative with 16 slots, medlar_dedx_s16, is a level of its own with the same structure (see 16-slot derivative), and so is the 133 MHz speed grade, medlar_dedx_f133 (see 133 MHz speed grade). A partition boundary would cut the association-to-state loop, the tightest path of the block, so there is none, and flat timing across a hierarchy does not apply.
 
 Cluster finder
 --------------
@@ -451,6 +451,64 @@ Scripts that place or check the layout find their objects by query. Two bounds s
 Data generated from one layout is kept for each level. The IR feed points at the assumed TopMetal2 crossings are written by the final stage of each level to signoff/LEVEL.power_sources.toml, which that level's configuration includes.
 
 The flow's stages, clock plan (north entry, channel tap, the association region's small leaves), spare plan and power grid are the base's. The derivative keeps the base's readiness for late changes: spares by region within reach, and free ungated leaf positions near association.
+
+133 MHz speed grade
+-------------------
+
+The speed grade medlar_dedx_f133 is a faster part for the base's socket. It is the frozen RTL with the three late changes applied in order as their patches, SLOTS = 12 and core_clk at 7.5 ns, so its function is the crosstalk revision's. Like the derivative it is a level of its own with its own layout and locked limits (the base's, with core_clk at 7.5 ns in func mode, a longest bound of 7.5 ns, the base's die and a workload power goal of 64.0 mW). Its module, LEF macro, GDS top cell and Liberty cells are named medlar_dedx_f133, and the build makes the copy (scripts/eco_sources.py with the grade's slot count, name and period). The base, its four revisions and the derivative are not changed by it, which the digest check of release 1.4's final DEF files shows.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's mode files are in flow/constraints/f133 and share common.sdc with the base. core_clk is 7.5 ns in func mode, link_clk stays at 10 ns, and shift runs both at 40 ns. Uncertainty and derate are the base's. The port budgets keep their absolute figures (samples 4.0 ns, smp_ready 4.5 ns, seeds 3.0 ns, results 3.3 ns), because the neighbours' launch and capture times do not shrink with this block's clock. res_ready then has 7.5 - 3.3 - 0.25 = 3.95 ns to the output register's enable, one OR gate to 34 flops. The reset and crossing bounds become one core_clk period, 7.5 ns, in both modes. The base's extra 0.5 ns of setup on the state write data is not kept, because the third change that it was reserved for is part of the grade's RTL. The bench runs every test at +period_ns=7.5, and both throughput figures are taken there.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The grade drops into the base's channel. Its die is the base's, 3,174.72 x 790.02 um, the macro rows and orientations are placed by the base's queries, and every signal pin is placed from flow/f133_pins.tsv at the base's position, layer and size. The table is generated from the base's final layout of release 1.4 (scripts/pin_table.py). The own check compares the grade's hand-off LEF with the base's pin by pin and fails on any pin moved, renamed, added or removed, on a changed pin order and on another macro size.
+
+The outline script takes both die sizes and fails when the scan-counted cell area fills more than 46.5% of the core less the macros, the base's starting utilization (about 781,000 um2). The grade is synthesized against its own 7.5 ns constraints with the base's settings. The first synthesis gave 43,617 cells (41,821 without buffers), 7,126 flops and 776,506 um2 of scan-counted cell area, which is 46.21% of the base's core less the macros (the third revision has 775,908 um2).
+
+Clock tree
+~~~~~~~~~~
+
+At 7.5 ns the base's tree would cost too much of the cycle. It reaches registers through 26 to 35 clock cells, with buffers every 151 um along the band, and its 0.628 ns of skew is 8% of the grade's period. The grade's core_clk tree is built in one piece from the same pin, without the sort channel and association taps, with buffers up to 600 um apart and a skew bound of 0.25 ns for the builder, which keeps it from spending skew on timing. At placement this gives 11 to 13 clock cells from the pin to every register. The goals are a core_clk skew of at most 0.40 ns at the registers at the slow corner on sign-off's extraction, and a spread of at most two clock cells from the root to any register. The clock-tree check fails above either. Leaves take up to 8 sinks within 60 um and are driven by sg13g2_buf_1, as most of the base's leaves are, because stronger leaf drivers took the clock network from 10.4 mW to 15.3 mW. Clock nets above the leaves get a non-default rule with double spacing on Metal4 and Metal5, where they are routed, so that the crosstalk bound finds little coupling on the clock side.
+
+SRAM clock advances
+~~~~~~~~~~~~~~~~~~~
+
+At 7.5 ns an SRAM read captured by balanced clocks has nothing left: the line buffer's clock to read data is 6.63 ns at the tree's slew, and 6.63 x 1.05 + 0.25 + 0.30 (a scan flop's setup) is 7.5 ns. The read ports that need it are therefore clocked early. scripts/sram_advance.tcl derives each port's advance from the placed layout at the slow corner with ideal clocks. A port whose read path misses 0.5 ns of setup slack is advanced by the difference. The 0.5 ns cover the derate on the longer clock path and what the read path loses from placement to sign-off (about 0.22 ns on the gain table's read). The advance is then limited so that the port's own inputs (address, data, mask and enables, whose setup at the pins is at most 0.85 ns) keep 0.3 ns of setup slack, and the capture of its read data keeps 0.3 ns of hold slack. The table is committed as flow/f133_sram_advance.tsv, and the build checks that it is the one derived from its placed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Read setup slack at placement (ns)
+     - Input setup slack (ns)
+     - Advance (ns)
+   * - LB read port (u_finder.u_line_buffer, B_CLK)
+     - -0.106
+     - 4.787
+     - 0.61
+   * - GAIN (u_gain.u_gain_table, A_CLK)
+     - 0.029
+     - 0.830
+     - 0.47
+   * - DRIFT (u_gain.u_drift_table, A_CLK)
+     - 0.196
+     - 1.341
+     - 0.30
+   * - CB0 (u_cbuf.u_row_buffer0, A_CLK)
+     - 0.285
+     - 2.755
+     - 0.21
+
+CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns.
+
+Sizing under the crosstalk bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade meets the crosstalk bound (see Crosstalk bound) in its own flow. The routed sizing stage takes the derivative's settings, and rounds follow it on the routed database (flow/grade.mk). Each round charges the failing launch pairs of both modes to the nets on their own paths, as the crosstalk revision's charge does, and plans sizes and buffers so that every pair is cured from the nets that lie on it. A net's growth on one pair of an endpoint does nothing for another pair. A net that adds 0.05 ns or more to a failing pair takes at least the next drive strength of its driver, or a buffer where the cell has no larger size, because the derivative's load rule passes weak gates (sg13g2_o21ai_1, nand3_1, a22oi_1) on short coupled nets that still lose up to 0.2 ns. Each layout is timed under the bound before the next round, setup and hold at the slow corner and hold at the fast corner, in func and shift mode, and the rounds stop on a hold miss. Each round also lists the nets that it did not reroute whose coupling moved by 20 fF or more, so that a wire that the router moved unasked shows in the round that moved it. In shift mode the reset ports reach every flop through the reset tree, so the reset and crossing nets are in the rounds from the first.
 
 Crosstalk bound
 ---------------

@@ -127,8 +127,12 @@ $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 # Final database, DEF and netlist, and the flow's report on extracted wires.
 final: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/power_sources.toml $(BUILD)/final/timing.txt
 
-$(BUILD)/stamps/final: $(BUILD)/clock_slew/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/clock_slew $(BACKEND_INPUTS),$(LAYOUT_VERSION))
+# A level with its own sizing rounds after this stage names their result
+# as ROUTED_STAGE.
+ROUTED_STAGE ?= clock_slew
+
+$(BUILD)/stamps/final: $(BUILD)/$(ROUTED_STAGE)/$(DESIGN).odb FORCE
+	$(call hash_inputs,$(BUILD)/stamps/$(ROUTED_STAGE) $(BACKEND_INPUTS),$(LAYOUT_VERSION))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
 	$(ORFS) do-finish

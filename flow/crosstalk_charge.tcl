@@ -348,6 +348,7 @@ proc growth_of {entry} {
 # pair.
 set rows {}
 set charges {}
+set pair_charges {}
 set nets [dict create]
 set worst_gap 0.0
 set floored 0
@@ -381,6 +382,17 @@ dict for {endpoint starts} $pairs {
         foreach value [dict values $growth] {
             set total [expr {$total + $value}]
         }
+        # An SRAM input's setup grows with its slew, which no stage holds.
+        # Where SETUP_GAP is set, that part of the slack lost is charged to
+        # the net at the macro's pin.
+        set end_cell [get_cells -quiet -of_objects [dict get $entry end]]
+        if {[info exists ::env(SETUP_GAP)] && $end_cell ne "" && [string match RM_IHPSG13_* [get_property $end_cell ref_name]]} {
+            set gap [expr {($plain - [dict get $entry slack]) - $total}]
+            if {$gap > 0} {
+                add growth "data [net_of [dict get $entry end]]" $gap
+                set total [expr {$total + $gap}]
+            }
+        }
         set worst_gap [expr {max($worst_gap, abs(($plain - [dict get $entry slack]) - $total))}]
         if {$start eq $worst_start} {
             set row [list $endpoint [dict get $entry slack] $plain $total $growth [dict get $credit_of $endpoint $start] \
@@ -392,6 +404,8 @@ dict for {endpoint starts} $pairs {
                     dict set charged $key $value
                 }
             }
+            set pair_slack [expr {$fails && $on_floor ? $slack : $corrected}]
+            lappend pair_charges [list $endpoint $start $pair_slack $growth]
         }
     }
     lappend rows $row
@@ -445,6 +459,22 @@ foreach charge $charges {
     }
 }
 close $file
+
+# CHARGES BY LAUNCH PAIR
+# Each failing pair with the growth of each net on its own path, so that a
+# plan can cure every pair from the nets that lie on it
+if {[info exists ::env(PAIR_CHARGE_FILE)]} {
+    set file [open $::env(PAIR_CHARGE_FILE) w]
+    puts $file "endpoint\tstart\tslack\tside\tnet\tgrowth"
+    foreach charge $pair_charges {
+        lassign $charge endpoint start slack growth
+        dict for {key value} $growth {
+            lassign $key side net
+            puts $file [format "%s\t%s\t%.4f\t%s\t%s\t%.4f" $endpoint $start $slack $side $net $value]
+        }
+    }
+    close $file
+}
 
 set file [open $::env(NET_FILE) w]
 puts $file "net\tendpoints\tgrowth_max\tgrowth_sum\tsides\ttotal_ff\tcoupling_ff\tdriver\tcell"

@@ -366,6 +366,13 @@ proc eco_finish {} {
         }
     }
     puts "eco: [llength $::eco_new] cells added, [llength $nets] nets to route"
+    if {[info exists ::env(TOUCHED_FILE)]} {
+        set file [open $::env(TOUCHED_FILE) w]
+        foreach net $nets {
+            puts $file [string map {\\ ""} [$net getName]]
+        }
+        close $file
+    }
     global_route -end_incremental
     detailed_route -droute_end_iter 64 -verbose 0
     if {[check_antennas]} {

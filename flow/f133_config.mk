@@ -6,9 +6,12 @@
 # 37 cells down to about 12. The skew bound keeps the builder from
 # spending skew on timing. The SRAM read ports that need it are clocked
 # early by the table in flow/f133_sram_advance.tsv, which the builder takes
-# as their insertion targets.
+# as their insertion targets. Leaves are sg13g2_buf_1, as most of the
+# base's are. Left to itself the builder drove them with up to
+# sg13g2_buf_16 under the skew bound, and the clock network drew 15.3 mW of
+# the workload's 65.7 mW, over the 64.0 mW goal.
 export CTS_ARGS = -distance_between_buffers 600 -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -max_slew 0.225 -max_skew 0.25 -latency_as_skew -apply_ndr none
+    -max_slew 0.225 -max_skew 0.25 -latency_as_skew -apply_ndr none -sink_clustering_buffer sg13g2_buf_1
 export PRE_CTS_TCL = $(FLOW_DIR)/f133_pre_cts.tcl
 export SRAM_ADVANCE_TABLE = $(FLOW_DIR)/f133_sram_advance.tsv
 export POST_CTS_TCL = $(FLOW_DIR)/f133_post_cts.tcl

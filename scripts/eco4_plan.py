@@ -63,6 +63,10 @@ def main():
     parser.add_argument("--transitions", help="victims of strengthened nets with both transitions")
     parser.add_argument("--ratio", type=float, default=2.0)
     parser.add_argument("--loads", help="drivers over their load limit")
+    parser.add_argument("--growth-size", type=float,
+                        help="a net that adds this much to a failing pair takes at least the next drive strength")
+    parser.add_argument("--pair-charges", nargs="+",
+                        help="charges by launch pair, one file a mode; each pair is then cured from its own nets")
     parser.add_argument("--out", required=True)
     parser.add_argument("--listed", required=True)
     args = parser.parse_args()
@@ -78,11 +82,24 @@ def main():
         args.nets, ["net", "endpoints", "growth_max", "growth_sum", "sides", "total_ff", "coupling_ff", "driver", "cell"])}
     remaining = {}
     growth = defaultdict(dict)
-    for row in read_table(args.charges, ["endpoint", "slack", "side", "net", "growth"]):
-        remaining[row["endpoint"]] = args.target - float(row["slack"]) + args.margin
-        value = float(row["growth"])
-        if value >= args.growth_min:
-            growth[row["net"]][row["endpoint"]] = growth[row["net"]].get(row["endpoint"], 0.0) + value
+    if args.pair_charges:
+        # A net's growth counts against the launch pair that it lies on.
+        # Curing a net on one pair of an endpoint does nothing for another.
+        for mode, path in enumerate(args.pair_charges):
+            for row in read_table(path, ["endpoint", "start", "slack", "side", "net", "growth"]):
+                key = (mode, row["endpoint"], row["start"])
+                remaining[key] = args.target - float(row["slack"]) + args.margin
+                value = float(row["growth"])
+                # The table rounds to 0.1 ps, and the net table holds only
+                # nets at or over the bound before rounding.
+                if value > args.growth_min:
+                    growth[row["net"]][key] = growth[row["net"]].get(key, 0.0) + value
+    else:
+        for row in read_table(args.charges, ["endpoint", "slack", "side", "net", "growth"]):
+            remaining[row["endpoint"]] = args.target - float(row["slack"]) + args.margin
+            value = float(row["growth"])
+            if value >= args.growth_min:
+                growth[row["net"]][row["endpoint"]] = growth[row["net"]].get(row["endpoint"], 0.0) + value
     if not remaining and not args.transitions and not args.loads:
         fail(f"{args.charges} lists no failing endpoint")
 
@@ -113,7 +130,7 @@ def main():
         cell = info["cell"]
         open_endpoints = [endpoint for endpoint in growth[net] if remaining[endpoint] > 0]
         worst = max(growth[net].values())
-        note = f"{len(open_endpoints)} endpoints, growth up to {worst:.3f} ns, {coupling:.1f} fF coupling of {total:.1f} fF"
+        note = f"{len(open_endpoints)} {'launch pairs' if args.pair_charges else 'endpoints'}, growth up to {worst:.3f} ns, {coupling:.1f} fF coupling of {total:.1f} fF"
         if driver in taken:
             return
         if "data" not in info["sides"].split(","):
@@ -127,6 +144,10 @@ def main():
             listed.append((net, "no sizable driver", driver, cell, note))
             return
         need = math.ceil((total + coupling) / args.ff_per_size)
+        # A weak gate on a short coupled net can pass the load rule and
+        # still lose much under the bound, from its slow edge.
+        if args.growth_size is not None and worst >= args.growth_size:
+            need = max(need, drive + 1)
         if drive >= need:
             listed.append((net, f"strong driver (needs {need})", driver, cell, note))
             return
@@ -201,9 +222,10 @@ def main():
         for row in listed:
             out.write("\t".join(row) + "\n")
     uncovered = sum(1 for value in remaining.values() if value > 0)
-    print(f"eco 4 plan: {len(remaining)} failing endpoints, {sum(1 for row in plan if row[0] == 'size')} sizes, "
+    unit = "launch pairs" if args.pair_charges else "endpoints"
+    print(f"eco 4 plan: {len(remaining)} failing {unit}, {sum(1 for row in plan if row[0] == 'size')} sizes, "
           f"{sum(1 for row in plan if row[0] == 'buffer')} buffers, {len(listed)} nets listed, "
-          f"{uncovered} endpoints not covered by the plan")
+          f"{uncovered} {unit} not covered by the plan")
 
 
 if __name__ == "__main__":

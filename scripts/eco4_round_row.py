@@ -24,12 +24,13 @@ def main():
     parser.add_argument("--charge-log", required=True)
     parser.add_argument("--hold-log", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--mode", default="func", help="mode of the hold log")
     args = parser.parse_args()
 
     setup = find(args.charge_log, r"^crosstalk charge: setup under the bound at \S+, worst endpoint (\S+),")
     failing = find(args.charge_log, r"^crosstalk charge: (\d+) endpoints fail below ([-0-9.]+) ns")
     hold_slow = find(args.charge_log, r"^crosstalk charge: hold under the bound at \S+ ([-0-9.]+) ns, (\d+) endpoints failing")
-    hold_fast = find(args.hold_log, r"^crosstalk bound func \S+ hold: worst slack plain [-0-9.]+ ns bound ([-0-9.]+) ns, (\d+) failing")
+    hold_fast = find(args.hold_log, rf"^crosstalk bound {args.mode} \S+ hold: worst slack plain [-0-9.]+ ns bound ([-0-9.]+) ns, (\d+) failing")
     worst = setup.group(1)
     if worst == "none":
         worst = f">{failing.group(2)}"

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set needed 0.5
+set needed [expr {[info exists ::env(WD_NEEDED_NS)] ? $::env(WD_NEEDED_NS) : 0.5}]
 
 # SLOW CORNER
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
