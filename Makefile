@@ -222,7 +222,8 @@ endef
 CI_SIGNOFF = lock,design,bench,coverage,mutants
 CI_ECO_SIGNOFF = lock,design,bench
 CI_STEPS = signoff-ci signoff-ci-eco synth floorplan place check-floorplan check-selftest equiv early \
-    signoff-ci-s16 s16-synth s16-floorplan s16-place s16-check-floorplan s16-equiv s16-early
+    signoff-ci-s16 s16-synth s16-floorplan s16-place s16-check-floorplan s16-equiv s16-early \
+    signoff-ci-f133 f133-synth f133-floorplan f133-place f133-check-floorplan f133-early f133-advance-table
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only $(CI_SIGNOFF)

@@ -60,10 +60,17 @@ proc clock_input {cell} {
     if {[llength $inputs] == 1} {
         return $inputs
     }
+    # An SRAM's BIST clock pins are tied low, so its clock is the first
+    # clock pin that no tie cell drives.
     foreach pin $inputs {
-        if {[get_property $pin is_clock]} {
-            return $pin
+        if {![get_property $pin is_clock]} {
+            continue
         }
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        if {$driver ne "" && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+        return $pin
     }
     return ""
 }

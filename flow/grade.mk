@@ -39,8 +39,12 @@ export CROSSTALK_MIN_FF = 20
 export CROSSTALK_FF_PER_SIZE = 50
 export CROSSTALK_BUFFER_REACH_UM = 10
 export CROSSTALK_SIZE_FALLBACK = 1
+# The hold margin is the derivative's 0.02 ns and 0.04 ns more: on the
+# grade the delay cell put at a row buffer's A_DIN[30] was predicted at
+# +0.040 ns at the fast corner and read -0.002 ns under the bound once its
+# own net was routed beside 61 fF of coupling.
 CROSSTALK_HOLD = 1
-CROSSTALK_HOLD_MARGIN_NS = 0.02
+CROSSTALK_HOLD_MARGIN_NS = 0.06
 CROSSTALK_HOLD_REACH_UM = 20
 endif
 
@@ -51,9 +55,9 @@ $(F133_BUILD)/src/design.json: $(BUILD)/stamps/f133_src
 	$(PYTHON) scripts/eco_sources.py --out $(F133_BUILD)/src --slots 12 --top $(F133) --period 7.5 \
 	    --constraints $(F133_CONSTRAINTS) $(F133_PATCHES)
 
-# The grade's design, bench, coverage and mutants on its own RTL, in CI
+# The grade's lock, design and bench on its own RTL, in CI
 signoff-ci-f133: $(F133_BUILD)/src/design.json
-	signoff run signoff/$(F133).toml -D build=$(F133_BUILD) --only $(CI_SIGNOFF) --out $(BUILD)/ci/f133
+	signoff run signoff/$(F133).toml -D build=$(F133_BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/f133
 
 f133-%: $(F133_BUILD)/src/design.json FORCE
 	+$(F133_MAKE) $*
