@@ -488,20 +488,20 @@ At 7.5 ns an SRAM read captured by balanced clocks has nothing left: the line bu
      - Advance (ns)
    * - LB read port (u_finder.u_line_buffer, B_CLK)
      - -0.106
-     - 4.787
+     - 4.788
      - 0.61
    * - GAIN (u_gain.u_gain_table, A_CLK)
-     - 0.029
-     - 0.830
+     - 0.026
+     - 0.811
      - 0.47
    * - DRIFT (u_gain.u_drift_table, A_CLK)
-     - 0.196
-     - 1.341
+     - 0.197
+     - 1.322
      - 0.30
    * - CB0 (u_cbuf.u_row_buffer0, A_CLK)
-     - 0.285
-     - 2.755
-     - 0.21
+     - 0.275
+     - 2.724
+     - 0.22
 
 CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns.
 

@@ -17,6 +17,11 @@ ifeq ($(DESIGN),$(F133))
 DIE_HEIGHT = 790.02
 DIE_WIDTH = 3174.72
 export PIN_TABLE = flow/f133_pins.tsv
+
+# Spare groups stand within 45 um of every served register, as on the
+# derivative. At the base's 50 um a result register was left 61.1 um from
+# its group after detailed placement, over the floorplan check's 60 um.
+export SPARE_RADIUS = 45
 # The grade's clock-tree check bounds core_clk skew at the registers at
 # the slow corner, the spread of clock cells from the root to any register,
 # and the built SRAM advances against the table. The state write data keep
@@ -83,7 +88,10 @@ ROUNDS_MODES = func shift
 # and still lose up to 0.2 ns under the bound, so a net that adds 0.05 ns
 # to a failing pair takes at least the next drive strength, or a buffer.
 # At 0.1 ns the rounds stopped with 24 endpoints failing, each over eight
-# or more nets of 0.04 to 0.09 ns.
+# or more nets of 0.04 to 0.09 ns. A pair still open after the first pass
+# takes the next strength on any of its nets that adds 0.02 ns or more,
+# since at 0.05 ns four endpoints stayed at up to -0.105 ns with their loss
+# spread over nets of 0.02 to 0.05 ns of little coupling.
 ROUNDS_PLAN_ARGS = $(ECO4_PLAN_ARGS) --growth-size 0.05
 ROUNDS_INPUTS = flow/grade.mk $(ECO4_INPUTS) flow/eco_common.tcl scripts/coupling_change.py scripts/eco4_pairs.py \
     scripts/eco4_round_row.py $(CONSTRAINTS)/shift.sdc

@@ -146,7 +146,9 @@ def main():
         need = math.ceil((total + coupling) / args.ff_per_size)
         # A weak gate on a short coupled net can pass the load rule and
         # still lose much under the bound, from its slow edge.
-        if args.growth_size is not None and worst >= args.growth_size:
+        # The second pass takes a pair that is still open from its nets of
+        # any growth, since its loss is spread over many small ones.
+        if args.growth_size is not None and worst >= (args.growth_min if any_coupling else args.growth_size):
             need = max(need, drive + 1)
         if drive >= need:
             listed.append((net, f"strong driver (needs {need})", driver, cell, note))
