@@ -417,7 +417,7 @@ Each layout is timed under the bound on both sides before the next round, since 
 
 The rounds use no spare cell. The sort channel and its opening, where most failing endpoints lie, hold no spare buffer, and every failing net but one (u_finder.map_near[194], whose paths were cured at other nets) took a size or a buffer. Nets whose driver is already as strong as they need are listed and left. Routing such a victim again with double spacing or on Metal4 and Metal5, in a held window that keeps off the tracks beside clock wires, is the cure the plan gives for them, but the flow has no such session: in runs 22 and 23 no endpoint was left failing behind a strong driver or behind clock coupling, so none was built. Clock wires stay as they are.
 
-The base and its three revisions must be release 1.2's layouts, so flow/release_1_2_def.sha256 keeps the digest of each of their final DEF files, written by scripts/def_digest.sh, and make signoff fails before the crosstalk revision starts when a rebuilt one differs.
+The base and its three revisions must be release 1.2's layouts, so flow/release_1_2_def.sha256 keeps the digest of each of their final DEF files, written by scripts/def_digest.sh, and make signoff fails before the crosstalk revision starts when a rebuilt one differs. flow/release_1_4_def.sha256 keeps the digests of release 1.4's final DEF files of the base, the four revisions and the derivative, and make signoff checks them after the derivative and the speed grade, so a script shared with the grade cannot move a released layout unseen.
 
 16-slot derivative
 ------------------

@@ -256,6 +256,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 890,120
      - 23_release_1_4.rst
+   * - 24
+     - 3c7894b
+     - 133 MHz speed grade: one-piece tree with SRAM advances, sizing rounds under the crosstalk bound in both modes, to sign-off (no record row yet)
+     - +0.559 (speed grade)
+     - 0.000
+     - 0.082 (speed grade)
+     - 3 edges
+     - 0
+     - 916,420
+     - 24_speed_grade.rst
 
 Verification runs
 -----------------
