@@ -95,7 +95,18 @@ The tree is grown in one piece from the base's core_clk pin, with buffers up to 
      - 12.948 mW of 63.043 (20.5%)
      - 10.334 mW of 56.698 (18.2%)
 
-The latest registers are finder and state update registers on both sides of the inner state row (u_finder.map_far[375] at 2.418 ns). On the dev15d layout, which had the same tree, the 1% latest registers were all sort channel registers or their neighbours, whose leaves are fed from branch buffers in the band across the inner row, 0.36 to 0.74 ns after the median. This is the cause that the base's channel tap was made for (run 11), and the builder's estimate does not see the wire around the row.
+The latest registers are finder and state update registers on both sides of the inner state row. On the dev15d layout, which had the same tree, the 1% latest registers were all sort channel registers or their neighbours, 0.36 to 0.74 ns after the median. The latest register of dev15e shows why. Its clock crosses the inner row twice, because the builder put a branch buffer in the sort channel that feeds a buffer back in the band below the row, and every crossing goes round the row's end:
+
+::
+
+    u_finder.map_far[375]$_DFFE_PP_ clock path (arrival at the cell's input, slow, sign-off's SPEF)
+       clkbuf_6_3_0_core_clk     sg13g2_buf_16  1.380  at  792 541 um (band, under the inner row)
+       clkbuf_7_15_0_core_clk    sg13g2_buf_16  1.629  at  877 665 um (sort channel)
+       clkbuf_8_77__f_core_clk   sg13g2_buf_8   1.994  at  824 484 um (band)
+       clkbuf_leaf_415_core_clk  sg13g2_buf_1   2.219  at  788 514 um (band)
+       register clock pin                      2.418
+
+On the tree stage's database 12 clock nets have loads on both sides of the inner row (4 driven from the channel, 8 from the band). This is the cause that the base's channel tap was made for (run 11); the builder's estimate does not see the wire round the row.
 
 The tree's picture is 24_speed_grade_clock.png.
 
@@ -242,7 +253,7 @@ Attempts
 Open
 ----
 
-- core_clk skew 0.534 ns at the slow corner, over the 0.40 ns goal; the cause is the sort channel's leaves fed across the inner state row. The channel tap that cures it breaks the spread of two clock cells. A tap whose subtree depth matches the main tree's is the next try.
+- core_clk skew 0.534 ns at the slow corner, over the 0.40 ns goal. The cause is the 12 clock nets that cross the inner state row round its end. The channel tap that cures it breaks the spread of two clock cells. Keeping the builder's branch buffers on the side of the row where their loads are, or a channel tap whose subtree depth matches the main tree's, is the next try.
 - DRIFT's advance is built 0.111 ns and CB0's 0.063 ns over the table. A trim of the built advance after routing is not in the flow.
 - The kit's extra DRC rules and stricter antenna deck were started on dev15e's GDS in this run; their result is not part of this record.
 - No record or release run of the grade.
