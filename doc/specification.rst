@@ -472,7 +472,7 @@ The outline script takes both die sizes and fails when the scan-counted cell are
 Clock tree
 ~~~~~~~~~~
 
-At 7.5 ns the base's tree would cost too much of the cycle. It reaches registers through 26 to 35 clock cells, with buffers every 151 um along the band, and its 0.628 ns of skew is 8% of the grade's period. The grade's core_clk tree is built in one piece from the same pin, without the sort channel and association taps, with buffers up to 600 um apart and a skew bound of 0.25 ns for the builder, which keeps it from spending skew on timing. At placement this gives 11 to 13 clock cells from the pin to every register. The goals are a core_clk skew of at most 0.40 ns at the registers at the slow corner on sign-off's extraction, and a spread of at most two clock cells from the root to any register. The clock-tree check fails above either. Leaves take up to 8 sinks within 60 um and are driven by sg13g2_buf_1, as most of the base's leaves are, because stronger leaf drivers took the clock network from 10.4 mW to 15.3 mW. Clock nets above the leaves get a non-default rule with double spacing on Metal4 and Metal5, where they are routed, so that the crosstalk bound finds little coupling on the clock side.
+At 7.5 ns the base's tree would cost too much of the cycle. It reaches registers through 26 to 35 clock cells, with buffers every 151 um along the band, and its 0.628 ns of skew is 8% of the grade's period. The grade's core_clk tree is built from the same pin with buffers up to 600 um apart and a skew bound of 0.25 ns for the builder, which keeps it from spending skew on timing, and without the association tap. The sort channel keeps the base's tap (sg13g2_buf_16 at the channel's east opening) and a tree of its own, built first. The tap is then taken off the pin and, once the main tree is built, hung on the main tree net of the root's polarity, with room for one more load within 400 um, whose depth gives the least spread and whose arrival plus the channel tree's latency comes nearest the main registers' mean. Grown in one piece, the tree sent 12 clock nets round the inner state row, because the builder put branch buffers in the channel for registers in the band and back, and it read 0.534 ns of skew (run 24). The builder repeats long trunks with pairs of inverters, which leaves the sample FIFO's core side at the west end a pair deeper than the rest, so while the registers span more than two clock cells, a pair on the way to a deepest register becomes one buffer of the second inverter's strength. The goals are a core_clk skew of at most 0.40 ns at the registers at the slow corner on sign-off's extraction, and a spread of at most two clock cells from the root to any register. The clock-tree check fails above either. Leaves take up to 8 sinks within 60 um and are driven by sg13g2_buf_1, as most of the base's leaves are, because stronger leaf drivers took the clock network from 10.4 mW to 15.3 mW. Clock nets above the leaves get a non-default rule with double spacing on Metal4 and Metal5, where they are routed, so that the crosstalk bound finds little coupling on the clock side.
 
 SRAM clock advances
 ~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,15 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/../tools/pre_cts.tcl
 
+# SORT CHANNEL
+# The channel's registers get the base's tap and a tree of their own,
+# built first. The tap is then taken off the pin, so that the main tree
+# neither reaches into the channel nor balances against it, and after the
+# main tree it is hung on the main tree's net whose depth and arrival match
+# (flow/f133_post_cts.tcl).
+source $flow_dir/clock_channel.tcl
+[[[ord::get_db_block] findInst clock_tap_channel] findITerm A] disconnect
+
 # SRAM CLOCK ADVANCES
 # A negative latency on a clock pin is built by the tree as that much
 # advance and then removed from the constraints.
