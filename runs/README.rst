@@ -257,14 +257,14 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 890,120
      - 23_release_1_4.rst
    * - 24
-     - 3c7894b
-     - 133 MHz speed grade: one-piece tree with SRAM advances, sizing rounds under the crosstalk bound in both modes, to sign-off (no record row yet)
-     - +0.559 (speed grade)
+     - ada18e9
+     - 133 MHz speed grade: tree with SRAM advances and the channel tap hung on it, sizing rounds under the crosstalk bound in both modes, to sign-off (no record row yet)
+     - +0.502 (speed grade)
      - 0.000
-     - 0.082 (speed grade)
-     - 3 edges
+     - 0.115 (speed grade)
      - 0
-     - 916,420
+     - 0
+     - 923,990
      - 24_speed_grade.rst
 
 Verification runs
