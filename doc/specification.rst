@@ -503,7 +503,7 @@ At 7.5 ns an SRAM read captured by balanced clocks has nothing left: the line bu
      - 2.724
      - 0.22
 
-CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns.
+CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns. Routing moves the pins by up to 0.09 ns against the builder's estimate, so the routed sizing stage measures each planned pin on the sized layout's own extraction before its hold round, and a pin built more than 0.04 ns earlier than planned gets one sg13g2_buf_1 between its leaf driver and the pin, about 0.08 ns at the slow corner. The hold round then sees the later SRAM clocks at their inputs.
 
 Sizing under the crosstalk bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

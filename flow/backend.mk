@@ -72,7 +72,8 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
 CLOCK_SLEW_BOUND_PS = 140
 CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/clock_slew_report.tcl flow/eco_common.tcl flow/corner_parasitics.tcl \
     flow/routing_layers.tcl scripts/crosstalk_nets.py $(CONSTRAINT_FILES) tools/tools.mk \
-    $(if $(CROSSTALK_HOLD),flow/crosstalk_hold.tcl flow/extract_spef.tcl flow/export_def.tcl)
+    $(if $(CROSSTALK_HOLD),flow/crosstalk_hold.tcl flow/extract_spef.tcl flow/export_def.tcl) \
+    $(if $(ADVANCE_TRIM),flow/f133_advance_trim.tcl $(SRAM_ADVANCE_TABLE))
 CLOCK_SLEW_LAST = $(BUILD)/clock_slew/$(if $(CROSSTALK_HOLD),held,sized).odb
 clock-slew: $(BUILD)/clock_slew/$(DESIGN).odb
 
@@ -109,8 +110,24 @@ define crosstalk_hold_round
 	@grep -E "^(crosstalk hold|eco timing)" $(3)
 endef
 
+# advance_trim START,OUT: a level with an SRAM advance table trims the
+# pins that routing left too early, timed on sign-off's extractor
+define advance_trim
+	ODB_FILE=$(1) DEF_FILE=$(basename $(1)).def VERILOG_FILE=$(basename $(1)).v \
+	    $(call layout_script,flow/export_def.tcl) > $(basename $(2))_def.log 2>&1 || (tail -20 $(basename $(2))_def.log; exit 1)
+	mkdir -p $(BUILD)/clock_slew/rules_trim
+	CORNER=slow_1p08V_125C DEF_FILE=$(basename $(1)).def RULES_DIR=$(BUILD)/clock_slew/rules_trim \
+	    SPEF_FILE=$(basename $(1))_trim_slow.spef openroad -exit -no_splash -threads $(THREADS) \
+	    flow/extract_spef.tcl > $(basename $(2))_spef.log 2>&1 && grep -q "RCX-0443" $(basename $(2))_spef.log \
+	    || { tail -20 $(basename $(2))_spef.log; exit 1; }
+	START_ODB=$(1) START_SDC=$(ORFS_RESULTS)/5_route.sdc SLOW_SPEF=$(basename $(1))_trim_slow.spef OUT_ODB=$(2) \
+	    TRIM_NS=$(ADVANCE_TRIM_NS) $(call layout_script,flow/f133_advance_trim.tcl) > $(basename $(2)).log 2>&1 \
+	    || (tail -20 $(basename $(2)).log; exit 1)
+	@grep -E "^(advance trim|eco timing)" $(basename $(2)).log
+endef
+
 $(BUILD)/stamps/clock_slew: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS)$(if $(CROSSTALK_SIZING), crosstalk $(CROSSTALK_MIN_FF) $(CROSSTALK_FF_PER_SIZE) $(CROSSTALK_BUFFER_REACH_UM))$(if $(CROSSTALK_SIZE_FALLBACK), larger size)$(if $(CROSSTALK_HOLD), hold $(CROSSTALK_HOLD_MARGIN_NS) $(CROSSTALK_HOLD_REACH_UM)))
+	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS)$(if $(CROSSTALK_SIZING), crosstalk $(CROSSTALK_MIN_FF) $(CROSSTALK_FF_PER_SIZE) $(CROSSTALK_BUFFER_REACH_UM))$(if $(CROSSTALK_SIZE_FALLBACK), larger size)$(if $(CROSSTALK_HOLD), hold $(CROSSTALK_HOLD_MARGIN_NS) $(CROSSTALK_HOLD_REACH_UM))$(if $(ADVANCE_TRIM), trim $(ADVANCE_TRIM_NS)))
 
 $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 	@mkdir -p $(BUILD)/clock_slew
@@ -118,7 +135,8 @@ $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 	$(call clock_slew_round,$(BUILD)/route/$(DESIGN).odb,$(BUILD)/clock_slew/before.txt,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/round1.log)
 	$(call clock_slew_report,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/between.txt)
 	$(call clock_slew_round,$(BUILD)/clock_slew/round1.odb,$(BUILD)/clock_slew/between.txt,$(BUILD)/clock_slew/sized.odb,$(BUILD)/clock_slew/round2.log)
-	$(if $(CROSSTALK_HOLD),$(call crosstalk_hold_round,$(BUILD)/clock_slew/sized.odb,$(CLOCK_SLEW_LAST),$(BUILD)/clock_slew/hold.log))
+	$(if $(ADVANCE_TRIM),$(call advance_trim,$(BUILD)/clock_slew/sized.odb,$(BUILD)/clock_slew/trimmed.odb))
+	$(if $(CROSSTALK_HOLD),$(call crosstalk_hold_round,$(BUILD)/clock_slew/$(if $(ADVANCE_TRIM),trimmed,sized).odb,$(CLOCK_SLEW_LAST),$(BUILD)/clock_slew/hold.log))
 	$(call clock_slew_report,$(CLOCK_SLEW_LAST),$(BUILD)/clock_slew/after.txt)
 	cp $(CLOCK_SLEW_LAST) $(ORFS_RESULTS)/5_route.odb
 	mv $(CLOCK_SLEW_LAST) $@

@@ -51,6 +51,15 @@ export CROSSTALK_SIZE_FALLBACK = 1
 CROSSTALK_HOLD = 1
 CROSSTALK_HOLD_MARGIN_NS = 0.06
 CROSSTALK_HOLD_REACH_UM = 20
+
+# Routing moves the SRAM clock pins by up to 0.09 ns against the tree
+# builder's estimate. In the routed sizing stage, ahead of its hold round,
+# each planned pin built more than ADVANCE_TRIM_NS earlier than its table
+# entry, on the sized layout's own extraction at the slow corner, gets one
+# sg13g2_buf_1 in front of it (flow/f133_advance_trim.tcl), which brings it
+# back by about 0.08 ns. The hold round then sees the later SRAM clocks.
+ADVANCE_TRIM = 1
+ADVANCE_TRIM_NS = 0.04
 endif
 
 $(BUILD)/stamps/f133_src: FORCE
