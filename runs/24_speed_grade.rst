@@ -1,7 +1,7 @@
 Run 24: the 133 MHz speed grade, first layouts
 ==============================================
 
-This run builds medlar_dedx_f133, the 133 MHz grade of the crosstalk revision's function, in the base's die and pins (specification, 133 MHz speed grade). All figures are from development build folders at 7 threads. The final figures come from build dev15h, made with the scripts of commit ada18e9. The earlier builds (dev15b to dev15g) are the attempts. No record or release run of the grade was made, so runs/signoff.csv has no row for it yet, and sign-off's record check fails for that reason alone.
+This run builds medlar_dedx_f133, the 133 MHz grade of the crosstalk revision's function, in the base's die and pins (specification, 133 MHz speed grade). All figures are from development build folders at 7 threads. The final figures come from build dev15h, made with the scripts of commit 2b16d37 (its routed sizing stage redone with the SRAM advance trim on a layout first built with ada18e9, whose earlier stages are the same). The earlier builds (dev15b to dev15g) are the attempts. No record or release run of the grade was made, so runs/signoff.csv has no row for it yet, and sign-off's record check fails for that reason alone.
 
 Synthesis and placement
 -----------------------
@@ -22,7 +22,7 @@ Worst late path by class at the slow corner in func mode, from placement (ideal 
      - -0.106
      - +0.488
      - +0.490
-     - +0.499
+     - +0.481
    * - SRAM inputs
      - +0.536
      - +0.810
@@ -32,7 +32,7 @@ Worst late path by class at the slow corner in func mode, from placement (ideal 
      - -0.344
      - +0.551
      - +0.578
-     - +0.537
+     - +0.481
    * - State write data
      - -0.048
      - +0.671
@@ -52,7 +52,7 @@ Worst late path by class at the slow corner in func mode, from placement (ideal 
      - +0.129
      - +0.649
      - +0.770
-     - +0.609
+     - +0.508
    * - Results
      - +0.550
      - +0.641
@@ -69,7 +69,7 @@ Worst late path by class at the slow corner in func mode, from placement (ideal 
      - +4.728
      - +4.152
 
-Placed timing was -0.344 ns worst (u_finder.head_bin to u_finder.next_second), within 5% of the period before the tree, so no pipeline change was made. The final worst SRAM read is the gain table's into u_gain.b_gain_word[22] at +0.499 ns, and the line buffer's read, the worst at placement, is closed by its advance.
+Placed timing was -0.344 ns worst (u_finder.head_bin to u_finder.next_second), within 5% of the period before the tree, so no pipeline change was made. The final worst path of the finder, and of all SRAM reads, is the line buffer's read into u_finder.lb_word[1] at +0.481 ns, closed by its advance after the trim below took 0.095 ns of it back.
 
 The picture of the placed floorplan is 24_speed_grade_floorplan.png.
 
@@ -94,10 +94,10 @@ The main tree is grown from the base's core_clk pin with buffers up to 600 um ap
      - 9 to 11
      - 26 to 35
    * - core_clk buffers and inverters
-     - 2,103 cells, 20,271 um2
+     - 2,106 cells, 20,292 um2
      - 2,129 cells, 19,097 um2
    * - Clock network power (sign-off's workload)
-     - 11.982 mW of 62.226 (19.3%)
+     - 11.989 mW of 62.234 (19.3%)
      - 10.334 mW of 56.698 (18.2%)
 
 The earliest register is a state write data flop at the channel's west end (1.966 ns) and the latest a configuration register at 2.251 ns. The tree's picture is 24_speed_grade_clock.png.
@@ -118,38 +118,43 @@ On that tree's database 12 clock nets had loads on both sides of the inner row. 
 SRAM clock advances
 -------------------
 
-Planned (flow/f133_sram_advance.tsv, derived from the placed layout) against built (mean register arrival less the pin's, slow corner, sign-off's extraction):
+Planned (flow/f133_sram_advance.tsv, derived from the placed layout) against built (mean register arrival less the pin's, slow corner, sign-off's extraction). The trim in the routed sizing stage read the same figures as sign-off before it, and put one sg13g2_buf_1 in front of each pin over the table by more than 0.04 ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock pin
      - Planned (ns)
-     - Built, dev15h (ns)
-     - Built, dev15e one-piece tree (ns)
+     - Built before the trim (ns)
+     - Built, final (ns)
+     - dev15e, one-piece tree (ns)
    * - LB read port (B_CLK)
      - 0.61
-     - 0.698 (over by 0.088)
+     - 0.698
+     - 0.603
      - 0.617
    * - GAIN
      - 0.47
+     - 0.448
      - 0.448
      - 0.510
    * - DRIFT
      - 0.30
      - 0.344
-     - 0.411 (over by 0.111)
+     - 0.253
+     - 0.411
    * - CB0
      - 0.22
-     - 0.275 (over by 0.055)
-     - 0.283 (over by 0.063)
+     - 0.275
+     - 0.181
+     - 0.283
 
-The builder meets each target on its own estimate within about 0.06 ns, and routing moves the pins by up to 0.09 ns more, by an amount that changes with the tree's form. The six macro clock pins with no planned advance are built between 0.048 ns late and 0.239 ns early (CB1 0.239 ns, ST2 0.223 ns), which the table does not bound. No trim of a built advance after routing is in the flow.
+The builder meets each target on its own estimate within about 0.06 ns, and routing moved the pins by up to 0.09 ns more, by an amount that changes with the tree's form, so the trim measures the routed layout. The buffer takes 0.091 to 0.095 ns. The six macro clock pins with no planned advance are built between 0.048 ns late and 0.239 ns early (CB1 0.239 ns, ST2 0.223 ns), which the table does not bound.
 
 Sizing rounds under the crosstalk bound
 ---------------------------------------
 
-The routed sizing stage with the derivative's settings sized 1,000 cells and added 268 buffers in its first round and 14 and 5 in its second, and its hold cure added 15 delay cells. One round followed:
+The routed sizing stage with the derivative's settings sized 1,000 cells and added 268 buffers in its first round and 14 and 5 in its second, the trim added three buffers at SRAM clock pins, and its hold cure added 25 delay cells. One round followed:
 
 .. list-table::
    :header-rows: 1
@@ -176,12 +181,12 @@ On the hand-off SPEF the bound reads, with 0 endpoints failing in every session:
 
 ::
 
-    crosstalk bound func slow_1p08V_125C setup: worst slack plain 0.499 ns bound 0.034 ns, 0 failing
-    crosstalk bound func slow_1p08V_125C hold: worst slack plain 0.312 ns bound 0.180 ns, 0 failing
-    crosstalk bound func fast_1p32V_m40C hold: worst slack plain 0.115 ns bound 0.023 ns, 0 failing
+    crosstalk bound func slow_1p08V_125C setup: worst slack plain 0.481 ns bound 0.034 ns, 0 failing
+    crosstalk bound func slow_1p08V_125C hold: worst slack plain 0.299 ns bound 0.180 ns, 0 failing
+    crosstalk bound func fast_1p32V_m40C hold: worst slack plain 0.110 ns bound 0.023 ns, 0 failing
     crosstalk bound shift slow_1p08V_125C setup: worst slack plain 2.603 ns bound 2.102 ns, 0 failing
-    crosstalk bound shift slow_1p08V_125C hold: worst slack plain 0.312 ns bound 0.180 ns, 0 failing
-    crosstalk bound shift fast_1p32V_m40C hold: worst slack plain 0.115 ns bound 0.023 ns, 0 failing
+    crosstalk bound shift slow_1p08V_125C hold: worst slack plain 0.299 ns bound 0.180 ns, 0 failing
+    crosstalk bound shift fast_1p32V_m40C hold: worst slack plain 0.110 ns bound 0.023 ns, 0 failing
 
 The routed layout is in 24_speed_grade_route.png.
 
@@ -190,7 +195,7 @@ Sign-off and own checks
 
 ``signoff run signoff/medlar_dedx_f133.toml`` on dev15h passed 29 checks and failed only the record row::
 
-    figures: bench_sample_rate=1 bench_cluster_interval=1.9812 synth_cells=43617 die_area_um2=2.5081e+06 core_area_um2=2.4206e+06 cell_area_um2=9.2399e+05 wire_length_um=3.6888e+06 power_mw=62.226 period_ns=7.5 setup_slack_ns=0.50208 hold_slack_ns=0.11461 timed_endpoints=31585 exceptions=10 excepted_endpoints=1594 max_delays_ns=7.5
+    figures: bench_sample_rate=1 bench_cluster_interval=1.9812 synth_cells=43617 die_area_um2=2.5081e+06 core_area_um2=2.4206e+06 cell_area_um2=9.2413e+05 wire_length_um=3.6889e+06 power_mw=62.234 period_ns=7.5 setup_slack_ns=0.48414 hold_slack_ns=0.11017 timed_endpoints=31585 exceptions=10 excepted_endpoints=1594 max_delays_ns=7.5
     SIGNOFF FAIL medlar_dedx_f133 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 Every step of the grade in make signoff was run on dev15h, the steps that read the base on a build folder that links release 1.4's base:
@@ -201,7 +206,7 @@ Every step of the grade in make signoff was run on dev15h, the steps that read t
    * - Step
      - Result
    * - f133-clock-tree
-     - fails on the LB and CB0 advances only (0.088 and 0.055 ns over the table); skew 0.286 ns and spread 2 pass
+     - passes: skew 0.286 ns, spread 2, advances within 0.047 ns of the table
    * - f133-clock-tree-selftest
      - the base's tree fails skew (0.628 ns), spread (9) and advances, as it should
    * - f133-advance-table, f133-advance-selftest
@@ -215,15 +220,15 @@ Every step of the grade in make signoff was run on dev15h, the steps that read t
    * - f133-scan-sim, f133-xprop-sim
      - all 16 chains shift; no unknown control output after reset
    * - f133-hold-area, f133-wd-slack
-     - 2.25% hold buffers; write data +0.744 ns (no reserve asked)
+     - 2.26% hold buffers; write data +0.744 ns (no reserve asked)
    * - f133-leaf-sinks
      - 213 free sink positions near association within the slew bound (18 needed)
    * - f133-corner-slack, f133-handoff, f133-handoff-signoff
-     - the flow's worst setup 0.011 ns under sign-off's; hand-off reports within 0.007 ns of sign-off
+     - the flow's worst setup 0.007 ns under sign-off's; hand-off reports within 0.007 ns of sign-off
    * - f133-crosstalk
      - met in both modes, as above
 
-The kit's stricter antenna deck found 0 markers on the dev15e GDS (31 rules). Its extra DRC rules were still running on that GDS when this record was written, and neither deck has run on dev15h's.
+On the dev15e GDS (the one-piece tree) the kit's stricter antenna deck found 0 markers (31 rules) and its extra DRC rules 0 markers (272 rules, 83 minutes). Both decks were started on dev15h's GDS and had not ended when this record was written.
 
 Power by unit
 -------------
@@ -236,12 +241,12 @@ Against the crosstalk revision (scripts/power_by_unit.py on both sign-off tables
     group                       cells         mW    cells         mW          mW
     u_finder                    23860     25.523    23967     27.406      +1.883
     u_state                      5838      5.940     6607      6.340      +0.400
-    u_gain                       4330      4.046     4371      4.255      +0.209
+    u_gain                       4330      4.046     4373      4.256      +0.210
     u_slots                      4891      2.255     5249      2.637      +0.382
     u_result                     2999      2.247     3494      2.503      +0.256
     u_assoc                      5604      2.101     5584      2.282      +0.181
-    clock network                2468     10.356     2520     11.982      +1.626
-    total                      135114     56.807   135508     62.226      +5.419
+    clock network                2468     10.356     2523     11.989      +1.632
+    total                      135114     56.807   135517     62.234      +5.426
 
 The finder's clock pins take most of its growth. Synthesis infers no clock gate under the register policy that keeps every register for the RTL check, so the grade has only the RTL's 44 gates.
 
@@ -253,12 +258,12 @@ Attempts
 - dev15e, the one-piece tree with spares at 45 um and the second pass of the plan: all steps passed but the clock tree (skew 0.534 ns, CB0 and DRIFT advances over).
 - Skew trials on the one-piece tree: laypnr's routed tree repair (repair_clock_tree -max_skew 0.30) took its own skew reading from 1.30 to 0.80 ns and no further; a routed repair under the tool's own coupling model rerouted 3,017 nets and made shift mode worse (-1.104 ns under the bound). Neither is in the flow.
 - dev15f, the channel tap on the pin as on the base: 0.405 ns of skew, but 12 to 17 clock cells from the pin and 2.76 ns of insertion, since the main builder balanced the tap's tree by adding levels.
-- dev15g, the tap hung on the main tree: 0.312 ns of skew and 62.190 mW, with registers 9 to 12 cells deep; dev15h then merged the inverter pair.
+- dev15g, the tap hung on the main tree: 0.312 ns of skew and 62.190 mW, with registers 9 to 12 cells deep. dev15h then merged the inverter pair (0.286 ns, 9 to 11 cells), and its advances were 0.088 ns (LB) and 0.055 ns (CB0) over the table until the trim. A first trim placed before the rounds, after the hold cure, left two SRAM inputs at -0.003 ns under the bound at the fast corner and stopped the rounds, so the trim runs ahead of the hold cure.
 
 Open
 ----
 
-- The LB read port's advance is built 0.088 ns and CB0's 0.055 ns over the table, so the grade's clock-tree check fails. A trim of the built advances after routing is not in the flow.
+- DRIFT's advance lands 0.047 ns under its table entry, 3 ps inside the tolerance, because one buffer is the trim's only step.
 - The floorplan check reads the grade's starting utilization at 46.6%, 0.1 point over the base's 46.5% (1,401 um2), although the scan-counted synthesized area (776,506 um2) is under the base's.
-- The kit's extra DRC rules have not run to the end on a grade GDS, and the stricter antenna deck only on dev15e's.
+- The kit's extra DRC rules and stricter antenna deck have run only on dev15e's GDS, not on the final layout's.
 - No record or release run of the grade.

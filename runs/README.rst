@@ -257,14 +257,14 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 890,120
      - 23_release_1_4.rst
    * - 24
-     - ada18e9
+     - 2b16d37
      - 133 MHz speed grade: tree with SRAM advances and the channel tap hung on it, sizing rounds under the crosstalk bound in both modes, to sign-off (no record row yet)
-     - +0.502 (speed grade)
+     - +0.484 (speed grade)
      - 0.000
-     - 0.115 (speed grade)
+     - 0.110 (speed grade)
      - 0
      - 0
-     - 923,990
+     - 924,130
      - 24_speed_grade.rst
 
 Verification runs
