@@ -290,3 +290,94 @@ Not checked
 - Crosstalk and the chip's own antenna check on this LEF were not run.
 - Metal density fill is not in the block. The kit's stricter antenna deck was not run.
 - The Liberty views are not compared arc by arc with sign-off's timing; their reports' worst slack is compared in every mode and corner (above).
+
+133 MHz speed grade
+-------------------
+
+The speed grade medlar_dedx_f133 is a separate block with the crosstalk revision's function and core_clk at 7.5 ns (133 MHz). It drops into the base's place: the die is the base's 3,174.72 x 790.02 um, and every pin keeps the base's place, layer, size and order, which the build checks against the base's hand-off LEF. Its supply straps and IR feed points are the base's. ``make f133-handoff`` builds its views into f133/handoff/ of the build folder, named medlar_dedx_f133, made and checked as for the base.
+
+The chip must clock core_clk at 7.5 ns. link_clk stays at 10 ns and scan shift at 40 ns. The external shares of the port budgets are the base's absolute figures in the table under Timing, so the chip's own timing toward the block does not change, and the block takes the tighter cycle inside. The crossing and reset bounds inside the block become 7.5 ns.
+
+Worst slack at each interface on the grade's development layout (run 24) and on the crosstalk revision, sign-off's SPEF, func mode, one corner a session (scripts/interface_slack.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Grade, slow: setup / hold (ns)
+     - Crosstalk revision, slow
+     - Grade, fast: setup / hold (ns)
+     - Crosstalk revision, fast
+   * - samples in
+     - 4.397 / 0.444
+     - 4.823 / 0.265
+     - 5.186 / 0.174
+     - 5.308 / 0.151
+   * - smp_ready out
+     - 2.220 / 2.375
+     - 1.929 / 2.618
+     - 4.195 / 0.822
+     - 4.112 / 0.847
+   * - seeds in
+     - 2.731 / 0.476
+     - 3.465 / 0.593
+     - 3.634 / 0.175
+     - 4.384 / 0.257
+   * - seed_ready out
+     - 3.165 / 0.616
+     - 3.543 / 0.814
+     - 3.814 / 0.212
+     - 4.543 / 0.225
+   * - results out
+     - 1.872 / 0.829
+     - 2.494 / 0.579
+     - 3.194 / 0.278
+     - 3.935 / 0.207
+   * - res_ready in
+     - 1.214 / 0.604
+     - 2.257 / 0.925
+     - 2.915 / 0.196
+     - 3.841 / 0.290
+
+The grade's clock insertion delays (mean of early and late arrival, run 24, sign-off's extraction) are shorter than the base's, and its core_clk skew is 0.286 ns at the slow corner. The line buffer's read port, GAIN, DRIFT and CB0 are clocked early on purpose (specification, 133 MHz speed grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers, min / mean / max (ns)
+     - SRAM clock pins, min / mean / max (ns)
+     - Skew at the registers (ns)
+   * - core_clk
+     - slow_1p08V_125C
+     - 1.966 / 2.135 / 2.251
+     - 1.533 / 1.931 / 2.183
+     - 0.286
+   * - core_clk
+     - typ_1p20V_25C
+     - 1.233 / 1.326 / 1.395
+     - 0.946 / 1.199 / 1.374
+     - 0.162
+   * - core_clk
+     - fast_1p32V_m40C
+     - 0.811 / 0.863 / 0.921
+     - 0.608 / 0.780 / 0.905
+     - 0.110
+   * - link_clk
+     - slow_1p08V_125C
+     - 1.746 / 1.774 / 1.827
+     -
+     - 0.081
+   * - link_clk
+     - typ_1p20V_25C
+     - 1.105 / 1.129 / 1.156
+     -
+     - 0.051
+   * - link_clk
+     - fast_1p32V_m40C
+     - 0.741 / 0.766 / 0.783
+     -
+     - 0.042
+
+These figures are from a development build. The grade's record and release runs are still to come, and its views are not yet handed off.
