@@ -228,7 +228,7 @@ Every step of the grade in make signoff was run on dev15h, the steps that read t
    * - f133-crosstalk
      - met in both modes, as above
 
-On the dev15e GDS (the one-piece tree) the kit's stricter antenna deck found 0 markers (31 rules) and its extra DRC rules 0 markers (272 rules, 83 minutes). Both decks were started on dev15h's GDS and had not ended when this record was written.
+The kit's stricter antenna deck found 0 markers on dev15h's GDS (31 rules, 14 minutes). Its extra DRC rules found 0 markers on the dev15e GDS (272 rules, 83 minutes, the one-piece tree), and were started on dev15h's GDS but had not ended when this record was written.
 
 Power by unit
 -------------
@@ -265,5 +265,5 @@ Open
 
 - DRIFT's advance lands 0.047 ns under its table entry, 3 ps inside the tolerance, because one buffer is the trim's only step.
 - The floorplan check reads the grade's starting utilization at 46.6%, 0.1 point over the base's 46.5% (1,401 um2), although the scan-counted synthesized area (776,506 um2) is under the base's.
-- The kit's extra DRC rules and stricter antenna deck have run only on dev15e's GDS, not on the final layout's.
+- The kit's extra DRC rules have run to the end only on dev15e's GDS, not on the final layout's.
 - No record or release run of the grade.
