@@ -266,4 +266,5 @@ Open
 - DRIFT's advance lands 0.047 ns under its table entry, 3 ps inside the tolerance, because one buffer is the trim's only step.
 - The floorplan check reads the grade's starting utilization at 46.6%, 0.1 point over the base's 46.5% (1,401 um2), although the scan-counted synthesized area (776,506 um2) is under the base's.
 - The kit's extra DRC rules have run to the end only on dev15e's GDS, not on the final layout's.
+- Sign-off's mutant check passes with five survivors on the grade's RTL (a state RAM's A_REN, finder_idle, reader_start, a node tag of u_next_visit, assoc_idle), which no better test has been written for yet.
 - No record or release run of the grade.
