@@ -201,16 +201,22 @@ check-selftest: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb fl
 	$(call expect_check_failure,drc_markers,$(PYTHON) scripts/drc_markers.py tests/cases/drc_one_marker.lyrdb,1 markers)
 
 # STEPS
-# run_steps FOLDER,STEPS: makes every step even after one fails, with its
-# log in FOLDER, and ends on a count of the results.
+# step_loop FOLDER,STEPS: makes every step even after one fails, with its
+# log in FOLDER, and appends each result to FOLDER/summary.txt.
+# run_steps FOLDER,STEPS[,keep]: the same after emptying the summary (kept
+# with keep), and ends on a count of every result in it.
+define step_loop
+{ for step in $(2); do \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
+    echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(1)/summary.txt; \
+done; }
+endef
+
 define run_steps
 	@mkdir -p $(1)
-	@rm -f $(1)/summary.txt
-	@for step in $(2); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; then result=passed; else result=failed; fi; \
-	    echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(1)/summary.txt; \
-	done
+	@$(if $(3),true,rm -f $(1)/summary.txt)
+	@$(call step_loop,$(1),$(2))
 	@for log in $$(grep " failed " $(1)/summary.txt | cut -d' ' -f1); do \
 	    echo "--- $$log"; tail -5 $(1)/$$log.log; done
 	@passed=$$(grep -c " passed " $(1)/summary.txt); \
@@ -240,25 +246,50 @@ ci:
 
 # WHOLE SIGN-OFF
 # Every stage from an empty build folder to GDS, the whole sign-off of that
-# layout and the project's own checks on it, then the same for the first
-# late change on the base and the second on the first, the hand-off views
-# of the base and of the ECO revision, each compared with its own sign-off,
-# and the second change alone on the base. It takes about an hour and runs outside CI. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
-SIGNOFF_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack corner-slack check-floorplan check-final \
-    clock-tree eco-room handoff handoff-signoff \
+# layout and the project's own checks on it, then the same for each late
+# change on the base, the hand-off views of each revision compared with its
+# own sign-off, the second change alone on the base, the derivative and the
+# speed grade, and the digest check of the released layouts.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+#
+# The steps run as two chains side by side, each at the pinned THREADS:
+# the base with its four revisions, and the derivative with the speed
+# grade, which read nothing of the first chain's. The steps that compare
+# the grade or the released layouts with the base's build run once both
+# have ended. Sign-off runs take one lock (SIGNOFF_LOCK), so that one runs
+# at a time and each --record writes runs/signoff.csv alone. With
+# SIGNOFF_JOBS=8, a sign-off run and the other chain's layout fill the 15
+# cores without oversubscribing them. At 7 threads and SIGNOFF_JOBS=12 the
+# steps took 144 minutes one after another for release 1.4, before the
+# grade.
+SIGNOFF_BASE_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack corner-slack check-floorplan \
+    check-final clock-tree eco-room handoff handoff-signoff \
     eco1-layout eco1-signoff-run eco1-checks \
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
     eco3-layout eco3-signoff-run eco3-checks handoff-eco3 handoff-signoff-eco3 \
     eco2-base-check crosstalk crosstalk-eco2 crosstalk-eco3 crosstalk-selftest \
     eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 \
-    crosstalk-eco4 eco4-selftest $(S16_STEPS) $(F133_STEPS) release-digest release-digest-selftest
+    crosstalk-eco4 eco4-selftest
+F133_JOIN_STEPS = f133-clock-tree-selftest f133-congestion f133-pins f133-pins-selftest
+SIGNOFF_SIDE_STEPS = $(S16_STEPS) $(filter-out $(F133_JOIN_STEPS),$(F133_STEPS))
+SIGNOFF_JOIN_STEPS = $(F133_JOIN_STEPS) release-digest release-digest-selftest
+SIGNOFF_STEPS = $(SIGNOFF_BASE_STEPS) $(SIGNOFF_SIDE_STEPS) $(SIGNOFF_JOIN_STEPS)
+
+# One whole sign-off run at a time, whichever chain or level asks
+export SIGNOFF_LOCK ?= $(abspath $(BUILD))/signoff.lock
+SIGNOFF_SERIAL = mkdir -p $(dir $(SIGNOFF_LOCK)) && flock $(SIGNOFF_LOCK)
 
 signoff:
 	@case "$(BUILD)" in build/?*) ;; *) echo "signoff: BUILD must be a folder under build/"; exit 1;; esac
+	@test "$(sort $(SIGNOFF_STEPS))" = "$(sort $(SIGNOFF_BASE_STEPS) $(S16_STEPS) $(F133_STEPS) release-digest release-digest-selftest)" \
+	    || { echo "signoff: the chains do not hold every step once"; exit 1; }
 	@git status --porcelain | grep -v '^??' | sed 's/^/uncommitted: /' || true
 	rm -rf $(BUILD)
-	$(call run_steps,$(BUILD)/steps,$(SIGNOFF_STEPS))
+	@mkdir -p $(BUILD)/steps
+	@$(call step_loop,$(BUILD)/steps,$(SIGNOFF_BASE_STEPS)) & \
+	    $(call step_loop,$(BUILD)/steps,$(SIGNOFF_SIDE_STEPS)) & \
+	    wait
+	$(call run_steps,$(BUILD)/steps,$(SIGNOFF_JOIN_STEPS),keep)
 
 # The grade's settings come first, since the final stage's prerequisite
 # names the routed stage that a level ends on.

@@ -221,7 +221,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 
 signoff-run: $(BUILD)/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
+	$(SIGNOFF_SERIAL) signoff run signoff/$(DESIGN).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/signoff.log; exit $$status
 
 # KIT'S EXTRA DRC RULES

@@ -137,7 +137,7 @@ ECO_SIGNOFF_eco3 = signoff/$(DESIGN)_eco3.toml
 .PHONY: eco1-signoff-run eco2-signoff-run eco3-signoff-run eco1-checks eco2-checks eco3-checks eco2-base-check
 
 eco1-signoff-run eco2-signoff-run eco3-signoff-run: %-signoff-run: %-layout
-	signoff run $(ECO_SIGNOFF_$*) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$*/signoff $(SIGNOFF_ARGS) \
+	$(SIGNOFF_SERIAL) signoff run $(ECO_SIGNOFF_$*) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/$*/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/$*/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/$*/signoff.log; exit $$status
 
 # OWN CHECKS OF THE ECO REVISIONS
@@ -180,7 +180,7 @@ endef
 eco2-base-check: eco2_base-layout
 	$(MAKE) --no-print-directory eco-moves ECO_START_DB=$(BUILD)/final/$(DESIGN).odb \
 	    ECO_DB=$(BUILD)/eco2_base/final/$(DESIGN).odb ECO_CHECKS=$(BUILD)/eco2_base/checks/eco
-	signoff run $(ECO_SIGNOFF_eco2) -D build=$(BUILD) -D revision=eco2_base -D start=final \
+	$(SIGNOFF_SERIAL) signoff run $(ECO_SIGNOFF_eco2) -D build=$(BUILD) -D revision=eco2_base -D start=final \
 	    --only design,bench,equiv,rtl,frozen,placement,power,goals,slack,clocks,electrical -j $(SIGNOFF_JOBS) --out $(BUILD)/eco2_base/signoff \
 	    > $(BUILD)/eco2_base/signoff.log 2>&1; status=$$?; tail -20 $(BUILD)/eco2_base/signoff.log; exit $$status
 

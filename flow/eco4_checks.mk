@@ -95,7 +95,7 @@ eco4-selftest: $(ECO4_RESULTS)/5_route.odb
 # shares with the third revision, the hold buffer area and the write data
 # slack
 eco4-signoff-run: eco4-layout
-	signoff run signoff/$(DESIGN)_eco4.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/eco4/signoff $(SIGNOFF_ARGS) \
+	$(SIGNOFF_SERIAL) signoff run signoff/$(DESIGN)_eco4.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/eco4/signoff $(SIGNOFF_ARGS) \
 	    > $(BUILD)/eco4/signoff.log 2>&1; status=$$?; tail -40 $(BUILD)/eco4/signoff.log; exit $$status
 
 eco4-checks: eco4-layout
