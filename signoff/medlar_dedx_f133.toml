@@ -11,3 +11,9 @@ build = "build/flow/f133"
 synth = "$build/synth/medlar_dedx_f133.v"
 def = "$build/final/medlar_dedx_f133.def"
 gds = "$build/final/medlar_dedx_f133.gds"
+
+# Catches survivor 95 and every like tag fault of the finder's search; its other runs try 13, 29, 90 and 108
+[[extra_bench]]
+top = "f133_survivors_tb"
+files = ["$build/src/tb/dedx_model.sv", "$build/src/tb/dedx_stimulus.sv", "tests/f133_survivors_tb.sv"]
+plusargs = ["+test=search +period_ns=7.5", "+test=drain +period_ns=7.5", "+test=abort +period_ns=7.5", "+test=overlap +period_ns=7.5"]
