@@ -69,9 +69,11 @@ $(F133_BUILD)/src/design.json: $(BUILD)/stamps/f133_src
 	$(PYTHON) scripts/eco_sources.py --out $(F133_BUILD)/src --slots 12 --top $(F133) --period 7.5 \
 	    --constraints $(F133_CONSTRAINTS) $(F133_PATCHES)
 
-# The grade's lock, design and bench on its own RTL, in CI
+# The grade's lock, design and bench on its own RTL, in CI, and coverage,
+# which runs its directed bench (tests/f133_survivors_tb.sv) beside the
+# bench
 signoff-ci-f133: $(F133_BUILD)/src/design.json
-	signoff run signoff/$(F133).toml -D build=$(F133_BUILD) --only $(CI_ECO_SIGNOFF) --out $(BUILD)/ci/f133
+	signoff run signoff/$(F133).toml -D build=$(F133_BUILD) --only $(CI_ECO_SIGNOFF),coverage --out $(BUILD)/ci/f133
 
 f133-%: $(F133_BUILD)/src/design.json FORCE
 	+$(F133_MAKE) $*
