@@ -266,6 +266,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 924,130
      - 24_speed_grade.rst
+   * - 25
+     - 51c205b
+     - record run and release run of release 1.5, the steps in two chains side by side; the grade's layout repeats run 24's final DEF
+     - +0.484 (speed grade)
+     - 0.000
+     - 0.110 (speed grade)
+     - 0
+     - 0
+     - 924,128
+     - 25_release_1_5.rst
 
 Verification runs
 -----------------
@@ -287,3 +297,10 @@ Verification runs
      - 98.89%
      - 28 of 30, 18 of 20
      - v01_bench_coverage_mutants.rst
+   * - v02
+     - 2255743
+     - 12 of 12 on the speed grade, and 4 of 4 of its directed bench
+     - 99.70%
+     - 98.91%
+     - 28 of 30, 18 of 20 (speed grade, with the directed bench; 17 of 20 by the bench alone)
+     - 25_release_1_5.rst

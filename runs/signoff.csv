@@ -74,6 +74,21 @@ medlar_dedx_eco4,setup_slack_ns,0.524158
 medlar_dedx_eco4,synth_cells,43586
 medlar_dedx_eco4,timed_endpoints,31535
 medlar_dedx_eco4,wire_length_um,3.79839e+06
+medlar_dedx_f133,bench_cluster_interval,1.9812
+medlar_dedx_f133,bench_sample_rate,1
+medlar_dedx_f133,cell_area_um2,924128
+medlar_dedx_f133,core_area_um2,2.42062e+06
+medlar_dedx_f133,die_area_um2,2.50809e+06
+medlar_dedx_f133,excepted_endpoints,1594
+medlar_dedx_f133,exceptions,10
+medlar_dedx_f133,hold_slack_ns,0.110166
+medlar_dedx_f133,max_delays_ns,7.5
+medlar_dedx_f133,period_ns,7.5
+medlar_dedx_f133,power_mw,62.2336
+medlar_dedx_f133,setup_slack_ns,0.484144
+medlar_dedx_f133,synth_cells,43617
+medlar_dedx_f133,timed_endpoints,31585
+medlar_dedx_f133,wire_length_um,3.68891e+06
 medlar_dedx_s16,bench_cluster_interval,1.9711
 medlar_dedx_s16,bench_sample_rate,1
 medlar_dedx_s16,cell_area_um2,967790
