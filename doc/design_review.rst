@@ -531,24 +531,24 @@ The plan for release 1.5 was read by a reviewer who had no part in it, against t
      - The power goal took the power that follows the core clock as a third of the workload. The clock network (10.36 mW) and the clock pins of about 5,400 ungated core_clk registers (about 5.1 uW each) are some 38 mW, two thirds, so at 7.5 ns that alone gives about 60.9 mW, and with a 0.40 ns tree (1.4 mW more in run 11) a goal of 61.0 mW could not be met.
      - high
      - The goal follows from that share (+4.2 mW), the tree's measured cost (+1.4 mW) and sizing (+1.5 mW): 64.0 mW, locked. Inferred clock gates on enabled registers are the named way to spend less, and the record gives power by unit against the crosstalk revision.
-     - sign-off's goals check on the grade (power_mw), power by unit in run 24
+     - sign-off's goals check on the grade (power_mw), power by unit in run 24, the record run in run 25; synthesis inferred no gate, which stays open
    * - G2
      - The SRAM read budget took a 0.10 ns flop setup and the table's least clock to read data. The capture flops are scan flops with about 0.30 ns setup at the slow corner, and the line buffer's read is 6.63 ns at the tree's slew, so 6.63 x 1.05 + 0.25 + 0.30 = 7.5 ns leaves nothing, and the derivative's gain table read (+0.642 ns at 8.333 ns) reads -0.19 ns at 7.5 ns.
      - medium
      - The line buffer's read port, GAIN and DRIFT are clocked early from a written table, each advance derived from its read path's slack and limited by its inputs' setup (enables at most 0.85 ns) and its read data's hold, and the built advances are checked within 0.05 ns of the table.
-     - f133-advance-table and the grade's clock-tree check in make signoff, sign-off's slack check, run 24
+     - f133-advance-table and the grade's clock-tree check in make signoff, sign-off's slack check, runs 24 and 25
    * - G3
      - Shift mode under the crosstalk bound was left out. The reset and crossing bounds hold in both modes and the limits cap them at 7.5 ns. In shift mode the reset ports reach every flop through the reset tree (nets of 150 to 213 fF, slews up to 1.16 ns), which reads +1.338 ns plain and +0.428 ns under the bound at 8.333 ns on the crosstalk revision, about +0.5 ns and -0.4 ns at 7.5 ns.
      - medium
      - The reset and crossing nets are in the sizing rounds from the first, and each round is timed under the bound in both modes.
-     - the grade's crosstalk bound in shift mode (f133-crosstalk), the rounds' tables, sign-off's slack check in shift mode, run 24
+     - the grade's crosstalk bound in shift mode (f133-crosstalk), the rounds' tables, sign-off's slack check in shift mode, runs 24 and 25
    * - G4
      - The plan expected 47% to 49% starting utilization in the fixed outline, against the specification's 46%. 49% is about 47,000 um2 more, as much as the derivative's four extra slots, and the channel opening was already at 116% of detailed-route capacity at 46.5%.
      - medium
      - The grade's scan-counted synthesized area stays at or under the base's 46.5% through its synthesis settings, with timing closed by placement, tree and sizing. The outline fails above it, and the grade's checks report global-route overflow and the channel opening's usage beside the base's.
-     - the outline script and the floorplan check, f133-congestion, run 24
+     - the outline script and the floorplan check, f133-congestion, runs 24 and 25
    * - G5
      - Sign-off reports clock_skew_ns, but the base's 0.40 ns goal stayed open through four releases without failing a sign-off.
      - low
      - The project's own clock-tree check counts every core_clk register of the grade and fails above 0.40 ns at the slow corner and above a spread of two clock cells from the root, so a miss blocks the release as any own check does. Its self-test runs it on the base's tree, which fails both.
-     - f133-clock-tree and f133-clock-tree-selftest in make signoff, run 24
+     - f133-clock-tree and f133-clock-tree-selftest in make signoff, runs 24 and 25
