@@ -103,7 +103,17 @@ The four that remain were traced through the RTL, without a proof. None changes 
 Release run
 -----------
 
-The release run, from a clean clone of the release commit beside the locked limits, has not been made yet.
+Release 1.5 is commit 697071b. ``make signoff BUILD=build/rel15 SIGNOFF_ARGS=--release THREADS=7 SIGNOFF_JOBS=8`` in a clean clone of it, beside the locked limits and from an empty build folder, passed all 75 steps in 111 minutes. Every configuration passed its lock check and its record check (17 of 17 figures within their bounds)::
+
+    SIGNOFF PASS medlar_dedx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco4: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_s16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_f133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The steps included every own check, release-digest and its self-test, the hand-off views and their comparison with sign-off, and the crosstalk bound of every layout. The grade's final DEF is the record run's byte for byte, and its bound again failed no endpoint. At the release the grade's mutant check counts the bench alone and lists survivor 95 with the other four, as this record expects. CI on a clean clone of 697071b passed 23 of 23 steps in 9.3 minutes, at low priority beside the release run. The later commits change only this record, the README and the design review.
 
 Open
 ----
@@ -113,4 +123,4 @@ Open
 - Synthesis infers no clock gate under the policy that keeps every register, so the planned gates on enabled registers (design review G1) are not used. The power goal is met without them.
 - Survivors 13, 29, 90 and 108 remain on the grade, as on the base and the derivative. The reasoning in tests/README.rst rests on reading the RTL, not on a proof, and the extra bench does not count at a release.
 - Metal density fill was not run, and scan capture is not tested (the chains are only shifted).
-- The two-chain make signoff has been run once, as this record run. A step that a later change makes read the other chain's build would race with it; the chains are kept apart by the step lists in the Makefile alone.
+- The two-chain make signoff has been run twice, as this record run and this release run. A step that a later change makes read the other chain's build would race with it; the chains are kept apart by the step lists in the Makefile alone.
