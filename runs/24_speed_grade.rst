@@ -256,7 +256,7 @@ Attempts
 - dev15b, the tree as the builder left it (leaf drivers up to sg13g2_buf_16, no sizing under the bound): sign-off passed but for power, 65.679 mW with a 15.304 mW clock network; skew 0.480 ns. Under the bound func setup read -2.94 ns on 597 endpoints and shift -0.926 ns on the reset tree.
 - dev15c and dev15d, with the derivative's sizing and the rounds: with a growth size of 0.1 ns the rounds stopped at -0.319 ns. sg13g2_buf_1 leaves brought power to 62.342 mW and skew to 0.839 ns. The first rounds also stopped on an SRAM launched from its tied BIST clock pin, and on a delay cell whose routed net read 0.042 ns under its prediction at the fast corner. Each was fixed in the scripts.
 - dev15e, the one-piece tree with spares at 45 um and the second pass of the plan: all steps passed but the clock tree (skew 0.534 ns, CB0 and DRIFT advances over).
-- Skew trials on the one-piece tree: laypnr's routed tree repair (repair_clock_tree -max_skew 0.30) took its own skew reading from 1.30 to 0.80 ns and no further; a routed repair under the tool's own coupling model rerouted 3,017 nets and made shift mode worse (-1.104 ns under the bound). Neither is in the flow.
+- Skew trials on the one-piece tree: the layout tool's routed tree repair (repair_clock_tree -max_skew 0.30) took its own skew reading from 1.30 to 0.80 ns and no further; a routed repair under the tool's own coupling model rerouted 3,017 nets and made shift mode worse (-1.104 ns under the bound). Neither is in the flow.
 - dev15f, the channel tap on the pin as on the base: 0.405 ns of skew, but 12 to 17 clock cells from the pin and 2.76 ns of insertion, since the main builder balanced the tap's tree by adding levels.
 - dev15g, the tap hung on the main tree: 0.312 ns of skew and 62.190 mW, with registers 9 to 12 cells deep. dev15h then merged the inverter pair (0.286 ns, 9 to 11 cells), and its advances were 0.088 ns (LB) and 0.055 ns (CB0) over the table until the trim. A first trim placed before the rounds, after the hold cure, left two SRAM inputs at -0.003 ns under the bound at the fast corner and stopped the rounds, so the trim runs ahead of the hold cure.
 
