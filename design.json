@@ -2,6 +2,7 @@
   "top": "medlar_dedx",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",
     "rtl/ram_2p_512x32.sv",

@@ -48,7 +48,7 @@ diff -ruN a/rtl/medlar_dedx.sv b/rtl/medlar_dedx.sv
 +
 +  unmatched_count u_unmatched_count (
 +    .clk               (core_clk),
-+    .rst_n             (core_rst_n_sync),
++    .rst_n             (core_rst_n_clocked),
 +    .unmatched         (u_unmatched),
 +    .unmatched_context (u_ctx),
 +    .context_busy      (context_busy),

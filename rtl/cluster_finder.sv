@@ -297,8 +297,8 @@ module cluster_finder (
     marker_clear       = 1'b0;
     abort_now          = 1'b0;
 
-    if (head_abort) begin
-      // Abort drops the open row at once
+    if (head_abort && !marker_pending) begin
+      // Abort drops the open row at once, but waits behind a closed row's flush
       if (credit_ok) begin
         pop          = 1'b1;
         visit        = 1'b1;

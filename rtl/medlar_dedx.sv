@@ -42,6 +42,28 @@ module medlar_dedx #(
     .rst_out_n (core_rst_n_sync)
   );
 
+  // The core logic takes a copy whose assertion also waits for core_clk, so
+  // the controls of the tables, which a core reset keeps, change only at an
+  // edge. The seed and result ports are closed at once by the first copy.
+  logic core_rst_n_clocked;
+
+  reset_sync_clocked u_core_reset_clocked (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_rst_n_clocked)
+  );
+
+  logic port_seed_valid;
+  logic slots_seed_ready;
+  logic result_valid;
+  logic port_res_ready;
+
+  assign port_seed_valid = seed_valid & core_rst_n_sync;
+  assign seed_ready      = slots_seed_ready & core_rst_n_sync;
+  assign res_valid       = result_valid & core_rst_n_sync;
+  assign port_res_ready  = res_ready & core_rst_n_sync;
+
   // A core reset also restarts the link side of the FIFO clear handshake
   reset_sync u_link_reset (
     .clk       (link_clk),
@@ -73,7 +95,7 @@ module medlar_dedx #(
     .smp_data          (smp_data),
     .smp_ready         (smp_ready),
     .core_clk          (core_clk),
-    .core_rst_n        (core_rst_n_sync),
+    .core_rst_n        (core_rst_n_clocked),
     .link_reset_seen_n (link_reset_seen_n),
     .word_valid        (word_valid),
     .word_data         (word_data),
@@ -113,10 +135,11 @@ module medlar_dedx #(
   logic        rb_valid;
   logic        rb_ready;
   logic [31:0] rb_data;
+  logic        frame_open;
 
   stream_parser u_parser (
     .clk             (core_clk),
-    .rst_n           (core_rst_n_sync),
+    .rst_n           (core_rst_n_clocked),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_ready      (word_ready),
@@ -130,6 +153,7 @@ module medlar_dedx #(
     .ev_adc          (ev_adc),
     .ev_row          (ev_row),
     .ev_frame        (ev_frame),
+    .frame_open      (frame_open),
     .pipe_empty      (pipe_empty),
     .wr_valid        (wr_valid),
     .wr_addr         (wr_addr),
@@ -164,7 +188,7 @@ module medlar_dedx #(
     .SLOTS (SLOTS)
   ) u_config (
     .clk         (core_clk),
-    .rst_n       (core_rst_n_sync),
+    .rst_n       (core_rst_n_clocked),
     .scan_en     (scan_en),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
@@ -197,7 +221,7 @@ module medlar_dedx #(
 
   cluster_finder u_finder (
     .clk          (core_clk),
-    .rst_n        (core_rst_n_sync),
+    .rst_n        (core_rst_n_clocked),
     .ev_valid     (ev_valid),
     .ev_ready     (ev_ready),
     .ev_kind      (ev_kind),
@@ -237,7 +261,7 @@ module medlar_dedx #(
 
   gain_stage u_gain (
     .clk             (core_clk),
-    .rst_n           (core_rst_n_sync),
+    .rst_n           (core_rst_n_clocked),
     .scan_en         (scan_en),
     .cl_valid        (cl_valid),
     .cl_ready        (cl_ready),
@@ -294,7 +318,7 @@ module medlar_dedx #(
 
   cluster_buffer u_cbuf (
     .clk           (core_clk),
-    .rst_n         (core_rst_n_sync),
+    .rst_n         (core_rst_n_clocked),
     .g_valid       (g_valid),
     .g_ready       (g_ready),
     .g_kind        (g_kind),
@@ -336,11 +360,13 @@ module medlar_dedx #(
     .SLOTS (SLOTS)
   ) u_slots (
     .clk             (core_clk),
-    .rst_n           (core_rst_n_sync),
+    .rst_n           (core_rst_n_clocked),
     .scan_en         (scan_en),
-    .seed_valid      (seed_valid),
+    .seed_valid      (port_seed_valid),
     .seed_data       (seed_data),
-    .seed_ready      (seed_ready),
+    .seed_ready      (slots_seed_ready),
+    .link_in_reset   (link_in_reset),
+    .frame_open      (frame_open),
     .activate        (activate),
     .activate_ok     (activate_ok),
     .next_context    (next_context),
@@ -375,7 +401,7 @@ module medlar_dedx #(
     .SLOTS (SLOTS)
   ) u_assoc (
     .clk           (core_clk),
-    .rst_n         (core_rst_n_sync),
+    .rst_n         (core_rst_n_clocked),
     .w_valid       (w_valid),
     .w_cluster     (w_cluster),
     .w_word        (w_word[42:0]),
@@ -425,7 +451,7 @@ module medlar_dedx #(
     .SLOTS (SLOTS)
   ) u_state (
     .clk              (core_clk),
-    .rst_n            (core_rst_n_sync),
+    .rst_n            (core_rst_n_clocked),
     .u_cluster        (u_cluster),
     .u_valid          (u_valid),
     .u_ctx            (u_ctx),
@@ -457,7 +483,7 @@ module medlar_dedx #(
     .SLOTS (SLOTS)
   ) u_result (
     .clk             (core_clk),
-    .rst_n           (core_rst_n_sync),
+    .rst_n           (core_rst_n_clocked),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .done_abort      (done_abort),
@@ -475,9 +501,9 @@ module medlar_dedx #(
     .rb_valid        (rb_valid),
     .rb_ready        (rb_ready),
     .rb_data         (rb_data),
-    .res_valid       (res_valid),
+    .res_valid       (result_valid),
     .res_data        (res_data),
-    .res_ready       (res_ready)
+    .res_ready       (port_res_ready)
   );
 
 endmodule

@@ -21,6 +21,7 @@ module stream_parser (
   output logic [9:0]  ev_adc,
   output logic [5:0]  ev_row,
   output logic [4:0]  ev_frame,
+  output logic        frame_open,       // a frame start is taken
 
   input  logic        pipe_empty,
 
@@ -248,6 +249,8 @@ module stream_parser (
       endcase
     end
   end
+
+  assign frame_open = open_frame;
 
   // REGISTER AND TABLE PORTS
   assign wr_addr    = word_data[19:16];

@@ -10,6 +10,9 @@ module track_slots #(
   input  logic [47:0]                  seed_data,
   output logic                         seed_ready,
 
+  input  logic                         link_in_reset,    // link reset seen in the core
+  input  logic                         frame_open,       // the parser takes a frame start
+
   input  logic                         activate,         // from the cluster buffer read sequencer
   output logic                         activate_ok,
   output logic                         next_context,     // context that the next activation takes
@@ -31,6 +34,7 @@ module track_slots #(
   logic [47:0] seed_word;
   logic        set_closed;
   logic        closing;
+  logic        set_taken;
 
   assign closing = seed_valid & seed_ready & seed_data[47];
 
@@ -43,18 +47,47 @@ module track_slots #(
     if (!rst_n) begin
       seed_word_valid <= 1'b0;
     end else begin
-      seed_word_valid <= seed_valid & seed_ready;
+      seed_word_valid <= seed_valid & seed_ready & ~link_in_reset;
     end
   end
 
-  // seed_ready falls at the edge that takes the last seed, so no word follows it
+  // seed_ready falls at the edge that takes the last seed, so no word follows it.
+  // A link reset drops the set being loaded and a closed set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_closed <= 1'b0;
       seed_ready <= 1'b0;
     end else begin
-      set_closed <= (set_closed & ~activate) | (seed_word_valid & seed_word[47]);
-      seed_ready <= ~closing & ~((set_closed & ~activate) | (seed_word_valid & seed_word[47]));
+      set_closed <= ~link_in_reset & ((set_closed & ~set_taken) | (seed_word_valid & seed_word[47]));
+      seed_ready <= ~link_in_reset & ~closing & ~((set_closed & ~set_taken) | (seed_word_valid & seed_word[47]));
+    end
+  end
+
+  // FRAMES OPENED BEFORE A LINK RESET
+  // Frames that the parser opened before a link reset and that are not yet
+  // activated are all aborted ones. They take no set, so the first set sent
+  // after the reset goes to the first frame after it. At most about a dozen
+  // frames fit between the parser and activation.
+  logic [4:0] frames_waiting;
+  logic [4:0] frames_waiting_next;
+  logic [4:0] frames_stale;
+  logic       stale_frame;
+
+  assign frames_waiting_next = frames_waiting + 5'(frame_open) - 5'(activate);
+  assign stale_frame         = frames_stale != 5'd0;
+  assign set_taken           = activate & ~stale_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_waiting <= '0;
+      frames_stale   <= '0;
+    end else begin
+      frames_waiting <= frames_waiting_next;
+      if (link_in_reset) begin
+        frames_stale <= frames_waiting_next;
+      end else if (activate && stale_frame) begin
+        frames_stale <= frames_stale - 5'd1;
+      end
     end
   end
 
@@ -77,7 +110,7 @@ module track_slots #(
   logic [SLOTS-1:0] next_named;
 
   assign next_context = ~frame_context;
-  assign activate_ok      = set_closed & ~context_busy[next_context];
+  assign activate_ok      = (set_closed | stale_frame) & ~context_busy[next_context];
 
   // First activation after reset takes context 0
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,7 +130,7 @@ module track_slots #(
         end
       end
       if (activate) begin
-        context_mask[next_context] <= next_named;
+        context_mask[next_context] <= stale_frame ? '0 : next_named;
       end
     end
   end
@@ -110,14 +143,14 @@ module track_slots #(
       slot_active <= '0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (activate) begin
+        if (set_taken || link_in_reset) begin
           next_named[slot] <= 1'b0;
         end else if (seed_word_valid && seed_slot == 5'(slot)) begin
           next_named[slot] <= 1'b1;
         end
       end
       if (activate) begin
-        slot_active <= next_named;
+        slot_active <= stale_frame ? '0 : next_named;
       end
     end
   end
