@@ -44,12 +44,13 @@ module medlar_dedx #(
 
   // The core logic takes a copy whose assertion also waits for core_clk, so
   // the controls of the tables, which a core reset keeps, change only at an
-  // edge. The seed and result ports are closed at once by the first copy.
+  // edge. The seed and result ports are closed at once by the first copy,
+  // which is also released two edges earlier.
   logic core_rst_n_clocked;
 
   reset_sync_clocked u_core_reset_clocked (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (core_rst_n_sync),
     .scan_mode (scan_mode),
     .rst_out_n (core_rst_n_clocked)
   );

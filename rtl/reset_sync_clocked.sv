@@ -1,7 +1,7 @@
 // Reset synchronizer whose assertion, like its release, waits for two clock edges.
 module reset_sync_clocked (
   input  logic clk,
-  input  logic rst_in_n,      // raw, asynchronous
+  input  logic rst_in_n,      // asserted asynchronously, released on clk
   input  logic scan_mode,     // tester drives reset directly
   output logic rst_out_n
 );
