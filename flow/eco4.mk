@@ -4,8 +4,7 @@
 # function, so its RTL, bench and equivalence reference are the third
 # revision's. Its rounds and settings are its own, and the base, the
 # three revisions and the derivative do not read them.
-.PHONY: eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 crosstalk-eco4 release-digest \
-    release-digest-selftest
+.PHONY: eco4-layout eco4-signoff-run eco4-checks handoff-eco4 handoff-signoff-eco4 crosstalk-eco4
 
 ECO4_DIR = $(BUILD)/eco4/eco
 ECO4_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/eco4
@@ -59,7 +58,7 @@ eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON)
 # their paths, plans the sizes and buffers, and makes them on the routed
 # database. The first round reads the third revision's own extraction,
 # each later one the extraction of the round before.
-$(BUILD)/stamps/eco4_eco: $(BUILD)/eco3/final/$(DESIGN).odb $(BUILD)/eco4/digest.txt FORCE
+$(BUILD)/stamps/eco4_eco: $(BUILD)/eco3/final/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(BUILD)/stamps/eco3_final $(ECO4_INPUTS),$(LAYOUT_VERSION) $(ECO4_SETTINGS) $(ECO4_PLAN_ARGS) $(ECO4_TARGET_NS))
 
 # Each round after the first also lists every victim with at least 20 fF

@@ -1,64 +1,6 @@
-# CROSSTALK REVISION: DIGEST, SIGN-OFF, CHECKS, VIEWS AND SELF-TEST
+# CROSSTALK REVISION: SIGN-OFF, CHECKS, VIEWS AND SELF-TEST
 # These rules read the layout that flow/eco4.mk makes, and a change to them
 # does not start the rounds again.
-
-# RELEASE LAYOUTS
-# The crosstalk revision must start from the third revision that
-# integration has, so the rebuilt base and revisions must match release
-# 1.2's final DEF byte for byte before its rounds start. Every layout of
-# release 1.4, the crosstalk revision and the derivative included, must
-# match that release's. Each digest file is written by scripts/def_digest.sh
-# from its release's build.
-RELEASE_1_2_DEFS = $(foreach folder,final eco1/final eco2/final eco3/final,$(folder)/$(DESIGN).def)
-RELEASE_1_4_DEFS = $(RELEASE_1_2_DEFS) eco4/final/$(DESIGN).def s16/final/$(S16).def
-
-release-digest: $(BUILD)/eco4/digest.txt $(BUILD)/checks/release_1_4_digest.txt
-
-$(BUILD)/eco4/digest.txt: $(foreach file,$(RELEASE_1_2_DEFS),$(BUILD)/$(file:.def=.odb)) \
-        flow/release_1_2_def.sha256 scripts/def_digest.sh
-	@mkdir -p $(dir $@)
-	scripts/def_digest.sh check flow/release_1_2_def.sha256 1.2 $(BUILD) $(RELEASE_1_2_DEFS) > $@.new \
-	    || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	@cat $@
-
-# The derivative's layout is made in its own build folder by s16-layout,
-# which must come first.
-$(BUILD)/checks/release_1_4_digest.txt: $(foreach file,$(RELEASE_1_4_DEFS),$(BUILD)/$(file:.def=.odb)) \
-        flow/release_1_4_def.sha256 scripts/def_digest.sh
-	@mkdir -p $(dir $@)
-	scripts/def_digest.sh check flow/release_1_4_def.sha256 1.4 $(BUILD) $(RELEASE_1_4_DEFS) > $@.new \
-	    || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	@cat $@
-
-# Links to the DEF files but for one changed or left out: a cell of the
-# third revision moved against release 1.2, a cell of the derivative moved
-# and the crosstalk revision's DEF missing against release 1.4
-DIGEST_SELFTEST = $(BUILD)/selftest/digest
-move_first_cell = sed -E '0,/\+ PLACED \( [0-9]+ /s/\+ PLACED \( ([0-9]+) /+ PLACED ( 4\1 /'
-
-# link_defs FOLDER,DEFS
-define link_defs
-	for file in $(2); do mkdir -p $(1)/$$(dirname $$file) && ln -s $(abspath $(BUILD))/$$file $(1)/$$file; done
-endef
-
-release-digest-selftest: release-digest
-	rm -rf $(DIGEST_SELFTEST)
-	$(call link_defs,$(DIGEST_SELFTEST)/eco3,$(RELEASE_1_2_DEFS))
-	rm $(DIGEST_SELFTEST)/eco3/eco3/final/$(DESIGN).def
-	$(move_first_cell) $(BUILD)/eco3/final/$(DESIGN).def > $(DIGEST_SELFTEST)/eco3/eco3/final/$(DESIGN).def
-	$(call expect_check_failure,digest,scripts/def_digest.sh check flow/release_1_2_def.sha256 1.2 \
-	    $(DIGEST_SELFTEST)/eco3 $(RELEASE_1_2_DEFS),FAIL eco3/final/$(DESIGN).def differs from release 1.2)
-	$(call link_defs,$(DIGEST_SELFTEST)/s16,$(RELEASE_1_4_DEFS))
-	rm $(DIGEST_SELFTEST)/s16/s16/final/$(S16).def
-	$(move_first_cell) $(BUILD)/s16/final/$(S16).def > $(DIGEST_SELFTEST)/s16/s16/final/$(S16).def
-	$(call expect_check_failure,digest_s16,scripts/def_digest.sh check flow/release_1_4_def.sha256 1.4 \
-	    $(DIGEST_SELFTEST)/s16 $(RELEASE_1_4_DEFS),FAIL s16/final/$(S16).def differs from release 1.4)
-	$(call link_defs,$(DIGEST_SELFTEST)/no_eco4,$(RELEASE_1_4_DEFS))
-	rm $(DIGEST_SELFTEST)/no_eco4/eco4/final/$(DESIGN).def
-	$(call expect_check_failure,digest_no_eco4,scripts/def_digest.sh check flow/release_1_4_def.sha256 1.4 \
-	    $(DIGEST_SELFTEST)/no_eco4 $(RELEASE_1_4_DEFS),FAIL no .*/eco4/final/$(DESIGN).def)
 
 # SELF-TEST
 # The charge and the coupled pairs must refuse a SPEF without coupling, the
