@@ -375,8 +375,15 @@ set box_cells {}
 if {$size_fallback} {
     set box_cells [lmap name [dict keys $to_buffer] {$block findInst $name}]
 }
+# A bare port's pin widens the box too, so that its buffer finds the free
+# sites beside the pin.
+set port_points {}
+foreach bterm $bare_ports {
+    set box [$bterm getBBox]
+    lappend port_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set ::eco_new [concat $::eco_new $box_cells]
-eco_free_rows [expr {30 * $micron}]
+eco_free_rows [expr {30 * $micron}] $port_points
 set ::eco_new [lrange $::eco_new 0 end-[llength $box_cells]]
 foreach inst $box_cells {
     eco_take_site $inst {*}[$inst getLocation]

@@ -41,16 +41,17 @@ proc eco_add_inst {master name location} {
 }
 
 # FREE SITES
-# Gaps {x0 x1} of free sites by row, in a box around the new cells, with
-# every placed start cell, macro and hard blockage taken out. Soft
-# blockages stay free, as the start cells in them show.
-proc eco_free_rows {margin} {
+# Gaps {x0 x1} of free sites by row, in a box around the new cells and any
+# other points {x y} given, with every placed start cell, macro and hard
+# blockage taken out. Soft blockages stay free, as the start cells in them
+# show.
+proc eco_free_rows {margin {points {}}} {
     set block [ord::get_db_block]
     lassign [[lindex $::eco_new 0] getLocation] x0 y0
     set x1 $x0
     set y1 $y0
-    foreach inst $::eco_new {
-        lassign [$inst getLocation] x y
+    foreach location [concat [lmap inst $::eco_new {$inst getLocation}] $points] {
+        lassign $location x y
         set x0 [expr {min($x0, $x - $margin)}]
         set y0 [expr {min($y0, $y - $margin)}]
         set x1 [expr {max($x1, $x + $margin)}]
