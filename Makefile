@@ -15,6 +15,16 @@ include tools/tools.mk
 export CONSTRAINTS ?= flow/constraints
 CONSTRAINT_FILES = $(wildcard $(CONSTRAINTS)/*.sdc)
 
+# OUTLINE
+# The base keeps the outline with which it was released, 3,174.72 x
+# 790.02 um, since integration has built its socket around it. Its cell
+# area must then stay within the base's starting utilization of 46.5%
+# (flow/outline.tcl).
+ifeq ($(DESIGN),medlar_dedx)
+DIE_HEIGHT = 790.02
+DIE_WIDTH = 3174.72
+endif
+
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the OpenROAD-flow-scripts flow folder)
 endif

@@ -8,9 +8,11 @@ S16_PATCHES = $(ECO_PATCHES_eco3)
 S16_MAKE = $(MAKE) --no-print-directory DESIGN=$(S16) BUILD=$(S16_BUILD) DESIGN_JSON=$(S16_BUILD)/src/design.json
 
 # The derivative keeps the base's die height, so that it fits the same
-# channel between its neighbours, and takes a longer width.
+# channel between its neighbours, and the longer width with which it was
+# released, 3,335.04 um.
 ifeq ($(DESIGN),$(S16))
 DIE_HEIGHT = 790.02
+DIE_WIDTH = 3335.04
 endif
 
 # Its association region is denser than the base's, and detailed
