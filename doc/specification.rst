@@ -77,6 +77,8 @@ Each slot has an active copy (valid, predicted pad and time, steps) and a next-f
 
 A seed set is closed by its last-seed word, and seed_ready stays low until the set is activated. Activation copies the next-frame copy to the active copy, clears the named flags, and copies the set of active slots into the frame context's slot mask. It happens at the clock edge at which association reads the first word (or marker) of a frame's first row, and only when a closed set is waiting and the frame's context is free. Otherwise that read waits. This ties each frame to its own seed set, including the first frame after a reset and after an abort, and it never writes the slot mask of a context whose results are still being sent.
 
+A link reset drops the sets that no frame has taken, because a frame start among the FIFO words that it discards would otherwise leave its set to the next frame. While the core sees the link reset (link_in_reset, from the FIFO), the named flags and the closed flag are cleared, no seed word is taken and seed_ready is low. The slots count the frames that the parser has opened and that are not yet activated, and when the link reset is seen every one of them is marked as opened before it. Each such frame is an aborted one: the reset aborts the open frame, and a frame that is not aborted is activated before its frame end can reach the parser, since only two of its rows fit in the row buffers ahead of association. A marked frame activates with an empty slot mask and leaves the next-frame copy as it is, so the first set sent after the reset goes to the first frame after it. Between the parser and activation fit the parser's event register, the finder's two input entries and eight issued visits, the gain stage's five stages and the two row buffers. Every frame but the open one takes at least two of those 16 token places, so at most 11 frames wait, and the 5-bit counts cannot wrap.
+
 Association and state update
 ----------------------------
 
@@ -129,7 +131,7 @@ Result words pass through one output register. res_ready enables that register d
 Stream parser and configuration order
 -------------------------------------
 
-The parser follows the frame structure of the interface note and sends clusters' samples to the finder, and row and frame markers behind them. Markers travel in order behind the last cluster they close. An abort (a frame error, a frame start inside a frame, or a link reset alone while a frame is open) sends an abort marker. The finder then drops the open row, the cluster buffer hands on an empty buffer with the abort flag, and association ends the frame without results.
+The parser follows the frame structure of the interface note and sends clusters' samples to the finder, and row and frame markers behind them. Markers travel in order behind the last cluster they close. An abort (a frame error, a frame start inside a frame, or a link reset alone while a frame is open) sends an abort marker. The finder then drops the open row, the cluster buffer hands on an empty buffer with the abort flag, and association ends the frame without results. The row-end marker of a row that a row start has closed follows the flush of that row's last pad. An abort that reaches the finder during that flush waits for the marker, so the closed row reaches association whole.
 
 A register or table write inside a frame is refused and counted, because it would have to wait for clusters of its own frame that only later words complete. Outside a frame a write waits in the parser until the finder, the gain stage, the row buffers handed to association and association edges 0 to 4 are empty, and is then executed: register writes in config_regs and table writes through the gain stage's SRAM ports. No window or table change can therefore overtake a cluster. A readback outside a frame waits for the same empty pipeline, and one inside a frame waits only for the previous readback. A table readback uses the gain stage's port in a cycle in which the stage holds no cluster. Readback words go to the result unit.
 
@@ -153,6 +155,8 @@ Modes are func (both clocks at speed, scan_en and scan_mode at 0) and shift (bot
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. scan_mode bypasses the synchronizers so that the tester drives reset. Each domain also receives a synchronized copy of the other domain's reset, asserted asynchronously as well.
 
+In the core domain that first copy only closes the seed and result handshakes at once: it gates seed_ready and res_valid at the ports and the valid and ready inputs behind them. The core logic takes a second copy from reset_sync_clocked, two more core_clk flops without a reset, so that its assertion also follows clock edges. The gain and drift tables are kept over a core reset, and their enables, write enables and addresses are decoded from registers of the parser, finder, gain stage, row buffers and association. With an asynchronous assertion those registers could clear in the SRAMs' setup window and move the address of a write under way. On the second copy they change only at an edge, so a table write is made at its named entry or not at all. The core logic runs for two more edges after core_rst_n falls, and a FIFO word that it takes then may still act, as the interface note allows for the last words before a reset. The gated ports open two edges before the core logic leaves reset, and the ready and valid flops behind them are still held low then.
+
 The FIFO holds 16 words of 32 bits in link-domain flops, with 5-bit Gray write and read pointers passed through two-flop synchronizers. The pointers are never reset by either reset, because a reset of one side alone would make a multi-bit jump that the running side could sample torn. They are cleared by a handshake instead:
 
 #. The core side raises a clear request after its own reset and whenever it sees the link reset. While the request is raised it reads nothing.
@@ -163,7 +167,7 @@ The FIFO holds 16 words of 32 bits in link-domain flops, with 5-bit Gray write a
 
 A reset of either side during the handshake starts it again, since the core raises the request after either. The pointer that jumps is always cleared by a side that the other is not reading, and each jump is seen by the far side only after the acknowledge or request that follows it has passed the same two-flop depth. After power-up the pointers are unknown until the first handshake, and smp_ready and the read enable are held low by reset flops until then.
 
-Each reset must be low for at least 40 ns. The far side's copy of a reset is taken through a two-flop synchronizer of the slower clock (two periods of 10 ns) and acts one cycle later in its registered control (one more period). Adding one period of margin gives four link_clk periods, which are also 4.8 core_clk periods. Every pipeline in the block is cleared by the asynchronous assertion itself, so no longer drain time is needed. The core takes its view of the link reset through one more two-flop synchronizer, since it falls asynchronously. The handshake then takes four synchronizer crossings of two to three cycles each, and smp_ready was seen to rise at most 163 ns after the later release in the FIFO's unit tests, within the 20 link_clk cycles (200 ns) that the interface note promises.
+Each reset must be low for at least 40 ns. The far side's copy of a reset is taken through a two-flop synchronizer of the slower clock (two periods of 10 ns) and acts one cycle later in its registered control (one more period). Adding one period of margin gives four link_clk periods, which are also 4.8 core_clk periods. The link side and the core's handshakes are cleared by the asynchronous assertion itself, and the core logic at the second core_clk edge after it, well within the 4.8 periods, so no longer drain time is needed. The core takes its view of the link reset through one more two-flop synchronizer, since it falls asynchronously. The handshake then takes four synchronizer crossings of two to three cycles each, and smp_ready was seen to rise at most 163 ns after the later release in the FIFO's unit tests, within the 20 link_clk cycles (200 ns) that the interface note promises.
 
 Memories and read-path budgets
 ------------------------------
@@ -340,7 +344,7 @@ Third change
 
 Bit 17 of a track result, which reads 0 before, becomes the track's saturation flag (see the interface note under Track result and Revisions). The result unit's saturated count adds up every word of the frame, and its per-word count exists only in the LOAD cycle, so the flag is the OR of the word's 16 entry flags at LOAD, held in a register of its own (track_saturated, no reset) until the slot's result is pushed. A res_ready stall holds the result in the staging register, and the next slot's LOAD comes only after that push. Bit 17 of the staging and output registers also carries bit 4 of the trailer's dropped count and bit 1 of a readback address, so in the RTL the flag enters only result_word, which the staging register takes on the push of a track result and never on a trailer or readback word.
 
-The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group. The channel is about 1,600 um long and opens to the east only, so a flag from its west end travels about 2 mm on Metal2 and Metal3 to the flag register, at about 0.45 fF/um at the slow corner. A tree of size-1 spare gates drove up to 234 fF a stage and missed setup by 2.08 ns at the slow corner (run 16). The cone therefore gathers the flags group by group from west to east: each channel group ORs the flags nearest to it into what arrives from the west, and its sg13g2_buf_8 carries the result on to the next group, and the four flags east of the channel join at the flag register. Which flags each group takes follows where their registers lie: entries 0, 1, 10 and 11 at the first group, 2, 12 and 13 at the second, 14 at the third, 3, 4, 5 and 15 at the fourth, and 6 to 9 east of the channel. The change script fails where a flag is taken over 300 um from its register, which it would be if a later base placed the registers elsewhere. The buffers are instances in the cone, so synthesis keeps them and builds each group's gates on their own. The cone ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the channel groups' types alone (NAND2, NOR2, the inverter and the buffer), so that no gate of a group's share falls on a type that only groups outside the channel hold, it is 38 cells (17 NOR2, 11 NAND2, 6 inverters and the 4 buffers) and one spare flop.
+The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group. The channel is about 1,600 um long and opens to the east only, so a flag from its west end travels about 2 mm on Metal2 and Metal3 to the flag register, at about 0.45 fF/um at the slow corner. A tree of size-1 spare gates drove up to 234 fF a stage and missed setup by 2.08 ns at the slow corner (run 16). The cone therefore gathers the flags group by group from west to east: each channel group ORs the flags nearest to it into what arrives from the west, and its sg13g2_buf_8 carries the result on to the next group, and the four flags east of the channel join at the flag register. Which flags each group takes follows where their registers lie on the base: entries 0, 10 and 11 at the first group, 1, 12 and 13 at the second, 2, 3 and 14 at the third, 4, 5 and 15 at the fourth, and 6 to 9 east of the channel. The change script fails where a flag is taken over 300 um from its register, which it is when a base places the registers elsewhere, and the grouping is then derived again from that base's layout. The buffers are instances in the cone, so synthesis keeps them and builds each group's gates on their own. The cone ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the channel groups' types alone (NAND2, NOR2, the inverter and the buffer), so that no gate of a group's share falls on a type that only groups outside the channel hold, it is 40 cells (15 NOR2, 13 NAND2, 8 inverters and the 4 buffers) and one spare flop.
 
 Spare cells
 ~~~~~~~~~~~
