@@ -127,7 +127,7 @@ selftest-scan-sim:
 
 selftest-xprop-sim:
 	@mkdir -p $(CHECKS_SELFTEST)
-	sed "/\.Q(res_valid)/,/;/s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" $(XPROP_NETLIST) > $(CHECKS_SELFTEST)/xprop.v
+	sed -E "/\.Q\((\\\\u_result\.)?res_valid ?\)/,/;/s/\.RESET_B\([^)]*\)/.RESET_B(1'b1)/" $(XPROP_NETLIST) > $(CHECKS_SELFTEST)/xprop.v
 	$(call must_fail,xprop-sim,xprop-sim XPROP_NETLIST=$(CHECKS_SELFTEST)/xprop.v XPROP_DIR=$(CHECKS_SELFTEST)/xprop)
 
 selftest-hold-area:
