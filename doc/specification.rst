@@ -155,7 +155,7 @@ Modes are func (both clocks at speed, scan_en and scan_mode at 0) and shift (bot
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. scan_mode bypasses the synchronizers so that the tester drives reset. Each domain also receives a synchronized copy of the other domain's reset, asserted asynchronously as well.
 
-In the core domain that first copy only closes the seed and result handshakes at once: it gates seed_ready and res_valid at the ports and the valid and ready inputs behind them. The core logic takes a second copy from reset_sync_clocked, two more core_clk flops without a reset, so that its assertion also follows clock edges. The gain and drift tables are kept over a core reset, and their enables, write enables and addresses are decoded from registers of the parser, finder, gain stage, row buffers and association. With an asynchronous assertion those registers could clear in the SRAMs' setup window and move the address of a write under way. On the second copy they change only at an edge, so a table write is made at its named entry or not at all. The core logic runs for two more edges after core_rst_n falls, and a FIFO word that it takes then may still act, as the interface note allows for the last words before a reset. The gated ports open two edges before the core logic leaves reset, and the ready and valid flops behind them are still held low then.
+In the core domain that first copy only clears the seed_ready and res_valid registers, so that both ports close at once. The core logic takes a second copy from reset_sync_clocked, two more core_clk flops without a reset, so that its assertion also follows clock edges. The gain and drift tables are kept over a core reset, and their enables, write enables and addresses are decoded from registers of the parser, finder, gain stage, row buffers and association. With an asynchronous assertion those registers could clear in the SRAMs' setup window and move the address of a write under way. On the second copy they change only at an edge, so a table write is made at its named entry or not at all. The core logic runs for two more edges after core_rst_n falls, and a FIFO word that it takes then may still act, as the interface note allows for the last words before a reset. seed_ready and res_valid leave reset two edges before the rest of the core and stay low until it follows, because the logic that sets them is still held at its reset values.
 
 The FIFO holds 16 words of 32 bits in link-domain flops, with 5-bit Gray write and read pointers passed through two-flop synchronizers. The pointers are never reset by either reset, because a reset of one side alone would make a multi-bit jump that the running side could sample torn. They are cleared by a handshake instead:
 

@@ -737,7 +737,7 @@ module cluster_finder (
     .b_read_data  (lb_b_read_data)
   );
 
-  line_buffer_ports : assert property (@(posedge clk) disable iff (!rst_n) !(s2_write && s0_read && s2_write_bin == s0_bin));
+  line_buffer_ports : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s2_write && s0_read && s2_write_bin == s0_bin));
 
   // WINDOW AND PEAK RULE
 
@@ -847,7 +847,7 @@ module cluster_finder (
 
   // A marker clears the candidate it follows, so a judged peak and a held
   // marker never leave in the same cycle.
-  peak_or_marker : assert property (@(posedge clk) disable iff (!rst_n) !(peak && held_valid));
+  peak_or_marker : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(peak && held_valid));
 
   // CHARGE PIPELINE
 
@@ -1054,7 +1054,7 @@ module cluster_finder (
     end
   end
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && queue_count == 4'(DEPTH)));
+  queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(queue_push && queue_count == 4'(DEPTH)));
 
   assign credit_take = visit && (visit_marker || visit_near);
   assign credit_give = 2'(judge && !peak) + 2'(pk_valid && !keep) + 2'(queue_pop);

@@ -44,8 +44,7 @@ module medlar_dedx #(
 
   // The core logic takes a copy whose assertion also waits for core_clk, so
   // the controls of the tables, which a core reset keeps, change only at an
-  // edge. The seed and result ports are closed at once by the first copy,
-  // which is also released two edges earlier.
+  // edge. seed_ready and res_valid take the first copy and fall at once.
   logic core_rst_n_clocked;
 
   reset_sync_clocked u_core_reset_clocked (
@@ -54,16 +53,6 @@ module medlar_dedx #(
     .scan_mode (scan_mode),
     .rst_out_n (core_rst_n_clocked)
   );
-
-  logic port_seed_valid;
-  logic slots_seed_ready;
-  logic result_valid;
-  logic port_res_ready;
-
-  assign port_seed_valid = seed_valid & core_rst_n_sync;
-  assign seed_ready      = slots_seed_ready & core_rst_n_sync;
-  assign res_valid       = result_valid & core_rst_n_sync;
-  assign port_res_ready  = res_ready & core_rst_n_sync;
 
   // A core reset also restarts the link side of the FIFO clear handshake
   reset_sync u_link_reset (
@@ -362,10 +351,11 @@ module medlar_dedx #(
   ) u_slots (
     .clk             (core_clk),
     .rst_n           (core_rst_n_clocked),
+    .port_rst_n      (core_rst_n_sync),
     .scan_en         (scan_en),
-    .seed_valid      (port_seed_valid),
+    .seed_valid      (seed_valid),
     .seed_data       (seed_data),
-    .seed_ready      (slots_seed_ready),
+    .seed_ready      (seed_ready),
     .link_in_reset   (link_in_reset),
     .frame_open      (frame_open),
     .activate        (activate),
@@ -485,6 +475,7 @@ module medlar_dedx #(
   ) u_result (
     .clk             (core_clk),
     .rst_n           (core_rst_n_clocked),
+    .port_rst_n      (core_rst_n_sync),
     .done_valid      (done_valid),
     .done_ctx        (done_ctx),
     .done_abort      (done_abort),
@@ -502,9 +493,9 @@ module medlar_dedx #(
     .rb_valid        (rb_valid),
     .rb_ready        (rb_ready),
     .rb_data         (rb_data),
-    .res_valid       (result_valid),
+    .res_valid       (res_valid),
     .res_data        (res_data),
-    .res_ready       (port_res_ready)
+    .res_ready       (res_ready)
   );
 
 endmodule

@@ -4,6 +4,7 @@ module result_unit #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,     // asserted at once, for res_valid
 
   // Frame token from the state update
   input  logic                  done_valid,
@@ -269,7 +270,6 @@ module result_unit #(
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_data  <= '0;
-      res_valid   <= 1'b0;
       res_data    <= '0;
     end else begin
       if (readback_push) begin
@@ -282,9 +282,17 @@ module result_unit #(
         stage_valid <= 1'b0;
       end
       if (output_load) begin
-        res_valid <= stage_valid;
-        res_data  <= stage_data;
+        res_data <= stage_data;
       end
+    end
+  end
+
+  // A core reset clears res_valid at once, two edges ahead of the rest
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      res_valid <= 1'b0;
+    end else if (output_load) begin
+      res_valid <= stage_valid;
     end
   end
 

@@ -4,6 +4,7 @@ module track_slots #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,       // asserted at once, for seed_ready
   input  logic                         scan_en,
 
   input  logic                         seed_valid,
@@ -51,14 +52,21 @@ module track_slots #(
     end
   end
 
-  // seed_ready falls at the edge that takes the last seed, so no word follows it.
-  // A link reset drops the set being loaded and a closed set.
+  // A link reset drops the set being loaded and a closed set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_closed <= 1'b0;
-      seed_ready <= 1'b0;
     end else begin
       set_closed <= ~link_in_reset & ((set_closed & ~set_taken) | (seed_word_valid & seed_word[47]));
+    end
+  end
+
+  // seed_ready falls at the edge that takes the last seed, so no word follows
+  // it. A core reset clears it at once, two edges ahead of the rest.
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      seed_ready <= 1'b0;
+    end else begin
       seed_ready <= ~link_in_reset & ~closing & ~((set_closed & ~set_taken) | (seed_word_valid & seed_word[47]));
     end
   end
