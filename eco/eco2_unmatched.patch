@@ -164,7 +164,7 @@ diff -ruN a/rtl/unmatched_count.sv b/rtl/unmatched_count.sv
 diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
 --- a/tb/dedx_model.sv
 +++ b/tb/dedx_model.sv
-@@ -551,6 +551,7 @@
+@@ -560,6 +560,7 @@
        int count   [32];
        bit taken   [32];
        int saturated_entries;
@@ -172,7 +172,7 @@ diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
        int index;
  
        if (frame.aborted) begin
-@@ -569,6 +570,7 @@
+@@ -578,6 +579,7 @@
        end
  
        index = 0;
@@ -180,7 +180,7 @@ diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
        for (int r = 0; r < row_limit; r++) begin
          for (int s = 0; s < slots; s++)
            taken[s] = 1'b0;
-@@ -596,8 +598,11 @@
+@@ -607,8 +609,11 @@
                best_distance = pad_diff + time_diff;
              end
            end
@@ -193,7 +193,7 @@ diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
  
            // insertion below every entry that is at least the new charge
            taken[best] = 1'b1;
-@@ -640,7 +645,7 @@
+@@ -651,7 +656,7 @@
        end
        if (saturated_entries > 255)
          saturated_entries = 255;
@@ -205,7 +205,7 @@ diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
 diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 --- a/tb/medlar_dedx_tb.sv
 +++ b/tb/medlar_dedx_tb.sv
-@@ -939,12 +939,14 @@
+@@ -1243,12 +1243,14 @@
  
    // ROW OVERFLOW
    task automatic test_overflow();
@@ -221,7 +221,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
        for (int row = 0; row < 64; row++) begin
          stim.dense[row] = 0;
          stim.burst[row] = 0;
-@@ -967,6 +969,231 @@
+@@ -1271,6 +1273,231 @@
        stim.push(stim.readback_word(0, 4));
      end
      stim.push(stim.readback_word(0, 5));

@@ -39,7 +39,7 @@ diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
        2'b01: return $sformatf("%08h (trailer frame %0d aborted %0d unmatched %0d dropped %0d saturated %0d)",
                                word, word[4:0], word[29], word[28:21], word[20:13], word[12:5]);
        2'b10: return $sformatf("%08h (readback target %0d address %0d data %0d)", word, word[29:28], word[27:16], word[15:0]);
-@@ -629,10 +630,12 @@
+@@ -638,10 +639,12 @@
          end
        end
  
@@ -52,7 +52,7 @@ diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
          if (!seeds.named[s])
            continue;
          quarter   = count[s] / 4;
-@@ -640,10 +643,13 @@
+@@ -649,10 +652,13 @@
          for (int k = 0; k < quarter; k++)
            remainder -= charges[s][k];
          mean = (count[s] == 0) ? 0 : int'(remainder / (count[s] - quarter));
@@ -97,7 +97,7 @@ diff -ruN a/tb/dedx_stimulus.sv b/tb/dedx_stimulus.sv
        frame_starts  = {};
        frame_start_index = 0;
        frame_end_index   = 0;
-@@ -567,6 +573,158 @@
+@@ -581,6 +587,158 @@
        push(readback_word(0, 3));
      endfunction
  
@@ -259,7 +259,7 @@ diff -ruN a/tb/dedx_stimulus.sv b/tb/dedx_stimulus.sv
 diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 --- a/tb/medlar_dedx_tb.sv
 +++ b/tb/medlar_dedx_tb.sv
-@@ -68,10 +68,25 @@
+@@ -73,10 +73,25 @@
    longint seeds_accepted;
    bit     set_closed;
  
@@ -286,7 +286,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
    bit        inside_frame;
    bit        result_stalled;
    bit [31:0] stalled_word;
-@@ -219,6 +234,7 @@
+@@ -224,6 +239,7 @@
    always @(posedge core_clk) begin
      bit offered;
      offered = seed_valid;
@@ -294,7 +294,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
      if (checking && !core_rst_n) begin
        set_closed = 1'b0;
        if (seed_ready !== 1'b0 || res_valid !== 1'b0)
-@@ -266,9 +282,13 @@
+@@ -279,9 +295,13 @@
            end
            default: fail($sformatf("result word %08h of unknown kind", word));
          endcase
@@ -308,7 +308,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
        result_stalled = res_valid && !res_ready;
        stalled_word   = res_data;
        stalled_resets = core_resets;
-@@ -289,6 +309,10 @@
+@@ -303,6 +323,10 @@
        0: res_ready <= 1'b1;
        1: res_ready <= !res_ready;
        2: res_ready <= $urandom_range(99) < ready_percent;
@@ -319,7 +319,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
        default: res_ready <= 1'b0;
      endcase
  
-@@ -856,7 +880,7 @@
+@@ -1003,7 +1027,7 @@
    // SATURATION
    task automatic test_saturation();
      int frames;
@@ -328,7 +328,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
      power_up($urandom_range(100, 60));
      stim.push_tables(100, 156, 26000, 39000);
      for (int row = 20; row < 30; row++)
-@@ -882,7 +906,12 @@
+@@ -1029,7 +1053,12 @@
        stim.push_seeds();
        stim.push_frame(frame);
      end
@@ -342,7 +342,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
    endtask
  
    // SATURATED CLUSTERS AT FULL SCALE
-@@ -1035,8 +1064,305 @@
+@@ -1182,8 +1211,305 @@
      saturation_case("tie_unsaturated_first", 6, "ffffffffffffffffssss");
      saturation_case("tie_saturated_first", 7, "ssssffffffffffffffff");
      saturation_case("saturated_bypass", 11, "ssCsScSs", 1'b1);
@@ -650,7 +650,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
    endtask
  
    // BACKLOG IN BOTH ROW BUFFERS
-@@ -1387,8 +1713,15 @@
+@@ -1553,8 +1879,15 @@
      set_closed     = 1'b0;
      ready_mode     = 0;
      ready_percent  = 100;
@@ -666,7 +666,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
      inside_frame   = 1'b0;
      result_stalled = 1'b0;
      stalled_word   = 32'd0;
-@@ -1412,7 +1745,7 @@
+@@ -1578,7 +1911,7 @@
        "fifo":       test_fifo();
        "abort":      test_abort();
        "seeds":      test_seeds();

@@ -199,10 +199,19 @@ package dedx_model_pkg;
       readback_bounds = {};
     endfunction
 
+    // A link reset drops every set that no frame has taken. The model pairs a frame with its set only
+    // once the frame has ended, so the open frame may hold the oldest closed set in the block, but it
+    // gives only its aborted trailer either way. A frame left waiting has taken none and is aborted.
     function void link_reset();
       if (state != SEARCH)
         abort_frame(1'b0);
       state = SEARCH;
+      filling = '{default: 0};
+      closed  = {};
+      while (waiting.size() > 0) begin
+        waiting[0].aborted = 1'b1;
+        finish_frame(waiting.pop_front(), filling);
+      end
     endfunction
 
     // STREAM WORDS

@@ -158,6 +158,12 @@ package dedx_stimulus_pkg;
       words_pushed++;
     endfunction
 
+    // Words that the link has not taken are withdrawn, so that later indices still count accepted words
+    function void withdraw();
+      words_pushed -= stream.size();
+      stream = {};
+    endfunction
+
     // ROW CONTENTS
     function void put(int pad, int bin, int value);
       if (pad < 0 || pad >= pad_limit || bin < 0 || bin >= bin_limit)
@@ -408,6 +414,14 @@ package dedx_stimulus_pkg;
       if (words.size() == 0)
         words.push_back(seed_word(1'b0, 31, 0, 0, 0, 0));
       words[words.size() - 1][47] = 1'b1;
+      set_begin.push_back(all_seeds.size());
+      foreach (words[i]) begin
+        seeds.push_back(words[i]);
+        all_seeds.push_back(words[i]);
+      end
+    endfunction
+
+    function void push_set(bit [47:0] words [$]);
       set_begin.push_back(all_seeds.size());
       foreach (words[i]) begin
         seeds.push_back(words[i]);

@@ -49,6 +49,10 @@ module medlar_dedx_tb;
     .scan_out   (scan_out)
   );
 
+  // The core sees a link reset through the FIFO's two-flop synchronizer, and seed_ready is a register
+  // behind it, so it falls within a few core edges. One edge of margin is added.
+  localparam int LINK_SEEN_EDGES = 5;
+
   // BENCH STATE
   string        test_name;
   int unsigned  seed;
@@ -65,6 +69,7 @@ module medlar_dedx_tb;
   bit     seed_hold;
   bit     seed_refill;               // keep seed sets offered
   int     seed_gap;
+  int     link_low_edges;            // core edges since link_rst_n fell
   longint seeds_accepted;
   bit     set_closed;
 
@@ -226,12 +231,20 @@ module medlar_dedx_tb;
     end else if (checking) begin
       if ($isunknown(seed_ready) || $isunknown(res_valid))
         fail("seed_ready or res_valid unknown after reset");
+      link_low_edges = link_rst_n ? 0 : link_low_edges + 1;
+      if (link_low_edges > LINK_SEEN_EDGES && seed_ready)
+        fail($sformatf("seed_ready high %0d core edges after link_rst_n fell", link_low_edges));
 
       // seeds, with seed_ready low in the cycle after a set is closed
       if (set_closed && seed_ready)
         fail("seed_ready high in the cycle after the seed that closed a set");
       set_closed = 1'b0;
-      if (seed_valid && seed_ready) begin
+      if (seed_valid && seed_ready && !link_rst_n) begin
+        if (verbose)
+          $display("%t seed %012h taken %0d core edges after link_rst_n fell, and dropped", $realtime, seed_data, link_low_edges);
+        offered    = 1'b0;
+        set_closed = seed_data[47];
+      end else if (seed_valid && seed_ready) begin
         bit [47:0] word;
         word = stim.seeds.pop_front();
         if (word !== seed_data)
@@ -274,10 +287,11 @@ module medlar_dedx_tb;
       stalled_resets = core_resets;
     end
 
-    if (offered) begin
+    // A word that waits is withdrawn while link_rst_n is low, and the sets start again after it
+    if (offered && link_rst_n) begin
       seed_valid <= 1'b1;
       seed_data  <= stim.seeds[0];
-    end else if (stim.seeds.size() > 0 && !seed_hold && $urandom_range(99) >= seed_gap) begin
+    end else if (stim.seeds.size() > 0 && !seed_hold && link_rst_n && $urandom_range(99) >= seed_gap) begin
       seed_valid <= 1'b1;
       seed_data  <= stim.seeds[0];
     end else begin
@@ -311,6 +325,10 @@ module medlar_dedx_tb;
     checking = 1'b1;
     scoreboard.reset(core || !core_rst_n);
     check_model();
+
+    // Either reset drops every seed set that no frame has taken, so the sets are offered again from
+    // that of the first frame whose start the link has not yet taken.
+    stim.restart_seeds(stim.next_set(words_accepted));
   endtask
 
   task automatic pulse_reset(bit core, bit link, real length);
@@ -322,10 +340,8 @@ module medlar_dedx_tb;
       link_rst_n = 1'b1;
   endtask
 
-  // A core reset clears the seed sets, so the sets are offered again from the next frame on.
   task automatic core_reset_pulse(real length, bit with_link = 1'b0);
     start_reset(1'b1, with_link);
-    stim.restart_seeds(stim.next_set(words_accepted));
     #(length);
     core_rst_n = 1'b1;
     if (with_link)
@@ -529,7 +545,6 @@ module medlar_dedx_tb;
         3: begin
           $display("%0t core reset with results held back", $realtime);
           start_reset(1'b1, 1'b0);
-          stim.restart_seeds(stim.next_set(words_accepted));
           ready_mode = 0;
           #40;
           core_rst_n = 1'b1;
@@ -814,10 +829,142 @@ module medlar_dedx_tb;
     stim.push(stim.readback_word(0, 3));
   endtask
 
+  // SEED SETS ACROSS A LINK RESET
+  // Each of the two tracks of a set has one isolated sample a row, on a pad and time bin of its own, so
+  // that a frame reports 64 clusters on each of slots 0 and 1 only with its own set.
+  function automatic void push_pair_set(int first_pad, int first_bin, int second_pad, int second_bin);
+    bit [47:0] words [$];
+    words = {stim.seed_word(1'b0, 0, 32 * first_pad, 32 * first_bin, 0, 0),
+             stim.seed_word(1'b1, 1, 32 * second_pad, 32 * second_bin, 0, 0)};
+    stim.push_set(words);
+  endfunction
+
+  function automatic void push_pair_frame(int number, int first_pad, int first_bin, int second_pad,
+                                          int second_bin, int value, int last_row = 63);
+    stim.push_lone_start(number);
+    for (int row = 0; row <= last_row; row++) begin
+      stim.push(stim.row_start_word(row));
+      stim.push(stim.sample_word(first_pad, first_bin, value));
+      stim.push(stim.sample_word(second_pad, second_bin, value));
+    end
+    if (last_row == 63)
+      stim.push(stim.frame_end_word());
+  endfunction
+
+  task automatic await_trailer(int number, int from, output int index);
+    index = -1;
+    while (index < 0) begin
+      for (int i = from; i < scoreboard.seen_frames.size() && index < 0; i++)
+        if (scoreboard.seen_frames[i][31:30] == 2'b01 && scoreboard.seen_frames[i][4:0] == number[4:0])
+          index = i;
+      if (index < 0)
+        @(posedge core_clk);
+    end
+  endtask
+
+  task automatic check_pair_frame(int number, int from);
+    int index;
+    await_trailer(number, from, index);
+    if (index < from + 2 || scoreboard.seen_frames[index][29])
+      fail($sformatf("frame %0d reports no track results: %s", number, describe(scoreboard.seen_frames[index])));
+    else if (scoreboard.seen_frames[index - 2][31:18] != {2'b00, 5'd0, 7'd64} ||
+             scoreboard.seen_frames[index - 1][31:18] != {2'b00, 5'd1, 7'd64})
+      fail($sformatf("frame %0d reports %s and %s, where its own set gives 64 clusters on each of slots 0 and 1",
+                     number, describe(scoreboard.seen_frames[index - 2]), describe(scoreboard.seen_frames[index - 1])));
+    else
+      $display("%0t frame %0d took its own set: 64 clusters on slots 0 and 1", $realtime, number);
+  endtask
+
+  // Frame number has set A and frame number + 1 set B, and the link reset comes while frame number holds
+  // the following. 0: its start waits in the FIFO behind readbacks that the held result port backs up,
+  // with A closed and B waiting. 1: it has taken A, and B is partly loaded, with its last word offered
+  // right after the first is taken. 2: its start has acted alone, with A closed and B waiting. 3: it has
+  // taken A, and B is closed. Its other words are withdrawn.
+  task automatic sets_across_link_reset(int variant, int number);
+    longint seeds_before;
+    int from;
+    seeds_before = seeds_accepted;
+    from = scoreboard.seen_frames.size();
+    push_pair_set(5, 50, 15, 60);
+    push_pair_set(40, 300, 50, 310);
+    if (variant == 0) begin
+      ready_mode = 3;
+      for (int k = 0; k < 8; k++)
+        stim.push(stim.readback_word(0, k % 3));
+    end
+    push_pair_frame(number, 5, 50, 15, 60, 200, variant == 0 ? 63 : variant == 2 ? -1 : 5);
+
+    case (variant)
+      0: begin
+        while (seeds_accepted < seeds_before + 2)
+          @(posedge core_clk);
+        wait_core(2000);
+      end
+      1: begin
+        while (seeds_accepted < seeds_before + 3) begin
+          @(posedge core_clk);
+          #0.1;
+        end
+      end
+      3: begin
+        while (seeds_accepted < seeds_before + 4)
+          @(posedge core_clk);
+        wait_drained();
+        wait_core(200);
+      end
+      default: begin
+        while (seeds_accepted < seeds_before + 2)
+          @(posedge core_clk);
+        wait_drained();
+        wait_core(300);
+      end
+    endcase
+    $display("%0t link reset, sets variant %0d: %0d seeds of sets A and B taken, %0d words of frame %0d withdrawn",
+             $realtime, variant, seeds_accepted - seeds_before, stim.stream.size(), number);
+    start_reset(1'b0, 1'b1);
+    stim.withdraw();
+    push_pair_frame(number + 1, 40, 300, 50, 310, 300);
+
+    // counters that tell which of the words before the reset acted
+    stim.push(stim.readback_word(0, 3));
+    stim.push(stim.readback_word(0, 4));
+    #40;
+    link_rst_n = 1'b1;
+    ready_mode = 0;
+    check_pair_frame(number + 1, from);
+  endtask
+
   // SEED SETS
   task automatic test_seeds();
     int most;
+    int pads [4];
+    int time_bins [4];
+    int first;
     power_up($urandom_range(100, 60));
+
+    // sets across a link reset, on exact table entries
+    pads = '{5, 15, 40, 50};
+    time_bins = '{50, 60, 300, 310};
+    for (int row = 0; row < 64; row++)
+      foreach (pads[i])
+        stim.push(stim.gain_word(row, pads[i], 128));
+    foreach (time_bins[i])
+      stim.push(stim.drift_word(time_bins[i], 32768));
+    stim.push(stim.register_word(0, 1));
+    stim.push(stim.register_word(1, 16));
+    stim.push(stim.register_word(2, 16));
+    wait_drained();
+    for (int variant = 0; variant < 4; variant++)
+      sets_across_link_reset(variant, 7 + 10 * variant);
+    first = scoreboard.seen_frames.size();
+    push_pair_set(5, 50, 15, 60);
+    push_pair_frame(9, 5, 50, 15, 60, 200);
+    check_pair_frame(9, first);
+    stim.push(stim.register_word(0, 64));
+    stim.push(stim.register_word(1, 64));
+    stim.push(stim.register_word(2, 128));
+
+    first = stim.frame_starts.size();
     stim.push_tables(100, 156, 26000, 39000);
     stim.noise_tenths = 3;
     stim.noise_low    = 10;
@@ -845,10 +992,10 @@ module medlar_dedx_tb;
         stim.push_frame(frame);
     end
 
-    wait_accepted(stim.frame_starts[7] + stim.rand_range(200, 500));
+    wait_accepted(stim.frame_starts[first + 7] + stim.rand_range(200, 500));
     $display("%0t core reset in frame 7", $realtime);
     core_reset_pulse(stim.rand_range(40, 60));
-    wait_accepted(stim.frame_starts[9] + stim.rand_range(200, 500));
+    wait_accepted(stim.frame_starts[first + 9] + stim.rand_range(200, 500));
     $display("%0t link reset in frame 9", $realtime);
     pulse_reset(1'b0, 1'b1, stim.rand_range(40, 60));
   endtask
@@ -1017,6 +1164,7 @@ module medlar_dedx_tb;
     seed_hold      = 1'b0;
     seed_refill    = 1'b0;
     seed_gap       = 0;
+    link_low_edges = 0;
     seeds_accepted = 0;
     set_closed     = 1'b0;
     ready_mode     = 0;
