@@ -726,14 +726,82 @@ module medlar_dedx_tb;
     end
   endtask
 
+  // BREAK RIGHT BEHIND A ROW START
+  // Row start 3 closes row 2, so the break drops only the open row 3, and PERF_CLUSTERS counts the six
+  // isolated peaks of each of rows 0 to 2 whatever the gap in front of the break. Kinds: 0 early frame end,
+  // 1 row start out of order, 2 frame start in place of the frame end, whose frame has empty rows.
+  task automatic break_behind_row_start(int number, int gap, int kind);
+    string names [3];
+    int first, found;
+    names = '{"early frame end", "row start out of order", "frame start"};
+    stim.push(stim.register_word(4, 0));
+    stim.make_tracks(2, 1, 3, 50, 1'b0);
+    stim.push_seeds();
+    stim.push_lone_start(number);
+    for (int row = 0; row < 3; row++) begin
+      stim.push(stim.row_start_word(row));
+      for (int k = 0; k < 6; k++)
+        stim.push(stim.sample_word(2 + 8 * k, 100 + 4 * row, 300 + k));
+    end
+    stim.push(stim.row_start_word(3));
+    if (gap > 0) begin
+      wait_drained();
+      repeat (gap) @(posedge link_clk);
+    end
+    case (kind)
+      0: stim.push(stim.frame_end_word());
+      1: stim.push(stim.row_start_word(5));
+      default: begin
+        stim.push_seeds();
+        stim.push_lone_start(number + 1);
+        for (int row = 0; row < 64; row++)
+          stim.push(stim.row_start_word(row));
+        stim.push(stim.frame_end_word());
+      end
+    endcase
+    first = readback_log.size();
+    stim.push(stim.readback_word(0, 4));
+    stim.push(stim.readback_word(0, 5));
+
+    // a whole frame behind it
+    stim.make_tracks(2, 1, 3, 50, 1'b0);
+    stim.push_seeds();
+    stim.push_frame(number + 2);
+
+    found = -1;
+    while (found < 0) begin
+      for (int i = first; i < readback_log.size() && found < 0; i++)
+        if (readback_log[i][29:16] == 14'd4)
+          found = i;
+      if (found < 0)
+        @(posedge core_clk);
+    end
+    if (readback_log[found][15:0] != 16'd18)
+      fail($sformatf("PERF_CLUSTERS reads %0d after a break by %s %0d link cycles behind row start 3, where rows 0 to 2 hold 18 clusters",
+                     readback_log[found][15:0], names[kind], gap));
+    $display("%0t break by %s %0d link cycles behind row start 3: PERF_CLUSTERS reads 18", $realtime, names[kind], gap);
+  endtask
+
   // FRAME BREAKS
   task automatic test_abort();
     int row30;
+    int gaps [6];
+    int number;
     power_up($urandom_range(100, 60));
     stim.push_tables(100, 156, 26000, 39000);
     stim.noise_tenths = 5;
     stim.noise_low    = 10;
     stim.noise_high   = 300;
+
+    gaps = '{0, 5, 10, 20, 30, 100};
+    number = 40;
+    stim.push(stim.register_word(0, 1));
+    foreach (gaps[g])
+      for (int kind = 0; kind < 3; kind++) begin
+        break_behind_row_start(number, gaps[g], kind);
+        number += 3;
+      end
+    stim.push(stim.register_word(0, 64));
 
     for (int frame = 0; frame < 5; frame++) begin
       stim.make_tracks(3, 3, 3, 60, 1'b0);
