@@ -7,9 +7,9 @@ CHECKS ?= $(CHECK_BUILD)/checks
 
 include tools/checks.mk
 
-.PHONY: checks scan-sim xprop-sim hold-area leaf-sinks wd-slack checks-selftest
-checks: scan-sim xprop-sim hold-area leaf-sinks wd-slack
-checks scan-sim xprop-sim hold-area leaf-sinks wd-slack checks-selftest: THREADS = $(CHECK_THREADS)
+.PHONY: checks scan-sim xprop-sim table-reset-sim hold-area leaf-sinks wd-slack checks-selftest
+checks: scan-sim xprop-sim table-reset-sim hold-area leaf-sinks wd-slack
+checks scan-sim xprop-sim table-reset-sim hold-area leaf-sinks wd-slack checks-selftest: THREADS = $(CHECK_THREADS)
 
 # latest_db STAGES: the database of the latest of these stages that exists
 latest_db = $(firstword $(wildcard $(foreach stage,$(1),$(CHECK_BUILD)/$(stage)/$(DESIGN).odb)))
@@ -63,6 +63,22 @@ xprop-sim:
 	@grep -H "^xprop" $(XPROP_DIR)/rtl.log $(XPROP_DIR)/netlist.log
 	@grep -q "^XPROP DONE" $(XPROP_DIR)/rtl.log && grep -q "^XPROP DONE" $(XPROP_DIR)/netlist.log
 
+# TABLE CONTROLS THROUGH A CORE RESET
+# The RTL with core_rst_n falling during gain and drift table writes, from
+# 0.2 to 4 ns ahead of a core_clk edge. The tables are kept over the reset,
+# so their enables, write enables and addresses must not move before that
+# edge.
+TABLE_RESET_RTL ?= $(RTL_FILES)
+TABLE_RESET_DIR ?= $(CHECKS)/table_reset
+
+table-reset-sim:
+	@mkdir -p $(TABLE_RESET_DIR)
+	echo tests/table_reset/table_reset_tb.sv $(TABLE_RESET_RTL) $(KIT_MODELS) > $(TABLE_RESET_DIR)/rtl.f
+	$(call simulate_rtl,table_reset_tb,$(TABLE_RESET_DIR)/rtl.f) > $(TABLE_RESET_DIR)/rtl.log 2>&1 \
+	    || { grep -E "^(table reset|TABLE RESET|ERROR)" $(TABLE_RESET_DIR)/rtl.log | tail -8; exit 1; }
+	@grep "^table reset" $(TABLE_RESET_DIR)/rtl.log
+	@grep -q "^TABLE RESET PASS" $(TABLE_RESET_DIR)/rtl.log
+
 # HOLD BUFFER AREA
 HOLD_DB ?= $(call latest_db,final route grt cts)
 
@@ -114,7 +130,7 @@ endef
 break_db = BREAK=$(1) ODB_FILE=$(2) BROKEN_FILE=$(CHECKS_SELFTEST)/$(1).odb \
     $(call layout_script,scripts/break_layout.tcl) > $(CHECKS_SELFTEST)/break_$(1).log 2>&1
 
-SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim hold-area leaf-sinks wd-slack corner-slack)
+SELFTESTS = $(addprefix selftest-,scan-sim xprop-sim table-reset-sim hold-area leaf-sinks wd-slack corner-slack)
 .PHONY: $(SELFTESTS)
 checks-selftest: $(SELFTESTS)
 $(SELFTESTS): THREADS = $(CHECK_THREADS)
@@ -129,6 +145,18 @@ selftest-xprop-sim:
 	@mkdir -p $(CHECKS_SELFTEST)
 	sed -E "/\.Q\((\\\\u_result\.)?res_valid ?\)/,/;/s/\.RESET_B\([^)]*\)/.RESET_B(1'b1)/" $(XPROP_NETLIST) > $(CHECKS_SELFTEST)/xprop.v
 	$(call must_fail,xprop-sim,xprop-sim XPROP_NETLIST=$(CHECKS_SELFTEST)/xprop.v XPROP_DIR=$(CHECKS_SELFTEST)/xprop)
+
+# The top's core logic on the asynchronously asserted reset copy
+TABLE_RESET_BROKEN = $(CHECKS_SELFTEST)/table_reset_rtl/medlar_dedx.sv
+
+selftest-table-reset-sim:
+	@mkdir -p $(dir $(TABLE_RESET_BROKEN))
+	sed -E 's/\.(rst_n|core_rst_n)( +)\(core_rst_n_clocked\)/.\1\2(core_rst_n_sync)/' rtl/medlar_dedx.sv > $(TABLE_RESET_BROKEN)
+	@if cmp -s rtl/medlar_dedx.sv $(TABLE_RESET_BROKEN); then \
+	    echo "selftest table-reset-sim: no core_rst_n_clocked connection to replace"; exit 1; fi
+	$(call must_fail,table-reset-sim,table-reset-sim TABLE_RESET_DIR=$(CHECKS_SELFTEST)/table_reset \
+	    TABLE_RESET_RTL="$(filter-out rtl/medlar_dedx.sv,$(RTL_FILES)) $(TABLE_RESET_BROKEN)")
+	@grep -h "^TABLE RESET FAIL (controls moved" $(CHECKS_SELFTEST)/table-reset-sim.log
 
 selftest-hold-area:
 	$(call need_db,$@,$(HOLD_DB))
