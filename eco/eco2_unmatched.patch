@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
      "rtl/association.sv",
      "rtl/state_update.sv",
      "rtl/result_unit.sv",
@@ -11,7 +11,7 @@
 diff -ruN a/rtl/medlar_dedx.sv b/rtl/medlar_dedx.sv
 --- a/rtl/medlar_dedx.sv
 +++ b/rtl/medlar_dedx.sv
-@@ -329,6 +329,7 @@
+@@ -354,6 +354,7 @@
    logic [SLOTS-1:0][16:0] time_pred;
    logic                   frame_context;
    logic [1:0][SLOTS-1:0]  context_mask;
@@ -19,7 +19,7 @@ diff -ruN a/rtl/medlar_dedx.sv b/rtl/medlar_dedx.sv
    logic                   context_release;
    logic                   release_context;
  
-@@ -350,6 +351,7 @@
+@@ -377,6 +378,7 @@
      .time_pred       (time_pred),
      .frame_context   (frame_context),
      .context_mask    (context_mask),
@@ -27,7 +27,7 @@ diff -ruN a/rtl/medlar_dedx.sv b/rtl/medlar_dedx.sv
      .context_release (context_release),
      .release_context (release_context)
    );
-@@ -362,9 +364,7 @@
+@@ -389,9 +391,7 @@
    logic [4:0]  u_slot;
    logic [16:0] u_charge;
    logic        u_sat;
@@ -38,7 +38,7 @@ diff -ruN a/rtl/medlar_dedx.sv b/rtl/medlar_dedx.sv
    logic        u_frame_last;
    logic        u_abort;
    logic [4:0]  u_frame;
-@@ -451,6 +451,20 @@
+@@ -478,6 +478,20 @@
      .done_dropped     (done_dropped)
    );
  
@@ -59,7 +59,7 @@ diff -ruN a/rtl/medlar_dedx.sv b/rtl/medlar_dedx.sv
    // RESULT UNIT
  
    result_unit #(
-@@ -472,6 +486,7 @@
+@@ -499,6 +513,7 @@
      .read_grant      (read_grant),
      .read_data_valid (read_data_valid),
      .read_word       (read_word),
@@ -92,7 +92,7 @@ diff -ruN a/rtl/result_unit.sv b/rtl/result_unit.sv
 diff -ruN a/rtl/track_slots.sv b/rtl/track_slots.sv
 --- a/rtl/track_slots.sv
 +++ b/rtl/track_slots.sv
-@@ -21,6 +21,7 @@
+@@ -24,6 +24,7 @@
    output logic                         frame_context,
  
    output logic [1:0][SLOTS-1:0]        context_mask,
@@ -100,7 +100,7 @@ diff -ruN a/rtl/track_slots.sv b/rtl/track_slots.sv
    input  logic                         context_release,
    input  logic                         release_context
  );
-@@ -73,7 +74,6 @@
+@@ -106,7 +107,6 @@
  
    // CONTEXTS
  
