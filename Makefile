@@ -237,7 +237,7 @@ endef
 # CONTINUOUS INTEGRATION
 CI_SIGNOFF = lock,design,bench,coverage,mutants
 CI_ECO_SIGNOFF = lock,design,bench
-CI_STEPS = signoff-ci signoff-ci-eco synth floorplan place check-floorplan check-selftest equiv early \
+CI_STEPS = signoff-ci signoff-ci-eco table-reset-sim selftest-table-reset-sim synth floorplan place check-floorplan check-selftest equiv early \
     signoff-ci-s16 s16-synth s16-floorplan s16-place s16-check-floorplan s16-equiv s16-early \
     signoff-ci-f133 f133-synth f133-floorplan f133-place f133-check-floorplan f133-early f133-advance-table
 
@@ -272,7 +272,7 @@ ci:
 # cores without oversubscribing them. At 7 threads and SIGNOFF_JOBS=12 the
 # steps took 144 minutes one after another for release 1.4, before the
 # grade.
-SIGNOFF_BASE_STEPS = layout signoff-run scan-sim xprop-sim hold-area leaf-sinks wd-slack corner-slack check-floorplan \
+SIGNOFF_BASE_STEPS = layout signoff-run scan-sim xprop-sim table-reset-sim hold-area leaf-sinks wd-slack corner-slack check-floorplan \
     check-final clock-tree eco-room handoff handoff-signoff \
     eco1-layout eco1-signoff-run eco1-checks \
     eco2-layout eco2-signoff-run eco2-checks handoff-eco2 handoff-signoff-eco2 \
