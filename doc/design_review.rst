@@ -101,7 +101,7 @@ Second review
    * - S1
      - Seed sets carry no frame number. A set that activates at a frame boundary before all its seeds arrived is split between two frames, and the first frame after a reset takes the second frame's seeds, so every later frame runs on an earlier frame's set.
      - high
-     - A frame's first row waits at association until a closed set is present, and activation takes exactly that set. Every frame, aborted ones and the first after a reset included, uses one set.
+     - A frame's first row waits at association until a closed set is present, and activation takes exactly that set. Every frame, aborted ones and the first after a reset included, uses one set, but for a frame opened before a link reset and not yet activated, which is an aborted one and takes none (row P1).
      - bench run test=seeds
    * - S2
      - A short frame that ends while an earlier frame's results are stalled activates the next set and overwrites the slot mask of the context still being reported, so results are lost.
@@ -552,3 +552,33 @@ The plan for release 1.5 was read by a reviewer who had no part in it, against t
      - low
      - The project's own clock-tree check counts every core_clk register of the grade and fails above 0.40 ns at the slow corner and above a spread of two clock cells from the root, so a miss blocks the release as any own check does. Its self-test runs it on the base's tree, which fails both.
      - f133-clock-tree and f133-clock-tree-selftest in make signoff, runs 24 and 25
+
+Faults at the ports after release 1.5
+-------------------------------------
+
+Three faults were found after release 1.5 by tests at the ports of the released RTL, which every level shares. Rows P1 to P3 give each with its fix in the RTL, and the bench run or check that fails on the released RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - With readbacks backed up behind res_ready low, frame 7's frame start waits in the sample FIFO while set A is closed for it and set B waits. A link reset discards the frame start, frame 8 takes set A (128 unmatched clusters, no track counts) and every later frame runs on the set closed for the frame before it, until a core reset. No port shows which set a frame took, so the seeding block cannot pair them again.
+     - high
+     - A link reset drops the set being loaded and a closed set. The track slots count the frames opened by the parser and not yet activated, and those opened before the reset, all aborted frames, activate with no slot and take no set. The seeding block sends the sets again after the release, from the set of the first frame after the reset (interface note, Seeds).
+     - bench runs test=seeds and test=fifo
+   * - P2
+     - An early frame end, a row start out of order or a frame start comes within about 25 link cycles after row start 3. The finder takes the abort ahead of the flush of row 2's last pad and its row-end marker, and the cluster buffer clears the buffer that still holds row 2. PERF_CLUSTERS reads 12 or 18 for the same stream, by the gap alone.
+     - medium
+     - The finder holds an abort while a row-end marker waits for its flush, so only the open row is dropped.
+     - bench run test=abort
+   * - P3
+     - core_rst_n falls a few hundred picoseconds before the core_clk edge of a gain or drift table write. The tables' enable, write enable and address are decoded from registers that the reset clears at once, so the address moves to the finder's while the enables fall inside the SRAM's setup window, and the byte or factor can land at another entry, which the reset keeps.
+     - high
+     - The core logic takes a reset copy whose assertion follows two core_clk edges (reset_sync_clocked), so every table control changes only at an edge. seed_ready and res_valid take the asynchronously asserted copy and fall at once.
+     - table-reset-sim and its self-test

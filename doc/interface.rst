@@ -216,7 +216,9 @@ Each seed word loads one slot of the next-frame seed set. A frame uses exactly o
    * - 9:0
      - time step per row, two's complement, in 1/32 time bin
 
-A slot that the set does not name is inactive for the frame. If a set names a slot twice the later seed wins. A set with no valid slot (for example one word with slot 31 and the last flag) is legal and gives a frame with no tracks. seed_ready is low from the word that closes a set until that set is activated for its frame, so a closed set is never changed. Activation happens when the frame's first row enters association, and waits until a closed set is present and the frame's result context is free. A frame that is aborted also uses a set. After a core reset there is no set, and the first frame waits for one.
+A slot that the set does not name is inactive for the frame. If a set names a slot twice the later seed wins. A set with no valid slot (for example one word with slot 31 and the last flag) is legal and gives a frame with no tracks. seed_ready is low from the word that closes a set until that set is activated for its frame, so a closed set is never changed. Activation happens when the frame's first row enters association, and waits until a closed set is present and the frame's result context is free. A frame that is aborted also uses a set, except as below for a link reset. After a core reset there is no set, and the first frame waits for one.
+
+A link reset drops the set that is being loaded and a closed set that no frame has taken. seed_ready is low from the fourth core_clk edge after link_rst_n falls, at the latest, until at least the fourth edge after it rises. A frame that the block took before the link reset and had not yet activated takes no set. Such a frame is always aborted, by this reset or earlier, so it gives only its aborted trailer. For every later frame to take the set sent for it, whatever words the reset discarded, the seeding block does the following around a link reset. While link_rst_n is low it may withdraw a seed word that waits. After link_rst_n rises it counts every seed word sent before the rise as dropped, and sends the sets again, starting with the set of the first frame that the link sends after the reset.
 
 Results
 -------
@@ -331,13 +333,13 @@ Resets
 
 Each reset is asserted asynchronously and must be held low for at least 40 ns (four link_clk periods). The specification derives this length. Both may be asserted at any time, alone or together.
 
-While core_rst_n is low, seed_ready, res_valid and smp_ready are low. A core reset clears all core state, registers to their reset values, seed sets, frame state and results not yet sent. The gain and drift tables are kept.
+While core_rst_n is low, seed_ready, res_valid and smp_ready are low. A core reset clears all core state, registers to their reset values, seed sets, frame state and results not yet sent. The gain and drift tables are kept, and a table write that is being made when core_rst_n falls writes its named entry or nothing.
 
-While link_rst_n is low, smp_ready is low. A link reset alone aborts the frame that is open, which sends that frame's aborted trailer. Registers, tables, seed sets, other frames and results are kept.
+While link_rst_n is low, smp_ready is low. A link reset alone aborts the frame that is open, which sends that frame's aborted trailer. Registers, tables, other frames and results are kept. Seed sets that no frame has taken are dropped, and the seeding block sends them again after the reset (see Seeds).
 
 After either reset the words left in the sample FIFO are discarded. These are at most the last 17 words accepted before the reset (16 in the FIFO and one in the input register), so a frame start, frame end or configuration word among them may or may not have acted. A frame whose frame start is among them may give no trailer at all. smp_ready rises at most 20 link_clk cycles after the later of the two resets is released. The stream is then searched for a frame start. Configuration words that arrive while it is searched are executed.
 
-No port accepts a transfer while the logic behind it is in reset: smp_ready is low while either reset is asserted and until the FIFO is cleared, and seed_ready is low while the core is in reset.
+No port accepts a transfer while the logic behind it is in reset: smp_ready is low while either reset is asserted and until the FIFO is cleared, and seed_ready is low while the core is in reset and while the core sees a link reset.
 
 Requests that meet
 ------------------

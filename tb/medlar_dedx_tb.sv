@@ -51,7 +51,7 @@ module medlar_dedx_tb;
 
   // The core sees a link reset through the FIFO's two-flop synchronizer, and seed_ready is a register
   // behind it, so it falls within a few core edges. One edge of margin is added.
-  localparam int LINK_SEEN_EDGES = 5;
+  localparam int LINK_SEEN_EDGES = 4;
 
   // BENCH STATE
   string        test_name;
