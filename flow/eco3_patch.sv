@@ -1,7 +1,7 @@
 // Logic that the third late change builds from spare cells, around the track saturation flag.
 //
 // The 16 entry flags are state word bits 18i+17, whose registers lie along the sort channel
-// from x = 336 to 2,524 um, and the channel opens to the east only. A flag from the west end
+// from x = 345 to 2,360 um, and the channel opens to the east only. A flag from the west end
 // travels about 2 mm on Metal2 and Metal3, which a chain of size-1 spare gates drives in about
 // 10 ns (run 16). The flags are therefore gathered group by group from west to east: each
 // channel spare group ORs the flags nearest to it into what arrives from the west, and its
@@ -29,22 +29,22 @@ module eco3_patch (
   logic [3:0] carried;                     // the same, driven on by the group's buffer
   logic       any_flag;
 
-  // Channel group 0 (x about 460 um): entries 0, 10 and 11
-  assign gathered[0] = entry_flags[0] | entry_flags[10] | entry_flags[11];
-  // Channel group 1 (x about 850 um): entries 1, 12 and 13
-  assign gathered[1] = carried[0] | entry_flags[1] | entry_flags[12] | entry_flags[13];
-  // Channel group 2 (x about 1,250 um): entries 2, 3 and 14
-  assign gathered[2] = carried[1] | entry_flags[2] | entry_flags[3] | entry_flags[14];
-  // Channel group 3 (x about 1,645 um): entries 4, 5 and 15
-  assign gathered[3] = carried[2] | entry_flags[4] | entry_flags[5] | entry_flags[15];
+  // Channel group 0 (x about 460 um): entries 0, 1, 11 and 12
+  assign gathered[0] = entry_flags[0] | entry_flags[1] | entry_flags[11] | entry_flags[12];
+  // Channel group 1 (x about 850 um): entries 2, 10 and 13
+  assign gathered[1] = carried[0] | entry_flags[2] | entry_flags[10] | entry_flags[13];
+  // Channel group 2 (x about 1,245 um): entries 3, 4 and 14
+  assign gathered[2] = carried[1] | entry_flags[3] | entry_flags[4] | entry_flags[14];
+  // Channel group 3 (x about 1,645 um): entries 5, 6, 9 and 15
+  assign gathered[3] = carried[2] | entry_flags[5] | entry_flags[6] | entry_flags[9] | entry_flags[15];
 
   (* keep *) sg13g2_buf_8 hop_0 (.A(gathered[0]), .X(carried[0]));
   (* keep *) sg13g2_buf_8 hop_1 (.A(gathered[1]), .X(carried[1]));
   (* keep *) sg13g2_buf_8 hop_2 (.A(gathered[2]), .X(carried[2]));
   (* keep *) sg13g2_buf_8 hop_3 (.A(gathered[3]), .X(carried[3]));
 
-  // East of the channel (x 2,140 to 2,524 um): entries 6 to 9, next to the flag register
-  assign any_flag = carried[3] | entry_flags[6] | entry_flags[7] | entry_flags[8] | entry_flags[9];
+  // East of the channel (x about 2,060 um): entries 7 and 8, next to the flag register
+  assign any_flag = carried[3] | entry_flags[7] | entry_flags[8];
 
   // The phase bits already drive up to 7 loads each, and the kit's fanout
   // limit is 8, so the cone takes each through one inverter instance.
