@@ -668,6 +668,53 @@ module medlar_dedx_tb;
       stim.push(stim.register_word(1, 64));
       stim.push(stim.register_word(2, 128));
     end
+
+    // time steps of either parity under a tight time window
+    stim.track_first_row = 0;
+    stim.dense[63] = 0;
+    stim.push(stim.register_word(2, 16));
+    for (int parity = 0; parity < 2; parity++)
+      push_step_frame(29 + parity, parity);
+    stim.push(stim.register_word(2, 128));
+    for (int parity = 0; parity < 2; parity++)
+      check_step_frame(29 + parity);
+  endtask
+
+  // Every track has one sample a row at its rounded prediction, so its time position is within 16 of the
+  // exact one and a TIME_WINDOW of 16 gives it all 64 clusters. A step that is off by one unit moves the
+  // prediction by at least 17 from row 33 on, and the track loses clusters.
+  int step_frame_steps [2][16];
+
+  function automatic void push_step_frame(int number, int parity);
+    int most;
+    most = slots < 16 ? slots : 16;
+    stim.make_tracks(most, 1, 1, 100, 1'b1);
+    foreach (stim.tracks[i]) begin
+      int first, last;
+      stim.tracks[i].time_step = 2 * stim.rand_range(-80, 80) + parity;
+      first = 5 * 32 + (stim.tracks[i].time_step < 0 ? -63 * stim.tracks[i].time_step : 0);
+      last  = 505 * 32 - (stim.tracks[i].time_step > 0 ? 63 * stim.tracks[i].time_step : 0);
+      stim.tracks[i].time0 = stim.rand_range(first, last);
+      step_frame_steps[parity][i] = stim.tracks[i].time_step;
+    end
+    stim.push_seeds();
+    stim.push_frame(number);
+  endfunction
+
+  task automatic check_step_frame(int number);
+    int most, index;
+    most = slots < 16 ? slots : 16;
+    await_trailer(number, 0, index);
+    if (index < most || scoreboard.seen_frames[index][29])
+      fail($sformatf("frame %0d reports no track results: %s", number, describe(scoreboard.seen_frames[index])));
+    for (int slot = 0; slot < most; slot++) begin
+      bit [31:0] word;
+      word = scoreboard.seen_frames[index - most + slot];
+      if (word[31:18] != {2'b00, slot[4:0], 7'd64})
+        fail($sformatf("frame %0d reports %s, where a track of time step %0d in slot %0d has 64 clusters",
+                       number, describe(word), step_frame_steps[number - 29][slot], slot));
+    end
+    $display("%0t frame %0d: 64 clusters on each of slots 0 to %0d", $realtime, number, most - 1);
   endtask
 
   // FIFO CONTENTS AND STAGGERED RESETS
