@@ -26,7 +26,7 @@ diff -ruN a/rtl/state_update.sv b/rtl/state_update.sv
            for (int s = 0; s < slots; s++) begin
 --- a/tb/medlar_dedx_tb.sv
 +++ b/tb/medlar_dedx_tb.sv
-@@ -1070,6 +1070,8 @@
+@@ -1117,6 +1117,8 @@
  
    // SATURATION
    task automatic test_saturation();
@@ -35,7 +35,7 @@ diff -ruN a/rtl/state_update.sv b/rtl/state_update.sv
      power_up($urandom_range(100, 60));
      stim.push_tables(100, 156, 26000, 39000);
      for (int row = 20; row < 30; row++)
-@@ -1080,7 +1082,7 @@
+@@ -1127,7 +1129,7 @@
      stim.noise_tenths = 3;
      stim.noise_low    = 10;
      stim.noise_high   = 300;
@@ -44,7 +44,7 @@ diff -ruN a/rtl/state_update.sv b/rtl/state_update.sv
        stim.make_tracks(16, 3, 3, frame == 1 ? 45 : 30, 1'b1);
        foreach (stim.tracks[i]) begin
          int kinds [4];
-@@ -1095,6 +1097,161 @@
+@@ -1142,6 +1144,161 @@
        stim.push_seeds();
        stim.push_frame(frame);
      end

@@ -205,7 +205,7 @@ diff -ruN a/tb/dedx_model.sv b/tb/dedx_model.sv
 diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
 --- a/tb/medlar_dedx_tb.sv
 +++ b/tb/medlar_dedx_tb.sv
-@@ -1311,12 +1311,14 @@
+@@ -1358,12 +1358,14 @@
  
    // ROW OVERFLOW
    task automatic test_overflow();
@@ -221,7 +221,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
        for (int row = 0; row < 64; row++) begin
          stim.dense[row] = 0;
          stim.burst[row] = 0;
-@@ -1339,6 +1341,231 @@
+@@ -1386,6 +1388,231 @@
        stim.push(stim.readback_word(0, 4));
      end
      stim.push(stim.readback_word(0, 5));

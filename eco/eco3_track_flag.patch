@@ -319,7 +319,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
        default: res_ready <= 1'b0;
      endcase
  
-@@ -1071,7 +1095,7 @@
+@@ -1118,7 +1142,7 @@
    // SATURATION
    task automatic test_saturation();
      int frames;
@@ -328,7 +328,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
      power_up($urandom_range(100, 60));
      stim.push_tables(100, 156, 26000, 39000);
      for (int row = 20; row < 30; row++)
-@@ -1097,7 +1121,12 @@
+@@ -1144,7 +1168,12 @@
        stim.push_seeds();
        stim.push_frame(frame);
      end
@@ -342,7 +342,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
    endtask
  
    // SATURATED CLUSTERS AT FULL SCALE
-@@ -1250,8 +1279,305 @@
+@@ -1297,8 +1326,305 @@
      saturation_case("tie_unsaturated_first", 6, "ffffffffffffffffssss");
      saturation_case("tie_saturated_first", 7, "ssssffffffffffffffff");
      saturation_case("saturated_bypass", 11, "ssCsScSs", 1'b1);
@@ -650,7 +650,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
    endtask
  
    // BACKLOG IN BOTH ROW BUFFERS
-@@ -1621,8 +1947,15 @@
+@@ -1668,8 +1994,15 @@
      set_closed     = 1'b0;
      ready_mode     = 0;
      ready_percent  = 100;
@@ -666,7 +666,7 @@ diff -ruN a/tb/medlar_dedx_tb.sv b/tb/medlar_dedx_tb.sv
      inside_frame   = 1'b0;
      result_stalled = 1'b0;
      stalled_word   = 32'd0;
-@@ -1646,7 +1979,7 @@
+@@ -1693,7 +2026,7 @@
        "fifo":       test_fifo();
        "abort":      test_abort();
        "seeds":      test_seeds();
