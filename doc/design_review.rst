@@ -582,3 +582,31 @@ Three faults were found after release 1.5 by tests at the ports of the released 
      - high
      - The core logic takes a reset copy whose assertion follows two core_clk edges (reset_sync_clocked), so every table control changes only at an edge. seed_ready and res_valid take the asynchronously asserted copy and fall at once.
      - table-reset-sim and its self-test
+
+The mends were then read by a reviewer who had no part in them, with the RTL and the documents at hand, who worked the cases through in simulations of their own: two link resets close together, a link reset beside an activation, a closing seed or a stale frame waiting for its context, a core reset during a link reset, the edges after core_rst_n falls at 86 offsets, and 1,700 random mixes of frames, seeds and resets. None failed. Rows M1 to M3 are that reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - In the first form of the mend seed_ready and res_valid were flops ANDed with the asynchronously asserted reset copy, and res_ready passed an AND gate before the output register's enable. The port budgets say these come straight from flops, and res_ready is the grade's tightest input path. In shift mode the gate also gave core_rst_n a path through the reset bypass to both outputs.
+     - low
+     - seed_ready and res_valid are registers of their own, cleared at once by that copy, and res_ready is not gated.
+     - the grade's shift-mode rounds and sign-off's slack check in shift mode
+   * - M2
+     - The specification's bound on frames waiting for activation added its token places wrongly and took two places a frame, where a whole aborted frame fits in one row buffer.
+     - low
+     - At most eight frame starts fit in the 16 places ahead of the row buffers and one in each of the two handed buffers, so at most 10 wait. The reviewer's run of 25 short aborted frames reached 10 of the counter's 31.
+     - the reviewer's simulation; the bench's resets runs
+   * - M3
+     - A seed word taken at the first edge at which the core sees a link reset, while seed_ready is still high, was said not to be taken. The core logic was said to reset at the second edge after core_rst_n falls, where it is the second or third.
+     - low
+     - The specification says that such a word is dropped and gives the second or third edge. The interface note already counts every seed word sent before the release as dropped.
+     - bench run test=seeds
+

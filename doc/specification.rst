@@ -77,7 +77,7 @@ Each slot has an active copy (valid, predicted pad and time, steps) and a next-f
 
 A seed set is closed by its last-seed word, and seed_ready stays low until the set is activated. Activation copies the next-frame copy to the active copy, clears the named flags, and copies the set of active slots into the frame context's slot mask. It happens at the clock edge at which association reads the first word (or marker) of a frame's first row, and only when a closed set is waiting and the frame's context is free. Otherwise that read waits. This ties each frame to its own seed set, including the first frame after a reset and after an abort, and it never writes the slot mask of a context whose results are still being sent.
 
-A link reset drops the sets that no frame has taken, because a frame start among the FIFO words that it discards would otherwise leave its set to the next frame. While the core sees the link reset (link_in_reset, from the FIFO), the named flags and the closed flag are cleared, no seed word is taken and seed_ready is low. The slots count the frames that the parser has opened and that are not yet activated, and when the link reset is seen every one of them is marked as opened before it. Each such frame is an aborted one: the reset aborts the open frame, and a frame that is not aborted is activated before its frame end can reach the parser, since only two of its rows fit in the row buffers ahead of association. A marked frame activates with an empty slot mask and leaves the next-frame copy as it is, so the first set sent after the reset goes to the first frame after it. Between the parser and activation fit the parser's event register, the finder's two input entries and eight issued visits, the gain stage's five stages and the two row buffers. Every frame but the open one takes at least two of those 16 token places, so at most 11 frames wait, and the 5-bit counts cannot wrap.
+A link reset drops the sets that no frame has taken, because a frame start among the FIFO words that it discards would otherwise leave its set to the next frame. While the core sees the link reset (link_in_reset, from the FIFO), the named flags and the closed flag are cleared and seed_ready is low. A seed word taken at the first edge that sees it, while seed_ready is still high, is dropped. The slots count the frames that the parser has opened and that are not yet activated, and when the link reset is seen every one of them is marked as opened before it. Each such frame is an aborted one: the reset aborts the open frame, and a frame that is not aborted is activated before its frame end can reach the parser, since only two of its rows fit in the row buffers ahead of association. A marked frame activates with an empty slot mask and leaves the next-frame copy as it is, so the first set sent after the reset goes to the first frame after it. Ahead of the row buffers, the parser's event register, the finder's two input entries and eight issued visits and the gain stage's five stages hold 16 tokens, and two frame starts there are always parted by an abort or a row end, so they hold at most eight frames. Each of the two handed row buffers holds at most one more, so at most 10 frames wait (a run of 25 short aborted frames with no seed set reached 10), and the 5-bit counts cannot wrap.
 
 Association and state update
 ----------------------------
@@ -155,7 +155,7 @@ Modes are func (both clocks at speed, scan_en and scan_mode at 0) and shift (bot
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer. scan_mode bypasses the synchronizers so that the tester drives reset. Each domain also receives a synchronized copy of the other domain's reset, asserted asynchronously as well.
 
-In the core domain that first copy only clears the seed_ready and res_valid registers, so that both ports close at once. The core logic takes a second copy from reset_sync_clocked, two more core_clk flops without a reset, so that its assertion also follows clock edges. The gain and drift tables are kept over a core reset, and their enables, write enables and addresses are decoded from registers of the parser, finder, gain stage, row buffers and association. With an asynchronous assertion those registers could clear in the SRAMs' setup window and move the address of a write under way. On the second copy they change only at an edge, so a table write is made at its named entry or not at all. The core logic runs for two more edges after core_rst_n falls, and a FIFO word that it takes then may still act, as the interface note allows for the last words before a reset. seed_ready and res_valid leave reset two edges before the rest of the core and stay low until it follows, because the logic that sets them is still held at its reset values.
+In the core domain that first copy only clears the seed_ready and res_valid registers, so that both ports close at once. The core logic takes a second copy from reset_sync_clocked, two more core_clk flops without a reset, so that its assertion also follows clock edges. The gain and drift tables are kept over a core reset, and their enables, write enables and addresses are decoded from registers of the parser, finder, gain stage, row buffers and association. With an asynchronous assertion those registers could clear in the SRAMs' setup window and move the address of a write under way. On the second copy they change only at an edge, so a table write is made at its named entry or not at all. The core logic runs for two or three more edges after core_rst_n falls, and a FIFO word that it takes then may still act, as the interface note allows for the last words before a reset. seed_ready and res_valid leave reset two edges before the rest of the core and stay low until it follows, because the logic that sets them is still held at its reset values.
 
 The FIFO holds 16 words of 32 bits in link-domain flops, with 5-bit Gray write and read pointers passed through two-flop synchronizers. The pointers are never reset by either reset, because a reset of one side alone would make a multi-bit jump that the running side could sample torn. They are cleared by a handshake instead:
 
@@ -167,7 +167,7 @@ The FIFO holds 16 words of 32 bits in link-domain flops, with 5-bit Gray write a
 
 A reset of either side during the handshake starts it again, since the core raises the request after either. The pointer that jumps is always cleared by a side that the other is not reading, and each jump is seen by the far side only after the acknowledge or request that follows it has passed the same two-flop depth. After power-up the pointers are unknown until the first handshake, and smp_ready and the read enable are held low by reset flops until then.
 
-Each reset must be low for at least 40 ns. The far side's copy of a reset is taken through a two-flop synchronizer of the slower clock (two periods of 10 ns) and acts one cycle later in its registered control (one more period). Adding one period of margin gives four link_clk periods, which are also 4.8 core_clk periods. The link side and the core's handshakes are cleared by the asynchronous assertion itself, and the core logic at the second core_clk edge after it, well within the 4.8 periods, so no longer drain time is needed. The core takes its view of the link reset through one more two-flop synchronizer, since it falls asynchronously. The handshake then takes four synchronizer crossings of two to three cycles each, and smp_ready was seen to rise at most 163 ns after the later release in the FIFO's unit tests, within the 20 link_clk cycles (200 ns) that the interface note promises.
+Each reset must be low for at least 40 ns. The far side's copy of a reset is taken through a two-flop synchronizer of the slower clock (two periods of 10 ns) and acts one cycle later in its registered control (one more period). Adding one period of margin gives four link_clk periods, which are also 4.8 core_clk periods. The link side and the core's handshakes are cleared by the asynchronous assertion itself, and the core logic at the second or third core_clk edge after it, as the first flop of its copy resolves, well within the 4.8 periods, so no longer drain time is needed. The core takes its view of the link reset through one more two-flop synchronizer, since it falls asynchronously. The handshake then takes four synchronizer crossings of two to three cycles each, and smp_ready was seen to rise at most 163 ns after the later release in the FIFO's unit tests, within the 20 link_clk cycles (200 ns) that the interface note promises.
 
 Memories and read-path budgets
 ------------------------------
