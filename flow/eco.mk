@@ -231,7 +231,7 @@ $(BUILD)/eco3/logic/eco3_patch.tcl: flow/eco3_patch.sv tools/synth_spares.tcl sc
 	$(PYTHON) scripts/eco_netlist.py --netlist $(BUILD)/eco3/logic/eco3_patch.v --module eco3_patch --out $@
 
 $(BUILD)/stamps/eco3_eco: $(BUILD)/eco2/final/$(DESIGN).odb $(BUILD)/eco3/logic/eco3_patch.tcl FORCE
-	$(call hash_inputs,$(BUILD)/stamps/eco2_final flow/eco3_track_flag.tcl flow/eco_route.tcl flow/eco_route_drc.tcl \
+	$(call hash_inputs,$(BUILD)/stamps/eco2_final flow/eco.mk flow/eco3_track_flag.tcl flow/eco_route.tcl flow/eco_route_drc.tcl \
 	    flow/tracks.tcl scripts/eco_wires.py $(BUILD)/eco3/logic/eco3_patch.tcl,$(LAYOUT_VERSION))
 
 $(ECO3_RESULTS)/5_route.odb: $(BUILD)/stamps/eco3_eco
@@ -239,7 +239,10 @@ $(ECO3_RESULTS)/5_route.odb: $(BUILD)/stamps/eco3_eco
 	cp $(BUILD)/eco2/final/$(DESIGN).sdc $(dir $@)5_route.sdc
 	touch $(ECO3_DIR)/shut_in.txt
 	@# A spare whose pin the held wiring shuts in is left out, and the cone
-	@# mapped again, up to eight times.
+	@# mapped again, up to eight times. So is one of the spares whose tie
+	@# wiring reaches the tie cell only over the frozen layers, where the
+	@# cone takes every spare on that wiring, so that the wiring keeps a
+	@# load and stays.
 	for attempt in 1 2 3 4 5 6 7 8; do \
 	    START_ODB=$(BUILD)/eco2/final/$(DESIGN).odb PATCH_TCL=$(BUILD)/eco3/logic/eco3_patch.tcl \
 	        EDIT_FILE=$(ECO3_DIR)/edits.txt MAPPING_FILE=$(ECO3_DIR)/mapping.tsv USED_FILE=$(ECO3_DIR)/used_spares.txt \
@@ -247,9 +250,12 @@ $(ECO3_RESULTS)/5_route.odb: $(BUILD)/stamps/eco3_eco
 	        $(call layout_script,flow/eco3_track_flag.tcl) > $(ECO3_DIR)/map.log 2>&1 || { tail -20 $(ECO3_DIR)/map.log; exit 1; }; \
 	    grep "^eco 3: [0-9]" $(ECO3_DIR)/map.log; \
 	    $(PYTHON) scripts/eco_wires.py prepare --start-def $(BUILD)/eco2/final/$(DESIGN).def --lef $(ECO_WIRE_LEFS) \
-	        --edits $(ECO3_DIR)/edits.txt --margin 20 --patched-def $(ECO3_DIR)/patched.def --scratch-def $(ECO3_DIR)/scratch.def \
+	        --edits $(ECO3_DIR)/edits.txt --margin 40 --patched-def $(ECO3_DIR)/patched.def --scratch-def $(ECO3_DIR)/scratch.def \
 	        --route-list $(ECO3_DIR)/route_nets.txt --route-area $(ECO3_DIR)/route_area.txt > $(ECO3_DIR)/prepare.log 2>&1 \
-	        || { tail -20 $(ECO3_DIR)/prepare.log; exit 1; }; \
+	        || { held=$$(sed -n 's/.*uses Metal4 or above .*, so these cells must keep it: //p' $(ECO3_DIR)/prepare.log); \
+	             if [ -z "$$held" ] || [ $$attempt -eq 8 ]; then tail -20 $(ECO3_DIR)/prepare.log; exit 1; fi; \
+	             held=$${held%% *}; echo "eco 3: try $$attempt: $$held left out, its tie wiring reaches the frozen layers"; \
+	             echo "$$held" >> $(ECO3_DIR)/shut_in.txt; continue; }; \
 	    if (cd $(ECO3_DIR) && SCRATCH_DEF=scratch.def ROUTE_LIST=route_nets.txt ROUTE_AREA=route_area.txt ROUTED_DEF=routed.def \
 	        DRC_REPORT=route_drc.rpt $(ECO_ROUTE_ENV) $(call layout_script,$(CURDIR)/flow/eco_route.tcl) > route.log 2>&1); then \
 	        break; fi; \

@@ -567,11 +567,43 @@ def remove_stub(design, library, ndr_widths, net, lost_terms, gained_terms):
                     dropped |= group
             frontier.extend(other for other in neighbours[node] if other < count and other not in dropped)
 
+    # A via that stays keeps one wire of each of its metal layers, where the
+    # stub took every other and the wire meets no lost pin, so its landing
+    # keeps the minimum area.
+    def metals(index):
+        return {layer for layer, _ in geometry.element_shapes[index] if layer.startswith("Metal")}
+
+    def is_via(index):
+        return any(layer.startswith("Via") for layer, _ in geometry.element_shapes[index])
+
+    for node in range(count):
+        if node in dropped or not is_via(node):
+            continue
+        covered = set()
+        for other in neighbours[node]:
+            if other < count and other not in dropped and not is_via(other):
+                covered |= metals(other)
+        for other in sorted(neighbours[node]):
+            if (other < count and other in dropped and not is_via(other) and not neighbours[other] & lost_pins
+                    and metals(other) & metals(node) - covered):
+                dropped.discard(other)
+                covered |= metals(other)
+
     upper = [net.elements[index] for index in sorted(dropped)
              if any(layer in UPPER_LAYERS for layer, _ in geometry.element_shapes[index])]
     if upper:
+        # The cells whose pins reach the kept pins only over the upper layers
+        upper_nodes = {index for index in range(count)
+                       if any(layer in UPPER_LAYERS for layer, _ in geometry.element_shapes[index])}
+        lower = (set(range(count)) - upper_nodes) | kept_pins
+        held = set()
+        for offset, (inst, _) in enumerate(lost_terms):
+            pin = count + len(remaining) + offset
+            if not any(group & kept_pins for group in components(lower | {pin}, neighbours) if pin in group):
+                held.add(inst)
+        cells = " ".join(sorted(held or {inst for inst, _ in lost_terms}))
         sys.exit(f"eco wires: net {net.name}: the stub to remove uses Metal4 or above "
-                 f"({len(upper)} elements, first: {upper[0]})")
+                 f"({len(upper)} elements, first: {upper[0]}), so these cells must keep it: {cells}")
     removed = [net.elements[index] for index in sorted(dropped)]
     net.elements = [element for index, element in enumerate(net.elements) if index not in dropped]
     return removed
