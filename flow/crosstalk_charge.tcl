@@ -391,9 +391,19 @@ dict for {endpoint starts} $pairs {
         }
         # An SRAM input's setup grows with its slew, which no stage holds.
         # Where SETUP_GAP is set, that part of the slack lost is charged to
-        # the net at the macro's pin.
+        # the net at the pin of a cell that SETUP_GAP_CELLS names (the SRAMs
+        # unless it is given).
         set end_cell [get_cells -quiet -of_objects [dict get $entry end]]
-        if {[info exists ::env(SETUP_GAP)] && $end_cell ne "" && [string match RM_IHPSG13_* [get_property $end_cell ref_name]]} {
+        set gap_cells [expr {[info exists ::env(SETUP_GAP_CELLS)] ? $::env(SETUP_GAP_CELLS) : "RM_IHPSG13_*"}]
+        set gap_end 0
+        if {$end_cell ne ""} {
+            foreach pattern $gap_cells {
+                if {[string match $pattern [get_property $end_cell ref_name]]} {
+                    set gap_end 1
+                }
+            }
+        }
+        if {[info exists ::env(SETUP_GAP)] && $gap_end} {
             set gap [expr {($plain - [dict get $entry slack]) - $total}]
             if {$gap > 0} {
                 add growth "data [net_of [dict get $entry end]]" $gap

@@ -53,9 +53,11 @@ eco4_fast_hold = CORNER=$(ECO4_FAST) DEF_FILE=$(2) RULES_DIR=$(3)/rules_fast SPE
 # of the path holds that growth. With the base laid out from the mended RTL
 # the state memories' enables miss under the bound, and the stages made up
 # all but 0.14 ns of their loss, so that part goes to the net at the
-# macro's pin (SETUP_GAP), as in the speed grade's rounds.
+# macro's pin (SETUP_GAP), as in the speed grade's rounds. A scan flop's
+# data input does the same: the SCD pin of u_slots.seed_word[1] missed by
+# 0.655 ns under the bound, 0.103 ns more than its stages' growth.
 eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=$(CONSTRAINTS)/func.sdc \
-    SETUP_GAP=1 ENDPOINT_FILE=$(3)/endpoints.tsv NET_FILE=$(3)/nets.tsv $(call layout_script,flow/crosstalk_charge.tcl) \
+    SETUP_GAP=1 SETUP_GAP_CELLS="RM_IHPSG13_* sg13g2_sdf*" ENDPOINT_FILE=$(3)/endpoints.tsv NET_FILE=$(3)/nets.tsv $(call layout_script,flow/crosstalk_charge.tcl) \
     > $(3)/charge.log 2>&1 || { tail -20 $(3)/charge.log; exit 1; }
 
 # ROUNDS

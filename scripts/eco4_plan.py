@@ -98,7 +98,8 @@ def main():
         for row in read_table(args.charges, ["endpoint", "slack", "side", "net", "growth"]):
             remaining[row["endpoint"]] = args.target - float(row["slack"]) + args.margin
             value = float(row["growth"])
-            if value >= args.growth_min:
+            # As above: a growth just under the bound can round up to it
+            if value > args.growth_min:
                 growth[row["net"]][row["endpoint"]] = growth[row["net"]].get(row["endpoint"], 0.0) + value
     if not remaining and not args.transitions and not args.loads:
         fail(f"{args.charges} lists no failing endpoint")
