@@ -344,7 +344,7 @@ Third change
 
 Bit 17 of a track result, which reads 0 before, becomes the track's saturation flag (see the interface note under Track result and Revisions). The result unit's saturated count adds up every word of the frame, and its per-word count exists only in the LOAD cycle, so the flag is the OR of the word's 16 entry flags at LOAD, held in a register of its own (track_saturated, no reset) until the slot's result is pushed. A res_ready stall holds the result in the staging register, and the next slot's LOAD comes only after that push. Bit 17 of the staging and output registers also carries bit 4 of the trailer's dropped count and bit 1 of a readback address, so in the RTL the flag enters only result_word, which the staging register takes on the push of a track result and never on a trailer or readback word.
 
-The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group. The channel is about 1,600 um long and opens to the east only, so a flag from its west end travels about 2 mm on Metal2 and Metal3 to the flag register, at about 0.45 fF/um at the slow corner. A tree of size-1 spare gates drove up to 234 fF a stage and missed setup by 2.08 ns at the slow corner (run 16). The cone therefore gathers the flags group by group from west to east: each channel group ORs the flags nearest to it into what arrives from the west, and its sg13g2_buf_8 carries the result on to the next group, and the flags east of the channel join at the flag register. Which flags each group takes follows where their registers lie on the base: entries 0, 1, 11 and 12 at the first group, 2, 10 and 13 at the second, 3, 4 and 14 at the third, 5, 6, 9 and 15 at the fourth, and 7 and 8 east of the channel. The change script fails where a flag is taken over 300 um from its register, which it is when a base places the registers elsewhere, and the grouping is then derived again from that base's layout. Where the cone would take every spare that hangs from a tie net's Metal4 jump, which then could not be removed, the build leaves one of those spares out and maps the cone again. The buffers are instances in the cone, so synthesis keeps them and builds each group's gates on their own. The cone ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the channel groups' types alone (NAND2, NOR2, the inverter and the buffer), so that no gate of a group's share falls on a type that only groups outside the channel hold, it is 39 cells (20 NOR2, 8 NAND2, 7 inverters and the 4 buffers) and one spare flop.
+The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group. The channel is about 1,600 um long and opens to the east only, so a flag from its west end travels about 2 mm on Metal2 and Metal3 to the flag register, at about 0.45 fF/um at the slow corner. A tree of size-1 spare gates drove up to 234 fF a stage and missed setup by 2.08 ns at the slow corner (run 16). The cone therefore gathers the flags group by group from west to east: each channel group ORs the flags nearest to it into what arrives from the west, and its sg13g2_buf_8 carries the result on to the next group, and the flags east of the channel join at the flag register. Which flags each group takes follows where their registers lie on the base: entries 0, 1, 11 and 12 at the first group, 2, 10 and 13 at the second, 3, 4 and 14 at the third, 5, 6, 9 and 15 at the fourth, and 7 and 8 east of the channel. The change script fails where a flag is taken over 300 um from its register, which it is when a base places the registers elsewhere, and the grouping is then derived again from that base's layout. The buffers are instances in the cone, so synthesis keeps them and builds each group's gates on their own. The cone ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the channel groups' types alone (NAND2, NOR2, the inverter and the buffer), so that no gate of a group's share falls on a type that only groups outside the channel hold, it is 39 cells (20 NOR2, 8 NAND2, 7 inverters and the 4 buffers) and one spare flop.
 
 Spare cells
 ~~~~~~~~~~~
@@ -397,7 +397,7 @@ Each change is a script on the routed database of the revision before it (flow/e
 
 The new cells start where their logic is: at their register for the first change. The second change's logic mostly drives itself, so the mean place of each cell's connections draws all 96 cells to one point, where no free room of that size lies within 15 um. Its cells are therefore placed, widest first, in the nearest free legal site to that place, on a map of the rows with every start cell, macro and hard blockage taken out, and then moved three times to the nearest free site to the mean place of their connections. Every start cell is held in place while the new cells are legalized, so no start cell moves and the bound of 400 cells and 15 um holds by construction. The nets whose pins changed are rerouted incrementally, the rows are filled again and the GDS is streamed anew. The project's move check compares every start cell, macro, pin and clock tree cell with the start database (see runs 07 and 08). Equivalence is proved against the patched RTL resynthesized.
 
-The third change adds, moves, sizes and removes no cell, and uses no diode, so it needs new masks for Metal1 to Metal3, Via1 and Via2 only. Its script places each gate of the cone at the mean place of the design pins and gates that it connects to, and maps it onto the nearest free spare of its type there (a spare is free while its inputs are on tie nets), the gates nearest to the output stage first, and the flag onto the nearest free spare flop to the output stage. A buffer of the cone goes last, onto the free spare buffer nearest to the spare that its driver took, so that it drives the long wire; its output pulls no gate's place, so each group's gates are placed by their own flags. It records the mapping. The router step (scripts/eco_wires.py and flow/eco_route.tcl) then makes the connections in the start DEF. A pin that leaves a net takes the net's wiring that served only that pin with it, and the step stops if that wiring reaches Metal4 or above. The changed nets are routed in a window of the DEF around their pins, in which every other net is held as special wiring, on Metal2 and Metal3 for new wire, and the result is spliced into the start DEF, every other line unchanged. A plain incremental route moves neighbouring wires and the clock trunks on Metal4 and Metal5, and a route of only the new branch onto a held net found no pin access (run 14), so the changed nets' own remaining wiring may move on Metal1 to Metal3. The step checks that no shape on Via3 or above changed, that each changed net is one connected piece touching no other net's pin, and that the router's rules find no violation around the change. An antenna fault would have to be cured by a nearer spare or a shorter branch, since a diode is a cell. Sign-off holds the change with [frozen] base_layers, clock_tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 against the ECO revision's final layout.
+The third change adds, moves, sizes and removes no cell, and uses no diode, so it needs new masks for Metal1 to Metal3, Via1 and Via2 only. Its script places each gate of the cone at the mean place of the design pins and gates that it connects to, and maps it onto the nearest free spare of its type there (a spare is free while its inputs are on tie nets), the gates nearest to the output stage first, and the flag onto the nearest free spare flop to the output stage. A buffer of the cone goes last, onto the free spare buffer nearest to the spare that its driver took, so that it drives the long wire; its output pulls no gate's place, so each group's gates are placed by their own flags. It records the mapping. The router step (scripts/eco_wires.py and flow/eco_route.tcl) then makes the connections in the start DEF. A pin that leaves a net takes the net's wiring that served only that pin with it, but for one wire on each layer of a via that stays, so that the via keeps its landing. The step stops if that wiring reaches Metal4 or above and names the spares whose pins reach the tie cell only over it, and the build leaves one of them out and maps the cone again, so that the upper wiring keeps a load and stays. The changed nets are routed in a window of the DEF 40 um around their pins, in which every other net is held as special wiring, on Metal2 and Metal3 for new wire, and the result is spliced into the start DEF, every other line unchanged. A plain incremental route moves neighbouring wires and the clock trunks on Metal4 and Metal5, and a route of only the new branch onto a held net found no pin access (run 14), so the changed nets' own remaining wiring may move on Metal1 to Metal3. The step checks that no shape on Via3 or above changed, that each changed net is one connected piece touching no other net's pin, and that the router's rules find no violation around the change. An antenna fault would have to be cured by a nearer spare or a shorter branch, since a diode is a cell. Sign-off holds the change with [frozen] base_layers, clock_tree and the layers Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 against the ECO revision's final layout.
 
 Crosstalk revision
 ------------------
