@@ -34,7 +34,7 @@ $(BUILD)/cts/timing.txt: $(BUILD)/stamps/cts_timing
 grt: $(BUILD)/grt/$(DESIGN).odb $(BUILD)/grt/timing.txt
 
 $(BUILD)/stamps/grt: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/cts $(BACKEND_INPUTS) flow/routing_layers.tcl flow/pre_grt.tcl,$(LAYOUT_VERSION))
+	$(call hash_inputs,$(BUILD)/stamps/cts $(BACKEND_INPUTS) flow/routing_layers.tcl flow/pre_grt.tcl flow/post_grt.tcl,$(LAYOUT_VERSION))
 
 $(BUILD)/grt/$(DESIGN).odb: $(BUILD)/stamps/grt
 	$(ORFS) do-5_1_grt

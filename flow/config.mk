@@ -96,6 +96,14 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE AND DETAILED ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+# The base's workload power lies close to its locked goal, which the layout
+# of the mended RTL missed by 0.46 mW at +0.70 ns of setup slack, so after
+# global routing the cells of paths that keep more than the setup margin
+# are slowed where that saves power (flow/post_grt.tcl, run 26).
+ifeq ($(DESIGN_NAME),medlar_dedx)
+export RECOVER_POWER_PERCENT = 100
+endif
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
