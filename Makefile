@@ -23,6 +23,12 @@ CONSTRAINT_FILES = $(wildcard $(CONSTRAINTS)/*.sdc)
 ifeq ($(DESIGN),medlar_dedx)
 DIE_HEIGHT = 790.02
 DIE_WIDTH = 3174.72
+
+# Spare groups stand within 45 um of every served register, as on the
+# derivative and the speed grade. At 50 um the repair on the base laid out
+# from the mended RTL moved u_state.token[17] to 60.7 um from its group,
+# over the floorplan check's 60 um.
+export SPARE_RADIUS = 45
 endif
 
 ifeq ($(FLOW_HOME),)

@@ -29,10 +29,10 @@ module eco3_patch (
   logic [3:0] carried;                     // the same, driven on by the group's buffer
   logic       any_flag;
 
-  // Channel group 0 (x about 460 um): entries 0, 1, 11 and 12
-  assign gathered[0] = entry_flags[0] | entry_flags[1] | entry_flags[11] | entry_flags[12];
-  // Channel group 1 (x about 850 um): entries 2, 10 and 13
-  assign gathered[1] = carried[0] | entry_flags[2] | entry_flags[10] | entry_flags[13];
+  // Channel group 0 (x about 460 um): entries 0, 1 and 11
+  assign gathered[0] = entry_flags[0] | entry_flags[1] | entry_flags[11];
+  // Channel group 1 (x about 850 um): entries 2, 10, 12 and 13
+  assign gathered[1] = carried[0] | entry_flags[2] | entry_flags[10] | entry_flags[12] | entry_flags[13];
   // Channel group 2 (x about 1,245 um): entries 3, 4 and 14
   assign gathered[2] = carried[1] | entry_flags[3] | entry_flags[4] | entry_flags[14];
   // Channel group 3 (x about 1,645 um): entries 5, 6, 9 and 15
