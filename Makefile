@@ -24,6 +24,11 @@ ifeq ($(DESIGN),medlar_dedx)
 DIE_HEIGHT = 790.02
 DIE_WIDTH = 3174.72
 
+# Every signal pin stays at the place, layer and size with which the base
+# was released (flow/f133_pins.tsv, from release 1.4's base, which release
+# 1.5 kept). Placed from the mended RTL, 104 pins moved against it.
+export PIN_TABLE = flow/f133_pins.tsv
+
 # Spare groups stand within 45 um of every served register, as on the
 # derivative and the speed grade. At 50 um the repair on the base laid out
 # from the mended RTL moved u_state.token[17] to 60.7 um from its group,
