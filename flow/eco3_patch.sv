@@ -10,7 +10,7 @@
 // where their registers lie on the layout (run 26); the change script checks it.
 module eco3_patch (
   input  logic [15:0] entry_flags,         // saturation flags of the word's 16 entries, as the result unit reads them
-  input  logic [2:0]  phase,               // result unit
+  input  logic [2:0]  phase_n,             // result unit phase, from the design's own inverters
   input  logic        read_data_valid,
   input  logic        stage_valid,
   input  logic        frame_open,
@@ -24,7 +24,6 @@ module eco3_patch (
 
   logic load;
   logic result_push;
-  logic [2:0] phase_n;                     // each phase bit taken by one spare inverter only
   logic [3:0] gathered;                    // OR of the flags west of and at channel group g
   logic [3:0] carried;                     // the same, driven on by the group's buffer
   logic       any_flag;
@@ -45,12 +44,6 @@ module eco3_patch (
 
   // East of the channel (x about 2,060 um): entries 7 and 8, next to the flag register
   assign any_flag = carried[3] | entry_flags[7] | entry_flags[8];
-
-  // The phase bits already drive up to 7 loads each, and the kit's fanout
-  // limit is 8, so the cone takes each through one inverter instance.
-  (* keep *) sg13g2_inv_1 phase_tap_0 (.A(phase[0]), .Y(phase_n[0]));
-  (* keep *) sg13g2_inv_1 phase_tap_1 (.A(phase[1]), .Y(phase_n[1]));
-  (* keep *) sg13g2_inv_1 phase_tap_2 (.A(phase[2]), .Y(phase_n[2]));
 
   assign load      = (phase_n == 3'b100) & read_data_valid;      // LOAD, phase 3
   assign flag_next = load ? any_flag : flag_held;

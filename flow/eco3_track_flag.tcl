@@ -41,9 +41,6 @@ proc distance {a b} {
 
 # SIGNALS OF THE DESIGN
 set sources [dict create \
-    phase\[0\] [list {u_result\.phase\[0\]} Q] \
-    phase\[1\] [list {u_result\.phase\[1\]} Q] \
-    phase\[2\] [list {u_result\.phase\[2\]} Q] \
     read_data_valid [list {u_state\.read_data_valid} Q] \
     stage_valid [list {u_result\.stage_valid} Q] \
     frame_open [list {u_result\.frame_open} Q] \
@@ -55,6 +52,25 @@ dict for {port source} $sources {
     set inst [register $pattern]
     dict set port_net $port [pin_net $inst $pin]
     dict set anchor $port [centre $inst]
+}
+
+# The phase bits drive up to 8 loads, the kit's fanout limit, so the cone
+# takes their complements from inverters that the design already has on
+# them.
+for {set bit 0} {$bit < 3} {incr bit} {
+    set net [pin_net [register "u_result\\.phase\\\[$bit\\\]"] Q]
+    set inverter ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+            set inverter [$iterm getInst]
+            break
+        }
+    }
+    if {$inverter eq ""} {
+        error "eco 3: no inverter on [$net getName]"
+    }
+    dict set port_net phase_n\[$bit\] [pin_net $inverter Y]
+    dict set anchor phase_n\[$bit\] [centre $inverter]
 }
 
 # The 16 entry flags are state word bits 18i+17. Their registers, and the
@@ -183,8 +199,8 @@ if {[llength $shut_in]} {
 # FLAG REGISTER
 # The nearest free spare flop to the output stage and the result unit's
 # sequencer holds the flag. Its clock, scan and reset stay as they are.
-set cone_place [list [expr {([lindex [dict get $anchor stage_data_in] 0] + [lindex [dict get $anchor phase\[0\]] 0]) / 2}] \
-    [expr {([lindex [dict get $anchor stage_data_in] 1] + [lindex [dict get $anchor phase\[0\]] 1]) / 2}]]
+set cone_place [list [expr {([lindex [dict get $anchor stage_data_in] 0] + [lindex [dict get $anchor phase_n\[0\]] 0]) / 2}] \
+    [expr {([lindex [dict get $anchor stage_data_in] 1] + [lindex [dict get $anchor phase_n\[0\]] 1]) / 2}]]
 proc take_spare {master place} {
     global free
     if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
