@@ -276,6 +276,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 924,128
      - 25_release_1_5.rst
+   * - 26
+     - da2fbe6
+     - the three port faults mended; every level laid out anew from the mended RTL, record run; the base and the first two revisions miss the power goal (57.020 to 57.094 mW), the third change's script stopped on a fanout limit
+     - +0.227 (base)
+     - 0.000
+     - 0.098 (base)
+     - 0
+     - 0
+     - 881,272 (base)
+     - 26_port_faults.rst
 
 Verification runs
 -----------------
@@ -304,3 +314,10 @@ Verification runs
      - 98.91%
      - 28 of 30, 18 of 20 (speed grade, with the directed bench; 17 of 20 by the bench alone)
      - 25_release_1_5.rst
+   * - v03
+     - da2fbe6
+     - 12 of 12 on the mended RTL, with the tests of the three faults
+     - 99.70%
+     - 98.74%
+     - 28 of 30, 18 of 20
+     - 26_port_faults.rst
