@@ -118,7 +118,7 @@ Bits 31 to 28 of every stream word hold its tag. Bits not listed are ignored.
      - time bin [24:16], drift factor [15:0]
    * - 7
      - readback request
-     - target [25:24] (0 register, 1 gain, 2 drift, 3 none), address [11:0]
+     - target [25:24] (0 register, 1 gain, 2 drift, 3 none), address [11:0]: register number; pad row x 64 + pad for the gain table; time bin in [8:0] for the drift table, [11:9] ignored
    * - 8 to 15
      - unknown
      - ignored, counted in ERRORS
@@ -131,11 +131,13 @@ The following break a frame. Each one aborts the open frame, adds one to ERRORS,
 - a sample before the frame's first row start,
 - a frame end before row 63 has started.
 
-A frame start inside an open frame aborts the open frame, adds one to ERRORS and opens the new frame. A sample whose pad and time bin are not above those of the previous sample of the same row is dropped and adds one to ERRORS, and the frame goes on.
+A frame start inside an open frame aborts the open frame, adds one to ERRORS and opens the new frame. A sample whose pad and time bin are not above those of the last sample kept in the same row is dropped and adds one to ERRORS, and the frame goes on.
 
 Outside a frame (after reset, after an abort and after a frame end) samples, row starts and frame ends are discarded without an error count.
 
-Register, gain and drift writes (tags 4 to 6) are accepted only outside a frame. Inside a frame such a write is discarded and adds one to ERRORS, and the frame goes on. A write outside a frame waits until every cluster of the frames before it has passed the window tests of association, so a window, threshold or table write affects exactly the frames that follow it in the stream. The stream stalls (smp_ready low) while those clusters drain. A readback request (tag 7) outside a frame waits in the same way, so it returns every count of the frames before it. Inside a frame a readback is executed without waiting for clusters, because nothing that it reads changes inside a frame except ERRORS and the PERF counters, which it returns as they stand at that moment.
+The block takes at least 0.99 words a link cycle on the sustained workload, whose clusters have pads that line up in time, with 1% noise samples. Other cluster shapes take more core cycles, and the block then lowers smp_ready.
+
+Register, gain and drift writes (tags 4 to 6) are accepted only outside a frame. Inside a frame such a write is discarded and adds one to ERRORS, and the frame goes on. A write outside a frame waits until every cluster of the frames before it has passed the window tests of association, so a window, threshold or table write affects exactly the frames that follow it in the stream. The stream stalls (smp_ready low) while those clusters drain. A readback request (tag 7) outside a frame waits in the same way, so it returns every count of the frames before it. Inside a frame a readback is executed without waiting for clusters, because nothing that it reads changes inside a frame except ERRORS and the PERF counters, which it returns as they stand at that moment. ERRORS then counts every word before the readback.
 
 Gain and drift tables
 ---------------------
@@ -179,12 +181,12 @@ Register writes take data bits [15:0]. Bits above a register's width are ignored
      - PERF_CLUSTERS
      - 16
      - 0
-     - clusters read by association while PERF_BUSY counts, stops at 65,535; a write clears it and PERF_BUSY
+     - clusters read by association, stops at 65,535; a write clears it and PERF_BUSY
    * - 5
      - PERF_BUSY
      - 16
      - 0
-     - core cycles in which a row buffer holds clusters that association has not read, stops at 65,535
+     - read only, core cycles in which a row buffer holds clusters that association has not read, stops at 65,535 (a write to PERF_CLUSTERS clears it)
    * - 6
      - SLOTS
      - 5
@@ -243,7 +245,7 @@ Bits 31 and 30 of a result word give its kind.
 
 At the end of a frame that is not aborted the block sends one track result for each active slot in increasing slot order, then the frame trailer. An aborted frame sends only its trailer, with the aborted bit set and the three counts at zero. Frames report in stream order. The unmatched field reads zero in the base revision and carries the unmatched count in the ECO revision (see Revisions). The frame number is bits [4:0] of the frame start word.
 
-A readback word returns the target and the address of its request. Data is the register value, the gain byte in bits [7:0], or the drift factor. Target 3 returns data 0. A frame's results and trailer are sent together, and a readback word never enters them. A readback that is ready while a frame's results are being sent waits for the trailer. If a readback and a frame's first result are ready in the same cycle the readback goes first.
+A readback word returns the target and the address of its request. Data is the register value, the gain byte in bits [7:0], or the drift factor. Target 3 returns data 0. A frame's results and trailer are sent together, and a readback word never enters them. A readback that is ready while a frame's results are being sent waits for the trailer. A readback that is ready before a frame's results have begun goes ahead of them.
 
 Track result
 ~~~~~~~~~~~~
@@ -331,11 +333,11 @@ The unmatched count of a frame is the number of clusters of that frame that reac
 Resets
 ------
 
-Each reset is asserted asynchronously and must be held low for at least 40 ns (four link_clk periods). The specification derives this length. Both may be asserted at any time, alone or together.
+Each reset is asserted asynchronously and must be held low for at least 40 ns (four link_clk periods). The specification derives this length. Either clock may run below its rated frequency, at any ratio. Each reset is then held for at least four periods of the slower clock. Both may be asserted at any time, alone or together.
 
 While core_rst_n is low, seed_ready, res_valid and smp_ready are low. A core reset clears all core state, registers to their reset values, seed sets, frame state and results not yet sent. The gain and drift tables are kept, and a table write that is being made when core_rst_n falls writes its named entry or nothing.
 
-While link_rst_n is low, smp_ready is low. A link reset alone aborts the frame that is open, which sends that frame's aborted trailer. Registers, tables, other frames and results are kept. Seed sets that no frame has taken are dropped, and the seeding block sends them again after the reset (see Seeds).
+While link_rst_n is low, smp_ready is low, and link_clk may stop. A link reset alone aborts the frame that is open, which sends that frame's aborted trailer. Registers, tables, other frames and results are kept. Seed sets that no frame has taken are dropped, and the seeding block sends them again after the reset (see Seeds).
 
 After either reset the words left in the sample FIFO are discarded. These are at most the last 17 words accepted before the reset (16 in the FIFO and one in the input register), so a frame start, frame end or configuration word among them may or may not have acted. A frame whose frame start is among them may give no trailer at all. smp_ready rises at most 20 link_clk cycles after the later of the two resets is released. The stream is then searched for a frame start. Configuration words that arrive while it is searched are executed.
 

@@ -49,6 +49,7 @@ Cost in core cycles
 - A flush costs nothing when it runs beside a pass that reads nothing, which is the case at every gap between clusters and at the row start. A flush at the end of the stream's last row costs one cycle a bin.
 - A row start costs one or two cycles and a frame start or frame end one.
 - A cluster of 3 pads by 5 time bins whose pads line up in time therefore costs 15 cycles: 5 for each pad, with its flush beside the next cluster's first pass.
+- A cluster whose pads are shifted in time costs more, because each pad's pass also visits the bins of the pad before that do not line up with its own. With each pad 3 time bins later than the one before, a cluster costs about 23 cycles, and a frame of 16 such clusters a row is taken at 0.78 words a link cycle at the rated clocks, against 1.00 for clusters that line up (run 26).
 - An isolated noise sample costs its own cycle and more where it breaks the overlap. A noise pad between two clusters ends before the earlier cluster's flush, and a noise sample on a pad next to a cluster turns that pad's pass into one that reads. In the workload a noise sample costs about 3 cycles, and 5 where both neighbour pads are empty.
 
 The workload of 16 tracks over 64 rows with clusters of 3 by 5 and 1% noise has about 243 words a row: 240 cluster samples, 2.4 noise samples and a row start. The finder's unit bench measured 249 core cycles a row for it (15.0 a cluster, about 3.1 an extra noise sample). The link delivers a word every 10 ns, which is 1.2 core cycles, so a row brings 292 core cycles, and the finder is busy 85% of the time. The 16-word sample FIFO absorbs the row starts, and sample_rate stays above 0.99.
