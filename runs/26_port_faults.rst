@@ -38,6 +38,29 @@ A config run check, two frames under a TIME_WINDOW of 16 with even and odd time 
 
 The mends were then read by a reviewer who had no part in them (design review rows M1 to M3), with 1,700 random runs and swept cases in simulations of their own. No functional fault was found. The first form of the port reset, an AND gate at seed_ready and res_valid, gave core_rst_n a path through the scan-mode bypass to both outputs, which the grade's shift-mode rounds read 4.9 ns short of the reset bound. Both became registers of their own. The finder's assertions now wait for a known reset, since the clocked copy is unknown until its second edge in four-state simulation.
 
+Throughput of shifted clusters
+------------------------------
+
+A short simulation of the mended RTL at the rated clocks (core_clk 8.333 ns, link_clk 10 ns), outside the bench, sent frames of 16 clusters a row, each 3 pads by 5 time bins, with smp_valid high whenever a word waited, and counted link cycles from the frame start's transfer to the frame end's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Words a link cycle
+     - Core cycles a cluster
+     - PERF_CLUSTERS
+   * - pads aligned in time (bins 100 to 104 on all three)
+     - 1.000 and 0.997
+     - 18.1 (15.1 with a faster link, where the core limits)
+     - 1024
+   * - each pad 3 bins later than the one before
+     - 0.782 and 0.782
+     - 23.1
+     - 1024
+
+The specification's cost section and the interface note's throughput sentence take these figures.
+
 Development builds
 ------------------
 
