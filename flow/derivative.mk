@@ -13,6 +13,8 @@ S16_MAKE = $(MAKE) --no-print-directory DESIGN=$(S16) BUILD=$(S16_BUILD) DESIGN_
 ifeq ($(DESIGN),$(S16))
 DIE_HEIGHT = 790.02
 DIE_WIDTH = 3335.04
+# Its signal pins stay where release 1.5 placed them (flow/s16_pins.tsv).
+export PIN_TABLE = flow/s16_pins.tsv
 endif
 
 # Its association region is denser than the base's, and detailed
