@@ -200,7 +200,7 @@ check-selftest: $(BUILD)/floorplan/$(DESIGN).odb $(BUILD)/place/$(DESIGN).odb fl
 	$(call expect_check_failure,macro_orientation,$(check_floorplan) $(SELFTEST_DIR)/flipped.def --utilization 46 1 --skip-pins,LB is N)
 	sed -E '0,/\( [^ ]+ SCD \)/s/\( [^ ]+ SCD \)//' $(BUILD)/place/$(DESIGN).def > $(SELFTEST_DIR)/broken_chain.def
 	$(call expect_check_failure,scan_chain,$(check_floorplan) $(SELFTEST_DIR)/broken_chain.def --chains 16,chain [0-9]+ breaks)
-	sed -E '/- core_clk \+ NET/,/PLACED/s/PLACED \( [0-9]+ /PLACED ( 220000 /' $(BUILD)/place/$(DESIGN).def > $(SELFTEST_DIR)/clock_pin.def
+	sed -E '/- core_clk \+ NET/,/(PLACED|FIXED)/s/(PLACED|FIXED) \( [0-9]+ /\1 ( 220000 /' $(BUILD)/place/$(DESIGN).def > $(SELFTEST_DIR)/clock_pin.def
 	$(call expect_check_failure,clock_pin,$(check_floorplan) $(SELFTEST_DIR)/clock_pin.def --chains 16,outside the ST1/ST2 gap)
 	$(call expect_check_failure,supply,$(call layout_selftest,supply),supply pins are on no supply net)
 	$(call expect_check_failure,macro_overlap,$(call layout_selftest,macro_overlap),overlap)
