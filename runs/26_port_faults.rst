@@ -204,13 +204,64 @@ Record run
 - Crosstalk bound of the base and the ECO revision at the slow corner: setup -2.300 and -2.301 ns on 407 endpoints (release 1.5: -2.039 ns on 360), hold +0.064 ns at the fast corner, as in earlier releases listed and not cured.
 - CI on a clean clone of da2fbe6 passed 25 of 25 steps in 13.9 minutes, at low priority beside this run.
 
+Second record run
+-----------------
+
+The fixes after the first run were run through the whole flow in a clean clone of commit 3aa5948: the base's pins from the released base's table (c92673f), the derivative's from a table of release 1.5's derivative (3aa5948), and the third change's cone on the design's own inverters of the phase bits (a2c572c). ``make signoff BUILD=build/rel16b SIGNOFF_ARGS=--record`` ran 74 steps in 91 minutes, of which 53 passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+   * - medlar_dedx
+     - FAIL, goals (power)
+     - +0.111
+     - +0.119
+     - 57.506
+   * - medlar_dedx_eco1
+     - FAIL, goals (power)
+     - +0.111
+     - +0.119
+     - 57.507
+   * - medlar_dedx_eco2
+     - FAIL, goals (power) and electrical (u_result.report_ctx drives 9 pins, limit 8)
+     - +0.111
+     - +0.119
+     - 57.582
+   * - medlar_dedx_s16
+     - PASS
+     - +0.761
+     - +0.101
+     - 58.88
+   * - medlar_dedx_f133
+     - PASS
+     - +0.331
+     - +0.087
+     - 62.81
+
+- The speed grade's pin check now passes: the base's pins are the released ones again. The grade's layout is the first run's, and its clock-tree check fails as there.
+- The third change stopped again, on the other inverter that it now takes::
+
+    Error: eco3_track_flag.tcl, 378 eco 3: net2638 (phase_n[2]) would drive 9 loads, over the fanout limit of 8
+
+  so the third and crosstalk revisions were again not built. On this base every phase signal that the cone can take is at the fanout limit, and the cone would need a spare buffer on one of them, which the metal-only change can place only where a spare stands.
+- The base's room check for the second change fails (gaps for 35 registers near association, where it asks 36). The second change was still made and passed its own checks, but its revision draws 0.08 mW more and its report_ctx register drives 9 pins.
+- The crosstalk bound of the base stopped on its own check that the early side takes the minimum parasitics (u_assoc.s1_word[39] SCD, 1.160 against 1.161 ns), so the bound was not measured on this base.
+
+Held to the released pins, the base draws 0.49 mW more than in the first run. Neither run's base meets the power goal.
+
 Not checked and open
 --------------------
 
 - The base and the first two revisions miss the locked workload power goal of 57.0 mW (57.020 to 57.094 mW) and are not signed off; three tries after the first did not close it (above). A pending row for it would fail the lock, whose list of allowed rows is empty, so it stands here and in the README.
 - The speed grade's clock-tree check fails (0.634 ns, spread 3). No fix was tried in this run.
 - The derivative's crosstalk bound fails setup by 0.410 ns on 24 endpoints. No further round was tried.
-- The third and crosstalk revisions were not built in the record run. The fixes after it (a2c572c for the third change's fanout, c92673f for the base's pins) have not been run through the whole flow, and the base's placement, and with it its power, will move with the fixed pins.
+- The third and crosstalk revisions were built in neither record run, since the third change's cone finds no phase signal under the fanout limit on the new bases.
+- The base's room check for the second change and the base's crosstalk bound fail on the second run's base.
 - Not run on the new layouts: the kit's extra DRC rules and its stricter antenna deck, and a --release run beside the locked limits.
 - The bench's model takes every frame that waits for a set at a link reset as an aborted one, which rests on the specification's argument that a whole frame is activated before its frame end reaches the parser.
 - table-reset-sim reads the tables' enables, write enables and addresses only, not their write data or masks, and only around core resets.
