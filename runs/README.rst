@@ -286,6 +286,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 881,272 (base)
      - 26_port_faults.rst
+   * - 26 (second)
+     - 3aa5948
+     - the same with the released pins on the base and the derivative; the base and the first two revisions miss the power goal (57.506 to 57.582 mW), the third change's script stopped on a fanout limit again
+     - +0.111 (base)
+     - 0.000
+     - 0.119 (base)
+     - 0
+     - 0
+     - 889,361 (base)
+     - 26_port_faults.rst
 
 Verification runs
 -----------------
