@@ -32,18 +32,18 @@ module eco3_patch (
   assign gathered[0] = entry_flags[0] | entry_flags[1] | entry_flags[11];
   // Channel group 1 (x about 850 um): entries 2, 10, 12 and 13
   assign gathered[1] = carried[0] | entry_flags[2] | entry_flags[10] | entry_flags[12] | entry_flags[13];
-  // Channel group 2 (x about 1,245 um): entries 3, 4 and 14
-  assign gathered[2] = carried[1] | entry_flags[3] | entry_flags[4] | entry_flags[14];
-  // Channel group 3 (x about 1,645 um): entries 5, 6, 9 and 15
-  assign gathered[3] = carried[2] | entry_flags[5] | entry_flags[6] | entry_flags[9] | entry_flags[15];
+  // Channel group 2 (x about 1,245 um): entries 3 and 14
+  assign gathered[2] = carried[1] | entry_flags[3] | entry_flags[14];
+  // Channel group 3 (x about 1,640 um): entries 4, 5, 6 and 15
+  assign gathered[3] = carried[2] | entry_flags[4] | entry_flags[5] | entry_flags[6] | entry_flags[15];
 
   (* keep *) sg13g2_buf_8 hop_0 (.A(gathered[0]), .X(carried[0]));
   (* keep *) sg13g2_buf_8 hop_1 (.A(gathered[1]), .X(carried[1]));
   (* keep *) sg13g2_buf_8 hop_2 (.A(gathered[2]), .X(carried[2]));
   (* keep *) sg13g2_buf_8 hop_3 (.A(gathered[3]), .X(carried[3]));
 
-  // East of the channel (x about 2,060 um): entries 7 and 8, next to the flag register
-  assign any_flag = carried[3] | entry_flags[7] | entry_flags[8];
+  // East of the channel (x about 2,060 um): entries 7, 8 and 9, next to the flag register
+  assign any_flag = carried[3] | entry_flags[7] | entry_flags[8] | entry_flags[9];
 
   assign load      = (phase_n == 3'b100) & read_data_valid;      // LOAD, phase 3
   assign flag_next = load ? any_flag : flag_held;

@@ -54,23 +54,104 @@ dict for {port source} $sources {
     dict set anchor $port [centre $inst]
 }
 
-# The phase bits drive up to 8 loads, the kit's fanout limit, so the cone
-# takes their complements from inverters that the design already has on
-# them.
-for {set bit 0} {$bit < 3} {incr bit} {
-    set net [pin_net [register "u_result\\.phase\\\[$bit\\\]"] Q]
-    set inverter ""
+# The phase bits and their complements drive up to 8 loads, the kit's
+# fanout limit, and the repair has buffered or inverted them in places, so
+# which net has room differs from layout to layout. The cone takes each
+# complement phase_n[i] from a net of the design that carries it and has
+# room for the cone's loads on it: the output of an inverter of the bit,
+# or of a buffer or inverter further along its tree, the fewest cells from
+# the register first, then the most room. Where no such net has room, a
+# spare inverter, added to the cone, makes the complement from a net that
+# carries the bit itself and has room for one load.
+proc input_loads {net} {
+    set loads 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-            set inverter [$iterm getInst]
-            break
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
     }
-    if {$inverter eq ""} {
-        error "eco 3: no inverter on [$net getName]"
+    return $loads
+}
+# copies NET: {net polarity depth driver} of NET and of each net that a
+# chain of up to 6 buffers and inverters drives from it, polarity 1 where
+# the chain inverts
+proc copies {net} {
+    set found [list [list $net 0 0 ""]]
+    set frontier $found
+    for {set depth 1} {$depth <= 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry from polarity
+            foreach iterm [$from getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_inv_* $master]} {
+                    set out [$inst findITerm Y]
+                    set flip 1
+                } elseif {[string match sg13g2_buf_* $master]} {
+                    set out [$inst findITerm X]
+                    set flip 0
+                } else {
+                    continue
+                }
+                if {[string match spare_* [$inst getName]] || [$out getNet] eq "NULL"} {
+                    continue
+                }
+                lappend next [list [$out getNet] [expr {$polarity ^ $flip}] $depth $inst]
+            }
+        }
+        set found [concat $found $next]
+        set frontier $next
     }
-    dict set port_net phase_n\[$bit\] [pin_net $inverter Y]
-    dict set anchor phase_n\[$bit\] [centre $inverter]
+    return $found
+}
+set cone_loads [dict create]
+foreach cell $eco_patch_cells {
+    lassign $cell master name connections
+    foreach {pin net} $connections {
+        if {$pin ni {X Y}} {
+            dict incr cone_loads $net
+        }
+    }
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+    set register [register "u_result\\.phase\\\[$bit\\\]"]
+    set need [expr {[dict exists $cone_loads phase_n\[$bit\]] ? [dict get $cone_loads phase_n\[$bit\]] : 0}]
+    set best ""
+    set plain ""
+    foreach entry [copies [pin_net $register Q]] {
+        lassign $entry net polarity depth driver
+        set room [expr {8 - [input_loads $net]}]
+        if {$polarity == 1 && $room >= $need
+                && ($best eq "" || $depth < [lindex $best 2] || ($depth == [lindex $best 2] && $room > [lindex $best 4]))} {
+            set best [list $net $polarity $depth $driver $room]
+        }
+        if {$polarity == 0 && $room >= 1
+                && ($plain eq "" || $depth < [lindex $plain 2] || ($depth == [lindex $plain 2] && $room > [lindex $plain 4]))} {
+            set plain [list $net $polarity $depth $driver $room]
+        }
+    }
+    if {$best ne ""} {
+        lassign $best net - depth driver room
+        dict set port_net phase_n\[$bit\] $net
+        dict set anchor phase_n\[$bit\] [centre $driver]
+        puts [format "eco 3: phase_n\[%d\] from %s (%s, %d cells from the register, room for %d, the cone takes %d)" \
+            $bit [$net getName] [$driver getName] $depth $room $need]
+    } elseif {$plain ne ""} {
+        lassign $plain net - depth driver room
+        set point [centre [expr {$driver eq "" ? $register : $driver}]]
+        dict set port_net phase\[$bit\] $net
+        dict set anchor phase\[$bit\] $point
+        dict set anchor phase_n\[$bit\] $point
+        lappend eco_patch_cells [list sg13g2_inv_1 phase_inverter_$bit [list A phase\[$bit\] Y phase_n\[$bit\]]]
+        puts [format "eco 3: phase_n\[%d\] has no net with room for %d loads, so a spare inverter takes it from %s (%d cells from the register, room for %d)" \
+            $bit $need [$net getName] $depth $room]
+    } else {
+        error "eco 3: neither phase\[$bit\] nor its complement has a net with room for the cone"
+    }
 }
 
 # The 16 entry flags are state word bits 18i+17. Their registers, and the
