@@ -130,6 +130,100 @@ dict for {port source} $sources {
     dict set anchor $port [$inst getLocation]
 }
 
+# ROOM ON THE SIGNALS
+# Each signal gains a load per pin of the added logic on it, and the kit's
+# fanout limit of 8 holds for it as for every net. Where the register's own
+# net has no room, the logic takes the signal from a copy that the repair
+# has made of it, through buffers or pairs of inverters, that has room: the
+# fewest cells from the register first, then the most room. Where no copy
+# has room, a buffer of its own is added at the register.
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+# same_copies NET: {net depth driver} of NET and of each net that a chain
+# of up to 6 buffers and inverters drives from it without inverting
+proc same_copies {net} {
+    set found [list [list $net 0 0 ""]]
+    set frontier $found
+    for {set depth 1} {$depth <= 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry from polarity
+            foreach iterm [$from getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_inv_* $master]} {
+                    set out [$inst findITerm Y]
+                    set flip 1
+                } elseif {[string match sg13g2_buf_* $master]} {
+                    set out [$inst findITerm X]
+                    set flip 0
+                } else {
+                    continue
+                }
+                if {[string match spare_* [$inst getName]] || [$out getNet] eq "NULL"} {
+                    continue
+                }
+                lappend next [list [$out getNet] [expr {$polarity ^ $flip}] $depth $inst]
+            }
+        }
+        set found [concat $found $next]
+        set frontier $next
+    }
+    return [lmap entry $found {expr {[lindex $entry 1] == 0 ? [list [lindex $entry 0] [lindex $entry 2] [lindex $entry 3]] : [continue]}}]
+}
+set patch_loads [dict create]
+foreach cell $eco_patch_cells {
+    lassign $cell master name pins
+    foreach {pin net} $pins {
+        if {$pin ni {X Y Q}} {
+            dict incr patch_loads $net
+        }
+    }
+}
+dict for {port net} $port_net {
+    if {![dict exists $patch_loads $port]} {
+        continue
+    }
+    set need [dict get $patch_loads $port]
+    if {[input_loads $net] + $need <= 8} {
+        continue
+    }
+    set best ""
+    foreach entry [same_copies $net] {
+        lassign $entry copy depth driver
+        set room [expr {8 - [input_loads $copy]}]
+        if {$room >= $need && ($best eq "" || $depth < [lindex $best 1] || ($depth == [lindex $best 1] && $room > [lindex $best 3]))} {
+            set best [list $copy $depth $driver $room]
+        }
+    }
+    if {$best ne ""} {
+        lassign $best copy depth driver room
+        dict set port_net $port $copy
+        dict set anchor $port [$driver getLocation]
+        puts [format "eco 2: %s from %s (%s, %d cells from the register, room for %d, the logic takes %d)" \
+            $port [$copy getName] [$driver getName] $depth $room $need]
+    } else {
+        set buffer [eco_add_inst [[ord::get_db] findMaster sg13g2_buf_2] "eco2_copy_[regsub -all {[^A-Za-z0-9_]} $port _]" \
+            [dict get $anchor $port]]
+        set copy [odb::dbNet_create $block "eco2_copy_[regsub -all {[^A-Za-z0-9_]} $port _]"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $copy
+        lappend ::eco_touched $net
+        dict set port_net $port $copy
+        puts [format "eco 2: %s has no copy with room for %d loads, so a buffer of its own drives them" $port $need]
+    }
+}
+
 # The trailer bits [28:21] of the output stage: their data net goes into
 # the added logic, and its output drives their data pins.
 set stage_pins {}
