@@ -241,23 +241,41 @@ if {"setup" in $checks} {
 # SIDES APART
 # Factor 1 on both sides also passes with -min and -max on one analysis
 # point. Taking the early coupling out alone must therefore lower the early
-# arrival at the worst hold endpoint and leave the late one at the worst
-# setup endpoint where it was.
+# arrival at a hold endpoint and leave the late one at the worst setup
+# endpoint where it was. The worst hold endpoint can be a scan hop whose
+# short wires couple to almost nothing (on the base of run 26 its arrival
+# fell by 0.9 ps), so the early side is read at the 20 worst hold
+# endpoints, and the largest fall counts.
 set late_pin [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] endpoint]
-set early_pin [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] endpoint]
+set early_pins [lmap path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 20] {
+    get_property $path_end endpoint
+}]
+if {![llength $early_pins]} {
+    fail "no hold endpoint to read the early side at"
+}
 set late_before [get_property $late_pin arrival_max]
-set early_before [get_property $early_pin arrival_min]
+set early_before [lmap pin $early_pins {get_property $pin arrival_min}]
 read_spef -min -coupling_reduction_factor 0.0 $spef
 set late_after [get_property $late_pin arrival_max]
-set early_after [get_property $early_pin arrival_min]
+set early_after [lmap pin $early_pins {get_property $pin arrival_min}]
 if {abs($late_after - $late_before) > 0.0005} {
     fail [format "-min at factor 0 moves the late arrival at %s from %.3f to %.3f ns, so both sides share the parasitics" \
         [get_full_name $late_pin] $late_before $late_after]
 }
-if {$early_before - $early_after < 0.001} {
-    fail [format "-min at factor 0 leaves the early arrival at %s at %.3f ns (was %.3f ns), so the early side does not take the -min parasitics" \
-        [get_full_name $early_pin] $early_after $early_before]
+set fall 0.0
+set fall_pin [lindex $early_pins 0]
+foreach pin $early_pins before $early_before after $early_after {
+    if {$before - $after > $fall} {
+        set fall [expr {$before - $after}]
+        set fall_pin $pin
+    }
 }
+if {$fall < 0.001} {
+    fail [format "-min at factor 0 lowers the early arrival at none of the %d worst hold endpoints by 1 ps or more (at most %.4f ns, at %s), so the early side does not take the -min parasitics" \
+        [llength $early_pins] $fall [get_full_name $fall_pin]]
+}
+puts [format "crosstalk bound: -min at factor 0 lowers the early arrival at %s by %.3f ns, and the late arrival at %s stays" \
+    [get_full_name $fall_pin] $fall [get_full_name $late_pin]]
 
 # SETUP BOUND
 # The worst launch pair sets each endpoint's slack, unless the floor is
