@@ -315,11 +315,18 @@ proc growth_of {entry} {
         set name [get_full_name $launch_pin]
         set previous [expr {[dict get $entry launch_bound $name] - [get_property $launch_pin arrival_max]}]
     }
+    # An output port at the path's end loads its net as a cell input does
+    # (the wire from the port register's buffer to the pin of seed_ready or
+    # smp_ready, which went uncharged on the third revision of run 27).
     set first [lindex [dict get $entry points] 0]
+    set last [lindex [dict get $entry points] end]
     foreach point [dict get $entry points] plain_point $plain_points {
         lassign $point pin bound_arrival
         set delta [expr {$bound_arrival - [get_property $plain_point arrival]}]
         set direction [get_property $pin direction]
+        if {$point eq $last && $direction eq "output" && [get_ports -quiet [get_full_name $pin]] ne ""} {
+            set direction input
+        }
         if {$direction eq "input" && $point ne $first} {
             add growth "data [net_of $pin]" [expr {$delta - $previous}]
         }
