@@ -307,9 +307,9 @@ The core_clk tree is the largest power item that the RTL does not fix, and it is
 
 - Pin. core_clk enters on the north edge in the 14.7 um gap between ST1 and ST2 (x = 1843.4 to 1858.1 um), where the pin placer puts it at the gap's west end. The requirements fix the sides of the data pins only. This point lies at the registers' centre of mass along the band (x = 1825 um), so no register is more than 1.85 mm of trunk from it, against 3.0 mm from the seed window. It also lies at the east opening of the sort channel, right above the east end of the inner state row. core_rst_n stays in the seed window.
 - Sort channel tap. The sort channel opens to the band only at its ends, so a channel leaf fed from the band takes a wire around the inner state row (500 um or more) and arrives late. The channel's registers (about 450, SRAM clock pins and the seed window excluded) get a tap of their own (sg13g2_buf_16), fixed at the channel's east opening next to the pin, and their tree is built first. The tree from the pin is then built over the rest. The builder follows the tap's tree when it balances, and it may regroup some of the channel's leaves under its own branches, so the check that counts is the routed skew.
-- Trunk. The tree is grown from the pin, so it branches both ways along the band from the middle instead of running from one end. Every clock net above the leaves is routed on Metal4 and Metal5, away from the crowded lower layers. Metal5 has about half the capacitance per length of Metal2, and Metal4 about the same, but Metal4 is closed over the SRAMs, so the north to south runs stay in the band and the gaps.
-- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. Late changes in the association region join its ungated leaves, and a leaf of 8 sinks built for the tree's slew aim has room for neither the fanout nor the slew of one more register. The ungated registers of the association unit and of the result unit's east end, where the second change's counts meet the trailer bits, therefore get a tap of their own (sg13g2_buf_16) at the middle of their box and a tree built before the main tree, with leaves of at most 6 sinks within 40 um and a slew aim of 0.17 ns. The box spans the association unit's registers and the result unit's output stage, and the tap takes the u_assoc and u_result registers inside it (552 on the release 1.2 base). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The other registers of the box (track slots, cluster buffer control and the spare flops) stay on the main tree's leaves of 8, so spares take none of the small leaves' room, and the smaller leaves cost clock power only where the changes land. The third change's flag register is a spare flop on the main tree and its endpoint (bit 17 of the output stage) is on the tap's tree, so that path crosses the two trees, and sign-off's hold check of the third revision covers it. The free positions and the clock power of the release 1.2 base are in run 13. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
-- Slew. The slew aim sets the tree's power more than any other setting, because the builder sizes every level to it. The tree aims at 0.225 ns at the slow corner, which read 147 ps at sign-off's typical corner against its 150 ps limit and brought the workload power under the 57.0 mW goal. An aim of 0.2 ns read 122 ps and 57.5 mW, and 0.25 ns read 158 ps at global route. The aim is met on placement estimates, and routed leaves land on either side of 150 ps: on the release 1.2 base one leaf of seven registers on a sg13g2_buf_1 read 151.7 ps. The flow therefore times the routed layout at the typical corner, with that corner alone loaded, and gives each clock buffer whose pins read over 140 ps the next drive strength before the final stage (flow/clock_slew.tcl). The 10 ps cover the spread between the flow's extraction and sign-off's on single nets; on that leaf the flow read 160.0 ps where sign-off read 151.7 ps. Only the over-bound leaves are sized, so the tree's power stays near the aim's (run 16). The same stage sizes every signal driver that the routed repair left over 0.9 of its cell's Liberty load limit or driving a pin over its slew limit at the slow corner: the repair undoes a round that loses setup or hold, and on the release 1.2 base it undid all three rounds and left 12 drivers over their limit. A sized cell keeps its place where the wider cell fits, or one site to the left, and otherwise takes the nearest free place; the incremental route takes off only the wiring at its pins. The stage runs twice, since a sized cell loads its own driver more (run 16).
+- Trunk. The tree is grown from the pin, so it branches both ways along the band from the middle instead of running from one end. Every clock net above the leaves is routed on Metal4 and Metal5, away from the crowded lower layers. Trunk buffers stand up to 600 um apart. At the builder's own spacing of 151 um the mended RTL's base reached its registers through 22 to 35 clock cells, and 600 um takes about 2,000 clock cells in place of 2,500 at the same slew aim (run 27). Metal5 has about half the capacitance per length of Metal2, and Metal4 about the same, but Metal4 is closed over the SRAMs, so the north to south runs stay in the band and the gaps.
+- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. Every leaf is driven by an sg13g2_buf_1. Left to choose, the builder drove between a tenth and a third of the leaves with sg13g2_buf_2, which draws about 7 uW against 4 uW at the workload, and that choice alone moved the clock network by up to 0.9 mW between layouts of the same RTL (run 27). Late changes in the association region join its ungated leaves, and a leaf of 8 sinks built for the tree's slew aim has room for neither the fanout nor the slew of one more register. The ungated registers of the association unit and of the result unit's east end, where the second change's counts meet the trailer bits, therefore get a tap of their own (sg13g2_buf_16) at the middle of their box and a tree built before the main tree, with leaves of at most 6 sinks within 40 um and a slew aim of 0.17 ns. The box spans the association unit's registers and the result unit's output stage, and the tap takes the u_assoc and u_result registers inside it (552 on the release 1.2 base). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The other registers of the box (track slots, cluster buffer control and the spare flops) stay on the main tree's leaves of 8, so spares take none of the small leaves' room, and the smaller leaves cost clock power only where the changes land. The third change's flag register is a spare flop on the main tree and its endpoint (bit 17 of the output stage) is on the tap's tree, so that path crosses the two trees, and sign-off's hold check of the third revision covers it. The free positions and the clock power of the release 1.2 base are in run 13. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
+- Slew. With the leaf driver and the trunk spacing fixed, the slew aim sets the tree's power more than any other setting, because the builder sizes every level above the leaves to it. The tree aims at 0.225 ns at the slow corner, which read 147 ps at sign-off's typical corner against its 150 ps limit and brought the workload power under the 57.0 mW goal. An aim of 0.2 ns read 122 ps and 57.5 mW, and 0.25 ns read 158 ps at global route. The aim is met on placement estimates, and routed leaves land on either side of 150 ps: on the release 1.2 base one leaf of seven registers on a sg13g2_buf_1 read 151.7 ps. The flow therefore times the routed layout at the typical corner, with that corner alone loaded, and gives each clock buffer whose pins read over 140 ps the next drive strength before the final stage (flow/clock_slew.tcl). The 10 ps cover the spread between the flow's extraction and sign-off's on single nets; on that leaf the flow read 160.0 ps where sign-off read 151.7 ps. Only the over-bound leaves are sized, so the tree's power stays near the aim's (run 16). The same stage sizes every signal driver that the routed repair left over 0.9 of its cell's Liberty load limit or driving a pin over its slew limit at the slow corner: the repair undoes a round that loses setup or hold, and on the release 1.2 base it undid all three rounds and left 12 drivers over their limit. A sized cell keeps its place where the wider cell fits, or one site to the left, and otherwise takes the nearest free place; the incremental route takes off only the wiring at its pins. The stage runs twice, since a sized cell loads its own driver more (run 16).
 - Skew. The tree is balanced and no skew is spent on purpose. Release 1.0's 0.90 ns of skew at the slow corner came from 11 registers whose leaves sat across the inner row from their drivers (write data and state word registers in the sort channel), not from useful skew. The goal is at most 0.40 ns at the slow corner. The chosen tree reads 0.53 ns in sign-off, over the goal, which is listed as open in the run record of the clock tree.
 
 SRAM clock pins are clocked early on purpose, between 0.04 and 0.91 ns ahead of the flops that capture their read data in the first routed layouts (run 04), and between 0.05 and 1.09 ns at the slow corner on release 1.1's tree (run 12, the flow's extraction). The early clock gives the SRAM read paths, the slowest in the block (up to 6.89 ns derated), that much more of the cycle, and it eases the SRAM input hold (1.05 ns on DIN at the slow corner), since the data launched by the flops arrives later relative to the SRAM clock. The paths from flops into the SRAM inputs lose the same amount, and they had more than 5 ns to spare at placement. link_clk has a small local tree at the west end. Clock gates (sg13g2_slgcp_1 behind the clock_gate wrapper) cover the slot registers, the next-frame seed copies, the FIFO words and the configuration registers. Their test enable is scan_en.
@@ -477,7 +477,7 @@ The outline script takes both die sizes and fails when the scan-counted cell are
 Clock tree
 ~~~~~~~~~~
 
-At 7.5 ns the base's tree would cost too much of the cycle. It reaches registers through 26 to 35 clock cells, with buffers every 151 um along the band, and its 0.628 ns of skew is 8% of the grade's period. The grade's core_clk tree is built from the same pin with buffers up to 600 um apart and a skew bound of 0.25 ns for the builder, which keeps it from spending skew on timing, and without the association tap. The sort channel keeps the base's tap (sg13g2_buf_16 at the channel's east opening) and a tree of its own, built first. The tap is then taken off the pin and, once the main tree is built, hung on the main tree net of the root's polarity, with room for one more load within 400 um, whose depth gives the least spread and whose arrival plus the channel tree's latency comes nearest the main registers' mean. Grown in one piece, the tree sent 12 clock nets round the inner state row, because the builder put branch buffers in the channel for registers in the band and back, and it read 0.534 ns of skew (run 24). The builder repeats long trunks with pairs of inverters, which leaves the sample FIFO's core side at the west end a pair deeper than the rest, so while the registers span more than two clock cells, a pair on the way to a deepest register becomes one buffer of the second inverter's strength. The goals are a core_clk skew of at most 0.40 ns at the registers at the slow corner on sign-off's extraction, and a spread of at most two clock cells from the root to any register. The clock-tree check fails above either. Leaves take up to 8 sinks within 60 um and are driven by sg13g2_buf_1, as most of the base's leaves are, because stronger leaf drivers took the clock network from 10.4 mW to 15.3 mW. Clock nets above the leaves get a non-default rule with double spacing on Metal4 and Metal5, where they are routed, so that the crosstalk bound finds little coupling on the clock side.
+At 7.5 ns the base's tree would cost too much of the cycle. The builder spends skew on timing there (0.93 ns on the base of run 27), which is 12% of the grade's period. The grade's core_clk tree is built from the same pin with the base's buffer spacing of up to 600 um and sg13g2_buf_1 leaves, a skew bound of 0.25 ns for the builder, which keeps it from spending skew on timing, and without the association tap. The sort channel keeps the base's tap (sg13g2_buf_16 at the channel's east opening) and a tree of its own, built first. The tap is then taken off the pin and, once the main tree is built, hung on the main tree net of the root's polarity, with room for one more load within 400 um, whose depth gives the least spread and whose arrival plus the channel tree's latency comes nearest the main registers' mean. Grown in one piece, the tree sent 12 clock nets round the inner state row, because the builder put branch buffers in the channel for registers in the band and back, and it read 0.534 ns of skew (run 24). The builder repeats long trunks with pairs of inverters, which leaves the sample FIFO's core side at the west end a pair deeper than the rest, so while the registers span more than two clock cells, a pair on the way to a deepest register becomes one buffer of the second inverter's strength. The goals are a core_clk skew of at most 0.40 ns at the registers at the slow corner on sign-off's extraction, and a spread of at most two clock cells from the root to any register. The clock-tree check fails above either. Leaves take up to 8 sinks within 60 um and are driven by sg13g2_buf_1, as the base's are, because stronger leaf drivers took the clock network from 10.4 mW to 15.3 mW. Clock nets above the leaves get a non-default rule with double spacing on Metal4 and Metal5, where they are routed, so that the crosstalk bound finds little coupling on the clock side.
 
 SRAM clock advances
 ~~~~~~~~~~~~~~~~~~~

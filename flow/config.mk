@@ -77,10 +77,21 @@ export MAX_ROUTING_LAYER = Metal5
 # clock pins within sign-off's 150 ps (run 11). On the base with spares
 # one routed leaf read 151.7 ps (run 15), so the routed layout's clock
 # buffers over 140 ps at the typical corner get the next drive strength
-# before the final stage (flow/clock_slew.tcl, run 16). The
-# specification's clocking section gives the reasons.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_slew 0.225
+# before the final stage (flow/clock_slew.tcl, run 16).
+# Leaves are driven by sg13g2_buf_1 and trunk buffers stand up to 600 um
+# apart, as on the speed grade. Left to choose, the builder drove up to a
+# third of the leaves with sg13g2_buf_2 and repeated the trunks every
+# 151 um, 22 to 35 cells deep, and the mended RTL's base drew 57.5 mW
+# against the 57.0 mW goal; with both the clock network fell from 10.87 to
+# 9.31 mW (run 27). The specification's clocking section gives the reasons.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600 \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_slew 0.225 \
+    -sink_clustering_buffer sg13g2_buf_1
+# Setup margin of the repair behind the tree, which the routed repair on
+# the corner extraction then narrows to ROUTED_SETUP_MARGIN. At 0.5 ns it
+# sized up about 5,700 cells for paths that sign-off read 0.3 ns above
+# zero, at 0.25 mW of workload power (run 27).
+export CTS_SETUP_MARGIN = 0.3
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Port budgets count from the tree's mean arrival, which exists only once

@@ -16,3 +16,6 @@ export CTS_ARGS = -distance_between_buffers 600 -sink_clustering_size 8 -sink_cl
 export PRE_CTS_TCL = $(FLOW_DIR)/f133_pre_cts.tcl
 export SRAM_ADVANCE_TABLE = $(FLOW_DIR)/f133_sram_advance.tsv
 export POST_CTS_TCL = $(FLOW_DIR)/f133_post_cts.tcl
+# The grade keeps the repair margin of 0.5 ns behind the tree with which
+# it was closed at 7.5 ns.
+export CTS_SETUP_MARGIN = 0.5

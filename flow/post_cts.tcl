@@ -6,9 +6,9 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 # Both corners are loaded, so hold is repaired at the slow corner, where
-# the SRAM inputs need most, and at the fast one. Setup keeps 0.5 ns for
+# the SRAM inputs need most, and at the fast one. Setup keeps a margin for
 # the sign-off extraction, which reads the slow corner's wires 12% heavier.
-set ::env(SETUP_SLACK_MARGIN) 0.5
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
