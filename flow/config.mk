@@ -79,9 +79,9 @@ export MAX_ROUTING_LAYER = Metal5
 # buffers over 140 ps at the typical corner get the next drive strength
 # before the final stage (flow/clock_slew.tcl, run 16).
 # Leaves are driven by sg13g2_buf_1 and trunk buffers stand up to 600 um
-# apart, as on the speed grade. Left to choose, the builder drove up to a
-# third of the leaves with sg13g2_buf_2 and repeated the trunks every
-# 151 um, 22 to 35 cells deep, and the mended RTL's base drew 57.5 mW
+# apart, as on the speed grade. Left to choose, the builder drove up to two
+# fifths of the leaves with sg13g2_buf_2 and repeated the trunks every
+# 151 um, 26 to 35 cells deep, and the mended RTL's base drew 57.5 mW
 # against the 57.0 mW goal; with both the clock network fell from 10.87 to
 # 9.31 mW (run 27). The specification's clocking section gives the reasons.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600 \
