@@ -9,7 +9,10 @@
 ECO4_DIR = $(BUILD)/eco4/eco
 ECO4_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/eco4
 ECO4_START = $(BUILD)/eco3/final/$(DESIGN)
-ECO4_ROUNDS = 10
+# The rounds end when nothing is left to cure; the count is a guard. On the
+# mended RTL's base the last write data path gave up one coupled net per
+# round, and ten rounds left it at -0.223 ns (run 27).
+ECO4_ROUNDS = 16
 ECO4_CORNER = slow_1p08V_125C
 
 # Settings of the rounds: neighbours shift by at most 15 um, a buffer
@@ -23,6 +26,12 @@ ECO4_SETTINGS = MAX_SHIFT_UM=15 BUFFER_REACH_UM=10
 # one endpoint at -0.015 ns under the bound (run 22).
 ECO4_TARGET_NS = 0.03
 ECO4_PLAN_ARGS = --min-ff 20 --slow-growth 0.1 --slow-min-ff 5 --ff-per-size 50 --growth-min 0.02 --cure 0.7 --margin 0.05
+# An endpoint that the load rule leaves open takes the next drive strength
+# on each net that adds 0.05 ns to it, as the speed grade's rounds do. On
+# the mended RTL's base the rounds stalled at -0.257 ns on ten finder
+# endpoints whose loss was spread over nets of 0.02 to 0.07 ns with
+# drivers already at the rule's strength (run 27).
+ECO4_ROUND_ARGS = --growth-size 0.05
 ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flow/crosstalk_bound.tcl flow/extract_spef.tcl \
     flow/export_def.tcl \
     flow/eco_common.tcl flow/corner_parasitics.tcl flow/routing_layers.tcl scripts/eco4_plan.py \
@@ -66,7 +75,7 @@ eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON)
 # database. The first round reads the third revision's own extraction,
 # each later one the extraction of the round before.
 $(BUILD)/stamps/eco4_eco: $(BUILD)/eco3/final/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/eco3_final $(ECO4_INPUTS),$(LAYOUT_VERSION) $(ECO4_SETTINGS) $(ECO4_PLAN_ARGS) $(ECO4_TARGET_NS))
+	$(call hash_inputs,$(BUILD)/stamps/eco3_final $(ECO4_INPUTS),$(LAYOUT_VERSION) $(ECO4_SETTINGS) $(ECO4_PLAN_ARGS) $(ECO4_ROUND_ARGS) $(ECO4_TARGET_NS))
 
 # Each round after the first also lists every victim with at least 20 fF
 # of coupling to a net made stronger so far, with both transitions, and
@@ -97,7 +106,7 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	        && [ $$(wc -l < $$folder/nets_loads.tsv) -le 1 ]; then \
 	        echo "eco 4: round $$round: no failing endpoint, no victim to size and no driver over its load limit"; break; fi; \
 	    $(PYTHON) scripts/eco4_plan.py --charges $$folder/nets_charges.tsv --nets $$folder/nets.tsv --target $(ECO4_TARGET_NS) \
-	        --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(ECO4_PLAN_ARGS) --skip $(ECO4_DIR)/skipped.tsv $$transitions \
+	        --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(ECO4_PLAN_ARGS) $(ECO4_ROUND_ARGS) --skip $(ECO4_DIR)/skipped.tsv $$transitions \
 	        --loads $$folder/nets_loads.tsv \
 	        --out $$folder/plan.tsv --listed $$folder/listed.tsv || exit 1; \
 	    if ! grep -qv "^#" $$folder/plan.tsv; then echo "eco 4: round $$round: nothing left to size or buffer"; break; fi; \
