@@ -477,7 +477,7 @@ The outline script takes both die sizes and fails when the scan-counted cell are
 Clock tree
 ~~~~~~~~~~
 
-At 7.5 ns the base's tree would cost too much of the cycle. The builder spends skew on timing there (0.93 ns on the base of run 27), which is 12% of the grade's period. The grade's core_clk tree is built from the same pin with the base's buffer spacing of up to 600 um and sg13g2_buf_1 leaves, a skew bound of 0.25 ns for the builder, which keeps it from spending skew on timing, and without the association tap. The sort channel keeps the base's tap (sg13g2_buf_16 at the channel's east opening) and a tree of its own, built first. The tap is then taken off the pin and, once the main tree is built, hung on the main tree net of the root's polarity, with room for one more load within 400 um, whose depth gives the least spread and whose arrival plus the channel tree's latency comes nearest the main registers' mean. Grown in one piece, the tree sent 12 clock nets round the inner state row, because the builder put branch buffers in the channel for registers in the band and back, and it read 0.534 ns of skew (run 24). The builder repeats long trunks with pairs of inverters, which leaves the sample FIFO's core side at the west end a pair deeper than the rest, so while the registers span more than two clock cells, a pair on the way to a deepest register becomes one buffer of the second inverter's strength. The goals are a core_clk skew of at most 0.40 ns at the registers at the slow corner on sign-off's extraction, and a spread of at most two clock cells from the root to any register. The clock-tree check fails above either. Leaves take up to 8 sinks within 60 um and are driven by sg13g2_buf_1, as the base's are, because stronger leaf drivers took the clock network from 10.4 mW to 15.3 mW. Clock nets above the leaves get a non-default rule with double spacing on Metal4 and Metal5, where they are routed, so that the crosstalk bound finds little coupling on the clock side.
+At 7.5 ns the base's tree would cost too much of the cycle. The builder spends skew on timing there (0.93 ns on the base of run 27), which is 12% of the grade's period. The grade's core_clk tree is built from the same pin with the base's buffer spacing of up to 600 um and sg13g2_buf_1 leaves, a skew bound of 0.25 ns for the builder, which keeps it from spending skew on timing, and without the association tap. The sort channel keeps the base's tap (sg13g2_buf_16 at the channel's east opening) and a tree of its own, built first. The tap is then taken off the pin and, once the main tree is built, hung on the main tree net of the root's polarity, with room for one more load within 700 um, whose depth gives the least spread and whose channel registers, timed with the tap hung there, arrive nearest the main registers' mean. The main tree spends about 0.2 ns a level and the channel's six cells below the tap only 0.73 ns, so the tap needs a net 3 or 4 cells from the pin, and on the mended RTL's grade the nearest lay 650 to 700 um away (run 27). Before the tap is hung, a leaf buffer above the main tree's shallowest registers gets a buffer of its own strength in front of it while the registers span more than two cells, because the builder hangs some leaves a level higher than their neighbours. Grown in one piece, the tree sent 12 clock nets round the inner state row, because the builder put branch buffers in the channel for registers in the band and back, and it read 0.534 ns of skew (run 24). The builder repeats long trunks with pairs of inverters, which leaves the sample FIFO's core side at the west end a pair deeper than the rest, so while the registers span more than two clock cells, a pair on the way to a deepest register becomes one buffer of the second inverter's strength. The goals are a core_clk skew of at most 0.40 ns at the registers at the slow corner on sign-off's extraction, and a spread of at most two clock cells from the root to any register. The clock-tree check fails above either. Leaves take up to 8 sinks within 60 um and are driven by sg13g2_buf_1, as the base's are, because stronger leaf drivers took the clock network from 10.4 mW to 15.3 mW. Clock nets above the leaves get a non-default rule with double spacing on Metal4 and Metal5, where they are routed, so that the crosstalk bound finds little coupling on the clock side.
 
 SRAM clock advances
 ~~~~~~~~~~~~~~~~~~~
@@ -508,7 +508,7 @@ At 7.5 ns an SRAM read captured by balanced clocks has nothing left: the line bu
      - 2.724
      - 0.22
 
-CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns. Routing moves the pins by up to 0.09 ns against the builder's estimate, so the routed sizing stage measures each planned pin on the sized layout's own extraction before its hold round, and a pin built more than 0.04 ns earlier than planned gets one sg13g2_buf_1 between its leaf driver and the pin, about 0.08 ns at the slow corner. The hold round then sees the later SRAM clocks at their inputs.
+CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns. Routing moves the pins by up to 0.09 ns against the builder's estimate, so the routed sizing stage measures each planned pin on the sized layout's own extraction before its hold round, and a pin built more than 0.04 ns earlier than planned gets a chain of sg13g2_buf_1 between its leaf driver and the pin, one for each 0.09 ns or so of the excess and at least one (0.093 to 0.102 ns each on the grade's extraction at the slow corner). The hold round then sees the later SRAM clocks at their inputs.
 
 Sizing under the crosstalk bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

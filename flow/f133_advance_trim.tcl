@@ -62,11 +62,17 @@ while {[gets $table line] >= 0} {
 close $table
 
 # TRIM
-# A pin clocked more than TRIM_NS earlier than planned gets one
-# sg13g2_buf_1 between its own leaf driver and the pin, which delays it by
-# about 0.08 ns at the slow corner.
+# A pin clocked more than TRIM_NS earlier than planned gets a chain of
+# sg13g2_buf_1 between its own leaf driver and the pin. Each buffer delays
+# it by about 0.09 ns at the slow corner on sign-off's extraction (0.093
+# to 0.102 ns on the grade), and the chain has at least one and otherwise
+# as many as come nearest the plan. One buffer alone left CB0 0.065 ns
+# early once the sort channel was clocked with the main tree, since its
+# excess had grown to 0.158 ns.
 set mean [register_mean]
+set buffer_delay 0.09
 set trimmed 0
+set added 0
 foreach entry $planned {
     lassign $entry inst pin advance
     set iterm [$inst findITerm $pin]
@@ -84,17 +90,25 @@ foreach entry $planned {
         }
     }
     lassign [[$driver getInst] getLocation] x y
-    set buffer [eco_add_inst [[ord::get_db] findMaster sg13g2_buf_1] advance_trim_$trimmed [list $x $y]]
-    set net [odb::dbNet_create $block advance_trim_net_$trimmed]
-    $net setSigType CLOCK
+    set count [expr {max(1, round($excess / $buffer_delay))}]
     $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm A] connect $leaf_net
-    [$buffer findITerm X] connect $net
-    lappend ::eco_touched $leaf_net $net
+    lappend ::eco_touched $leaf_net
+    set source $leaf_net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [eco_add_inst [[ord::get_db] findMaster sg13g2_buf_1] advance_trim_$added [list $x $y]]
+        set net [odb::dbNet_create $block advance_trim_net_$added]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
+        lappend ::eco_touched $net
+        set source $net
+        incr added
+    }
+    $iterm connect $source
+    puts [format "advance trim: %s/%s takes %d buffers" [string map {\\ ""} [$inst getName]] $pin $count]
     incr trimmed
 }
-puts "advance trim: $trimmed SRAM clock pins take a buffer"
+puts "advance trim: $trimmed SRAM clock pins take $added buffers"
 if {$trimmed} {
     eco_finish
 } else {

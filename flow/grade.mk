@@ -55,9 +55,10 @@ CROSSTALK_HOLD_REACH_UM = 20
 # Routing moves the SRAM clock pins by up to 0.09 ns against the tree
 # builder's estimate. In the routed sizing stage, ahead of its hold round,
 # each planned pin built more than ADVANCE_TRIM_NS earlier than its table
-# entry, on the sized layout's own extraction at the slow corner, gets one
-# sg13g2_buf_1 in front of it (flow/f133_advance_trim.tcl), which brings it
-# back by about 0.08 ns. The hold round then sees the later SRAM clocks.
+# entry, on the sized layout's own extraction at the slow corner, gets a
+# chain of sg13g2_buf_1 in front of it (flow/f133_advance_trim.tcl), one
+# for each 0.09 ns or so of the excess. The hold round then sees the later
+# SRAM clocks.
 ADVANCE_TRIM = 1
 ADVANCE_TRIM_NS = 0.04
 endif
@@ -105,7 +106,7 @@ ROUNDS_MODES = func shift
 # spread over nets of 0.02 to 0.05 ns of little coupling.
 ROUNDS_PLAN_ARGS = $(ECO4_PLAN_ARGS) --growth-size 0.05
 ROUNDS_INPUTS = flow/grade.mk $(ECO4_INPUTS) flow/eco_common.tcl scripts/coupling_change.py scripts/eco4_pairs.py \
-    scripts/eco4_round_row.py $(CONSTRAINTS)/shift.sdc
+    scripts/eco4_round_row.py $(CONSTRAINTS)/shift.sdc flow/clock_slew.tcl flow/clock_slew_report.tcl
 
 # rounds_charge ODB,SPEF,FOLDER,MODE
 rounds_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) \
@@ -123,6 +124,28 @@ rounds_fast_hold = CORNER=$(ECO4_FAST) DEF_FILE=$(2) RULES_DIR=$(3)/rules_fast S
     SDC_FILE=$(CONSTRAINTS)/$$mode.sdc SPEF_FILE=$(3)/fast.spef REPORT_FILE=$(3)/hold_fast_$$mode.rpt WORK_DIR=$(3) \
     PYTHON=$(PYTHON) $(call layout_script,flow/crosstalk_bound.tcl) > $(3)/hold_fast_$$mode.log 2>&1 \
     || { tail -20 $(3)/hold_fast_$$mode.log; exit 1; }; done
+
+# LEAF SLEW AFTER THE ROUNDS
+# The routed sizing stage mends clock leaves before its hold round, and the
+# routes of its later changes can still lengthen a leaf. On the grade the
+# leaf of seven finder registers (clknet_leaf_44_core_clk) went from 131 ps
+# to 165 ps at the typical corner as its wire grew from 280 um to 381 um,
+# and sign-off read 162.5 ps against its 150 ps. A leaf still over
+# CLOCK_SLEW_BOUND_PS on the last round's layout takes the next drive
+# strength here, with the crosstalk sizing off so that the rounds' cures
+# stand.
+# rounds_leaf_slew ODB,FOLDER: odb becomes the sized layout where one was
+# needed
+rounds_leaf_slew = ODB_FILE=$(1) SDC_FILE=$(CONSTRAINTS)/func.sdc REPORT_FILE=$(2)/leaf_slew.txt \
+    SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) $(call layout_script,flow/clock_slew_report.tcl) > $(2)/leaf_slew.log 2>&1 \
+    || { tail -20 $(2)/leaf_slew.log; exit 1; }; \
+    grep "^clock slew" $(2)/leaf_slew.log | sed "s/^/rounds: /"; \
+    if [ "$$(awk '$$1 == "worst" { print $$4 }' $(2)/leaf_slew.txt)" != 0 ]; then \
+    START_ODB=$(1) START_SDC=$(ORFS_RESULTS)/5_route.sdc OUT_ODB=$(2)/leaf_slew.odb PYTHON=$(PYTHON) \
+    REPORT_FILE=$(2)/leaf_slew.txt SLEW_BOUND_PS=$(CLOCK_SLEW_BOUND_PS) CROSSTALK_SIZING= \
+    $(call layout_script,flow/clock_slew.tcl) > $(2)/leaf_slew_round.log 2>&1 \
+    || { tail -20 $(2)/leaf_slew_round.log; exit 1; }; \
+    grep -E "^(clock slew: [0-9]|eco timing)" $(2)/leaf_slew_round.log | sed "s/^/rounds: /"; odb=$(2)/leaf_slew.odb; fi
 
 $(BUILD)/stamps/rounds: $(BUILD)/clock_slew/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(BUILD)/stamps/clock_slew $(ROUNDS_INPUTS),$(LAYOUT_VERSION) $(ECO4_SETTINGS) $(ROUNDS_PLAN_ARGS) $(ECO4_TARGET_NS) $(ROUNDS_COUNT))
@@ -181,6 +204,7 @@ $(ROUNDS_DIR)/$(DESIGN).odb: $(BUILD)/stamps/rounds
 	    $(call rounds_fast_hold,$$folder/round.odb,$$folder/round.def,$$folder); \
 	    odb=$$folder/round.odb; spef=$$folder/slow.spef; pairs=$$folder/pairs.tsv; fast=$$folder; layout=$$round; \
 	done; \
+	$(call rounds_leaf_slew,$$odb,$(ROUNDS_DIR)); \
 	cp $$odb $(ORFS_RESULTS)/5_route.odb && cp $$odb $@
 
 rounds: $(ROUNDS_DIR)/$(DESIGN).odb
