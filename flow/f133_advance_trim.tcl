@@ -63,14 +63,15 @@ close $table
 
 # TRIM
 # A pin clocked more than TRIM_NS earlier than planned gets a chain of
-# sg13g2_buf_1 between its own leaf driver and the pin. Each buffer delays
-# it by about 0.09 ns at the slow corner on sign-off's extraction (0.093
-# to 0.102 ns on the grade), and the chain has at least one and otherwise
-# as many as come nearest the plan. One buffer alone left CB0 0.065 ns
-# early once the sort channel was clocked with the main tree, since its
-# excess had grown to 0.158 ns.
+# sg13g2_buf_1 between its own leaf driver and the pin, as many as come
+# nearest the plan. Each buffer delays it by about 0.1 ns at the slow
+# corner on sign-off's extraction (0.093 to 0.102 ns on the grade), so a
+# pin less than 0.05 ns early takes none, since one buffer would leave it
+# later than the check's 0.05 ns the other way. One buffer alone left CB0
+# 0.065 ns early once the sort channel was clocked with the main tree,
+# since its excess had grown to 0.158 ns.
 set mean [register_mean]
-set buffer_delay 0.09
+set buffer_delay 0.1
 set trimmed 0
 set added 0
 foreach entry $planned {
@@ -79,7 +80,8 @@ foreach entry $planned {
     set built [expr {$mean - [rise_arrival $iterm]}]
     set excess [expr {$built - $advance}]
     puts [format "advance trim: %s/%s planned %.2f built %.3f ns" [string map {\\ ""} [$inst getName]] $pin $advance $built]
-    if {$excess <= $::env(TRIM_NS)} {
+    set count [expr {round($excess / $buffer_delay)}]
+    if {$excess <= $::env(TRIM_NS) || $count == 0} {
         continue
     }
     set leaf_net [$iterm getNet]
@@ -90,7 +92,6 @@ foreach entry $planned {
         }
     }
     lassign [[$driver getInst] getLocation] x y
-    set count [expr {max(1, round($excess / $buffer_delay))}]
     $iterm disconnect
     lappend ::eco_touched $leaf_net
     set source $leaf_net
@@ -105,7 +106,7 @@ foreach entry $planned {
         incr added
     }
     $iterm connect $source
-    puts [format "advance trim: %s/%s takes %d buffers" [string map {\\ ""} [$inst getName]] $pin $count]
+    puts [format "advance trim: %s/%s takes %d buffer(s)" [string map {\\ ""} [$inst getName]] $pin $count]
     incr trimmed
 }
 puts "advance trim: $trimmed SRAM clock pins take $added buffers"

@@ -57,7 +57,7 @@ CROSSTALK_HOLD_REACH_UM = 20
 # each planned pin built more than ADVANCE_TRIM_NS earlier than its table
 # entry, on the sized layout's own extraction at the slow corner, gets a
 # chain of sg13g2_buf_1 in front of it (flow/f133_advance_trim.tcl), one
-# for each 0.09 ns or so of the excess. The hold round then sees the later
+# for each 0.1 ns or so of the excess. The hold round then sees the later
 # SRAM clocks.
 ADVANCE_TRIM = 1
 ADVANCE_TRIM_NS = 0.04
