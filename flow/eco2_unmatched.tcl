@@ -199,11 +199,15 @@ dict for {port net} $port_net {
         continue
     }
     set best ""
+    set spare ""
     foreach entry [same_copies $net] {
         lassign $entry copy depth driver
         set room [expr {8 - [input_loads $copy]}]
         if {$room >= $need && ($best eq "" || $depth < [lindex $best 1] || ($depth == [lindex $best 1] && $room > [lindex $best 3]))} {
             set best [list $copy $depth $driver $room]
+        }
+        if {$room >= 1 && ($spare eq "" || $depth < [lindex $spare 1] || ($depth == [lindex $spare 1] && $room > [lindex $spare 3]))} {
+            set spare [list $copy $depth $driver $room]
         }
     }
     if {$best ne ""} {
@@ -212,15 +216,27 @@ dict for {port net} $port_net {
         dict set anchor $port [$driver getLocation]
         puts [format "eco 2: %s from %s (%s, %d cells from the register, room for %d, the logic takes %d)" \
             $port [$copy getName] [$driver getName] $depth $room $need]
-    } else {
+    } elseif {$spare ne ""} {
+        # The change's own buffer hangs on the nearest copy with room for it.
+        lassign $spare source depth driver room
         set buffer [eco_add_inst [[ord::get_db] findMaster sg13g2_buf_2] "eco2_copy_[regsub -all {[^A-Za-z0-9_]} $port _]" \
             [dict get $anchor $port]]
         set copy [odb::dbNet_create $block "eco2_copy_[regsub -all {[^A-Za-z0-9_]} $port _]"]
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $source
         [$buffer findITerm X] connect $copy
-        lappend ::eco_touched $net
+        lappend ::eco_touched $source
         dict set port_net $port $copy
-        puts [format "eco 2: %s has no copy with room for %d loads, so a buffer of its own drives them" $port $need]
+        puts [format "eco 2: %s has no copy with room for %d loads, so a buffer of its own on %s drives them" \
+            $port $need [$source getName]]
+    } else {
+        error "eco 2: neither $port nor any copy of it has room for one more load"
+    }
+}
+
+# The kit's fanout limit holds on every net that the logic takes.
+dict for {port net} $port_net {
+    if {[dict exists $patch_loads $port] && [input_loads $net] + [dict get $patch_loads $port] > 8} {
+        error "eco 2: [$net getName] ($port) would drive [expr {[input_loads $net] + [dict get $patch_loads $port]}] loads, over the fanout limit of 8"
     }
 }
 
