@@ -308,7 +308,7 @@ The core_clk tree is the largest power item that the RTL does not fix, and it is
 - Pin. core_clk enters on the north edge in the 14.7 um gap between ST1 and ST2 (x = 1843.4 to 1858.1 um), where the pin placer puts it at the gap's west end. The requirements fix the sides of the data pins only. This point lies at the registers' centre of mass along the band (x = 1825 um), so no register is more than 1.85 mm of trunk from it, against 3.0 mm from the seed window. It also lies at the east opening of the sort channel, right above the east end of the inner state row. core_rst_n stays in the seed window.
 - Sort channel tap. The sort channel opens to the band only at its ends, so a channel leaf fed from the band takes a wire around the inner state row (500 um or more) and arrives late. The channel's registers (about 450, SRAM clock pins and the seed window excluded) get a tap of their own (sg13g2_buf_16), fixed at the channel's east opening next to the pin, and their tree is built first. The tree from the pin is then built over the rest. The builder follows the tap's tree when it balances, and it may regroup some of the channel's leaves under its own branches, so the check that counts is the routed skew.
 - Trunk. The tree is grown from the pin, so it branches both ways along the band from the middle instead of running from one end. Every clock net above the leaves is routed on Metal4 and Metal5, away from the crowded lower layers. Trunk buffers stand up to 600 um apart. At the builder's own spacing of 151 um the mended RTL's base reached its registers through 26 to 35 clock cells. At 600 um it reaches them through 9 to 12, with 2,052 core_clk buffers and inverters in place of 2,278 (run 27). Metal5 has about half the capacitance per length of Metal2, and Metal4 about the same, but Metal4 is closed over the SRAMs, so the north to south runs stay in the band and the gaps.
-- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. Every leaf is driven by an sg13g2_buf_1. Left to choose, the builder drove between a tenth and two fifths of the leaves with sg13g2_buf_2, which draws about 7 uW against 4 uW at the workload, and that choice alone moved the clock network by up to 0.9 mW between layouts of the same RTL (run 27). Late changes in the association region join its ungated leaves, and a leaf of 8 sinks built for the tree's slew aim has room for neither the fanout nor the slew of one more register. The ungated registers of the association unit and of the result unit's east end, where the second change's counts meet the trailer bits, therefore get a tap of their own (sg13g2_buf_16) at the middle of their box and a tree built before the main tree, with leaves of at most 6 sinks within 40 um and a slew aim of 0.17 ns. The box spans the association unit's registers and the result unit's output stage, and the tap takes the u_assoc and u_result registers inside it (552 on the release 1.2 base). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The other registers of the box (track slots, cluster buffer control and the spare flops) stay on the main tree's leaves of 8, so spares take none of the small leaves' room, and the smaller leaves cost clock power only where the changes land. The third change's flag register is a spare flop on the main tree and its endpoint (bit 17 of the output stage) is on the tap's tree, so that path crosses the two trees, and sign-off's hold check of the third revision covers it. The free positions and the clock power of the release 1.2 base are in run 13. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
+- Leaves. Leaves take up to 8 sinks, the kit's fanout limit, within a cluster diameter of 60 um. That is less than the inner state row's height (64.3 um), so no leaf holds registers on both sides of the row. The builder drives every leaf with an sg13g2_buf_1, and the routed clock-slew stage below gives the next size to those that end near the slew limit. Left to choose, the builder drove between a tenth and two fifths of the leaves with sg13g2_buf_2, which draws about 7 uW against 4 uW at the workload, and that choice alone moved the clock network by up to 0.9 mW between layouts of the same RTL (run 27). Late changes in the association region join its ungated leaves, and a leaf of 8 sinks built for the tree's slew aim has room for neither the fanout nor the slew of one more register. The ungated registers of the association unit and of the result unit's east end, where the second change's counts meet the trailer bits, therefore get a tap of their own (sg13g2_buf_16) at the middle of their box and a tree built before the main tree, with leaves of at most 6 sinks within 40 um and a slew aim of 0.17 ns. The box spans the association unit's registers and the result unit's output stage, and the tap takes the u_assoc and u_result registers inside it (552 on the release 1.2 base). A position counts as free only where the kit's fanout limit and the slew both leave room: a register 10 um from the leaf must keep the leaf's slew within 0.215 ns at the slow corner, which is sign-off's 150 ps at the typical corner with about 8 ps to spare. The other registers of the box (track slots, cluster buffer control and the spare flops) stay on the main tree's leaves of 8, so spares take none of the small leaves' room, and the smaller leaves cost clock power only where the changes land. The third change's flag register is a spare flop on the main tree and its endpoint (bit 17 of the output stage) is on the tap's tree, so that path crosses the two trees, and sign-off's hold check of the third revision covers it. The free positions and the clock power of the release 1.2 base are in run 13. The project's leaf check counts the free positions, and it fails on any leaf whose driver or registers lie on both sides of the inner row.
 - Slew. With the leaf driver and the trunk spacing fixed, the slew aim sets the tree's power more than any other setting, because the builder sizes every level above the leaves to it. The tree aims at 0.225 ns at the slow corner, which read 147 ps at sign-off's typical corner against its 150 ps limit and brought the workload power under the 57.0 mW goal. An aim of 0.2 ns read 122 ps and 57.5 mW, and 0.25 ns read 158 ps at global route. The aim is met on placement estimates, and routed leaves land on either side of 150 ps: on the release 1.2 base one leaf of seven registers on a sg13g2_buf_1 read 151.7 ps. The flow therefore times the routed layout at the typical corner, with that corner alone loaded, and gives each clock buffer whose pins read over 140 ps the next drive strength before the final stage (flow/clock_slew.tcl). The 10 ps cover the spread between the flow's extraction and sign-off's on single nets; on that leaf the flow read 160.0 ps where sign-off read 151.7 ps. Only the over-bound leaves are sized, so the tree's power stays near the aim's (run 16). The same stage sizes every signal driver that the routed repair left over 0.9 of its cell's Liberty load limit or driving a pin over its slew limit at the slow corner: the repair undoes a round that loses setup or hold, and on the release 1.2 base it undid all three rounds and left 12 drivers over their limit. A sized cell keeps its place where the wider cell fits, or one site to the left, and otherwise takes the nearest free place; the incremental route takes off only the wiring at its pins. The stage runs twice, since a sized cell loads its own driver more (run 16).
 - Skew. The tree is balanced and no skew is spent on purpose. Release 1.0's 0.90 ns of skew at the slow corner came from 11 registers whose leaves sat across the inner row from their drivers (write data and state word registers in the sort channel), not from useful skew. The goal is at most 0.40 ns at the slow corner. The chosen tree reads 0.53 ns in sign-off, over the goal, which is listed as open in the run record of the clock tree.
 
@@ -508,7 +508,7 @@ At 7.5 ns an SRAM read captured by balanced clocks has nothing left: the line bu
      - 2.724
      - 0.22
 
-CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns. Routing moves the pins by up to 0.09 ns against the builder's estimate, so the routed sizing stage measures each planned pin on the sized layout's own extraction before its hold round, and a pin built more than 0.04 ns earlier than planned gets a chain of sg13g2_buf_1 between its leaf driver and the pin, one for each 0.09 ns or so of the excess and at least one (0.093 to 0.102 ns each on the grade's extraction at the slow corner). The hold round then sees the later SRAM clocks at their inputs.
+CB1 and the five state macros meet the read target and get no advance. The tree builder takes each advance as the pin's insertion target (a negative clock latency, built as skew and then removed), and the clock-tree check compares the built advance, the mean register arrival less the pin's, with the table at the slow corner on sign-off's extraction. They must agree within 0.05 ns. Routing moves the pins by up to 0.09 ns against the builder's estimate, so the routed sizing stage measures each planned pin on the sized layout's own extraction before its hold round, and a pin built more than 0.04 ns earlier than planned gets a chain of sg13g2_buf_1 between its leaf driver and the pin, one for each 0.1 ns or so of the excess (0.093 to 0.102 ns each on the grade's extraction at the slow corner), and none where the pin is less than 0.05 ns early, since one buffer would then leave it more than 0.05 ns late. The hold round then sees the later SRAM clocks at their inputs.
 
 Sizing under the crosstalk bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

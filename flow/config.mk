@@ -87,10 +87,11 @@ export MAX_ROUTING_LAYER = Metal5
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 600 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_slew 0.225 \
     -sink_clustering_buffer sg13g2_buf_1
-# Setup margin of the repair behind the tree, which the routed repair on
-# the corner extraction then narrows to ROUTED_SETUP_MARGIN. At 0.5 ns it
-# sized up about 5,700 cells for paths that sign-off read 0.3 ns above
-# zero, at 0.25 mW of workload power (run 27).
+# Setup margin of the repair behind the tree. The repair after global
+# routing keeps 0.5 ns (flow/pre_grt.tcl) and the routed repair on the
+# corner extraction ROUTED_SETUP_MARGIN. At 0.5 ns behind the tree the
+# repair sized up about 5,700 cells for paths that sign-off read 0.3 ns
+# above zero, at 0.25 mW of workload power (run 27).
 export CTS_SETUP_MARGIN = 0.3
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 

@@ -7,10 +7,10 @@
 // channel spare group ORs the flags nearest to it into what arrives from the west, and its
 // sg13g2_buf_8 carries the result to the next group. The buffers are instances, so synthesis
 // keeps them and builds each group's gates on its own. Which flags each group takes follows
-// where their registers lie on the layout (run 26); the change script checks it.
+// where their registers lie on the layouts of runs 26 and 27; the change script checks it.
 module eco3_patch (
   input  logic [15:0] entry_flags,         // saturation flags of the word's 16 entries, as the result unit reads them
-  input  logic [2:0]  phase_n,             // result unit phase, from the design's own inverters
+  input  logic [2:0]  phase_n,             // result unit phase, inverted in the design or by a spare
   input  logic        read_data_valid,
   input  logic        stage_valid,
   input  logic        frame_open,
