@@ -394,7 +394,7 @@ The spares cost 0.460 mW of the workload power, almost all of it the spare flops
 Changes on the routed database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each change is a script on the routed database of the revision before it (flow/eco1_saturation.tcl, flow/eco2_unmatched.tcl and flow/eco3_track_flag.tcl) that finds every object it touches by register name, so the second applies to the base as well. The first edits the netlist directly. The second builds in a gate-level netlist of its added logic, synthesized alone from unmatched_count and a small wrapper (flow/eco2_patch.sv) that ORs the count into the trailer bits' data, which the base loads with zeros in the trailer. The new registers are scan registers. They join ungated core_clk leaves with no clock buffer added, moved or resized: each takes the nearest leaf that stays within the fanout limit of 8 and whose slew at the slow corner, estimated from the leaf's timed slew and load on the start layout's extraction, stays within 0.215 ns with the register added, where the register stands. The estimate counts the wire from the leaf's nearest pin, so a leaf up to 60 um away may take a register without moving it, and the leaves of the association tree keep that room near every register of the change. Only where no leaf within 60 um takes it does the register move to the free site nearest to a leaf with room, and the change's gates follow it. The registers are stitched into the core_clk chain of the nearest association register. Their reset and scan enable come from the nets of nearby association and result unit registers on the core reset tree.
+Each change is a script on the routed database of the revision before it (flow/eco1_saturation.tcl, flow/eco2_unmatched.tcl and flow/eco3_track_flag.tcl) that finds every object it touches by register name, so the second applies to the base as well. The first edits the netlist directly. The second builds in a gate-level netlist of its added logic, synthesized alone from unmatched_count and a small wrapper (flow/eco2_patch.sv) that ORs the count into the trailer bits' data, which the base loads with zeros in the trailer. The new registers are scan registers. They join ungated core_clk leaves with no clock buffer added, moved or resized: each takes the nearest leaf that stays within the fanout limit of 8 and whose slew at the slow corner, estimated from the leaf's timed slew and load on the start layout's extraction, stays within 0.215 ns with the register added, where the register stands. The estimate counts the wire from the leaf's nearest pin, so a leaf up to 60 um away may take a register without moving it, and the leaves of the association tree keep that room near every register of the change. Only where no leaf within 60 um takes it does the register move to the free site nearest to a leaf with room, and the change's gates follow it. The registers are stitched into the core_clk chain of the nearest association register. Their reset and scan enable come from the nets of nearby association and result unit registers on the core reset tree. A design signal whose register net has no room for the added logic's loads under the fanout limit of 8 is taken from a copy that the repair made of it, through buffers or pairs of inverters, and otherwise from a buffer of the change's own. The third change takes the result unit's phase complements the same way, from the design's inverters of the phase bits or a buffer or inverter further along, and where none has room a spare inverter makes the complement (run 27).
 
 The new cells start where their logic is: at their register for the first change. The second change's logic mostly drives itself, so the mean place of each cell's connections draws all 96 cells to one point, where no free room of that size lies within 15 um. Its cells are therefore placed, widest first, in the nearest free legal site to that place, on a map of the rows with every start cell, macro and hard blockage taken out, and then moved three times to the nearest free site to the mean place of their connections. Every start cell is held in place while the new cells are legalized, so no start cell moves and the bound of 400 cells and 15 um holds by construction. The nets whose pins changed are rerouted incrementally, the rows are filled again and the GDS is streamed anew. The project's move check compares every start cell, macro, pin and clock tree cell with the start database (see runs 07 and 08). Equivalence is proved against the patched RTL resynthesized.
 

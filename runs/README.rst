@@ -296,6 +296,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 889,361 (base)
      - 26_port_faults.rst
+   * - 27
+     - f9c29f0
+     - every level laid out anew with sg13g2_buf_1 clock leaves, trunk buffers up to 600 um apart and 0.3 ns of repair margin behind the tree, record run; the base (55.807 mW), the first two revisions, the derivative and the speed grade pass sign-off; the third revision misses setup by 0.290 ns and the crosstalk revision moves 1,146 cells (bound 400)
+     - +0.135 (base)
+     - 0.000
+     - 0.118 (base)
+     - 0
+     - 0
+     - 878,141 (base)
+     - 27_mended_levels.rst
 
 Verification runs
 -----------------
