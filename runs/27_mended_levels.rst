@@ -1,7 +1,7 @@
-Run 27: the mended levels closed
-================================
+Run 27: the mended levels laid out again
+========================================
 
-Run 26 laid out every level from the mended RTL, and its two record runs left the base and its first two revisions over the workload power goal, stopped the third change on a fanout limit, and failed a handful of the project's own checks. This run finds the cause of each, mends it in the flow, and records a whole make signoff of the result.
+Run 26 laid out every level from the mended RTL, and its two record runs left the base and its first two revisions over the workload power goal, stopped the third change on a fanout limit, and failed a handful of the project's own checks. This run finds the cause of each, mends it in the flow, and records a whole make signoff of the result, which signs off five of the seven levels.
 
 Workload power of the base
 --------------------------
@@ -11,7 +11,7 @@ The second record run's base drew 57.506 mW against the locked goal of 57.0 mW, 
 - the drive of each leaf, which it picks itself (a leaf on sg13g2_buf_2 draws about 7 uW at the workload, one on sg13g2_buf_1 about 4 uW), and
 - the number of trunk repeaters, which follows the buffer spacing.
 
-The same placement with the association tree's leaves at 7 sinks within 50 um, a reasoned saving, drew 0.9 mW more, because the builder then gave 522 leaves an sg13g2_buf_2. The tree's other options (no timing, a skew bound of 0.5 ns, useful skew bounded at 0.3 ns, buffers 300 um apart) each read more than the flow's settings on placement estimates.
+With trunk buffers 600 um apart, the base with the association tree's leaves at 7 sinks within 50 um, a reasoned saving, drew 0.85 mW more than without, because the builder then gave 522 leaves an sg13g2_buf_2 (below). The tree's other options (no timing, a skew bound of 0.5 ns, useful skew bounded at 0.3 ns, buffers 300 um apart) each read more than the flow's settings on placement estimates.
 
 Each try below is the base laid out from an empty build folder at 7 threads, with sign-off's power and slack checks on the final layout:
 
