@@ -345,7 +345,7 @@ Third change
 
 Bit 17 of a track result, which reads 0 before, becomes the track's saturation flag (see the interface note under Track result and Revisions). The result unit's saturated count adds up every word of the frame, and its per-word count exists only in the LOAD cycle, so the flag is the OR of the word's 16 entry flags at LOAD, held in a register of its own (track_saturated, no reset) until the slot's result is pushed. A res_ready stall holds the result in the staging register, and the next slot's LOAD comes only after that push. Bit 17 of the staging and output registers also carries bit 4 of the trailer's dropped count and bit 1 of a readback address, so in the RTL the flag enters only result_word, which the staging register takes on the push of a track result and never on a trailer or readback word.
 
-The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is tapped at its pin nearest to a channel group. The channel is about 1,600 um long and opens to the east only, so a flag from its west end travels about 2 mm on Metal2 and Metal3 to the flag register, at about 0.45 fF/um at the slow corner. A tree of size-1 spare gates drove up to 234 fF a stage and missed setup by 2.08 ns at the slow corner (run 16). The cone therefore gathers the flags group by group from west to east: each channel group ORs the flags nearest to it into what arrives from the west, and its sg13g2_buf_8 carries the result on to the next group, and the flags east of the channel join at the flag register. Which flags each group takes follows where their registers lie on the base: entries 0, 1 and 11 at the first group, 2, 10, 12 and 13 at the second, 3, 4 and 14 at the third, 5, 6, 9 and 15 at the fourth, and 7 and 8 east of the channel. The change script fails where a flag is taken over 300 um from its register, which it is when a base places the registers elsewhere, and the grouping is then derived again from that base's layout. The buffers are instances in the cone, so synthesis keeps them and builds each group's gates on their own. The cone ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the channel groups' types alone (NAND2, NOR2, the inverter and the buffer), so that no gate of a group's share falls on a type that only groups outside the channel hold, it is 39 cells (20 NOR2, 8 NAND2, 7 inverters and the 4 buffers) and one spare flop.
+The change is made after the ECO revision's base layers are fixed, with spare cells and metal alone. Its cone (flow/eco3_patch.sv) takes the 16 flags from the state word bits that the result unit's saturated count reads. The plan had the cone tap them where they arrive in the result unit, away from the state word registers along the sort channel, but the placer puts the saturated count's gates in the channel next to those registers, so the flags reach no pin in the band east of the channel's opening. The channel's east opening is the global-route hot spot, where 16 branches on Metal2 and Metal3 did not route without shorts (run 14), so four small spare groups stand inside the channel for the flags (see Spare cells). Each flag is taken from its register's net or from a net that a chain of buffers drives from it, where that net has room for the cone's load: the net and pin whose distance to a channel group, divided by the driver's drive strength, is least, since the added wire slows every path through the net by about that much. A flag register (sg13g2_sdfrbpq_1) is a weak driver, and taken at the register, one flag's wire of about 130 um slowed the path that it starts into the saturated counts by 0.43 ns (run 27). The channel is about 1,600 um long and opens to the east only, so a flag from its west end travels about 2 mm on Metal2 and Metal3 to the flag register, at about 0.45 fF/um at the slow corner. A tree of size-1 spare gates drove up to 234 fF a stage and missed setup by 2.08 ns at the slow corner (run 16). The cone therefore gathers the flags group by group from west to east: each channel group ORs the flags nearest to it into what arrives from the west, and its sg13g2_buf_8 carries the result on to the next group, and the flags east of the channel join at the flag register. Which flags each group takes follows where their registers lie on the base: entries 0, 1 and 11 at the first group, 2, 10, 12 and 13 at the second, 3, 4 and 14 at the third, 5, 6, 9 and 15 at the fourth, and 7 and 8 east of the channel. The change script fails where a flag is taken over 300 um from its register, which it is when a base places the registers elsewhere, and the grouping is then derived again from that base's layout. The buffers are instances in the cone, so synthesis keeps them and builds each group's gates on their own. The cone ORs the held flag into bit 17's staging data when a track result is pushed (phase EMIT, stage empty, no readback taking the cycle), since bit 17 of a track result was 0 there before. Synthesized from the channel groups' types alone (NAND2, NOR2, the inverter and the buffer), so that no gate of a group's share falls on a type that only groups outside the channel hold, it is 39 cells (20 NOR2, 8 NAND2, 7 inverters and the 4 buffers) and one spare flop.
 
 Spare cells
 ~~~~~~~~~~~

@@ -205,26 +205,55 @@ dict for {number points} $channel_groups {
 if {![llength $channel_centres]} {
     set channel_centres [list $::opening]
 }
+#
+# A flag register is a weak driver (sg13g2_sdfrbpq_1), and the repair has
+# buffered most flags on their way to the result unit, so the flag may be
+# taken from its register's net or from any net that a chain of buffers
+# drives from it and that has room for the cone's loads. The wire that the
+# cone adds slows every path through the net by about its length over the
+# driver's strength, so the net whose pin nearest to a channel group gives
+# the least such length wins. Taken at the register, entry 12's flag put
+# about 130 um of wire on an sg13g2_sdfrbpq_1 whose net starts the base's
+# worst path into the saturated counts, which then missed by 0.290 ns
+# (run 27).
+proc drive_strength {inst} {
+    if {[regexp {_(\d+)$} [[$inst getMaster] getName] -> strength] && $strength > 0} {
+        return $strength
+    }
+    return 1
+}
 for {set entry 0} {$entry < 16} {incr entry} {
     set bit [expr {18 * $entry + 17}]
-    set net [pin_net [register "u_state\\.state_word\\\[$bit\\\]"] Q]
-    set nearest ""
-    set gap ""
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+    set register [register "u_state\\.state_word\\\[$bit\\\]"]
+    set need [expr {[dict exists $cone_loads entry_flags\[$entry\]] ? [dict get $cone_loads entry_flags\[$entry\]] : 0}]
+    set best ""
+    foreach copy [copies [pin_net $register Q]] {
+        lassign $copy net polarity depth driver
+        if {$polarity != 0 || 8 - [input_loads $net] < $need} {
             continue
         }
-        set point [centre [$iterm getInst]]
-        foreach group $channel_centres {
-            set d [route_distance $point $group]
-            if {$gap eq "" || $d < $gap} {
-                set gap $d
-                set nearest $point
+        set strength [drive_strength [expr {$driver eq "" ? $register : $driver}]]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set point [centre [$iterm getInst]]
+            foreach group $channel_centres {
+                set cost [expr {[route_distance $point $group] / $strength}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $net $point $depth $strength [route_distance $point $group]]
+                }
             }
         }
     }
+    if {$best eq ""} {
+        error "eco 3: entry $entry's flag has no net with room for the cone's $need loads"
+    }
+    lassign $best cost net point depth strength gap
     dict set port_net entry_flags\[$entry\] $net
-    dict set anchor entry_flags\[$entry\] $nearest
+    dict set anchor entry_flags\[$entry\] $point
+    puts [format "eco 3: entry_flags\[%d\] from %s (%d cells from the register, drive %d, %.1f um from a channel group)" \
+        $entry [$net getName] $depth $strength [expr {$gap / $micron}]]
 }
 
 # Bit 17 of the output stage: its data net goes into the cone, and the
@@ -459,7 +488,7 @@ dict for {port count} $taken {
 }
 
 # Each flag goes to the group that the cone gives it. A gate that takes a
-# flag far from the flag's register means that the registers no longer lie
+# flag far from where the flag is tapped means that the registers no longer lie
 # where the cone's grouping has them.
 foreach entry $order {
     lassign [lindex $entry 0] master name connections
@@ -467,7 +496,7 @@ foreach entry $order {
         if {[string match entry_flags* $port]} {
             set gap [expr {[route_distance [centre [dict get $mapped $name]] [dict get $anchor $port]] / $micron}]
             if {$gap > 300} {
-                error [format "eco 3: %s is taken %.1f um from its register, on %s" $port $gap \
+                error [format "eco 3: %s is taken %.1f um from its tap, on %s" $port $gap \
                     [[dict get $mapped $name] getName]]
             }
         }
