@@ -413,7 +413,7 @@ The ECO works in rounds (flow/eco4.mk). Each round is timed on sign-off's extrac
 
 - Charge. Every endpoint below the target under the bound is taken as the bound takes it: with CRPR off, the worst path from each launch point among the endpoint's first 20 paths, each with the plain CRPR credit of its own launch and capture pair, and the endpoint's slack is the worst of these, or the 20th path's slack without CRPR where that is lower. Every pair below the target is timed plainly along the same path (all of the endpoint's pairs where the 20th path sets its slack). Each stage's growth, from a cell's input to the next cell's input, is charged to the net that the cell drives, and the launch and capture clock paths are charged stage by stage too (flow/crosstalk_charge.tcl). A slower slew also slows the next cell, which is charged to the next net. A net is charged the largest growth that it adds to any failing pair of the endpoint. The charge must make up the slack lost on each pair timed within 0.1 ns, the rest being the endpoint's setup time. Run 22 gave each endpoint the credit of its worst path's launch point alone, and left one endpoint failing the bound through another launch point with a smaller credit (run 23).
 - Plan. Nets are taken in the order of the failing endpoints that they cover, and an endpoint counts as covered once 70% of the growth of the nets taken for it exceeds its deficit by 0.05 ns (scripts/eco4_plan.py). A second pass takes the nets of each endpoint still uncovered, largest growth first. A net qualifies with at least 20 fF of coupling, or 5 fF where it alone adds 0.1 ns to a failing path. Its driver needs one drive strength for each 50 fF of the net under the bound (the coupling counted twice), as on the derivative. A weaker driver takes the size of its own cell that comes nearest, sg13g2_sdfrbpq_2 for a flop. Where the cell has no larger size, or a larger cell found no room in an earlier round, a buffer of that strength goes next to the driver's output pin and drives the whole net. A driver as strong as its net needs is listed, not sized.
-- Place. A wider cell keeps its place where the sites beside it are free. Otherwise its row neighbours are pushed aside, each only as far as the cell that makes room pushes it, and every site within 15 um in the nearest rows is tried, the place with the smallest largest shift winning. With the row and the order of its cells fixed, this gives the least largest displacement (A Linear-Time Algorithm for Placement Legalization with Optimal Maximum Displacement, section 3.2). Registers, clock tree cells, macros and cells already moved stand still. A buffer is placed in the same way within 10 um of its driver's pin, and takes a smaller buffer, down to size 2, where the planned one finds no room. The incremental route keeps each net's wiring and mends it only at the changed and moved pins.
+- Place. A wider cell keeps its place where the sites beside it are free. Otherwise its row neighbours are pushed aside, each only as far as the cell that makes room pushes it, and every site within 15 um in the nearest rows is tried. With the row and the order of its cells fixed, pushing each neighbour only as far as it must gives the least displacement for a place (A Linear-Time Algorithm for Placement Legalization with Optimal Maximum Displacement, section 3.2). Since sign-off bounds the revision by the number of cells that stand elsewhere than on the third revision, the place that moves the fewest cells wins, then the one with the smallest largest shift; a sized cell that leaves its own place counts as moved, and a cell that an earlier round moved or added counts no more. Registers, clock tree cells, macros and cells moved in the same round stand still. A buffer is placed in the same way within 10 um of its driver's pin, and takes a smaller buffer, down to size 2, where the planned one finds no room. The incremental route keeps each net's wiring and mends it only at the changed and moved pins.
 - Coupled pairs. After each round every victim with at least 20 fF of coupling to a net that the ECO made stronger is listed with both transitions (scripts/eco4_pairs.py), and its driver is sized too where its transition is over twice its neighbour's, since the bound's factor 2 assumes comparable slews.
 - A driver that a larger load put over 0.9 of its Liberty load limit takes the next size of its cell in the next round.
 - The rounds aim at 0.03 ns of slack and end when no endpoint is below it and no such victim or driver is left, or after ten, and the last layout is charged once more for the record.

@@ -111,7 +111,7 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	        --out $$folder/plan.tsv --listed $$folder/listed.tsv || exit 1; \
 	    if ! grep -qv "^#" $$folder/plan.tsv; then echo "eco 4: round $$round: nothing left to size or buffer"; break; fi; \
 	    START_ODB=$$odb START_SDC=$(ECO4_START).sdc PLAN_FILE=$$folder/plan.tsv ROUND=$$round \
-	        SKIPPED_FILE=$$folder/skipped.tsv OUT_ODB=$$folder/eco4.odb $(ECO4_SETTINGS) \
+	        SKIPPED_FILE=$$folder/skipped.tsv MOVED_FILE=$(ECO4_DIR)/moved.txt OUT_ODB=$$folder/eco4.odb $(ECO4_SETTINGS) \
 	        $(call layout_script,flow/eco4_crosstalk.tcl) > $$folder/eco.log 2>&1 || { tail -20 $$folder/eco.log; exit 1; }; \
 	    grep -E "^eco( 4: round|:| timing)" $$folder/eco.log; \
 	    if grep -q "^eco 4: round $$round: 0 cells sized, 0 buffers added" $$folder/eco.log; then \

@@ -102,9 +102,15 @@ proc free_span {row_y x0 x1 {owner ""}} {
 # for pushes it (A Linear-Time Algorithm for Placement Legalization with
 # Optimal Maximum Displacement, section 3.2). Each site for the cell within
 # reach is tried in the nearest rows: its left neighbours are pushed left
-# and its right neighbours right, and the place with the smallest largest
-# shift wins, then the one that moves the fewest cells.
-# fit INST WIDTH X Y REACH: {cost moved x row_y shifts} or {}
+# and its right neighbours right. Sign-off bounds the revision by the
+# number of cells that stand elsewhere than on the third revision, not by
+# how far they moved, so the place that moves the fewest cells wins, then
+# the one with the smallest largest shift. A sized cell that leaves its
+# own place counts as moved, and a cell that an earlier round already
+# moved (MOVED_FILE) counts no more. Ranked by the largest shift first,
+# the rounds pushed up to 15 neighbours a fraction of a site each, and
+# moved 1,146 cells for 414 sized and 73 added (run 27).
+# fit INST WIDTH X Y REACH: {largest moved x row_y shifts} or {}
 proc fit {inst width x y reach} {
     global cells_in row_bounds row_height max_shift
     set best {}
@@ -192,10 +198,18 @@ proc fit {inst width x y reach} {
             if {!$ok || $largest > $max_shift} {
                 continue
             }
-            set cost [list $largest [llength $shifts]]
-            if {![llength $best] || [lindex $cost 0] < [lindex $best 0]
-                    || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
-                set best [list {*}$cost $left $row_y $shifts]
+            set moved 0
+            foreach shift $shifts {
+                if {![dict exists $::eco4_earlier [lindex $shift 0]]} {
+                    incr moved
+                }
+            }
+            if {$inst ne "" && ($left != $x || $row_y != $y) && ![dict exists $::eco4_earlier $inst]} {
+                incr moved
+            }
+            if {![llength $best] || $moved < [lindex $best 1]
+                    || ($moved == [lindex $best 1] && $largest < [lindex $best 0])} {
+                set best [list $largest $moved $left $row_y $shifts]
             }
         }
     }
@@ -235,6 +249,18 @@ proc apply_fit {inst width fit} {
 }
 set ::eco4_moved {}
 set ::eco_first [dict create]
+# Cells that earlier rounds moved from their place on the third revision
+set ::eco4_earlier [dict create]
+if {[info exists ::env(MOVED_FILE)] && [file exists $::env(MOVED_FILE)]} {
+    set file [open $::env(MOVED_FILE)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        set inst [$block findInst $name]
+        if {$name ne "" && $inst ne "NULL"} {
+            dict set ::eco4_earlier $inst 1
+        }
+    }
+    close $file
+}
 
 # PLAN
 set plan [open $::env(PLAN_FILE)]
@@ -279,7 +305,7 @@ foreach entry $entries {
         }
         apply_fit $inst [$master getWidth] $fit
         incr sized
-        puts [format "eco 4: size %s %s -> %s, %d neighbours shifted, largest %.2f um (%s)" $name $from $to \
+        puts [format "eco 4: size %s %s -> %s, %d more cells moved, largest shift %.2f um (%s)" $name $from $to \
             [lindex $fit 1] [expr {double([lindex $fit 0]) / $micron}] $reason]
         continue
     }
@@ -329,10 +355,22 @@ foreach entry $entries {
     apply_fit $added [$master getWidth] $fit
     lappend ::eco_touched $short $long
     incr buffered
-    puts [format "eco 4: buffer %s (%s) on %s, %d neighbours shifted, largest %.2f um (%s)" [$added getName] $to $net \
+    puts [format "eco 4: buffer %s (%s) on %s, %d more cells moved, largest shift %.2f um (%s)" [$added getName] $to $net \
         [lindex $fit 1] [expr {double([lindex $fit 0]) / $micron}] $reason]
 }
 
+# Every cell that this round added or put elsewhere, for the next rounds:
+# sign-off counts an added cell once, however often it moves
+if {[info exists ::env(MOVED_FILE)]} {
+    set file [open $::env(MOVED_FILE) a]
+    dict for {inst first} $::eco_first {
+        if {([$inst getLocation] ne $first || [string match eco4_r* [$inst getName]])
+                && ![dict exists $::eco4_earlier $inst]} {
+            puts $file [$inst getName]
+        }
+    }
+    close $file
+}
 set file [open $::env(SKIPPED_FILE) w]
 foreach entry $skipped {
     puts $file [join $entry "\t"]
