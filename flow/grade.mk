@@ -243,12 +243,18 @@ f133-advance-selftest: f133-advance-table
 	sed -E '/u_gain_table/s/\t0\.[0-9]+\tread target$$/\t0.20\tread target/' flow/f133_sram_advance.tsv > $(SELFTEST_DIR)/changed.tsv
 	$(call expect_check_failure,advance_table,$(call compare_advance,$(F133_ADVANCE),$(SELFTEST_DIR)/changed.tsv),differs from the table derived)
 
-# The grade's limits on the base's tree of the same build, whose skew,
-# depth spread and SRAM clocks were never designed to them
+# The grade's limits on the base's tree of the same build, whose depth
+# spread and SRAM clocks were never designed to them, with one strong
+# branch cell made the weakest of its kind. The base's own tree reads
+# 0.386 ns, within the grade's skew bound (run 27).
 f133-clock-tree-selftest: SELFTEST_DIR = $(F133_BUILD)/selftest/clock_tree
 f133-clock-tree-selftest:
 	rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
-	$(call expect_check_failure,clock_tree_skew,CORNER=slow ODB_FILE=$(BUILD)/final/$(DESIGN).odb \
+	SELFTEST_CASE=slow_branch ODB_FILE=$(BUILD)/final/$(DESIGN).odb SELFTEST_DIR=$(SELFTEST_DIR) \
+	    $(call layout_script,flow/selftest.tcl) > $(SELFTEST_DIR)/slow_branch.log 2>&1 \
+	    || { tail -20 $(SELFTEST_DIR)/slow_branch.log; exit 1; }
+	grep "^self-test slow_branch" $(SELFTEST_DIR)/slow_branch.log
+	$(call expect_check_failure,clock_tree_skew,CORNER=slow ODB_FILE=$(SELFTEST_DIR)/slow_branch.odb \
 	    SPEF_FILE=$(BUILD)/signoff/parasitics/slow_1p08V_125C.spef POWER_TABLE=$(BUILD)/signoff/power/instances.tsv \
 	    MAX_SKEW_NS=0.40 MAX_CELL_SPREAD=2 SRAM_ADVANCE_TABLE=flow/f133_sram_advance.tsv ADVANCE_TOLERANCE_NS=0.05 \
 	    $(call layout_script,scripts/clock_tree.tcl),FAIL core_clk slow register skew .* over 0.400 ns)

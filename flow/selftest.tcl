@@ -40,6 +40,65 @@ switch $case {
         write_db $copy
         source $flow_dir/power_check.tcl
     }
+    slow_branch {
+        # The strongest core_clk tree cell over less than half of the
+        # registers, the most of them first, becomes the weakest cell of its
+        # kind, which clocks its registers far later than the rest and so
+        # puts the tree's skew over any bound that it met. Only the copy is
+        # written: the clock tree check reads it in a session of its own,
+        # with the layout's own extraction.
+        proc registers_below {net depth} {
+            set count 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    incr count
+                } elseif {$depth < 40 && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            incr count [registers_below [$output getNet] [expr {$depth + 1}]]
+                        }
+                    }
+                }
+            }
+            return $count
+        }
+        set all 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                incr all
+            }
+        }
+        set best ""
+        foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+            if {![string match clkbuf_*_core_clk [$inst getName]]
+                    || ![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind strength]} {
+                continue
+            }
+            set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set below [registers_below [$output getNet] 0]
+            if {2 * $below >= $all} {
+                continue
+            }
+            if {$best eq "" || $strength > [lindex $best 1] || ($strength == [lindex $best 1] && $below > [lindex $best 2])} {
+                set best [list $inst $strength $below $kind]
+            }
+        }
+        if {$best eq ""} {
+            error "self-test slow_branch: no core_clk tree cell over less than half of the registers"
+        }
+        lassign $best inst strength below kind
+        set from [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_1]
+        puts "self-test slow_branch: [$inst getName] ($from over $below of $all registers) is now sg13g2_${kind}_1"
+        write_db $copy
+    }
     endpoint -
     unmatched {
         read_sdc $::env(SDC_FILE)
