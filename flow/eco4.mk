@@ -9,7 +9,10 @@
 ECO4_DIR = $(BUILD)/eco4/eco
 ECO4_RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/eco4
 ECO4_START = $(BUILD)/eco3/final/$(DESIGN)
-# The rounds end when nothing is left to cure; the count is a guard. On the
+# The rounds end when nothing is left to cure, or when a round that
+# changed nothing plans what the round before it planned on the same
+# layout (on run 27's base a buffer with no room came back for six
+# rounds); the count is a guard. On the
 # mended RTL's base the last write data path gave up one coupled net per
 # round, and ten rounds left it at -0.223 ns (run 27).
 ECO4_ROUNDS = 16
@@ -91,7 +94,7 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	touch $(ECO4_DIR)/skipped.tsv
 	printf 'round\tsetup_slow\tsetup_failing\thold_slow\thold_slow_failing\thold_fast\thold_fast_failing\n' \
 	    > $(ECO4_DIR)/rounds.tsv
-	odb=$(ECO4_START).odb; spef=$(ECO4_DIR)/round0/slow.spef; pairs=; fast=$(ECO4_DIR)/round0; layout=start; \
+	odb=$(ECO4_START).odb; spef=$(ECO4_DIR)/round0/slow.spef; pairs=; fast=$(ECO4_DIR)/round0; layout=start; unchanged=; \
 	for round in $$(seq 1 $(ECO4_ROUNDS)) final; do \
 	    folder=$(ECO4_DIR)/round$$round; mkdir -p $$folder; \
 	    PAIRS_FILE=$$pairs $(call eco4_charge,$$odb,$$spef,$$folder); \
@@ -115,7 +118,11 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	        $(call layout_script,flow/eco4_crosstalk.tcl) > $$folder/eco.log 2>&1 || { tail -20 $$folder/eco.log; exit 1; }; \
 	    grep -E "^eco( 4: round|:| timing)" $$folder/eco.log; \
 	    if grep -q "^eco 4: round $$round: 0 cells sized, 0 buffers added" $$folder/eco.log; then \
-	        cat $$folder/skipped.tsv >> $(ECO4_DIR)/skipped.tsv; echo "eco 4: round $$round: no change made"; continue; fi; \
+	        cat $$folder/skipped.tsv >> $(ECO4_DIR)/skipped.tsv; echo "eco 4: round $$round: no change made"; \
+	        if [ -n "$$unchanged" ] && cmp -s $$unchanged $$folder/plan.tsv; then \
+	            echo "eco 4: round $$round: the same plan as the round before, on the same layout"; break; fi; \
+	        unchanged=$$folder/plan.tsv; continue; fi; \
+	    unchanged=; \
 	    cat $$folder/skipped.tsv >> $(ECO4_DIR)/skipped.tsv; \
 	    ODB_FILE=$$folder/eco4.odb DEF_FILE=$$folder/eco4.def VERILOG_FILE=$$folder/eco4.v \
 	        $(call layout_script,flow/export_def.tcl) > $$folder/export_def.log 2>&1 || { tail -20 $$folder/export_def.log; exit 1; }; \
