@@ -127,7 +127,7 @@ define advance_trim
 endef
 
 $(BUILD)/stamps/clock_slew: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS)$(if $(CROSSTALK_SIZING), crosstalk $(CROSSTALK_MIN_FF) $(CROSSTALK_FF_PER_SIZE) $(CROSSTALK_BUFFER_REACH_UM))$(if $(CROSSTALK_SIZE_FALLBACK), larger size)$(if $(CROSSTALK_HOLD), hold $(CROSSTALK_HOLD_MARGIN_NS) $(CROSSTALK_HOLD_REACH_UM))$(if $(ADVANCE_TRIM), trim $(ADVANCE_TRIM_NS)))
+	$(call hash_inputs,$(BUILD)/stamps/route $(CLOCK_SLEW_INPUTS),$(LAYOUT_VERSION) $(CLOCK_SLEW_BOUND_PS)$(if $(CROSSTALK_SIZING), crosstalk $(CROSSTALK_MIN_FF) $(CROSSTALK_FF_PER_SIZE) $(CROSSTALK_BUFFER_REACH_UM) $(CROSSTALK_BUFFER_FAR_UM))$(if $(CROSSTALK_SIZE_FALLBACK), larger size)$(if $(CROSSTALK_HOLD), hold $(CROSSTALK_HOLD_MARGIN_NS) $(CROSSTALK_HOLD_REACH_UM))$(if $(ADVANCE_TRIM), trim $(ADVANCE_TRIM_NS)))
 
 $(BUILD)/clock_slew/$(DESIGN).odb: $(BUILD)/stamps/clock_slew
 	@mkdir -p $(BUILD)/clock_slew

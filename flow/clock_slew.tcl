@@ -421,6 +421,21 @@ dict for {name entry} $to_buffer {
         if {$size_fallback} {
             lassign [weaker_buffer $buffer [drive_of [[$inst getMaster] getName]] $x $y] buffer site
         }
+        # Last, the planned buffer on the nearest free site within
+        # CROSSTALK_BUFFER_FAR_UM. In the derivative laid out from the
+        # mended RTL an sg13g2_nand2_2 drove 300 fF under the bound across
+        # 640 um, had no larger size and no site within the reach, and held
+        # two finder endpoints 0.103 ns under the bound; the nearest site
+        # lay 17 um away in its own row (run 27).
+        if {![llength $site] && [info exists ::env(CROSSTALK_BUFFER_FAR_UM)]} {
+            set far [eco_nearest_site [[$tech_db findMaster $wanted] getWidth] $x $y]
+            if {[llength $far] && [lindex $far 2] <= $::env(CROSSTALK_BUFFER_FAR_UM) * $micron} {
+                set buffer $wanted
+                set site $far
+                puts [format "clock slew: %s's buffer stands %.1f um from its pin, beyond the reach" $name \
+                    [expr {double([lindex $far 2]) / $micron}]]
+            }
+        }
         if {![llength $site]} {
             lappend unsized $name
             puts "clock slew: WARNING $name ([[$inst getMaster] getName]) has no larger size and no free site for a buffer nearby: $reason"

@@ -29,7 +29,7 @@ endif
 # nets on the paths that miss under the crosstalk bound (run 17).
 # A driver whose buffer finds no free site within the reach takes the
 # larger size of its own cell instead, or else the strongest weaker buffer
-# that fits. In release 1.3 two state word flops in the sort channel
+# that fits, or else the planned buffer within CROSSTALK_BUFFER_FAR_UM. In release 1.3 two state word flops in the sort channel
 # (sg13g2_sdfrbpq_1) were left unsized and held five setup endpoints under
 # the bound, and a third had room for neither its larger size nor its
 # buffer (run 21).
@@ -44,6 +44,7 @@ export CROSSTALK_MIN_FF = 20
 export CROSSTALK_FF_PER_SIZE = 50
 export CROSSTALK_BUFFER_REACH_UM = 10
 export CROSSTALK_SIZE_FALLBACK = 1
+export CROSSTALK_BUFFER_FAR_UM = 20
 CROSSTALK_HOLD = 1
 CROSSTALK_HOLD_MARGIN_NS = 0.02
 CROSSTALK_HOLD_REACH_UM = 20
