@@ -520,6 +520,6 @@ Crosstalk bound
 
 Neither the sign-off timer nor the flow computes crosstalk delay. The layout tool's own noise cures are turned off in the flow, because at this size they strung long buffer chains (tools/README.rst), and its timing leaves crosstalk out. We bound it on the routed layouts of the base, the ECO revision, the third revision and the derivative. The layout is extracted as sign-off extracts it, with its coupling capacitance kept in the SPEF (the hand-off SPEF of the corner), and timed with that coupling counted twice on late paths and not at all on early paths, which are the Miller factors 2 and 0 of a neighbour switching against or with the victim. Under the constraints' on-chip variation the late side takes the launch clock and the data for setup and the capture clock for hold, so a capture clock is never helped by the bound. Setup is bounded at the slow corner, and hold at the slow and the fast corner, because the SRAMs' input hold is largest at the slow corner. Both modes are timed.
 
-On the derivative the routed sizing stage also cures the nets behind the bound's failures at their cause, a weak driver on a long coupled wire. It times the routed layout on the flow's slow extraction with the bound's factors and the layout constraints, and takes every net with at least 20 fF of coupling whose driver misses setup under them. A driver needs one drive strength for each 50 fF of its net under the bound, the coupling counted twice (an sg13g2_buf_1 on 120 fF of wire, 80 fF of it coupling, becomes an sg13g2_buf_4). A driver that is already that strong is left alone, since a buffer behind a strong inverter only adds a stage. A driver whose cell has no size that strong (sg13g2_o21ai_1, sg13g2_a22oi_1, a flop at sg13g2_sdfrbpq_2) gets a buffer of that strength on a free site within 10 um of its output pin, which then drives the whole net. Where no site is free that near, the driver is listed and left. SRAM outputs are never buffered, because every read port is captured by flops at its pins. The stage runs twice like the rest of the sizing, and the bound is measured again on the final layout. Hold under the bound is listed and not cured. The base and its revisions are released as they were and keep their figures.
+On the derivative the routed sizing stage also cures the nets behind the bound's failures at their cause, a weak driver on a long coupled wire. It times the routed layout on the flow's slow extraction with the bound's factors and the layout constraints, and takes every net with at least 20 fF of coupling whose driver misses setup under them. A driver needs one drive strength for each 50 fF of its net under the bound, the coupling counted twice (an sg13g2_buf_1 on 120 fF of wire, 80 fF of it coupling, becomes an sg13g2_buf_4). A driver that is already that strong is left alone, since a buffer behind a strong inverter only adds a stage. A driver whose cell has no size that strong (sg13g2_o21ai_1, sg13g2_a22oi_1, a flop at sg13g2_sdfrbpq_2) gets a buffer of that strength on a free site within 10 um of its output pin, which then drives the whole net. Where no site is free that near, the driver takes its own cell's larger size if it has one, or else the strongest weaker buffer down to size 2 that finds a site within 10 um, or else the planned buffer on a free site within 20 um; a driver for which none of these is found is listed and left. In the derivative laid out from the mended RTL, an sg13g2_nand2_2 that drove 300 fF across 640 um found none within 10 um and held two finder endpoints 0.103 ns under the bound (run 27). SRAM outputs are never buffered, because every read port is captured by flops at its pins. The stage runs twice like the rest of the sizing, and the bound is measured again on the final layout. Hold under the bound is listed and not cured. The base and its revisions are released as they were and keep their figures.
 
 The bound assumes that every neighbour of every net switches against it at once, so it is pessimistic. It is a measurement and not a sign-off. The failing endpoints are counted, and the worst 100 of each session are listed with the net on their path that has the most coupling capacitance and that net's coupling share. The same session times the layout with factor 1 on both sides, which repeats the hand-off report and thus sign-off's timing. flow/crosstalk_bound.tcl fails on a SPEF without coupling capacitance, and the summary fails on a report that is missing or cut short.
