@@ -513,7 +513,7 @@ CB1 and the five state macros meet the read target and get no advance. The tree 
 Sizing under the crosstalk bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade meets the crosstalk bound (see Crosstalk bound) in its own flow. The routed sizing stage takes the derivative's settings, and rounds follow it on the routed database (flow/grade.mk). Each round charges the failing launch pairs of both modes to the nets on their own paths, as the crosstalk revision's charge does, and plans sizes and buffers so that every pair is cured from the nets that lie on it. A net's growth on one pair of an endpoint does nothing for another pair. A net that adds 0.05 ns or more to a failing pair takes at least the next drive strength of its driver, or a buffer where the cell has no larger size, because the derivative's load rule passes weak gates (sg13g2_o21ai_1, nand3_1, a22oi_1) on short coupled nets that still lose up to 0.2 ns. Each layout is timed under the bound before the next round, setup and hold at the slow corner and hold at the fast corner, in func and shift mode, and the rounds stop on a hold miss. Each round also lists the nets that it did not reroute whose coupling moved by 20 fF or more, so that a wire that the router moved unasked shows in the round that moved it. In shift mode the reset ports reach every flop through the reset tree, so the reset and crossing nets are in the rounds from the first.
+The grade meets the crosstalk bound (see Crosstalk bound) in its own flow. The routed sizing stage takes the derivative's settings but for the buffer within 20 um (the grade met the bound without it in run 27), and rounds follow it on the routed database (flow/grade.mk). Each round charges the failing launch pairs of both modes to the nets on their own paths, as the crosstalk revision's charge does, and plans sizes and buffers so that every pair is cured from the nets that lie on it. A net's growth on one pair of an endpoint does nothing for another pair. A net that adds 0.05 ns or more to a failing pair takes at least the next drive strength of its driver, or a buffer where the cell has no larger size, because the derivative's load rule passes weak gates (sg13g2_o21ai_1, nand3_1, a22oi_1) on short coupled nets that still lose up to 0.2 ns. Each layout is timed under the bound before the next round, setup and hold at the slow corner and hold at the fast corner, in func and shift mode, and the rounds stop on a hold miss. Each round also lists the nets that it did not reroute whose coupling moved by 20 fF or more, so that a wire that the router moved unasked shows in the round that moved it. In shift mode the reset ports reach every flop through the reset tree, so the reset and crossing nets are in the rounds from the first.
 
 Crosstalk bound
 ---------------
