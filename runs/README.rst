@@ -306,6 +306,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 878,141 (base)
      - 27_mended_levels.rst
+   * - 28
+     - 2561252
+     - the third change takes each entry flag from the copy with the least wire over drive strength, the crosstalk revision's rounds place each change where it moves the fewest cells, record run; all seven levels pass sign-off, the third revision at +0.060 ns and the crosstalk revision with 301 cells moved (bound 400)
+     - +0.060 (third revision)
+     - 0.000
+     - 0.111 (crosstalk revision)
+     - 0
+     - 0
+     - 883,615 (crosstalk revision)
+     - 28_revisions_signed_off.rst
 
 Verification runs
 -----------------
