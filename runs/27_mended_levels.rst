@@ -232,7 +232,7 @@ Record run
 
   Its crosstalk bound passes in both modes (worst +0.003 ns, 0 failing), and its pins match the base's.
 - The third change maps 42 gates and a flop onto spares, phase_n[2] from a spare inverter on phase[2]. Its wiring, DRC and own path checks pass (the track flag at +1.890 ns), but it loads entry 12's flag register (u_state.state_word[233], an sg13g2_sdfrbpq_1) with a wire of about 130 um to channel group 1, and that flag starts the base's worst path, into the saturated counts. Those seven endpoints were at +0.136 to +0.204 ns on the second revision and are at -0.222 to -0.291 ns on the third.
-- The crosstalk revision closes its bound (+0.039 ns, 0 failing; the rounds above) and with it the third revision's failing paths, at +0.347 ns setup and 55.984 mW. Its move check and sign-off's change bound both fail: 1,146 cells moved against at most 400 (release 1.4's rounds moved 287). The load rule alone had stalled at -0.257 ns in development, and the added drive rule sized 414 cells, each of whose neighbours the rounds shift to make room.
+- The crosstalk revision's rounds close its bound in func mode (+0.039 ns, 0 failing; the rounds above), and with it the third revision's failing paths, at +0.347 ns setup and 55.984 mW. Its move check and sign-off's change bound both fail: 1,146 cells moved against at most 400 (release 1.4's rounds moved 287). The load rule alone had stalled at -0.257 ns in development, and the added drive rule sized 414 cells, each of whose neighbours the rounds shift to make room. Its final layout's crosstalk bound (crosstalk-eco4) failed shift-mode setup by 0.119 ns on one endpoint, the reset pin of u_fifo.input_valid, which this record at first left out (run 28).
 - The grade's clock-tree self-test runs the grade's check on the base's tree and expects its skew bound to fail. The base's tree now reads 0.386 ns, within the grade's 0.40 ns, so the check failed on the spread alone, and the self-test reports that it failed for another reason. The skew bound was not seen to fail on a bad input in this run.
 - The crosstalk bound of the base, the ECO revision and the third revision fails setup by 2.108, 2.108 and 2.123 ns on 461, 479 and 486 endpoints, as on every release's base.
 - The kit's extra DRC rules and its stricter antenna deck on the base's final GDS: 272 rules, 0 markers, and 31 rules, 0 markers. They were not run on the other levels of this run.
