@@ -416,9 +416,9 @@ The ECO works in rounds (flow/eco4.mk). Each round is timed on sign-off's extrac
 - Place. A wider cell keeps its place where the sites beside it are free. Otherwise its row neighbours are pushed aside, each only as far as the cell that makes room pushes it, and every site within 15 um in the nearest rows is tried. With the row and the order of its cells fixed, pushing each neighbour only as far as it must gives the least displacement for a place (A Linear-Time Algorithm for Placement Legalization with Optimal Maximum Displacement, section 3.2). Since sign-off bounds the revision by the number of cells that stand elsewhere than on the third revision, the place that moves the fewest cells wins, then the one with the smallest largest shift; a sized cell that leaves its own place counts as moved, and a cell that an earlier round moved or added counts no more. Registers, clock tree cells, macros and cells moved in the same round stand still. A buffer is placed in the same way within 10 um of its driver's pin, and takes a smaller buffer, down to size 2, where the planned one finds no room. The incremental route keeps each net's wiring and mends it only at the changed and moved pins.
 - Coupled pairs. After each round every victim with at least 20 fF of coupling to a net that the ECO made stronger is listed with both transitions (scripts/eco4_pairs.py), and its driver is sized too where its transition is over twice its neighbour's, since the bound's factor 2 assumes comparable slews.
 - A driver that a larger load put over 0.9 of its Liberty load limit takes the next size of its cell in the next round.
-- The rounds aim at 0.03 ns of slack and end when no endpoint is below it and no such victim or driver is left, or after ten, and the last layout is charged once more for the record.
+- The rounds aim at 0.03 ns of slack and end when no endpoint is below it and no such victim or driver is left, when a round that changed nothing plans what the round before it planned, or after 16, and the last layout is charged once more for the record.
 
-Each layout is timed under the bound on both sides before the next round, since a stronger driver makes early paths faster: setup and hold at the slow corner in the charge, and hold at the fast corner by the bound's own session on the layout's fast extraction, in func mode. The rounds stop with an error when a layout fails hold under the bound, and rounds.tsv keeps each layout's figures. Shift mode differs from func mode only in its case analysis on the scan enable, and the bound times both modes on the final layout.
+Each layout is timed under the bound on both sides before the next round, since a stronger driver makes early paths faster: setup and hold at the slow corner in the charge, and hold at the fast corner by the bound's own session on the layout's fast extraction, in func mode. Setup is also charged in shift mode, whose endpoints the plan keeps apart from func mode's: shift mode differs only in its case analysis on the scan enable, but there the reset synchronizers are bypassed and the reset ports reach the flops' reset pins through the reset tree, and charged in func mode alone the rounds left one such pin (the sample FIFO's input_valid register, on the link reset's path) 0.124 ns under the bound (run 28). The rounds stop with an error when a layout fails hold under the bound, and rounds.tsv keeps each layout's func-mode figures. The bound times both modes on the final layout.
 
 The rounds use no spare cell. The sort channel and its opening, where most failing endpoints lie, hold no spare buffer, and every failing net but one (u_finder.map_near[194], whose paths were cured at other nets) took a size or a buffer. Nets whose driver is already as strong as they need are listed and left. Routing such a victim again with double spacing or on Metal4 and Metal5, in a held window that keeps off the tracks beside clock wires, is the cure the plan gives for them, but the flow has no such session: in runs 22 and 23 no endpoint was left failing behind a strong driver or behind clock coupling, so none was built. Clock wires stay as they are.
 

@@ -38,7 +38,7 @@ ECO4_ROUND_ARGS = --growth-size 0.05
 ECO4_INPUTS = flow/eco4.mk flow/eco4_crosstalk.tcl flow/crosstalk_charge.tcl flow/crosstalk_bound.tcl flow/extract_spef.tcl \
     flow/export_def.tcl \
     flow/eco_common.tcl flow/corner_parasitics.tcl flow/routing_layers.tcl scripts/eco4_plan.py \
-    scripts/crosstalk_nets.py $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/common.sdc tools/tools.mk
+    scripts/crosstalk_nets.py $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/common.sdc tools/tools.mk
 
 # eco4_extract DEF,FOLDER: the slow corner's SPEF as the bound reads it,
 # from the hand-off's extraction. The router's own extraction reads 410 pF
@@ -60,7 +60,7 @@ eco4_fast_hold = CORNER=$(ECO4_FAST) DEF_FILE=$(2) RULES_DIR=$(3)/rules_fast SPE
     PYTHON=$(PYTHON) $(call layout_script,flow/crosstalk_bound.tcl) > $(3)/hold_fast.log 2>&1 \
     || { tail -20 $(3)/hold_fast.log; exit 1; }
 
-# eco4_charge ODB,SPEF,FOLDER
+# eco4_charge ODB,SPEF,FOLDER[,MODE]: MODE is func unless named
 # An SRAM input's setup grows with its slew under the bound, and no stage
 # of the path holds that growth. With the base laid out from the mended RTL
 # the state memories' enables miss under the bound, and the stages made up
@@ -68,14 +68,18 @@ eco4_fast_hold = CORNER=$(ECO4_FAST) DEF_FILE=$(2) RULES_DIR=$(3)/rules_fast SPE
 # macro's pin (SETUP_GAP), as in the speed grade's rounds. A scan flop's
 # data input does the same: the SCD pin of u_slots.seed_word[1] missed by
 # 0.655 ns under the bound, 0.103 ns more than its stages' growth.
-eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=$(CONSTRAINTS)/func.sdc \
+eco4_charge = CORNER=$(ECO4_CORNER) TARGET_NS=$(ECO4_TARGET_NS) PYTHON=$(PYTHON) ODB_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=$(CONSTRAINTS)/$(or $(4),func).sdc \
     SETUP_GAP=1 SETUP_GAP_CELLS="RM_IHPSG13_* sg13g2_sdf*" ENDPOINT_FILE=$(3)/endpoints.tsv NET_FILE=$(3)/nets.tsv $(call layout_script,flow/crosstalk_charge.tcl) \
     > $(3)/charge.log 2>&1 || { tail -20 $(3)/charge.log; exit 1; }
 
 # ROUNDS
 # Each round charges the failing endpoints of the bound to the nets on
 # their paths, plans the sizes and buffers, and makes them on the routed
-# database. The first round reads the third revision's own extraction,
+# database. Setup is charged in func and in shift mode, whose endpoints
+# the plan keeps apart ("shift:" before the name); the rounds had charged
+# func mode alone, and the final layout's bound failed shift-mode setup by
+# 0.124 ns at the link reset's pin of the sample FIFO's input_valid
+# register (run 28). The first round reads the third revision's own extraction,
 # each later one the extraction of the round before.
 $(BUILD)/stamps/eco4_eco: $(BUILD)/eco3/final/$(DESIGN).odb FORCE
 	$(call hash_inputs,$(BUILD)/stamps/eco3_final $(ECO4_INPUTS),$(LAYOUT_VERSION) $(ECO4_SETTINGS) $(ECO4_PLAN_ARGS) $(ECO4_ROUND_ARGS) $(ECO4_TARGET_NS))
@@ -99,16 +103,22 @@ $(ECO4_RESULTS)/5_route.odb: $(BUILD)/stamps/eco4_eco
 	    folder=$(ECO4_DIR)/round$$round; mkdir -p $$folder; \
 	    PAIRS_FILE=$$pairs $(call eco4_charge,$$odb,$$spef,$$folder); \
 	    grep "^crosstalk charge" $$folder/charge.log | sed "s/^/round $$round: /"; \
+	    mkdir -p $$folder/shift; $(call eco4_charge,$$odb,$$spef,$$folder/shift,shift); \
+	    grep "^crosstalk charge: \(setup\|[0-9]* endpoints fail\)" $$folder/shift/charge.log | sed "s/^/round $$round shift: /"; \
 	    grep "^crosstalk bound" $$fast/hold_fast.log | sed "s/^/round $$round: /"; \
 	    $(PYTHON) scripts/eco4_round_row.py --layout $$layout --charge-log $$folder/charge.log \
 	        --hold-log $$fast/hold_fast.log --table $(ECO4_DIR)/rounds.tsv || exit 1; \
 	    transitions=$$(test -n "$$pairs" && echo --transitions $$folder/nets_transitions.tsv); \
 	    if [ $$round = final ]; then break; fi; \
-	    if ! awk -F"\t" '$$6 == 1 { found = 1 } END { exit !found }' $$folder/endpoints.tsv \
+	    if ! awk -F"\t" '$$6 == 1 { found = 1 } END { exit !found }' $$folder/endpoints.tsv $$folder/shift/endpoints.tsv \
 	        && ! awk -F"\t" 'NR > 1 && $$8 > 2 { found = 1 } END { exit !found }' $$folder/nets_transitions.tsv 2>/dev/null \
 	        && [ $$(wc -l < $$folder/nets_loads.tsv) -le 1 ]; then \
 	        echo "eco 4: round $$round: no failing endpoint, no victim to size and no driver over its load limit"; break; fi; \
-	    $(PYTHON) scripts/eco4_plan.py --charges $$folder/nets_charges.tsv --nets $$folder/nets.tsv --target $(ECO4_TARGET_NS) \
+	    { head -1 $$folder/nets.tsv; tail -n +2 -q $$folder/nets.tsv $$folder/shift/nets.tsv | sort -t"	" -k1,1 -u; } \
+	        > $$folder/both_nets.tsv; \
+	    { cat $$folder/nets_charges.tsv; tail -n +2 $$folder/shift/nets_charges.tsv \
+	        | awk -F"\t" -v OFS="\t" '{ $$1 = "shift:" $$1; print }'; } > $$folder/both_charges.tsv; \
+	    $(PYTHON) scripts/eco4_plan.py --charges $$folder/both_charges.tsv --nets $$folder/both_nets.tsv --target $(ECO4_TARGET_NS) \
 	        --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(ECO4_PLAN_ARGS) $(ECO4_ROUND_ARGS) --skip $(ECO4_DIR)/skipped.tsv $$transitions \
 	        --loads $$folder/nets_loads.tsv \
 	        --out $$folder/plan.tsv --listed $$folder/listed.tsv || exit 1; \
