@@ -190,6 +190,17 @@ The derivative's 2 failing endpoints, u_finder.next_near and u_finder.next_bin[4
 
 The record run above is of commit 2561252, before that change, so its derivative is run 27's; the change awaits a record run.
 
+The crosstalk revision's shift mode after the record run
+--------------------------------------------------------
+
+Commit 085c063 charges setup in shift mode too in each round of the crosstalk revision, with shift-mode endpoints kept apart from func mode's in the plan ("shift:" before the name). In development on this run's build, from the record run's third revision:
+
+- the first round charged the one shift-mode endpoint (-0.128 ns on the charge) with the 514 of func mode, and the rounds ended after round 13 planned what round 12 had, on the layout of round 11,
+- the bound of the final layout reads +0.001 ns with 0 endpoints failing in both modes (func setup +0.038 ns, shift setup +0.456 ns, fast-corner hold +0.001 ns),
+- sign-off passes (SIGNOFF PASS medlar_dedx_eco4, 30 checks, the record compared within its bounds): setup +0.384 ns, hold +0.112 ns, 55.978 mW, 66 cells added, 381 resized and 295 moved (eco-moves reads the same), and the crosstalk revision's own checks pass.
+
+No record run has built that commit.
+
 Extra DRC rules and the stricter antenna deck
 ---------------------------------------------
 
@@ -199,8 +210,10 @@ Not checked and open
 --------------------
 
 - No --release run was made, so release 1.5 stays the last release.
-- The crosstalk revision's bound fails shift-mode setup by 0.124 ns on one endpoint of the link reset's path, since its rounds charge func mode only (above).
-- The derivative's bound closes only with commit a240b84, which no record run has built.
+- The crosstalk revision's bound fails shift-mode setup by 0.124 ns on one endpoint of the link reset's path in this record run, since its rounds charged func mode only; commit 085c063 closes it in development (above).
+- The derivative's bound closes only with commit a240b84, in development.
+- Neither commit has had a record run, so runs/signoff.csv holds this run's figures for the derivative and the crosstalk revision.
+- The crosstalk revision's rounds time fast-corner hold under the bound in func mode only; the bound on the final layout times shift mode, which passed in development.
 - For the entry flags that join the cone east of the channel (7, 8 and 9) the third change ranks its taps by the distance to the channel groups, which is not their wire's.
 - The third revision keeps +0.060 ns on entry 12's path: the flag's wire now hangs on an sg13g2_buf_4, which still costs the path 0.077 ns against the second revision (+0.137 ns).
 - Run 27's open items stand where this run does not name them: the repair after global routing keeps 0.5 ns of setup margin, the grade's tap trials compare with the mean taken before any hang and its leaf-slew step runs once, and the crosstalk revision's rounds stop on their guard without failing.
