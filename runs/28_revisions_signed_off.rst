@@ -204,7 +204,14 @@ No record run has built that commit.
 Extra DRC rules and the stricter antenna deck
 ---------------------------------------------
 
-Not run on this run's layouts. Run 27 ran both on the base, which this run repeats (0 markers each).
+After the record run, ``make extra-drc`` (the kit's 272 extra rules) and ``make strict-antenna`` (its 31-rule antenna deck) were run on copies of the final GDS files:
+
+- the crosstalk revision of this record run: 0 markers in each,
+- the third revision, the ECO revision and the speed grade: 0 markers from the extra rules; the antenna runs were still going when the build machine was replaced and gave no result,
+- the first revision: the extra rules' report held 0 markers, then the layout viewer crashed on exit (a segmentation fault) and the make step failed, so it does not count as a pass; its antenna run gave no result,
+- the development layouts of the two commits after the record run (above): the derivative gave 0 markers in each; the crosstalk revision gave 0 antenna markers, and its extra-rules run gave no result.
+
+The reports were kept on the build machine, which was replaced before they were committed, so only these totals remain. Run 27 ran both on the base, which this run repeats (0 markers each).
 
 Not checked and open
 --------------------
