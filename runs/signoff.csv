@@ -61,19 +61,19 @@ medlar_dedx_eco3,timed_endpoints,31670
 medlar_dedx_eco3,wire_length_um,3.70839e+06
 medlar_dedx_eco4,bench_cluster_interval,1.9712
 medlar_dedx_eco4,bench_sample_rate,1
-medlar_dedx_eco4,cell_area_um2,883615
+medlar_dedx_eco4,cell_area_um2,883564
 medlar_dedx_eco4,core_area_um2,2.42062e+06
 medlar_dedx_eco4,die_area_um2,2.50809e+06
 medlar_dedx_eco4,excepted_endpoints,1614
 medlar_dedx_eco4,exceptions,10
-medlar_dedx_eco4,hold_slack_ns,0.110942
+medlar_dedx_eco4,hold_slack_ns,0.112274
 medlar_dedx_eco4,max_delays_ns,8.333
 medlar_dedx_eco4,period_ns,8.333
-medlar_dedx_eco4,power_mw,55.9769
-medlar_dedx_eco4,setup_slack_ns,0.385516
+medlar_dedx_eco4,power_mw,55.9779
+medlar_dedx_eco4,setup_slack_ns,0.383512
 medlar_dedx_eco4,synth_cells,43687
 medlar_dedx_eco4,timed_endpoints,31670
-medlar_dedx_eco4,wire_length_um,3.70568e+06
+medlar_dedx_eco4,wire_length_um,3.7057e+06
 medlar_dedx_f133,bench_cluster_interval,1.9812
 medlar_dedx_f133,bench_sample_rate,1
 medlar_dedx_f133,cell_area_um2,928389
@@ -91,16 +91,16 @@ medlar_dedx_f133,timed_endpoints,31652
 medlar_dedx_f133,wire_length_um,3.75402e+06
 medlar_dedx_s16,bench_cluster_interval,1.9711
 medlar_dedx_s16,bench_sample_rate,1
-medlar_dedx_s16,cell_area_um2,952371
+medlar_dedx_s16,cell_area_um2,952613
 medlar_dedx_s16,core_area_um2,2.54364e+06
 medlar_dedx_s16,die_area_um2,2.63475e+06
 medlar_dedx_s16,excepted_endpoints,1678
 medlar_dedx_s16,exceptions,10
-medlar_dedx_s16,hold_slack_ns,0.078227
+medlar_dedx_s16,hold_slack_ns,0.078733
 medlar_dedx_s16,max_delays_ns,8.333
 medlar_dedx_s16,period_ns,8.333
-medlar_dedx_s16,power_mw,58.3647
-medlar_dedx_s16,setup_slack_ns,0.735256
+medlar_dedx_s16,power_mw,58.3744
+medlar_dedx_s16,setup_slack_ns,0.735268
 medlar_dedx_s16,synth_cells,46499
 medlar_dedx_s16,timed_endpoints,33634
-medlar_dedx_s16,wire_length_um,3.89429e+06
+medlar_dedx_s16,wire_length_um,3.89475e+06
