@@ -316,6 +316,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 883,615 (crosstalk revision)
      - 28_revisions_signed_off.rst
+   * - 29
+     - 2d5694a
+     - the crosstalk revision's rounds charge shift mode too and the derivative's sizing takes a buffer up to 20 um away, record run; all seven levels pass sign-off and the crosstalk bound is met on every endpoint of the crosstalk revision (+0.001 ns, 295 cells moved), the derivative (+0.024 ns) and the speed grade
+     - +0.060 (third revision)
+     - 0.000
+     - 0.079 (derivative)
+     - 0
+     - 0
+     - 883,564 (crosstalk revision)
+     - 29_record_and_release.rst
 
 Verification runs
 -----------------
