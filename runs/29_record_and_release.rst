@@ -181,12 +181,37 @@ Its routed layout (flow/route_picture.tcl):
 Extra DRC rules and the stricter antenna deck
 ---------------------------------------------
 
-``make extra-drc`` (the kit's 272 extra rules) and ``make strict-antenna`` (its 31-rule antenna deck) ran on copies of the record run's final GDS files, with sha256 digests taken at the copy:
+``make extra-drc`` (the kit's 272 extra rules) and ``make strict-antenna`` (its 31-rule antenna deck) ran on copies of the record run's final GDS files, with sha256 digests taken at the copy, side by side with lowered priority while the release run went on. Every run ended with exit status 0 and 0 markers:
 
-- medlar_dedx: 0 markers in each (extra rules 88 minutes at 3 threads, antenna 16 minutes),
-- medlar_dedx_s16: 0 markers in each (92 and 16 minutes).
+.. list-table::
+   :header-rows: 1
 
-The runs on the other five levels had not ended when this was written.
+   * - Level
+     - Extra rules (minutes, threads)
+     - Stricter antenna deck (minutes)
+   * - medlar_dedx
+     - 0 markers (88, 3)
+     - 0 markers (16)
+   * - medlar_dedx_eco1
+     - 0 markers (92, 3)
+     - 0 markers (17)
+   * - medlar_dedx_eco2
+     - 0 markers (98, 2)
+     - 0 markers (16)
+   * - medlar_dedx_eco3
+     - 0 markers (97, 2)
+     - 0 markers (16)
+   * - medlar_dedx_eco4
+     - 0 markers (96, 2)
+     - 0 markers (17)
+   * - medlar_dedx_s16
+     - 0 markers (92, 3)
+     - 0 markers (16)
+   * - medlar_dedx_f133
+     - 0 markers (92, 3)
+     - 0 markers (17)
+
+The first revision's run, which had crashed on exit after its report in run 28, ended normally here.
 
 Release run
 -----------
