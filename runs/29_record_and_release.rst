@@ -216,7 +216,21 @@ The first revision's run, which had crashed on exit after its report in run 28, 
 Release run
 -----------
 
-No --release run of this run's commit has passed yet.
+``make signoff BUILD=build/rel16 SIGNOFF_ARGS=--release THREADS=7 SIGNOFF_JOBS=8`` in a clean clone of commit d93e735 (the record commit), beside the locked limits and from an empty build folder, passed all 74 steps in 143 minutes (12:05:11 to 14:28:34 UTC). This is release 1.6.
+
+- Sign-off verdicts under the release bars, with the lock and the record compared::
+
+    SIGNOFF PASS medlar_dedx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_eco4: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_s16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS medlar_dedx_f133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The record check passes with 17 of 17 items on every level.
+- The sha256 digests of the seven final DEF files equal the record run's, so every figure above holds for the release.
+- The extra DRC rules and the stricter antenna deck were not run again on the release run's GDS. They ran on the record run's layouts, which the release repeats.
 
 Not checked and open
 --------------------
