@@ -230,7 +230,7 @@ Release run
 
   The record check passes with 17 of 17 items on every level.
 - The sha256 digests of the seven final DEF files equal the record run's, so every figure above holds for the release.
-- The extra DRC rules and the stricter antenna deck were not run again on the release run's GDS. They ran on the record run's layouts, which the release repeats.
+- The seven final GDS files equal the copies on which the extra DRC rules and the stricter antenna deck ran, under strmcmp (exit status 0 for each; 1 for the base against the first revision, as a bad input). Their bytes differ, so the comparison is of layout content. The decks were not run again on the release run's GDS.
 
 Not checked and open
 --------------------
